@@ -1,0 +1,718 @@
+.. ============================================================================
+.. interface.rst - ports, encodings and ordering rules of snoop_agent
+.. ============================================================================
+
+==============================
+snoop_agent interface
+==============================
+
+1. Overview
+===========
+
+The snoop agent answers ring snoops on behalf of one core's 1 MB, 8-way L2
+with 128-byte lines. It keeps a shadow of the L2 tags and coherence states,
+answers every snoop flit with a partial response exactly four cycles after the
+flit is on the port, acts on the combined response, and supplies lines from the
+L2 to the data ring through a 32-line intervention buffer.
+
+Cycle numbers in this document count rising edges of ``clk_nest``. A signal is
+"on the port in cycle n" when it is sampled at the edge that ends cycle n. The
+parameter ``INFLIGHT_DEPTH`` (D below, default 32, legal 16 to 48) sets the
+sizes given in the table below.
+
+.. table:: Sizes
+
+   ====================================  ===========  =========
+   Structure                             Size         At D = 32
+   ====================================  ===========  =========
+   In-flight table                       D            32
+   Update queue                          16           16
+   Write buffer                          D + 16       48
+   L2 command queue                      D + 16       48
+   Intervention buffer                   32 lines     32
+   Refresh table                         4 sets       4
+   Scrub queue                           4 sets       4
+   ====================================  ===========  =========
+
+The write buffer and the command queue are sized for the whole time a place is
+held (section 6.4) plus 16 cycles of L2 stall, so that one snoop per cycle that
+hits and changes state never retries for lack of a place.
+
+2. Ports
+========
+
+All ports are on ``clk_nest`` unless the table says otherwise. The ports are
+listed by edge in the table below.
+
+.. table:: Ports
+
+   ======  ====================  ===  =====  ==========================================
+   Edge    Port                  Dir  Bits   Function
+   ======  ====================  ===  =====  ==========================================
+   SW      clk_nest              in   1      nest clock, 1.176 ns
+   SW      rst_nest_n            in   1      nest reset, active low, asynchronous
+   west    ring_snoop_valid      in   1      snoop flit present
+   west    ring_snoop_flit       in   128    snoop flit (section 3.1)
+   west    ring_cresp_valid      in   1      combined response present
+   west    ring_cresp            in   32     combined response (section 3.3)
+   west    ring_presp_valid      out  1      partial response present
+   west    ring_presp            out  32     partial response (section 3.2)
+   west    ring_data_valid       out  1      data ring beat present
+   west    ring_data_beat        out  288    data ring beat (section 3.6)
+   west    ring_data_credit      in   1      one beat credit returned
+   east    l2_update_valid       in   1      L2 update present
+   east    l2_update             in   64     L2 update (section 3.4)
+   east    l2_update_ready       out  1      L2 update accepted in this cycle
+   east    l2_intervene_valid    out  1      L2 command present
+   east    l2_intervene          out  64     L2 command (section 3.5)
+   east    l2_intervene_ready    in   1      L2 command accepted in this cycle
+   east    l2_data_valid         in   1      L2 data beat present
+   east    l2_data               in   256    L2 data beat
+   north   clk_reg               in   1      register ring clock, 10 ns
+   north   rst_reg_n             in   1      register ring reset, active low
+   north   reg_in_valid          in   1      register ring word in (clk_reg)
+   north   reg_in                in   16     register ring word in (clk_reg)
+   north   reg_out_valid         out  1      register ring word out (clk_reg)
+   north   reg_out               out  16     register ring word out (clk_reg)
+   south   core_id               in   4      this core's number, static
+   south   clk_scan              in   1      scan shift clock, 10 ns
+   south   test_mode             in   1      1 selects clk_scan, bypasses resets
+   south   scan_en               in   1      scan shift enable
+   south   scan_in               in   16     scan chain inputs
+   south   scan_out              out  16     scan chain outputs
+   ======  ====================  ===  =====  ==========================================
+
+``clk_nest`` and ``rst_nest_n`` enter at the south-west corner. ``clk_reg`` is
+asynchronous to ``clk_nest``. In functional mode ``test_mode`` and ``scan_en``
+are 0, and ``scan_out`` is driven low until the chains are stitched.
+
+Transfers with a valid and a ready take place in a cycle in which both are 1.
+A sender keeps valid and the payload unchanged from the cycle valid rises
+until the transfer. Ports with a valid and no ready (snoop, combined
+response, partial response, L2 data, data ring beat) transfer in every cycle
+in which valid is 1.
+
+3. Encodings
+============
+
+3.1 Snoop flit
+--------------
+
+A snoop flit carries a ring tag, a transaction type and a 51-bit physical
+address (PA). Its fields are given in the table below.
+
+.. table:: Snoop flit fields
+
+   ========  =============  ====================================================
+   Bits      Field          Meaning
+   ========  =============  ====================================================
+   11:0      tag            ring tag: [11:8] requester core, [7:0] transaction
+   15:12     type           transaction type (table below)
+   66:16     pa             physical address PA[50:0]
+   127:67    reserved       ignored
+   ========  =============  ====================================================
+
+The line address is PA[50:7]. The directory tag is PA[50:17] (34 bits), the
+set is PA[16:7] (10 bits), the bank is PA[8:7] and the set within the bank is
+PA[16:9]. PA[6:0] is ignored. A snoop is an own-core snoop when tag[11:8]
+equals ``core_id``.
+
+The transaction types are coded as in the table below.
+
+.. table:: Transaction types
+
+   ====  =========  ===========================================================
+   Code  Name       Requester's intent
+   ====  =========  ===========================================================
+   1     READ       read a shared copy
+   2     RFO        read with intent to modify (all other copies invalidated)
+   3     UPGRADE    upgrade a held shared copy to M without data
+   4     CASTOUT    write a modified or tagged line back to memory
+   ====  =========  ===========================================================
+
+Any other code is reserved. A snoop with a reserved type is answered NULL,
+takes no entry and changes nothing.
+
+3.2 Partial response
+--------------------
+
+Each snoop flit on the port in cycle n has its partial response on the port in
+cycle n + 4, in the same order as the flits. The fields are listed below.
+
+.. table:: Partial response fields
+
+   ========  =========  ========================================================
+   Bits      Field      Meaning
+   ========  =========  ========================================================
+   11:0      tag        ring tag of the snoop
+   14:12     resp       response code (table below)
+   15        reserved   0
+   19:16     core       ``core_id``
+   31:20     reserved   0
+   ========  =========  ========================================================
+
+The response codes are given below. The three claims rank M over T over SL.
+
+.. table:: Response codes
+
+   ====  ==========  ==========================================================
+   Code  Name        Meaning
+   ====  ==========  ==========================================================
+   0     NULL        no copy, an own-core snoop, or nothing to report
+   1     SHARED      holds a copy and does not claim supply
+   2     CLAIM_SL    claims supply from SL
+   3     CLAIM_T     claims supply from T
+   4     CLAIM_M     claims supply from M
+   7     RETRY       the transaction must be retried
+   ====  ==========  ==========================================================
+
+3.3 Combined response
+---------------------
+
+The combined response is broadcast by the ring. The fields are listed below.
+
+.. table:: Combined response fields
+
+   ========  =========  ========================================================
+   Bits      Field      Meaning
+   ========  =========  ========================================================
+   11:0      tag        ring tag of the transaction
+   13:12     outcome    0 RETRY, 1 GOOD with memory or no data, 2 GOOD with a
+                        cache supplying, 3 reserved (taken as RETRY)
+   19:16     supplier   supplying core when outcome is 2
+   31:20     reserved   ignored
+   ========  =========  ========================================================
+
+A combined response whose tag matches no live entry is ignored.
+
+3.4 L2 update
+-------------
+
+The L2 reports every change of its tags and states through the update port.
+The fields are listed below.
+
+.. table:: L2 update fields
+
+   ========  =========  ========================================================
+   Bits      Field      Meaning
+   ========  =========  ========================================================
+   1:0       kind       0 ALLOCATE, 1 EVICT, 2 STATE, 3 REFRESH
+   11:2      set        set, PA[16:7]
+   14:12     way        way
+   48:15     tag        tag, PA[50:17]
+   52:49     state      new state (section 4.1)
+   63:53     reserved   ignored
+   ========  =========  ========================================================
+
+ALLOCATE, STATE and REFRESH write the way with the given tag and state. EVICT
+writes the way with the given tag and state I. REFRESH is the L2's answer to a
+refresh command (section 6.6). Every update is applied unconditionally, after
+all earlier updates to the same set.
+
+3.5 L2 command
+--------------
+
+The agent sends the L2 commands listed below, in the order in which their
+combined responses (or, for REFRESH, their errors) were processed.
+
+.. table:: L2 command fields
+
+   ========  =========  ========================================================
+   Bits      Field      Meaning
+   ========  =========  ========================================================
+   1:0       kind       0 SUPPLY, 1 STATE, 2 REFRESH, 3 reserved
+   11:2      set        set
+   14:12     way        way (0 for REFRESH)
+   48:15     tag        tag (0 for REFRESH)
+   52:49     state      new state of the line in the L2 (0 for REFRESH)
+   57:53     slot       intervention buffer slot (SUPPLY only, else 0)
+   63:58     reserved   0
+   ========  =========  ========================================================
+
+SUPPLY asks the L2 to return the line's four data beats and then set the
+line's state. STATE only sets the state. REFRESH asks the L2 to rewrite every
+way of the set through the update port.
+
+The L2 answers every SUPPLY with four beats on ``l2_data_valid`` and
+``l2_data``, beat 0 first, in the order of the SUPPLY commands. Beats of two
+lines never interleave. Gaps between beats are allowed.
+
+3.6 Data ring beat
+------------------
+
+A supplied line leaves as four beats of 288 bits, beat 0 first. The fields are
+listed below.
+
+.. table:: Data ring beat fields
+
+   ========  ===========  ======================================================
+   Bits      Field        Meaning
+   ========  ===========  ======================================================
+   11:0      tag          ring tag of the transaction being supplied
+   15:12     destination  requester core, tag[11:8]
+   17:16     beat         beat number, 0 to 3
+   21:18     source       ``core_id``
+   31:22     reserved     0
+   287:32    data         the L2's beat, unchanged
+   ========  ===========  ======================================================
+
+Each beat sent uses one credit. Each cycle with ``ring_data_credit`` at 1
+returns one credit. The credit count starts at the value of the CREDIT_INIT
+register (section 8) when the nest reset ends, and a beat is sent only while
+the count is above zero. Lines are sent in the order in which their last beat
+arrived from the L2, one beat per cycle, and the beats of one line are sent
+without another line's beats between them.
+
+4. Coherence
+============
+
+4.1 States
+----------
+
+The shadow directory holds one 4-bit state for each way, coded as below.
+
+.. table:: State codes
+
+   ====  =====  ============================================================
+   Code  State  Meaning
+   ====  =====  ============================================================
+   0     I      invalid
+   1     S      shared, clean or dirty, never supplies
+   2     SL     shared-last, clean, supplies when no M or T copy exists
+   3     T      tagged: dirty, may be shared, supplies, owns the write-back
+   4     M      modified: the only copy, dirty, supplies
+   ====  =====  ============================================================
+
+Codes 5 to 15 are unused. A way read with an unused code is treated as an
+uncorrectable error (section 6.5). At most one cache holds a line in M, T or
+SL, so exactly one cache, or memory, supplies each line.
+
+4.2 Partial response
+--------------------
+
+The partial response of a snoop from another core depends on the type and the
+state found for the line, as given below. The state is that of the way whose
+raw tag equals the snoop's tag; with no such way the state is I.
+
+.. table:: Partial responses to other cores' snoops
+
+   =========  ======  ========  ========  ========  ========
+   Type       I       S         SL        T         M
+   =========  ======  ========  ========  ========  ========
+   READ       NULL    SHARED    CLAIM_SL  CLAIM_T   CLAIM_M
+   RFO        NULL    SHARED    CLAIM_SL  CLAIM_T   CLAIM_M
+   UPGRADE    NULL    SHARED    SHARED    SHARED    SHARED
+   CASTOUT    NULL    SHARED    SHARED    SHARED    SHARED
+   =========  ======  ========  ========  ========  ========
+
+An own-core snoop is answered NULL. Any response above becomes RETRY for one
+of the causes in section 5.3.
+
+4.3 Combined response
+---------------------
+
+On a GOOD combined response of another core's snoop the agent changes its
+directory and sends the L2 a command, as given below. "Chosen" means that the
+outcome is 2 and the supplier field equals ``core_id``. The state is the one
+found by the snoop.
+
+.. table:: Actions on a GOOD combined response
+
+   =========  =======  =============  =========  ===============================
+   Type       State    Chosen         New state  L2 command
+   =========  =======  =============  =========  ===============================
+   READ       S, I     either         no change  none
+   READ       SL       yes            S          SUPPLY, state S
+   READ       T        yes            T          SUPPLY, state T
+   READ       M        yes            T          SUPPLY, state T
+   READ       SL T M   no             no change  none
+   RFO        I        either         no change  none
+   RFO        S        either         I          STATE, state I
+   RFO        SL T M   yes            I          SUPPLY, state I
+   RFO        SL T M   no             I          STATE, state I
+   UPGRADE    I        either         no change  none
+   UPGRADE    S SL T   either         I          STATE, state I
+   UPGRADE    M        either         I          STATE, state I
+   CASTOUT    any      either         no change  none
+   =========  =======  =============  =========  ===============================
+
+A RETRY combined response changes nothing. The directory write of a combined
+response is conditional: it changes the way recorded by the snoop only if that
+way still holds the snoop's tag with a state other than I when the write
+reaches the bank. A write that finds otherwise leaves the set unchanged.
+
+4.4 Own-core transactions
+-------------------------
+
+An own-core snoop takes an in-flight entry like any other and is answered
+NULL. On a RETRY combined response its entry is freed. On a GOOD combined
+response its entry stays live and blocks the line until the L2 sends the
+update that names the line (same set and tag, any kind); the entry is freed in
+the cycle that update is accepted. From the GOOD combined response on, the
+entry does not hold back that update (section 6.3).
+
+5. Snoop pipeline
+=================
+
+5.1 Stages
+----------
+
+A flit on the port in cycle 0 passes the stages below. The partial response is
+on the port in cycle 4.
+
+.. table:: Pipeline stages
+
+   =====  =====  ==================================================================
+   Stage  Cycle  Work
+   =====  =====  ==================================================================
+   S0     0      flit sampled at the west edge
+   S1     1      decode; bank address and enable; collision check and allocation
+   S2     2      directory read, 8-way raw tag compare, state select, ECC syndromes
+   S3     3      retry merge, response encode, reservations, entry update
+   S4     4      partial response on the port
+   =====  =====  ==================================================================
+
+5.2 Collision check
+-------------------
+
+In S1 the snoop's line address is compared with every live in-flight entry,
+every update-queue entry and every write-buffer place. A snoop that finds its
+line there, or finds the table full, is answered RETRY and takes no entry. An
+entry allocated by a snoop in S1 in cycle n is seen by a snoop in S1 in cycle
+n + 1. An entry freed by a combined response in cycle n can be allocated in S1
+in the same cycle. Entries, queue entries and places stay visible to the check
+until their write is in the macro. A snoop that is answered RETRY for any
+cause in S3 frees the entry it took in S1.
+
+Two snoops to one line that are in the pipeline together are therefore
+answered in order: the first may be answered normally, and the second is
+answered RETRY.
+
+5.3 Retry causes
+----------------
+
+A snoop is answered RETRY, and takes no entry, for each cause in the table
+below. The cause is counted in the register given.
+
+.. table:: Retry causes
+
+   ===================================================================  ===============
+   Cause                                                                Counter
+   ===================================================================  ===============
+   nest reset or directory initialization in progress                   RETRY_INIT
+   line found in the in-flight table, update queue or write buffer      RETRY_COLLIDE
+   in-flight table full                                                 RETRY_FULL
+   bank reserved for a waiting write (section 6.2)                      RETRY_BANK
+   ECC error or unused state in any way of the set, or set in refresh   RETRY_ECC
+   supplier claim with no free buffer slot                              RETRY_RESOURCE
+   write needed with no free write-buffer place                         RETRY_RESOURCE
+   L2 command needed with no free command-queue place                   RETRY_RESOURCE
+   own-core snoop while an L2 command is not yet accepted               RETRY_OWN
+   own-core UPGRADE when the directory holds no valid copy              RETRY_OWN
+   ===================================================================  ===============
+
+When several causes hold, the first one in the table is counted. A snoop with a
+reserved type is never retried.
+
+The own-core rules close two hazards. An own-core snoop could otherwise pass
+an invalidation of its line that waits in the command queue, and its L2 would
+then gain ownership with old data. Queued invalidations of other lines could
+also let the core read new data and then an old copy of another line after a
+barrier. With the rule, every invalidation for the core's L2 is accepted by
+the L2 before any later request of the core can complete (section 7).
+
+6. Directory
+============
+
+6.1 Organisation
+----------------
+
+Each of the four banks holds 256 sets in three 256x128 macros read together
+(384 bits, 360 used). Way w occupies bits [45w+44:45w] of the concatenation
+{macro 2, macro 1, macro 0}. Bits 383:360 are written 0 and ignored. The fields
+of a way are listed below.
+
+.. table:: Way fields
+
+   ======  ========  ==========================================
+   Bits    Field     Meaning
+   ======  ========  ==========================================
+   33:0    tag       PA[50:17]
+   37:34   state     section 4.1
+   44:38   check     SEC-DED check bits c[6:0] over bits 37:0
+   ======  ========  ==========================================
+
+The check bits follow an extended Hamming code. Data bit j (0 to 37) takes the
+j-th integer, counting from 3, that is not a power of two, as its position
+p(j) (so p(0) = 3, p(1) = 5, p(2) = 6, p(3) = 7, p(4) = 9). Check bit c[i] for
+i from 0 to 5 is the XOR of the data bits whose position has bit i set. c[6]
+is the XOR of all 38 data bits and c[5:0]. An all-zero way is therefore a
+valid invalid way.
+
+On a read, the syndrome is s[i] = c[i] XOR the recomputed c[i], and the
+parity is the XOR of all 45 bits. Zero syndrome and parity is clean. Odd
+parity is a single error, at position s (s = 0 names c[6]), which is
+correctable if s is 0, a power of two or a data position, and uncorrectable
+otherwise. Even parity with a nonzero syndrome is a double, uncorrectable
+error.
+
+6.2 Bank access
+---------------
+
+A snoop reads its bank in S2 whether or not it collides, so the bank's address
+and enable come from the S0 register's bank bits alone. A bank is free in any
+cycle in which the snoop in S1 does not address it. Every directory write is a
+read-modify-write of the whole set: the set is read in one free cycle of the
+bank and written in a later one. A write that has waited 16 cycles reserves
+its bank for its read and write cycles, and a snoop that addresses the bank in
+those two cycles is answered RETRY without reading it. The reservation is
+registered one cycle ahead, so the bank enable never waits for logic in S1.
+
+A write encodes afresh only the way that it changes. Other ways with a single
+error are written corrected. Ways with an uncorrectable error or an unused
+state code are written back exactly as read, check bits included.
+
+Writes to one set are applied in the order they entered the update queue or
+the write buffer, except that a combined-response write to a set in refresh
+waits until the refresh ends. Combined-response writes are conditional
+(section 4.3), so their order against updates of other lines does not matter.
+
+6.3 Update queue
+----------------
+
+``l2_update_ready`` is a registered output. It is 1 in cycle n + 1 only if all
+of the following hold:
+
+- ``l2_update_valid`` was 1 in cycle n, and no update was accepted in cycle n.
+- The update presented in cycle n names no line held by a live in-flight entry
+  (own-core entries after their GOOD combined response excepted), by the snoop
+  in S1 in cycle n or cycle n + 1, or by an L2 command not yet accepted.
+- The update queue had a free entry in cycle n.
+- The nest reset and the directory initialization were over in cycle n.
+
+An update is therefore accepted no sooner than one cycle after it is
+presented, and at most every other cycle. While the update collides, ready
+stays 0 and the L2 keeps presenting it. An accepted update enters the queue at
+the end of its cycle and is seen by the collision check of the snoop in S1 in
+the next cycle.
+
+REFRESH updates are compared like any other update.
+
+6.4 Write buffer and command queue
+----------------------------------
+
+A snoop from another core whose combined response can change the directory
+(section 4.3, READ hitting SL or M, RFO or UPGRADE hitting any valid state)
+reserves a write-buffer place in S3. A snoop whose combined response can send
+an L2 command (READ hitting SL, T or M, RFO or UPGRADE hitting any valid
+state) reserves a command-queue place in S3. A supplier claim reserves a buffer
+slot in S3. A snoop that cannot reserve all that it needs reserves nothing and
+is answered RETRY.
+
+When the combined response is processed, the write moves into its place and
+the command into the queue. Places, commands and slots that the combined
+response does not use are freed then. A write-buffer place is freed when its
+write is in the macro. A command-queue place is freed when the L2 accepts the
+command.
+
+6.5 ECC errors
+--------------
+
+Any way of the set with an error or an unused state code answers the snoop
+RETRY, because a flipped bit can hide a hit. A correctable error, with no
+uncorrectable one in the set, schedules a scrub of the set, which is a
+read-modify-write that changes no way. At most one scrub per set is pending.
+A scrub that finds the scrub queue full is dropped, and the next snoop to the
+set schedules it again.
+
+6.6 Refresh
+-----------
+
+An uncorrectable error or an unused state code in any way puts the set in
+refresh and queues a REFRESH command for it, if the set is not in refresh, the
+refresh table has a free entry and the command queue has a free place. The L2
+answers with eight REFRESH updates, one for each way. The set leaves refresh
+when REFRESH updates for all eight ways have been accepted. While a set is in
+refresh, every snoop to it is answered RETRY and combined-response writes to
+it wait.
+
+7. Promises of the ring and the L2
+==================================
+
+The design relies on the rules below, which the ring and the L2 must keep.
+
+Ring:
+
+1. At most one snoop flit per cycle. Its combined response is on the port
+   between 5 and 32 cycles after the flit was.
+2. Ring tags of transactions in flight are distinct.
+3. A combined response reaches every agent in the same cycle, and no agent
+   acts on it earlier.
+4. A ``ring_data_credit`` pulse returns exactly one beat credit, and the
+   credits returned never exceed the beats sent.
+
+L2:
+
+1. It sends the ALLOCATE or STATE update for a line that its own core
+   requested as soon as that request's GOOD combined response is known, and
+   before its core uses the data. After a CASTOUT's GOOD combined response it
+   sends the EVICT.
+2. It keeps a line and its data until its EVICT of that line is accepted, and
+   evicts a modified or tagged line only after its CASTOUT's combined
+   response, answering SUPPLY commands from its castout buffer until then.
+3. It applies each accepted command before it uses the data of any request
+   whose snoop reaches the ring after the command was accepted.
+4. It answers a REFRESH command with eight REFRESH updates, ways 0 to 7, that
+   give the set as it stands after every command accepted before the REFRESH.
+5. It answers each SUPPLY with four beats, in command order.
+6. It holds ``l2_intervene_ready`` at 0 for at most 16 cycles in a row. Longer
+   stalls are legal, but snoops may then be retried for lack of command-queue
+   places.
+
+8. Registers
+============
+
+8.1 Register ring
+-----------------
+
+The register ring carries 16-bit words on ``clk_reg``. A frame is two words in
+consecutive cycles: a header and a data word. The header fields are given
+below.
+
+.. table:: Register frame header
+
+   ======  ========  ===========================================================
+   Bits    Field     Meaning
+   ======  ========  ===========================================================
+   7:0     address   register address
+   11:8    core      target core
+   13:12   status    in a response: 0 OK, 1 nest side in reset or initializing,
+                     2 no register at this address
+   14      write     1 for a write, 0 for a read
+   15      response  0 for a request, 1 for a response
+   ======  ========  ===========================================================
+
+The slave forwards every word that is not a request to this core from
+``reg_in`` to ``reg_out`` two ``clk_reg`` cycles later. A request to this core
+is taken off the ring (its two cycles leave ``reg_out_valid`` at 0) and
+performed on the nest side. The response frame (the request header with bit
+15 set and the status filled, and the read data or the written data) is sent
+into the first two consecutive cycles in which no forwarded word is due. A
+read of an unmapped address returns 0, and a write to one or to a read-only
+register changes nothing. The master sends at most one request to a core until
+its response has returned.
+
+A request reaches the nest side through a four-phase handshake: the ring side
+raises a request level, the nest side performs the access and raises an
+acknowledge level, the ring side lowers its request, and the nest side lowers
+its acknowledge. Address, write flag and data are held stable while the
+request is raised. While the nest side is in reset or initializing, the access
+is not performed and the status is 1.
+
+8.2 Register map
+----------------
+
+All registers are 16 bits on ``clk_nest`` and reset with ``rst_nest_n``.
+Counters wrap at 2^16 and are cleared by CONTROL bit 0. They are listed below.
+
+.. table:: Registers
+
+   =======  ================  ====  ======  ======================================
+   Address  Name              Type  Reset   Contents
+   =======  ================  ====  ======  ======================================
+   0x00     ID                RO    \-      [3:0] core_id, [15:8] INFLIGHT_DEPTH
+   0x01     STATUS            RO    0       [0] initialization done, [1] a set is
+                                            in refresh
+   0x02     CONTROL           RW    0       [0] write 1 to clear every counter and
+                                            the high-water mark (reads 0)
+   0x03     CREDIT_INIT       RW    16      [7:0] data ring credits at the end of
+                                            the nest reset
+   0x04     INJECT_CONTROL    RW    0       [0] armed, [1] flip bit B too, [4:2]
+                                            way
+   0x05     INJECT_BITS       RW    0       [5:0] bit A, [13:8] bit B (0 to 44)
+   0x06     ECC_CORRECTABLE   RO    0       correctable errors seen by snoops
+   0x07     ECC_UNCORRECTABLE RO    0       uncorrectable errors and unused codes
+   0x08     ECC_LAST_SET      RO    0       [9:0] set of the last error, [15] valid
+   0x09     RETRY_INIT        RO    0       retries by cause (section 5.3)
+   0x0A     RETRY_COLLIDE     RO    0
+   0x0B     RETRY_FULL        RO    0
+   0x0C     RETRY_BANK        RO    0
+   0x0D     RETRY_ECC         RO    0
+   0x0E     RETRY_RESOURCE    RO    0
+   0x0F     RETRY_OWN         RO    0
+   0x10     LOOKUPS           RO    0       snoops answered other than RETRY
+   0x11     INTERVENTIONS     RO    0       lines sent on the data ring
+   0x12     INFLIGHT_PEAK     RO    0       most live in-flight entries seen
+   =======  ================  ====  ======  ======================================
+
+While INJECT_CONTROL bit 0 is 1, the next directory write of any bank flips bit
+A, and bit B if bit 1 is set, of the chosen way after encoding, and bit 0 then
+clears. The counters of section 5.3 count snoops from every core.
+
+9. Resets
+=========
+
+9.1 Nest reset
+--------------
+
+``rst_nest_n`` is the core's nest reset. The L2 and this core's ring-stop port
+state, its data ring credits included, reset with it, and transactions open at
+that moment are abandoned. Let E0 be the first ``clk_nest`` edge at which
+``rst_nest_n`` is sampled high. The reset is asserted at once when the pin
+falls and is released inside the agent at edge E0 + 1.
+
+While the reset is asserted:
+
+- every snoop is still answered, four cycles later, with RETRY;
+- ``l2_update_ready``, ``l2_intervene_valid`` and ``ring_data_valid`` are 0;
+- combined responses, L2 data beats and credit pulses are ignored;
+- the tables, queues, buffer slots and registers return to their reset state,
+  and the credit count to the reset value of CREDIT_INIT.
+
+After the release, every set of the four banks is written invalid, 256 cycles
+with the banks in parallel. A snoop on the port in the cycle that ends at edge
+E0 + 257 or later is answered normally; earlier ones are answered RETRY. An
+update can be accepted from the cycle after edge E0 + 258.
+
+9.2 Register ring reset
+-----------------------
+
+``rst_reg_n`` clears the ring slave alone. Let R0 be the first ``clk_reg`` edge
+at which ``rst_reg_n`` is sampled high. Words on ``reg_in`` are taken from the
+cycle that ends at edge R0 + 2. While the reset is asserted, ``reg_out_valid``
+is 0 and words are neither forwarded nor taken. An access that is open when
+either reset is asserted ends without a hang: after a register ring reset the
+nest side completes its half of the handshake and the response is lost, and
+after a nest reset the ring side answers status 1.
+
+10. Order where requests meet
+=============================
+
+The outcome where two requests meet on one resource is given in the table
+below.
+
+.. table:: Meeting requests
+
+   ===================================================  ======================================================
+   Requests                                             Outcome
+   ===================================================  ======================================================
+   two snoops to one line, one cycle apart              the second is RETRY (section 5.2)
+   snoop and L2 update to one line, same cycle          the snoop wins, ready stays 0 (section 6.3)
+   L2 update and live entry on one line                 ready stays 0 until the entry is freed
+   L2 update and unsent L2 command on one line          ready stays 0 until the L2 accepts the command
+   own-core snoop and unsent L2 command, any line       the snoop is RETRY
+   snoop and write to one bank, same cycle              the snoop reads, the write waits
+   snoop and reserved write to one bank                 the snoop is RETRY without reading
+   two writes to one set                                applied in arrival order (section 6.2)
+   combined-response write and refresh of one set       the write waits for the refresh to end
+   combined response and allocation of one entry        the entry is freed and reallocated in one cycle
+   two supplier claims for free slots                   one snoop per cycle, so never together
+   last free slot, write place or command place         taken by the snoop in S3, the next one retries
+   data return and slot                                 beats go to the slot of the oldest unanswered SUPPLY
+   credit pulse and beat sent, same cycle               the count is unchanged
+   credit count zero                                    the line waits, beats already sent stay sent
+   register access and nest reset                       status 1, no access
+   ===================================================  ======================================================
+
+Two updates, or two commands, are never reordered. Otherwise the order
+between independent lines, sets, banks and slots is free.
