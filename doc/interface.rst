@@ -35,8 +35,10 @@ sizes given in the table below.
    ====================================  ===========  =========
 
 The write buffer and the command queue are sized for the whole time a place is
-held (section 6.4) plus 16 cycles of L2 stall, so that one snoop per cycle that
-hits and changes state never retries for lack of a place.
+held (section 6.4): about 32 cycles from S3 to the combined response, plus the
+drain of the write buffer into the banks and 16 cycles of L2 stall for the
+command queue. One snoop per cycle that hits and changes state then retries
+for lack of a place only when the L2 stalls longer or more often than that.
 
 2. Ports
 ========
@@ -179,6 +181,7 @@ The combined response is broadcast by the ring. The fields are listed below.
    11:0      tag        ring tag of the transaction
    13:12     outcome    0 RETRY, 1 GOOD with memory or no data, 2 GOOD with a
                         cache supplying, 3 reserved (taken as RETRY)
+   15:14     reserved   ignored
    19:16     supplier   supplying core when outcome is 2
    31:20     reserved   ignored
    ========  =========  ========================================================
@@ -257,9 +260,11 @@ listed below.
    ========  ===========  ======================================================
 
 Each beat sent uses one credit. Each cycle with ``ring_data_credit`` at 1
-returns one credit. The credit count starts at the value of the CREDIT_INIT
-register (section 8) when the nest reset ends, and a beat is sent only while
-the count is above zero. Lines are sent in the order in which their last beat
+returns one credit. A beat is sent only while the beats sent and not yet
+credited are fewer than the value of the CREDIT_INIT register (section 8).
+The nest reset clears the count of beats not yet credited, so the agent
+starts with CREDIT_INIT credits, and a write to CREDIT_INIT takes effect at
+once. Lines are sent in the order in which their last beat
 arrived from the L2, one beat per cycle, and the beats of one line are sent
 without another line's beats between them.
 
@@ -420,6 +425,13 @@ then gain ownership with old data. Queued invalidations of other lines could
 also let the core read new data and then an old copy of another line after a
 barrier. With the rule, every invalidation for the core's L2 is accepted by
 the L2 before any later request of the core can complete (section 7).
+
+An own-core snoop answered RETRY because an L2 command is not yet accepted
+sets a drain flag, so that other cores' hits cannot keep the command queue
+busy for ever. While the flag is set, a snoop from another core that would
+reserve a command-queue place is answered RETRY and counted in
+RETRY_RESOURCE. The flag clears when an own-core snoop is answered other than
+RETRY, or 256 cycles after it was set.
 
 6. Directory
 ============
@@ -617,33 +629,32 @@ Counters wrap at 2^16 and are cleared by CONTROL bit 0. They are listed below.
 
 .. table:: Registers
 
-   =======  ================  ====  ======  ======================================
-   Address  Name              Type  Reset   Contents
-   =======  ================  ====  ======  ======================================
-   0x00     ID                RO    \-      [3:0] core_id, [15:8] INFLIGHT_DEPTH
-   0x01     STATUS            RO    0       [0] initialization done, [1] a set is
-                                            in refresh
-   0x02     CONTROL           RW    0       [0] write 1 to clear every counter and
-                                            the high-water mark (reads 0)
-   0x03     CREDIT_INIT       RW    16      [7:0] data ring credits at the end of
-                                            the nest reset
-   0x04     INJECT_CONTROL    RW    0       [0] armed, [1] flip bit B too, [4:2]
-                                            way
-   0x05     INJECT_BITS       RW    0       [5:0] bit A, [13:8] bit B (0 to 44)
-   0x06     ECC_CORRECTABLE   RO    0       correctable errors seen by snoops
-   0x07     ECC_UNCORRECTABLE RO    0       uncorrectable errors and unused codes
-   0x08     ECC_LAST_SET      RO    0       [9:0] set of the last error, [15] valid
-   0x09     RETRY_INIT        RO    0       retries by cause (section 5.3)
-   0x0A     RETRY_COLLIDE     RO    0
-   0x0B     RETRY_FULL        RO    0
-   0x0C     RETRY_BANK        RO    0
-   0x0D     RETRY_ECC         RO    0
-   0x0E     RETRY_RESOURCE    RO    0
-   0x0F     RETRY_OWN         RO    0
-   0x10     LOOKUPS           RO    0       snoops answered other than RETRY
-   0x11     INTERVENTIONS     RO    0       lines sent on the data ring
-   0x12     INFLIGHT_PEAK     RO    0       most live in-flight entries seen
-   =======  ================  ====  ======  ======================================
+   =======  ==================  ====  ======  ======================================
+   Address  Name                Type  Reset   Contents
+   =======  ==================  ====  ======  ======================================
+   0x00     ID                  RO    \-      [3:0] core_id, [15:8] INFLIGHT_DEPTH
+   0x01     STATUS              RO    0       [0] initialization done, [1] a set is
+                                              in refresh
+   0x02     CONTROL             RW    0       [0] write 1 to clear every counter and
+                                              the high-water mark (reads 0)
+   0x03     CREDIT_INIT         RW    16      [7:0] data ring credits (section 3.6)
+   0x04     INJECT_CONTROL      RW    0       [0] armed, [1] flip bit B too, [4:2]
+                                              way
+   0x05     INJECT_BITS         RW    0       [5:0] bit A, [13:8] bit B (0 to 44)
+   0x06     ECC_CORRECTABLE     RO    0       correctable errors seen by snoops
+   0x07     ECC_UNCORRECTABLE   RO    0       uncorrectable errors and unused codes
+   0x08     ECC_LAST_SET        RO    0       [9:0] set of the last error, [15] valid
+   0x09     RETRY_INIT          RO    0       retries by cause (section 5.3)
+   0x0A     RETRY_COLLIDE       RO    0
+   0x0B     RETRY_FULL          RO    0
+   0x0C     RETRY_BANK          RO    0
+   0x0D     RETRY_ECC           RO    0
+   0x0E     RETRY_RESOURCE      RO    0
+   0x0F     RETRY_OWN           RO    0
+   0x10     LOOKUPS             RO    0       snoops answered other than RETRY
+   0x11     INTERVENTIONS       RO    0       lines sent on the data ring
+   0x12     INFLIGHT_PEAK       RO    0       most live in-flight entries seen
+   =======  ==================  ====  ======  ======================================
 
 While INJECT_CONTROL bit 0 is 1, the next directory write of any bank flips bit
 A, and bit B if bit 1 is set, of the chosen way after encoding, and bit 0 then
@@ -655,7 +666,9 @@ clears. The counters of section 5.3 count snoops from every core.
 9.1 Nest reset
 --------------
 
-``rst_nest_n`` is the core's nest reset. The L2 and this core's ring-stop port
+``rst_nest_n`` is the core's nest reset. At power-up it must be held low for
+at least eight cycles of a running ``clk_nest``, so that the unreset valid
+bits of stages S0 to S4 are flushed. The L2 and this core's ring-stop port
 state, its data ring credits included, reset with it, and transactions open at
 that moment are abandoned. Let E0 be the first ``clk_nest`` edge at which
 ``rst_nest_n`` is sampled high. The reset is asserted at once when the pin

@@ -1,0 +1,218 @@
+.. ============================================================================
+.. design_review.rst - findings of the plan's reviews and their cover
+.. ============================================================================
+
+=========================
+snoop_agent design review
+=========================
+
+1. Findings
+===========
+
+The plan of the snoop agent was reviewed before any design work, by working
+concrete cases through it and recomputing its budgets. The review found fifteen
+faults, each shown by a failing case, and all were accepted and fixed in the
+plan. They fall into ordinary operation (O1 to O5), limits, errors and mode
+changes (L1 to L5), and budgets (B1 to B5). A second review of the plan found
+five more cases (R1 to R5), whose answers are rules of the interface
+specification.
+
+The table below gives each finding with its failing case, its severity, the fix
+or the reason for none, and where the case is exercised. The last column names
+the testbench run, protocol model or layout stage that covers the case. It does
+not state a result, and the status of each run is in the README.
+
+.. list-table:: Findings and their cover
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - This core and another read one line three cycles apart while the
+       directory still shows it invalid. Both agents answer NULL and two caches
+       end in SL. A castout whose evict lands before its combined response lets
+       a reader take stale memory.
+     - high
+     - Own-core snoops take an entry, answered NULL, that blocks the line until
+       a RETRY or the L2's update for the line. The L2 sends that update at
+       once and evicts an M or T line only after its castout's combined
+       response (interface specification, sections 4.4 and 7).
+     - +test=own, +test=cases, the message model
+   * - O2
+     - X is M in way 3 and a read claims supply. The L2 evicts X and allocates
+       Y into way 3 before the combined response. The merged write marks Y as T
+       and Y's data leaves as X.
+     - high
+     - Each update is compared with live entries, unaccepted L2 commands and
+       the snoop in S1, and ``l2_update_ready`` stays 0 while it collides
+       (interface specification, section 6.3).
+     - +test=collide, +test=cases, the pipeline model
+   * - O3
+     - Thirty-two invalidating snoops while the L2 holds ``l2_intervene_ready``
+       low for 30 cycles overflow a fixed command queue, and a dropped STATE
+       command leaves a stale S copy in the L2.
+     - high
+     - Every L2 command has a place reserved before its combined response. R5
+       later resized the queue to D + 16 places reserved in S3 (interface
+       specification, section 6.4).
+     - +test=exhaust, the pipeline model
+   * - O4
+     - With the buffer-slot check in S1, before the hit is known, a burst of 32
+       supplier claims retried all unrelated misses for 15 to 20 cycles.
+     - medium
+     - Only supplier claims reserve a slot, in S3 (interface specification,
+       section 6.4).
+     - +test=exhaust
+   * - O5
+     - Entries waited for their directory write. At 16-cycle combined responses
+       an entry was held about 18 cycles and depth 16 gave at most 0.89 lookups
+       a cycle.
+     - medium
+     - An entry is freed at its combined response and can be reused in that
+       cycle. Its write waits in the write buffer, which the collision check
+       searches (interface specification, section 5.2).
+     - +test=workload, +test=collide
+   * - L1
+     - A nest reset alone in mid-traffic left snoops without a partial
+       response, reloaded credits with beats still on the ring, steered stale
+       L2 beats into new slots and left gated registers with stale valid bits.
+     - high
+     - The nest reset is core-wide. The valid pipeline runs through it and
+       answers RETRY until initialization ends, combined responses without an
+       entry are ignored, and clock-gate enables are forced on during reset
+       (interface specification, section 9.1).
+     - +test=reset_nest
+   * - L2
+     - The toggle handshake of the register crossing lost its phase when one
+       side reset. A held write could replay after a nest reset, a read during
+       it returned reset data as good, and a register ring reset mid-access
+       gave mixed bits.
+     - high
+     - Four-phase level handshake, held registers without reset, each side's
+       reset synchronized into the other, and status 1 while the nest side is
+       in reset or initializing (interface specification, sections 8.1 and
+       9.2).
+     - +test=reset_reg, +test=reset_nest
+   * - L3
+     - The read-modify-write encoded all eight ways afresh. A double error in
+       way 3 became a valid wrong tag in M after an allocate into way 6, and
+       the next snoop to the true line missed.
+     - high
+     - Only the written way is encoded afresh. Single errors are written
+       corrected, and uncorrectable ways and unused codes are written back
+       exactly as read (interface specification, section 6.2).
+     - +test=ecc
+   * - L4
+     - An uncorrectable error answered RETRY until the L2 happened to rewrite
+       the way, which it has no reason to do, so snoops to that set livelocked.
+     - high
+     - The set goes into refresh, and a REFRESH command has the L2 rewrite all
+       eight ways through the update port (interface specification, section
+       6.6).
+     - +test=ecc
+   * - L5
+     - Snoops that all miss, to one bank in each cycle (a 512 B stride), leave
+       no free bank cycle. ``l2_update_ready`` then stays 0 for good and a
+       scrub of that bank cannot run.
+     - medium
+     - A write that has waited 16 cycles reserves its bank for its read and
+       write cycles, and snoops to the bank then answer RETRY. At most one
+       scrub per set is pending (interface specification, sections 6.2 and
+       6.5).
+     - +test=stride, the pipeline model
+   * - B1
+     - Clock buffers are about 1.8 times slower at SS than at FF, so -60 ps
+       built at SS reads about -33 ps at FF, and -60 ps built at FF reads about
+       -108 ps at SS. One target cannot hold 15 ps at both corners.
+     - high
+     - Each group has a target for each corner, -60 ps at SS and about -33 ps
+       at FF to start, with the SS advance at most 65 ps (specification,
+       section 8).
+     - clock tree measurement at SS and FF
+   * - B2
+     - The macro enables waited for the collision result, so the S1 path into
+       the advanced macros needed about 1.1 ns against 1.03 ns at SS. R0 in the
+       north row put the macros' clock and control pins at the die edge.
+     - high
+     - Macro address and enable come from the decoded bank bits and a
+       registered reservation alone, and a colliding snoop still reads its
+       bank. The schedule is set from the S1 and S2 slacks together, and
+       north-row macros are flipped (specification, sections 5, 7 and 8).
+     - placement timing, clock tree measurement, layout check of macro
+       orientation, +test=collide
+   * - B3
+     - Holding entries until their write gave 0.89 lookups a cycle at depth 16,
+       and a stream to one bank settled near one lookup in three cycles.
+     - medium
+     - As O5 and L5.
+     - +test=workload, +test=stride
+   * - B4
+     - The outline at 7,000 um2 of cells was wrong (it is 275 x 172 um), and
+       arrangement A fits only from 6,800 um2 of cells and left no room for the
+       east port registers.
+     - medium
+     - Figures corrected, arrangement B is the baseline, and A is allowed only
+       from 6,800 um2 of cells with a port column (specification, section 7).
+     - floorplan stage, layout check of utilization and macro placement
+   * - B5
+     - IR-drop feed points on M9 named no wire of the block, whose supply stops
+       at M7, so the drop check could not run.
+     - medium
+     - The block draws nothing on M8 and M9 and its supply pins are the M7
+       straps, which the locked limits fix as the top supply layer. The drop is
+       fed where the top's M8 straps cross them, at the pitch given in the
+       integration notes, section 5 (specification, section 9).
+     - static IR drop at sign-off
+   * - R1
+     - Another core's RFO invalidates this core's S copy, but the STATE command
+       waits in the queue while the L2 is not ready. This core's UPGRADE of the
+       line then completes, and its L2 gains M over old data and loses the
+       other core's store.
+     - high
+     - An own-core snoop is answered RETRY while any L2 command is not yet
+       accepted, and an own-core UPGRADE is answered RETRY when the directory
+       holds no valid copy (interface specification, section 5.3).
+     - +test=own, +test=cases, the message model
+   * - R2
+     - With the invalidation of line A still queued, this core reads the new
+       value of line B, written by another core after its store to A and a
+       barrier, and then reads its old copy of A.
+     - high
+     - The same own-core RETRY rule, under which each queued invalidation is
+       accepted before a later request of the core completes, and the L2
+       applies an accepted command before it uses later data (interface
+       specification, sections 5.3 and 7).
+     - the message model (two lines), +test=cases
+   * - R3
+     - After its GOOD combined response an own-core entry waits for the L2's
+       update of its line, while ``l2_update_ready`` stays 0 for that update
+       because the entry itself holds the line, so neither can move.
+     - high
+     - From its GOOD combined response the own-core entry no longer holds back
+       updates, and it is freed in the cycle the update of its line is accepted
+       (interface specification, sections 4.4 and 6.3).
+     - +test=own, +test=cases, the pipeline model
+   * - R4
+     - A combined-response write changes a line of a set in refresh, and the
+       REFRESH update for that line, stalled behind the snoop's entry, then
+       restores the state from before the change.
+     - high
+     - Snoops to a set in refresh answer RETRY, combined-response writes to it
+       wait until the refresh ends, and the L2's REFRESH updates reflect each
+       command it accepted before the REFRESH (interface specification,
+       sections 6.3, 6.6 and 7).
+     - +test=ecc, +test=cases, the pipeline model
+   * - R5
+     - With 16 write-buffer places reserved in S3 and D command places reserved
+       in S1, each held until its write is in the macro or the L2 accepts, one
+       snoop per cycle that hits and changes state found a free place only
+       about half the time.
+     - medium
+     - The write buffer and the command queue hold D + 16 places each, reserved
+       in S3 only by snoops whose combined response can use them (interface
+       specification, sections 1 and 6.4).
+     - +test=workload, +test=exhaust, +test=cases

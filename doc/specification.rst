@@ -1,0 +1,767 @@
+.. ============================================================================
+.. specification.rst - design, floorplan and clocking of snoop_agent
+.. ============================================================================
+
+==========================
+snoop_agent specification
+==========================
+
+1. Design
+=========
+
+The snoop agent answers every ring snoop on behalf of one core's L2 (1 MB, 8
+ways, 128-byte lines) from a shadow copy of the L2 tags and coherence states,
+and leaves the L2 tag pipeline undisturbed. A snoop flit can arrive in any
+cycle and is not stalled. Each one gets a partial response four cycles after it
+reaches the port, and its combined response later decides whether the agent
+passes shared-last to the requester, changes or invalidates its copy, or
+supplies the line. A supplied line is read from the L2 into a 32-line
+intervention buffer and sent on the data ring under credits. The chip carries
+sixteen instances, one for each core.
+
+The block is one flat level, ``snoop_agent``, in ASAP7 at 850 MHz on
+``clk_nest`` (1.176 ns). It is planned at about 50,000 placed standard cells
+and sixteen SRAM macros. The ports, encodings and ordering rules are fixed in
+the interface specification, which this document cites rather than repeats.
+
+1.1 States
+----------
+
+A line is invalid (I), shared (S), shared-last (SL), tagged (T) or modified (M)
+in each cache. At most one cache holds a line in M, T or SL, and that cache, or
+memory when there is none, supplies it. M and T outrank SL as supplier and S
+never supplies. The codes, the partial responses and the actions on the
+combined response are given in the interface specification, section 4.
+
+1.2 Sizes
+---------
+
+The storage of the block is summarized in the table below, with D standing for
+``INFLIGHT_DEPTH``.
+
+.. table:: Storage
+
+   ============================  ===================  =========  ====================
+   Structure                     Size                 At D = 32  Held in
+   ============================  ===================  =========  ====================
+   Shadow directory              4 banks x 256 sets   8,192      12 x 256x128 macros
+                                 x 8 ways             ways
+   Intervention buffer           32 lines of 128 B    32         4 x 128x64 macros
+   In-flight table               D entries            32         flops
+   Update queue                  16 entries           16         flops
+   Write buffer                  D + 16 places        48         flops
+   L2 command queue              D + 16 places        48         flops
+   Refresh table, scrub queue    4 sets each          4          flops
+   ============================  ===================  =========  ====================
+
+A directory way is a 34-bit tag, a 4-bit state and 7 SEC-DED check bits, 45
+bits in all. Eight ways make 360 bits, held in three 128-bit macros that are
+read together (384 bits). The directory therefore covers 1 MB / 128 B = 8,192
+lines. The intervention buffer holds 32 x 128 B = 4 KB, which is 128 words of
+256 bits addressed by slot (5 bits) and beat (2 bits), split over four macros
+of 64 bits each.
+
+1.3 The parameter INFLIGHT_DEPTH
+--------------------------------
+
+``INFLIGHT_DEPTH`` (D) is the block's one sizing parameter. Its default is 32
+and it may be set from 16 to 48. It sets the in-flight table to D entries and
+the write buffer and the L2 command queue to D + 16 places each. An in-flight
+entry is held from S1 until its combined response is processed and can be
+allocated again in that cycle, and one snoop per cycle is sustained while
+combined responses return within D cycles. The ring allows up to 32 cycles, so
+any depth from 32 up sustains the rate at all latencies the ring can give, and
+a depth of 16 only for latencies up to 16 cycles.
+
+The value is fixed after the first synthesis, as the one that comes nearest
+50,000 placed cells (section 6). The ID register reports it (interface
+specification, section 8.2).
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has three clocks, listed in the table below.
+
+.. table:: Clocks
+
+   ==========  ==========================  ========  =================================
+   Clock       Source and pin              Period    Domain
+   ==========  ==========================  ========  =================================
+   clk_nest    nest distribution, SW       1.176 ns  everything but the ring slave
+               corner
+   clk_reg     register ring, north edge   10 ns     register ring slave
+   clk_scan    tester, south edge          10 ns     every scan flop, shift mode only
+   ==========  ==========================  ========  =================================
+
+``clk_reg`` is asynchronous to ``clk_nest``. The only paths between them are
+the register crossing and the reset synchronizers of section 4.8. A clock mux
+at the root of each tree selects ``clk_scan`` while ``test_mode`` is 1. Large
+register groups with a common enable are clocked through clock gates, whose
+test enable is ``scan_en``.
+
+The uncertainty is 35 ps for setup and 8 ps for hold in both modes. On-chip
+variation is 5% on cells and nets and 10% on the SRAM macros, whose views are
+typical only.
+
+2.2 Modes
+---------
+
+The block has two modes, shown in the table below. Constraints are kept by
+mode.
+
+.. table:: Modes
+
+   =====  =========  =======  ==========================================
+   Mode   test_mode  scan_en  Clocks
+   =====  =========  =======  ==========================================
+   func   0          0        clk_nest and clk_reg
+   shift  1          1        clk_scan alone, at every scan flop
+   =====  =========  =======  ==========================================
+
+2.3 Resets
+----------
+
+Each clock domain has its own active-low reset, ``rst_nest_n`` for clk_nest and
+``rst_reg_n`` for clk_reg. Each is asserted asynchronously and released through
+a two-flop reset synchronizer. The other flops take a synchronous reset from
+that synchronizer and can all map to scan flops (the kit has no scan flop with
+an asynchronous reset). With ``test_mode`` at 1 the synchronizer is bypassed
+and the port drives the reset directly.
+
+A nest reset is core-wide, because the L2 and this core's ring-stop port state
+reset with it. It clears the tables, queues, slots and registers, and starts
+the directory initialization of section 4.6. The valid bits of stages S0 to S4
+are not reset, and a snoop that arrives during the reset still gets its partial
+response (RETRY) four cycles later. At power-up the reset must therefore last
+long enough for them to take known values (the integration notes, section 4.1).
+Clock-gate enables are forced on while the reset is asserted to let gated
+registers take it. A register ring reset clears the ring slave alone. Each
+domain's reset is synchronized into the other side of the register crossing, so
+that an access open across either reset ends without a hang. The exact
+behaviour and timing of each reset alone are given in the interface
+specification, section 9, and no port accepts a transfer while the logic behind
+it is in reset or initializing.
+
+3. Interfaces
+=============
+
+The ports lie on the block's edges by function, as summarized in the table
+below. The ports, their encodings and their order rules are in the interface
+specification, sections 2, 3 and 10.
+
+.. table:: Interfaces
+
+   ======  ==================================  ====  ============================
+   Edge    Interface                           Pins  Budget
+   ======  ==================================  ====  ============================
+   west    ring stop (snoop, combined and      485   530 ps in, 590 ps out
+           partial response, data ring)
+   east    L2 (update, command, data return)   389   470 ps in and out
+   north   register ring                       36    4.0 ns in and out on clk_reg
+   south   core_id, scan and test              39    530 ps in (core_id),
+                                                     3.0 ns on clk_scan in shift
+   SW      clk_nest, rst_nest_n                2
+   ======  ==================================  ====  ============================
+
+Delays are counted from the mean clock arrival at the registers, and minimum
+input and output delays are 0 ns. Port registers sit beside their pins. The
+time left inside the block then follows from the budgets as below.
+
+.. table:: Time inside the block at a port
+
+   ================  ===============================  ==============
+   Port group        Arithmetic                       Inside
+   ================  ===============================  ==============
+   west inputs       1,176 - 530 - 35                 611 ps
+   west outputs      1,176 - 590 - 35                 551 ps
+   east, both ways   1,176 - 470 - 35                 671 ps
+   north, clk_reg    10,000 - 4,000 - 35              5,965 ps
+   ================  ===============================  ==============
+
+Each figure is before the register's own setup or clock-to-output time. Port
+registers are not placed in a scheduled clock group (section 8).
+
+4. Units
+========
+
+Each unit is at full size from the first synthesis, with one module to a file.
+
+4.1 snoop_input
+---------------
+
+The snoop flit is registered at the west edge (S0) and decoded into ring tag,
+type, line address, bank (PA[8:7]) and set within the bank (PA[16:9]). A snoop
+whose requester core equals ``core_id`` is an own-core snoop. It is answered
+NULL but takes an in-flight entry like any other, which blocks the line until
+the L2 reports it (interface specification, section 4.4). A snoop with a
+reserved type is answered NULL and takes no entry.
+
+The S0 register's bank and set bits drive the directory macros' address and
+enable in S1. Nothing else enters that path except the registered write
+reservation of section 4.3, which keeps it short enough to meet the advanced
+macro clocks of section 8.
+
+4.2 inflight_table
+------------------
+
+The table holds D entries. An entry records the line address, ring tag, type,
+hit way and state, claimed response and buffer slot. In S1 the snoop's line
+address is compared with all live entries, update-queue entries and
+write-buffer places, and a free entry is allocated if none matches (interface
+specification, section 5.2). At D = 32 that is 96 compares of 44 bits.
+
+This compare and allocate is one cycle, a loop from the table's registers back
+to themselves. Skew cannot help it, since launch and capture are in the same
+tree. It must close by logic alone at the slow corner within 1,176 - 35 = 1,141
+ps, less clock-to-output and setup. A collision or a full table answers RETRY,
+but the snoop still reads its bank, and the macro controls do not wait for this
+result.
+
+The combined response finds its entry by ring tag. The entry is freed when the
+combined response is processed, and can be allocated again in the same cycle.
+Its directory write, if any, moves to the write buffer, which keeps blocking
+the line. An own-core entry with a GOOD combined response stays until the L2's
+update for its line is accepted. The table also keeps the high-water mark read
+in INFLIGHT_PEAK.
+
+4.3 update_queue, write buffer and bank arbitration
+---------------------------------------------------
+
+The update queue holds sixteen L2 updates (allocate, evict, state change and
+refresh). ``l2_update_ready`` is registered and rises only for an update that
+collides with no live entry, snoop in S1 or unaccepted L2 command, at most in
+every other cycle (interface specification, section 6.3).
+
+The write buffer holds the combined-response writes in D + 16 places. A place
+is reserved in S3 by each snoop whose combined response can change the
+directory, and freed when its write is in the macro (interface specification,
+section 6.4). The size covers a place's whole life at one snoop per cycle.
+Reserving in S3 rather than S1 keeps places for the snoops that need them.
+
+Every directory write is a read-modify-write of one set, because the macros
+have no write mask. The set is read in one free cycle of its bank and written
+in a later one. The bank arbiter merges queue entries and write-buffer places
+that name the same set into one read-modify-write, applied in their order of
+arrival. Combined-response writes are conditional on the way still holding the
+snoop's tag (interface specification, section 4.3).
+
+Snoops win the bank. A bank is free in any cycle in which the snoop in S1 does
+not address it, which is decided from the decoded bank bits alone. A write that
+has waited 16 cycles reserves its bank for its read and write cycles. The
+reservation is registered one cycle ahead, and a snoop to that bank in those
+cycles is answered RETRY without reading. This bounds the wait of all writes,
+updates and scrubs included, under a stream of snoops to one bank (a 512 B
+stride).
+
+The banks' capacity follows from this. With snoops spread evenly, each bank
+spends a quarter of its cycles on snoop reads and has three quarters free. Each
+write takes two of them, so a bank absorbs 3/8 of a write per cycle and the
+four banks 1.5 writes per cycle. The most that can arrive is one
+combined-response write and half an update per cycle, also 1.5, so the worst
+case leaves no margin. Beyond it, writes take bank cycles from snoops through
+the 16-cycle reservation.
+
+An update or write stays visible to the collision check until it is in the
+macro. The scrub queue (four sets, at most one scrub per set) and the refresh
+table (four sets) sit beside the arbiter. Combined-response writes to a set in
+refresh wait until the refresh ends (interface specification, section 6.6).
+
+4.4 directory_bank
+------------------
+
+Each of the four banks holds 256 sets in three ``directory_ram`` macros read
+together. The way layout and the SEC-DED code are given in the interface
+specification, section 6.1. In S2 the raw tag of each way is compared with the
+snoop's tag, and the hitting way's state is selected and ranked. The syndromes
+of all eight ways are computed beside the compare and stay off the hit path.
+
+An error in any way of the set answers RETRY, because a flipped bit can hide a
+hit. Each error is counted and its set is logged in ECC_LAST_SET. A correctable
+error schedules a scrub of the set. An uncorrectable error or an unused state
+code puts the set into refresh, which sends the L2 a REFRESH command and
+answers RETRY until the L2 has rewritten all eight ways (interface
+specification, sections 6.5 and 6.6).
+
+A read-modify-write encodes afresh only the way it changes. Other ways with a
+single error are written corrected, and ways with an uncorrectable error or an
+unused code are written back exactly as read, so that a bad tag never gains
+good check bits. The INJECT registers flip chosen bits of the next directory
+write, which lets the testbench inject errors through the ports.
+
+4.5 response_unit
+-----------------
+
+In S3 the unit merges the retry causes with the ranked hit, in the priority of
+the interface specification, section 5.3, and encodes the partial response. In
+the same stage it reserves what the combined response may need: a buffer slot
+for a supplier claim, a write-buffer place for a state change and a
+command-queue place for an L2 command. A snoop that cannot reserve all it needs
+reserves nothing and is answered RETRY. Misses and shared hits need no slot and
+are not retried for lack of one. The partial response is registered at the west
+edge for S4.
+
+When the combined response arrives, the unit passes shared-last to the
+requester, downgrades, invalidates or starts an intervention, as the interface
+specification, section 4.3, gives. It moves the directory write into its place
+and the command into the queue, and frees whatever the combined response does
+not use. The retry and lookup counters are fed from this unit.
+
+4.6 Initialization
+------------------
+
+After ``rst_nest_n`` is released, all sets of the four banks is written
+invalid, with the banks in parallel, which takes 256 cycles. An all-zero way is
+a valid invalid way under the SEC-DED code, and the initialization writes
+zeros. Until it ends, snoops answer RETRY (counted in RETRY_INIT),
+``l2_update_ready`` stays 0 and register accesses answer status 1. The exact
+cycles are given in the interface specification, section 9.1.
+
+4.7 intervention_unit
+---------------------
+
+The unit holds 32 line slots in four ``buffer_ram`` two-port macros, each
+addressed by slot and beat and holding 64 bits of a beat. It sends the L2 its
+commands (SUPPLY, STATE and REFRESH) from a queue of D + 16 places, in the
+order their combined responses or errors were processed. A place is reserved in
+S3 and freed when the L2 accepts the command. A burst of invalidations
+therefore cannot overflow the queue while the L2 is not ready.
+
+The unit keeps the order of the SUPPLY commands, steers each returning beat
+into the slot of the oldest unanswered one, and sends each complete line on the
+data ring one beat per cycle while credits remain. A slot is freed after the
+line's last beat is sent, or when the combined response does not choose this
+agent as supplier. Credits and the order of lines on the data ring are given in
+the interface specification, section 3.6.
+
+4.8 register_ring_slave and control_registers
+---------------------------------------------
+
+The ring slave runs on clk_reg. It forwards ring words two cycles later and
+takes off the requests addressed to this core. An access crosses to
+``control_registers`` on clk_nest by a four-phase handshake of request and
+acknowledge levels, each through a two-flop synchronizer. Address, write flag
+and data are held stable while the request is raised, and the held registers
+are not reset. The frame format and the register map are given in the interface
+specification, section 8.
+
+The signals that cross between the domains are listed in the table below.
+
+.. table:: Clock-domain crossings
+
+   ============================  =================  =============================
+   Signal                        Direction          Scheme
+   ============================  =================  =============================
+   access request                clk_reg to nest    level, two-flop synchronizer
+   address, write flag, data     clk_reg to nest    held while request is raised
+   access acknowledge            nest to clk_reg    level, two-flop synchronizer
+   read data, status             nest to clk_reg    held while acknowledge is
+                                                    raised
+   nest reset                    nest to clk_reg    two-flop synchronizer
+   register ring reset           clk_reg to nest    two-flop synchronizer
+   ============================  =================  =============================
+
+Paths between the two clocks are bounded to one nest period, and a held word
+then settles before the synchronized level that qualifies it. The slave answers
+status 1 while the nest side is in reset or initializing.
+
+4.9 Wrappers
+------------
+
+The kit cells and macros that the RTL names stand behind wrappers, as listed in
+the table below.
+
+.. table:: Wrappers
+
+   ===============  ============================  =================================
+   Wrapper          Kit cell or macro             Used for
+   ===============  ============================  =================================
+   directory_ram    fakeram_256x128               directory, 12 instances
+   buffer_ram       fakeregfile_128x64            intervention buffer, 4 instances
+   clock_gate       integrated clock gate         gated register groups
+   clock_mux        clock multiplexer             clk_scan selection at each root
+   sync_cell        two flops                     crossing levels
+   reset_sync       two flops, asynchronous       reset synchronizers
+                    clear
+   ===============  ============================  =================================
+
+5. Snoop pipeline
+=================
+
+A snoop passes five stages, counted from the cycle in which its flit is on the
+port (cycle 0). The work and its place on the die are given in the table below.
+
+.. table:: Pipeline
+
+   =====  =====  ==================================================  ====================
+   Stage  Cycle  Work                                                Place
+   =====  =====  ==================================================  ====================
+   S0     0      flit captured                                       west edge
+   S1     1      decode, macro address and enable, collision check   west edge to macro
+                 and allocation in parallel                          pins, centre
+   S2     2      macro read, raw 8-way compare, state select and     bank channels
+                 rank, ECC syndromes
+   S3     3      retry merge, response encode, reservations, entry   centre to west edge
+                 update
+   S4     4      partial response on the port                        west edge
+   =====  =====  ==================================================  ====================
+
+The ring allows five cycles, and one stage is kept in reserve for a wire stage
+that placement may need. A snoop in S1 sees the entry allocated one cycle
+earlier. A combined response cannot arrive before its partial response has
+left, since the ring returns it at least five cycles after the flit.
+
+The stages that touch the macros carry the clock schedule of section 8. With
+the directory macros clocked 60 ps early at the slow corner, the budgets are as
+below.
+
+.. table:: Stage budgets at the slow corner
+
+   ===========================  ==================================  =========
+   Path                         Arithmetic                          Budget
+   ===========================  ==================================  =========
+   S1 in-flight loop            1,176 - 35                          1,141 ps
+   S1 into the macros           1,176 - 35 - 60 - 50 (macro setup)  1,031 ps
+   S2 out of the macros         1,176 - 35 + 60 - 218 (access)      983 ps
+   ===========================  ==================================  =========
+
+The S1 budgets are before the launching register's clock-to-output, and the
+loop's also before its setup. The S2 budget is before the capturing register's
+setup. The macro setup and access times come from the macros' typical-only
+views, so the last two figures are estimates, and the 10% variation on the
+macros takes about 22 ps more from S2 at sign-off.
+
+6. Size
+=======
+
+The estimate below is for the first synthesis at D = 32, before clock tree and
+repair buffers. It starts from the first estimate, made when the write buffer
+had 16 places and the command queue 32, and adds the places they gained when
+both grew to D + 16. It will be replaced by the figures of the first synthesis.
+
+.. table:: Estimate at D = 32
+
+   =================================================  ======  ======
+   Unit                                               Flops   Cells
+   =================================================  ======  ======
+   inflight_table, 32 entries                         2,600   8,000
+   update_queue (16) and write buffer (48)            3,800   11,600
+   directory_bank, four                               800     12,000
+   response_unit and snoop_input                      600     3,000
+   intervention_unit with the command queue (48)      4,300   8,400
+   ring slave, registers and wrappers                 700     2,500
+   Total                                              12,800  45,500
+   =================================================  ======  ======
+
+Each of the 32 added write-buffer places holds about 53 bits (line address,
+way, state and valid) and costs about 175 cells with its compare and merge
+logic, which adds 1,700 flops and 5,600 cells. Each of the 16 added command
+places holds a 64-bit command and a 12-bit ring tag, 76 bits and about 150
+cells with the read selection, which adds 1,200 flops and 2,400 cells.
+
+Repair, hold and clock buffers are expected to add about 30% by placement,
+which puts D = 32 near 45,500 x 1.3 = 59,000 placed cells. Each 16 of depth
+moves about 9,200 cells before placement (4,000 in the in-flight table, 2,800
+in the write buffer and 2,400 in the command queue), or 12,000 placed. By this
+estimate D = 16 gives about 47,000 placed cells and the depth nearest 50,000 is
+about 20, at which one snoop per cycle holds only for combined responses within
+20 cycles. The depth is chosen from the measured count of the first synthesis,
+and a depth below 32 is recorded with the combined-response latency up to which
+it sustains the rate.
+
+The cell area follows from the kit's cells. A scan flop (SDFHx1) is 1.35 x 0.27
+um = 0.3645 um2, so 12,800 flops take 4,670 um2. The other 46,000 placed cells
+at an average of 0.06 to 0.08 um2 take 2,800 to 3,700 um2, which gives 7,400 to
+8,400 um2 in all. The same rule gives 6,000 to 6,700 um2 for the first
+estimate's 49,000 cells, inside the range of 5,500 to 7,000 um2 that the
+floorplan was first drawn for.
+
+SLVT cells may be at most 32% of the cells, and LVT is unrestricted.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The core is sized from the cell area at 53% starting utilization (cells and
+macros over the core) and a ratio of 1.6:1, long east-west. The outline is set
+from the first synthesis and frozen at RTL freeze. The macro area is
+
+   12 x 16.72 x 84.0 + 4 x 8.36 x 33.6 = 16,853.8 + 1,123.6 = 17,977.3 um2.
+
+The core area is (17,977.3 + cell area) / 0.53, its height is the square root
+of area / 1.6, and its width is 1.6 times the height. The table below gives the
+core for the first range of cell area and for the estimate of section 6.
+
+.. table:: Core size at 53% and 1.6:1
+
+   =========  ===========  =========  ===============  ===========  ==========
+   Cell area  With macros  Core area  Core W x H       Logic band   Row spare
+   =========  ===========  =========  ===============  ===========  ==========
+   5,500      23,477       44,297     266.2 x 166.4    82.4         5.6
+   7,000      24,977       47,127     274.6 x 171.6    87.6         14.0
+   7,400      25,377       47,882     276.8 x 173.0    89.0         16.2
+   8,400      26,377       49,769     282.2 x 176.4    92.4         21.6
+   =========  ===========  =========  ===============  ===========  ==========
+
+Areas are in um2 and lengths in um. The logic band is the core height less the
+84.0 um macro row, and the row spare is the core width less the 260.6 um that
+the directory macros and their channels take. The macros fill 36% to 41% of the
+core, so the cells outside them start at 21% to 26% of the area left.
+
+7.2 Arrangement B
+-----------------
+
+The twelve directory macros stand upright along the north core edge as six
+mirrored pairs. Each pair's pins face a common channel of 10 um, so a pair is
+16.72 + 10 + 16.72 = 43.44 um wide and the row is 6 x 43.44 = 260.64 um, which
+fits the narrowest core (266.2 um) with the keep-outs inside the channels. The
+spare width is divided between the pairs. The channels hold the compare, ECC
+and write-merge logic of their banks, with taps of their own, because rows
+under 14 um wide beside a macro get no taps from the stock tap insertion.
+
+The macro's signal pins lie along one long side on M4, which runs east-west. In
+R0 that is the west side, with the clock, enable and address pins in its top 6
+um and the read data at the bottom. A north-row macro is flipped so that its
+clock and control pins face the logic band, as given below.
+
+.. table:: Directory macro orientation
+
+   ==================  ===========  =================================
+   Macro of a pair     Orientation  Pins
+   ==================  ===========  =================================
+   west                R180         east side, control at the bottom
+   east                MX           west side, control at the bottom
+   ==================  ===========  =================================
+
+The logic band south of the macros holds everything else. From the west edge
+inwards lie the ring port registers, the response unit and the in-flight table
+with the compare arrays of the update queue and write buffer beside it, and the
+four intervention buffer macros near the data ring outputs. The L2 port
+registers sit at the east edge.
+
+Arrangement A (two rows of six macros in the east half, with a column for the
+L2 port registers at the east edge) needs a core height of 171 um and is
+allowed only from 6,800 um2 of cells. The estimate of section 6 lies above
+that, but arrangement B stays the baseline. The choice, channel widths and
+keep-outs are fixed at the first floorplan and recorded with their numbers.
+
+7.3 Pins
+--------
+
+Pins follow the edges of section 3. West and east pins use M4 and M6, north and
+south pins use M5 and M7, and ``clk_nest`` and ``rst_nest_n`` enter at the
+south-west corner. At the smallest outline the 485 west pins fit in the logic
+band's 82.4 um of edge alone, at one pin every 0.34 um on each of the two
+layers (7 M4 tracks or 5 M6 tracks). The 389 east pins need one every 0.42 um.
+The north pins lie over the macro row and reach the ring slave on M5 and M7,
+which the macros do not block.
+
+8. Clock tree and skew schedule
+===============================
+
+8.1 Reasoning
+-------------
+
+The clock enters at the south-west corner, while the directory macros and their
+compare logic fill the north band across the whole width. A balanced tree would
+clock them late, and they are exactly the elements whose read cycle (access,
+wire to the channel and 8-way compare) needs an early clock. The register tree
+is therefore balanced and the directory macros are clocked early as a scheduled
+group.
+
+The advance moves time from S1 to S2. The read stage S2 gains what the macro
+clocks are advanced, and the S1 paths into the macros lose the same amount. For
+that reason the macro address and enable come from registers with little logic
+after them (section 4.1). The in-flight loop starts and ends in the balanced
+tree and gains nothing from skew.
+
+Nominal is the mean clock arrival of the flops outside the schedule. Clock
+buffers are about 1.8 times slower at SS than at FF, so an advance built from
+buffer delay shrinks at FF. A single target would fail the 15 ps window at one
+corner or the other. Built at SS, -60 ps reads about -33 ps at FF, and built at
+FF it reads about -108 ps at SS. Each group therefore has a target for each
+corner and is measured at that corner.
+
+The starting targets are -60 ps at SS and -60 / 1.8 = -33 ps at FF. The trial
+netlist sets the final targets from the S1 and S2 slacks together, with the SS
+advance at most 65 ps. That is about 36 ps at FF, and even at the edge of its
+15 ps window the group stays within 80 ps of nominal, inside the 100 ps bound
+at both corners.
+
+8.2 Schedule
+------------
+
+The schedule has one group. The table below lists it with the unscheduled
+sinks, their targets and the path that needs each.
+
+.. table:: Skew schedule
+
+   ================  =======================  ======  ======  ===============================  ===================
+   Group             Sinks                    SS      FF      Path that needs it               Implemented arrival
+   ================  =======================  ======  ======  ===============================  ===================
+   directory_macros  clock pins of the 12     -60 ps  -33 ps  S2 read, from macro access and   not yet measured
+                     directory macros                         wire to the channel through the
+                                                              8-way compare and syndromes
+   (balanced)        every flop, the 4        0       0       S1 in-flight loop and every      not yet measured
+                     buffer macros, port                      port path, which skew cannot
+                     registers                                help
+   ================  =======================  ======  ======  ===============================  ===================
+
+The buffer macros stay at nominal unless a read path shows a need, and port
+registers are not in a scheduled group. The arrivals are measured by the
+project's own script after the clock tree, at each corner.
+
+8.3 Targets and hold
+--------------------
+
+Insertion delay is at most 350 ps to any sink. Skew among the flops outside the
+schedule is at most 80 ps, each scheduled group lies within 15 ps of its target
+at each corner, and no target is more than 100 ps from nominal. The clock is
+routed on M5 to M7 with double width and spacing on the trunks.
+
+An advanced macro clock captures the macro inputs earlier, which relieves their
+hold check, and takes hold margin only from paths that the macros launch, which
+have about 218 ps of access time. The macro inputs still need 50 ps of hold. At
+FF, with the -33 ps advance and 8 ps of uncertainty, a path into a macro needs
+50 + 8 - 33 = 25 ps of clock-to-output and wire, against 58 ps without the
+advance. Hold buffers are expected there and on short flop-to-flop and scan
+shift paths at the fast corner. Their share is measured at the fast corner
+against 10% of the standard-cell area.
+
+9. Power
+========
+
+The grid uses M1 to M7 only. Rails run on M1 and M2 along the rows. Straps run
+on M5 and M6 over cells and macros, with M5 meeting the macros' M4 supply pins,
+and on M7, whose straps are the block's supply pins. M8 and M9 belong to the
+top, which carries its power on them over the block. The block draws nothing
+there and signal routing stays on M1 to M7.
+
+Static IR drop is analysed with the feed points on the M7 pins where the top's
+M8 straps cross them, at the M8 pitch that the integration notes, section 5,
+assume for the top. The SRAMs have no characterized power, and the macros are
+taken at estimated powers, as below.
+
+.. table:: Macro power
+
+   ==================  =====  ===========  =========  ================
+   Macro               Count  Each         Total      At 0.7 V
+   ==================  =====  ===========  =========  ================
+   fakeram_256x128     12     3.0 mW       36.0 mW    51.4 mA
+   fakeregfile_128x64  4      1.2 mW       4.8 mW     6.9 mA
+   Macro field                             40.8 mW    58.3 mA
+   ==================  =====  ===========  =========  ================
+
+One directory macro draws 4.3 mA, and the M5 strap pitch over the macros is
+sized for the field's 58 mA. The standard-cell power comes from the activity of
+the sustained workload run (section 11). The limit is 3% of the supply on each
+rail, 21 mV at 0.7 V. The block's drop is counted from its M7 pins, and the
+top's drop to those pins adds to it.
+
+10. Test
+========
+
+All flops are scan flops except the reset synchronizers, whose asynchronous
+clear has no scan equivalent in the kit. The flops are swapped for their scan
+versions after the floorplan, and sixteen chains are stitched by location after
+the first global placement. Fifteen balanced chains hold the clk_nest flops and
+one holds the clk_reg flops. No chain ends on a synchronizer's first stage. The
+kit's scan flop has only an inverted output, and the value shifted through a
+chain inverts at each stage. The scan shift simulation allows for it.
+
+In shift mode ``test_mode`` selects ``clk_scan`` at both clock roots, the reset
+synchronizers are bypassed, and ``scan_en`` holds the clock gates open through
+its test enable. ``scan_en`` is buffered as a tree. The scan ports are
+``scan_in[15:0]`` and ``scan_out[15:0]`` on the south edge, with 3.0 ns of
+input and output delay on clk_scan.
+
+11. Verification
+================
+
+11.1 Reference model
+--------------------
+
+A reference model, written from the interface specification alone before the
+RTL, holds the agent's architectural state: directory contents by set and way,
+live transactions, expected L2 commands and expected data beats. It predicts
+every partial response, directory-visible effect, L2 command and data ring
+beat.
+
+11.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from the interface
+specification by an engineer other than the RTL's authors. It checks each
+partial response four cycles after its flit, in order, against the model, and
+allows RETRY only where the interface specification allows one for that snoop.
+The runs are listed in the table below, and ``make sim`` runs each of them in
+Verilator and in the simulator.
+
+.. table:: Testbench runs
+
+   ========================  ==========================================================
+   Run                       Exercises
+   ========================  ==========================================================
+   +test=workload            one snoop per cycle from other cores to distinct lines,
+                             combined responses up to 32 cycles, updates and
+                             interventions alongside, prints FIGURE lookups_per_cycle
+   +test=collide             snoops, writes and updates meeting on one line, and entry
+                             reuse in the cycle of a combined response
+   +test=stride              a 512 B stride to one bank with updates pending
+   +test=ecc                 single and double errors injected through the registers,
+                             scrub, refresh, unused state codes and the counters
+   +test=exhaust             slots, write-buffer and command places and credits used up
+                             with the L2 not ready, then recovery
+   +test=own                 own-core requests racing other cores' snoops
+   +test=reset_nest          nest reset alone in mid-traffic, then a snoop and an
+                             update in the first cycle allowed
+   +test=reset_reg           register ring reset alone in mid-traffic, and accesses
+                             across both resets
+   +test=cases               the directed scenarios of the design review and of the
+                             protocol models' counterexamples
+   +test=random +seed=1      constrained-random mix checked against the model
+   +test=random +seed=2      the same with another seed
+   ========================  ==========================================================
+
+The sustained workload must measure at least 1.0 lookups per cycle, and its
+activity gives the standard-cell power of section 9.
+
+11.3 Protocol models
+--------------------
+
+The coherence protocol and the pipeline that reads and writes its state are
+model-checked in Murphi, by ``make model`` outside CI. The message model holds
+several cores, the ring and two lines, with all states, types, partial and
+combined responses, and each core's L2 with its promises and a queue of
+commands that a non-ready L2 holds back. A message that a state does not expect
+is an error. It checks that a line has at most one M or T owner and at most one
+supplier, that data values are right, that a core never reads an older value of
+one line after a newer value of another written later through a barrier, and
+that nothing deadlocks. The pipeline model follows S0 to S4 cycle by cycle with
+the in-flight table, update queue, write buffer, command queue and bank
+arbitration, at the smallest sizes at which requests collide, with only the
+stalls and bypasses that the interface specification states.
+
+Each rule that the second review of the plan added can be switched off in the
+models, and ``make model-counterexamples`` expects each such variant to fail.
+Each counterexample is also a directed scenario of +test=cases. What each model
+leaves out is recorded beside the models.
+
+11.4 Sign-off
+-------------
+
+Sign-off is the ``signoff`` command, configured in signoff/snoop_agent.toml on
+top of the locked limits. CI runs the command's lock, design and bench checks
+and its early check of the placed design, and the flow through global placement
+with an equivalence check of that netlist against the RTL. ``make signoff``
+rebuilds the block to GDS and runs all checks at the slow and fast corners in
+both modes. The project's own scripts measure what the command does not:
+insertion delay, skew, the schedule of section 8, the hold-buffer share, the
+SLVT share and the utilization. They also run a scan shift simulation through
+every chain and a four-state simulation in which no control output is unknown
+after reset. Each miss stands in signoff/pending with its figure until it is
+met.
