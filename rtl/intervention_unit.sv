@@ -1,0 +1,488 @@
+// ==============================================================================
+// intervention_unit.sv - L2 command queue and intervention buffer
+// ==============================================================================
+
+module intervention_unit
+  import snoop_agent_pkg::*;
+#(
+  parameter int INFLIGHT_DEPTH = 32
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic [3:0]   core_id,
+  input  logic [7:0]   credit_init,
+
+  output logic         slot_free,
+  output logic [4:0]   slot_next,
+  input  logic         slot_take,
+  output logic         place_free,
+  input  logic         place_take,
+
+  input  logic         slot_release,
+  input  logic [4:0]   slot_release_id,
+  input  logic         place_release,
+  input  logic         cmd_push,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]  cmd_word,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [11:0]  cmd_ring_tag,
+  output logic         cmd_pending,
+
+  input  logic [43:0]  probe_line,
+  output logic         probe_hit,
+
+  output logic         l2_intervene_valid,
+  output logic [63:0]  l2_intervene,
+  input  logic         l2_intervene_ready,
+  input  logic         l2_data_valid,
+  input  logic [255:0] l2_data,
+
+  output logic         ring_data_valid,
+  output logic [287:0] ring_data_beat,
+  input  logic         ring_data_credit,
+  output logic         line_sent
+);
+
+  // ============================================================================
+  // Sizes and command fields
+  // ============================================================================
+
+  localparam int PLACES      = INFLIGHT_DEPTH + 16;
+  localparam int STORE_DEPTH = PLACES - 1;
+  localparam int COUNT_BITS  = $clog2(PLACES + 1);
+  localparam int SLOTS       = 32;
+
+  // L2 command without its reserved bits 63:58
+  typedef struct packed {
+    logic [4:0]  slot;
+    logic [3:0]  state;
+    logic [33:0] tag;
+    logic [2:0]  way;
+    logic [9:0]  set;
+    logic [1:0]  kind;
+  } command_t;
+
+  localparam int WORD_BITS = $bits(command_t);
+
+  command_t pushed_command;
+
+  assign pushed_command = cmd_word[WORD_BITS-1:0];
+
+  // ============================================================================
+  // Buffer slots
+  // ============================================================================
+
+  logic [SLOTS-1:0] slot_free_mask;
+  logic [SLOTS-1:0] slot_first_free;
+  logic [SLOTS-1:0] slot_taken_mask;
+  logic [SLOTS-1:0] slot_released_mask;
+  logic [SLOTS-1:0] slot_sent_mask;
+  logic             output_last;
+  logic             output_valid;
+  logic [4:0]       output_slot;
+
+  // Lowest free slot, one-hot
+  assign slot_first_free = slot_free_mask & (~slot_free_mask + SLOTS'(1));
+
+  always_comb begin
+    slot_next = '0;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (slot_first_free[index]) begin
+        slot_next = slot_next | 5'(index);
+      end
+    end
+  end
+
+  assign slot_free = |slot_free_mask;
+
+  assign slot_taken_mask = slot_take ? slot_first_free : '0;
+  assign slot_released_mask = slot_release ? (SLOTS'(1) << slot_release_id) : '0;
+  assign slot_sent_mask = (output_valid && output_last) ? (SLOTS'(1) << output_slot) : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_free_mask <= '1;
+    end else begin
+      slot_free_mask <= (slot_free_mask & ~slot_taken_mask) | slot_released_mask | slot_sent_mask;
+    end
+  end
+
+  // ============================================================================
+  // Command-queue places
+  // ============================================================================
+
+  logic [COUNT_BITS-1:0] places_left;
+  logic                  command_accept;
+  logic                  places_left_zero;
+  logic                  places_left_one;
+  logic                  places_balanced;
+  logic                  places_down_one;
+
+  assign places_left_zero = (places_left == COUNT_BITS'(0));
+  assign places_left_one  = (places_left == COUNT_BITS'(1));
+
+  // Returns and takes are decided late in the cycle, so the empty test is
+  // formed from registered compares rather than from the new count
+  assign places_balanced = (place_release || command_accept) == place_take && !(place_release && command_accept);
+  assign places_down_one = place_take && !place_release && !command_accept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      places_left <= COUNT_BITS'(PLACES);
+      place_free <= 1'b1;
+    end else begin
+      places_left <= places_left + COUNT_BITS'(place_release) + COUNT_BITS'(command_accept) - COUNT_BITS'(place_take);
+      place_free <= !((places_left_zero && places_balanced) || (places_left_one && places_down_one));
+    end
+  end
+
+  // ============================================================================
+  // Command queue
+  // ============================================================================
+
+  // The head register drives the L2 port, with a ring of STORE_DEPTH entries
+  // and one-hot pointers behind it. The head is only empty when the ring is.
+  command_t               store_word [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0] store_valid;
+  logic [STORE_DEPTH-1:0] store_write_pointer;
+  logic [STORE_DEPTH-1:0] store_read_pointer;
+  logic [STORE_DEPTH-1:0] store_clock;
+  command_t               store_head_word;
+  logic                   store_empty;
+  logic                   head_valid;
+  command_t               head_word;
+  logic                   head_open;
+  logic                   head_from_store;
+  logic                   head_from_push;
+  logic                   push_to_store;
+
+  assign command_accept  = head_valid && l2_intervene_ready;
+  assign head_open       = !head_valid || l2_intervene_ready;
+  assign store_empty     = !(|store_valid);
+  assign head_from_store = head_open && !store_empty;
+  assign head_from_push  = head_open && store_empty && cmd_push;
+  assign push_to_store   = cmd_push && !head_from_push;
+
+  always_comb begin
+    store_head_word = '0;
+    for (int index = 0; index < STORE_DEPTH; index++) begin
+      store_head_word = store_head_word | (store_word[index] & {WORD_BITS{store_read_pointer[index]}});
+    end
+  end
+
+  // Every push is written at the write pointer, so the clock enables do not
+  // wait for the L2's ready. The valid bit alone says whether it was kept.
+  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_store
+    clock_gate store_gate (
+      .clk         (clk),
+      .enable      (cmd_push && store_write_pointer[index]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clock[index])
+    );
+
+    command_t word;
+
+    always_ff @(posedge store_clock[index]) begin
+      word <= pushed_command;
+    end
+
+    assign store_word[index] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      store_valid <= '0;
+      store_write_pointer <= STORE_DEPTH'(1);
+      store_read_pointer <= STORE_DEPTH'(1);
+    end else begin
+      store_valid <= (store_valid & ~(head_from_store ? store_read_pointer : '0))
+                   | (push_to_store ? store_write_pointer : '0);
+      if (push_to_store) begin
+        store_write_pointer <= {store_write_pointer[STORE_DEPTH-2:0], store_write_pointer[STORE_DEPTH-1]};
+      end
+      if (head_from_store) begin
+        store_read_pointer <= {store_read_pointer[STORE_DEPTH-2:0], store_read_pointer[STORE_DEPTH-1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (head_open) begin
+      head_valid <= head_from_store || head_from_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_store) begin
+      head_word <= store_head_word;
+    end else if (head_from_push) begin
+      head_word <= pushed_command;
+    end
+  end
+
+  assign l2_intervene_valid = head_valid && !reset;
+  assign l2_intervene = {{(64 - WORD_BITS){1'b0}}, head_word};
+  assign cmd_pending = head_valid;
+
+  // ============================================================================
+  // Probe of unaccepted SUPPLY and STATE commands
+  // ============================================================================
+
+  function automatic logic names_line(logic [1:0] kind);
+    return (kind == COMMAND_SUPPLY) || (kind == COMMAND_STATE);
+  endfunction
+
+  logic [STORE_DEPTH-1:0] store_probe_match;
+  logic                   head_probe_match;
+
+  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_probe
+    assign store_probe_match[index] = store_valid[index]
+                                    && names_line(store_word[index].kind)
+                                    && ({store_word[index].tag, store_word[index].set} == probe_line);
+  end
+
+  assign head_probe_match = head_valid && names_line(head_word.kind) && ({head_word.tag, head_word.set} == probe_line);
+  assign probe_hit = head_probe_match || (|store_probe_match);
+
+  // ============================================================================
+  // Ring tags of supplied lines
+  // ============================================================================
+
+  logic [11:0]      slot_tag [SLOTS];
+  logic [SLOTS-1:0] slot_tag_clock;
+  logic             supply_push;
+
+  assign supply_push = cmd_push && (pushed_command.kind == COMMAND_SUPPLY);
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_tag
+    clock_gate slot_tag_gate (
+      .clk         (clk),
+      .enable      (supply_push && (pushed_command.slot == 5'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_tag_clock[slot])
+    );
+
+    logic [11:0] tag;
+
+    always_ff @(posedge slot_tag_clock[slot]) begin
+      tag <= cmd_ring_tag;
+    end
+
+    assign slot_tag[slot] = tag;
+  end
+
+  // ============================================================================
+  // Order of accepted SUPPLY commands
+  // ============================================================================
+
+  logic [4:0] order_slot [SLOTS];
+  logic [5:0] order_write;
+  logic [5:0] order_read;
+  logic       order_push;
+  logic [4:0] order_push_slot;
+  logic       order_pop;
+  logic       order_empty;
+  logic [4:0] order_head_slot;
+
+  // The accept is registered before it enters the order, which keeps the
+  // L2's ready off the FIFO's write decode. The first beat of that SUPPLY
+  // is written two cycles after the accept at the earliest, when the
+  // entry is there.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_push <= 1'b0;
+    end else begin
+      order_push <= command_accept && (head_word.kind == COMMAND_SUPPLY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_push_slot <= head_word.slot;
+  end
+
+  assign order_empty = (order_write == order_read);
+  assign order_head_slot = order_slot[order_read[4:0]];
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_slot[order_write[4:0]] <= order_push_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_write <= '0;
+      order_read <= '0;
+    end else begin
+      if (order_push) begin
+        order_write <= order_write + 6'd1;
+      end
+      if (order_pop) begin
+        order_read <= order_read + 6'd1;
+      end
+    end
+  end
+
+  // ============================================================================
+  // L2 data into the buffer
+  // ============================================================================
+
+  // Beats are registered at the east edge and written on the next cycle
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic         beat_clock;
+  logic         beat_write;
+  logic [1:0]   fill_beat;
+
+  clock_gate beat_gate (
+    .clk         (clk),
+    .enable      (l2_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= l2_data;
+  end
+
+  // A beat with no SUPPLY outstanding breaks the L2's promise and is dropped
+  assign beat_write = beat_valid && !order_empty;
+  assign order_pop = beat_write && (fill_beat == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      fill_beat <= 2'd0;
+    end else begin
+      beat_valid <= l2_data_valid;
+      if (beat_write) begin
+        fill_beat <= fill_beat + 2'd1;
+      end
+    end
+  end
+
+  // ============================================================================
+  // Lines ready to send, in order of their last beat
+  // ============================================================================
+
+  logic [4:0] ready_slot [SLOTS];
+  logic [5:0] ready_write;
+  logic [5:0] ready_read;
+  logic       ready_empty;
+  logic [4:0] send_slot;
+  logic       send_pop;
+
+  assign ready_empty = (ready_write == ready_read);
+  assign send_slot = ready_slot[ready_read[4:0]];
+
+  always_ff @(posedge clk) begin
+    if (order_pop) begin
+      ready_slot[ready_write[4:0]] <= order_head_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_write <= '0;
+      ready_read <= '0;
+    end else begin
+      if (order_pop) begin
+        ready_write <= ready_write + 6'd1;
+      end
+      if (send_pop) begin
+        ready_read <= ready_read + 6'd1;
+      end
+    end
+  end
+
+  // ============================================================================
+  // Data ring sender
+  // ============================================================================
+
+  logic [7:0]   credit_count;
+  logic         send_issue;
+  logic [1:0]   send_beat;
+  logic         read_valid;
+  logic [4:0]   read_slot;
+  logic [1:0]   read_beat;
+  logic [255:0] read_data;
+  logic [31:0]  read_header;
+  logic [11:0]  read_tag;
+  logic         output_clock;
+
+  // A beat's credit is taken when its read is issued, two cycles before
+  // it is on the port
+  assign send_issue = !ready_empty && (credit_count != 8'd0);
+  assign send_pop = send_issue && (send_beat == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_count <= credit_init;
+    end else begin
+      credit_count <= credit_count + 8'(ring_data_credit) - 8'(send_issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_beat <= 2'd0;
+      read_valid <= 1'b0;
+    end else begin
+      if (send_issue) begin
+        send_beat <= send_beat + 2'd1;
+      end
+      read_valid <= send_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_issue) begin
+      read_slot <= send_slot;
+      read_beat <= send_beat;
+    end
+  end
+
+  // Four macros side by side, each holding 64 bits of every beat
+  for (genvar part = 0; part < 4; part++) begin : g_buffer
+    buffer_ram buffer (
+      .clk           (clk),
+      .write_enable  (beat_write),
+      .write_address ({order_head_slot, fill_beat}),
+      .write_data    (beat_data[64 * part +: 64]),
+      .read_enable   (send_issue),
+      .read_address  ({send_slot, send_beat}),
+      .read_data     (read_data[64 * part +: 64])
+    );
+  end
+
+  assign read_tag = slot_tag[read_slot];
+  assign read_header = {10'd0, core_id, read_beat, read_tag[11:8], read_tag};
+
+  clock_gate output_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    ring_data_beat <= {read_data, read_header};
+    output_slot <= read_slot;
+    output_last <= (read_beat == 2'd3);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_valid <= 1'b0;
+    end else begin
+      output_valid <= read_valid;
+    end
+  end
+
+  assign ring_data_valid = output_valid && !reset;
+  assign line_sent = output_valid && output_last && !reset;
+
+endmodule
