@@ -1,0 +1,42 @@
+# ==============================================================================
+# tools.mk - team tool commands and their fixed options
+# ==============================================================================
+
+THREADS ?= 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT) threads $(THREADS)
+SYNTH_VERSION  = $(shell $(SYNTH) --version)
+
+# ------------------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------------------
+
+# The router takes OpenROAD's command line and Tcl.
+PNR           := laypnr
+PNR_FLAGS     := -no_init -no_splash -exit -threads $(THREADS)
+PNR_RUN        = $(PNR) $(PNR_FLAGS)
+PNR_VERSION    = $(shell $(PNR) --version)
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM           := poppy
+SIM_THREADS   ?= 4
+SIM_RUN        = $(SIM) sim --threads $(SIM_THREADS)
+SIM_VERILATE   = $(SIM) verilate
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIV         := eqcheck
+EQUIV_JOB     := tools/eqcheck_job.py
+EQUIV_RUN      = $(EQUIV) --config
+EQUIV_VERSION  = $(shell $(EQUIV) --version)
