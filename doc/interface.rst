@@ -133,7 +133,7 @@ The transaction types are coded as in the table below.
    ====  =========  ===========================================================
 
 Any other code is reserved. A snoop with a reserved type is answered NULL,
-takes no entry and changes nothing.
+takes no entry, does not read its bank and changes nothing.
 
 3.2 Partial response
 --------------------
@@ -384,8 +384,10 @@ In S1 the snoop's line address is compared with every live in-flight entry,
 every update-queue entry and every write-buffer place. A snoop that finds its
 line there, or finds the table full, is answered RETRY and takes no entry. An
 entry allocated by a snoop in S1 in cycle n is seen by a snoop in S1 in cycle
-n + 1. An entry freed by a combined response in cycle n can be allocated in S1
-in the same cycle. Entries, queue entries and places stay visible to the check
+n + 1. A combined response on the port in cycle c frees its entry at the end of
+cycle c + 1, and a snoop in S1 in cycle c + 1 (on the port in cycle c) can
+take that entry. A snoop to the same line in S1 in cycle c + 1 still
+collides. Entries, queue entries and places stay visible to the check
 until their write is in the macro. A snoop that is answered RETRY for any
 cause in S3 frees the entry it took in S1.
 
@@ -416,7 +418,10 @@ below. The cause is counted in the register given.
    own-core UPGRADE when the directory holds no valid copy              RETRY_OWN
    ===================================================================  ===============
 
-When several causes hold, the first one in the table is counted. A snoop with a
+When several causes hold, the first one in the table is counted. For the
+own-core rule, a command counts as not yet accepted from the cycle after its
+combined response is on the port, so a command pushed in the own snoop's S3
+cycle already retries it. A snoop with a
 reserved type is never retried.
 
 The own-core rules close two hazards. An own-core snoop could otherwise pass
@@ -477,7 +482,9 @@ cycle in which the snoop in S1 does not address it. Every directory write is a
 read-modify-write of the whole set: the set is read in one free cycle of the
 bank and written in a later one. A write that has waited 16 cycles reserves
 its bank for its read and write cycles, and a snoop that addresses the bank in
-those two cycles is answered RETRY without reading it. The reservation is
+those two cycles is answered RETRY without reading it. The wait is counted in
+refused cycles in a row, for the read and for the write apart, and a read
+made in a reserved cycle also reserves its write cycle. The reservation is
 registered one cycle ahead, so the bank enable never waits for logic in S1.
 
 A write encodes afresh only the way that it changes. Other ways with a single
@@ -485,7 +492,9 @@ error are written corrected. Ways with an uncorrectable error or an unused
 state code are written back exactly as read, check bits included.
 
 Writes to one set are applied in the order they entered the update queue or
-the write buffer, except that a combined-response write to a set in refresh
+the write buffer (the design keeps this order for the whole bank, and an
+update accepted in a cycle counts as older than a write entering the write
+buffer in that cycle), except that a combined-response write to a set in refresh
 waits until the refresh ends. Combined-response writes are conditional
 (section 4.3), so their order against updates of other lines does not matter.
 
@@ -531,7 +540,9 @@ command.
 --------------
 
 Any way of the set with an error or an unused state code answers the snoop
-RETRY, because a flipped bit can hide a hit. A correctable error, with no
+RETRY, because a flipped bit can hide a hit. A state code is judged after
+correction, so a single error whose corrected state is unused counts as
+uncorrectable. A correctable error, with no
 uncorrectable one in the set, schedules a scrub of the set, which is a
 read-modify-write that changes no way. At most one scrub per set is pending.
 A scrub that finds the scrub queue full is dropped, and the next snoop to the
@@ -547,6 +558,16 @@ answers with eight REFRESH updates, one for each way. The set leaves refresh
 when REFRESH updates for all eight ways have been accepted. While a set is in
 refresh, every snoop to it is answered RETRY and combined-response writes to
 it wait.
+
+A REFRESH command shares the queue's input with the commands of combined
+responses, which have priority: in a cycle with such a command the refresh is
+not started, the snoop is still answered RETRY, and a later snoop to the set
+starts it. A combined-response write that enters the write buffer while its
+set is in refresh waits until the last REFRESH update of the set is in the
+macro. Writes that entered before the refresh began are not held, since
+they are conditional and the L2's REFRESH updates already include their
+effect. A set does not start a new refresh while the REFRESH updates of its
+last one are still being written.
 
 7. Promises of the ring and the L2
 ==================================
@@ -658,7 +679,12 @@ Counters wrap at 2^16 and are cleared by CONTROL bit 0. They are listed below.
 
 While INJECT_CONTROL bit 0 is 1, the next directory write of any bank flips bit
 A, and bit B if bit 1 is set, of the chosen way after encoding, and bit 0 then
-clears. The counters of section 5.3 count snoops from every core.
+clears. Initialization writes are never flipped, and when several banks write
+in one cycle the lowest-numbered bank takes the flips. The counters of
+section 5.3 count snoops from every core. The ECC counters count every snoop
+read that finds an error, including snoops retried for a collision or to a
+set in refresh. INFLIGHT_PEAK is the largest number of live entries at any
+clock edge.
 
 9. Resets
 =========

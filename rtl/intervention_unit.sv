@@ -402,7 +402,7 @@ module intervention_unit
   // Data ring sender
   // ============================================================================
 
-  logic [7:0]   credit_count;
+  logic [7:0]   beats_uncredited;
   logic         send_issue;
   logic [1:0]   send_beat;
   logic         read_valid;
@@ -414,15 +414,16 @@ module intervention_unit
   logic         output_clock;
 
   // A beat's credit is taken when its read is issued, two cycles before
-  // it is on the port
-  assign send_issue = !ready_empty && (credit_count != 8'd0);
+  // it is on the port. Counting the beats not yet credited, rather than
+  // the credits left, lets a write of CREDIT_INIT take effect at once.
+  assign send_issue = !ready_empty && (beats_uncredited < credit_init);
   assign send_pop = send_issue && (send_beat == 2'd3);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_count <= credit_init;
+      beats_uncredited <= 8'd0;
     end else begin
-      credit_count <= credit_count + 8'(ring_data_credit) - 8'(send_issue);
+      beats_uncredited <= beats_uncredited + 8'(send_issue) - 8'(ring_data_credit);
     end
   end
 
