@@ -94,6 +94,19 @@ module snoop_agent
   );
 
   // ============================================================================
+  // Core number
+  // ============================================================================
+
+  // The strap is static, but its port budget would otherwise run on into the
+  // clock-gate enables of the intervention unit, so the nest side takes a
+  // registered copy. The ring slave keeps the port on its own clock.
+  logic [3:0] nest_core_id;
+
+  always_ff @(posedge clk) begin
+    nest_core_id <= core_id;
+  end
+
+  // ============================================================================
   // Registers
   // ============================================================================
 
@@ -146,7 +159,7 @@ module snoop_agent
     .clk                     (clk),
     .reset                   (reset),
     .scan_en                 (scan_en),
-    .core_id                 (core_id),
+    .core_id                 (nest_core_id),
     .access_request          (access_request),
     .access_address          (access_address),
     .access_write            (access_write),
@@ -220,7 +233,7 @@ module snoop_agent
     .ENTRY_BITS (ENTRY_BITS)
   ) input_stage (
     .clk              (clk),
-    .core_id          (core_id),
+    .core_id          (nest_core_id),
     .ring_snoop_valid (ring_snoop_valid),
     .ring_snoop_flit  (ring_snoop_flit),
     .port_known       (port_known),
@@ -634,7 +647,7 @@ module snoop_agent
   response_unit response (
     .clk                     (clk),
     .reset                   (reset),
-    .core_id                 (core_id),
+    .core_id                 (nest_core_id),
     .s3_valid                (s3_valid),
     .s3_known                (s3_known),
     .s3_own                  (s3_own),
@@ -716,7 +729,7 @@ module snoop_agent
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
-    .core_id            (core_id),
+    .core_id            (nest_core_id),
     .credit_init        (credit_init),
     .slot_free          (slot_free),
     .slot_next          (slot_next),
