@@ -24,8 +24,13 @@ define layout_run
 	@echo "layout: $(1)"
 	@start=$$(date +%s); \
 	$(PNR_RUN) $(1) > $(LAYOUT_DIR)/logs/$(2).log 2>&1 || { tail -40 $(LAYOUT_DIR)/logs/$(2).log; exit 1; }; \
+	if grep -E '$(UNMATCHED_CONSTRAINT)' $(LAYOUT_DIR)/logs/$(2).log; then \
+	    echo "layout: $(2): a constraint matches nothing"; exit 1; fi; \
 	echo "layout: $(2) took $$(( $$(date +%s) - start )) s"
 endef
+
+# Timer warnings for a name that matches nothing and an exception left empty
+UNMATCHED_CONSTRAINT := \[WARNING STA-0(36[0-9]|471)\]
 
 # ------------------------------------------------------------------------------
 # Floorplan

@@ -83,7 +83,7 @@ SCAN_DOMAINS          ?= clk_nest:15 clk_reg:1
 
 # Synchronizer stages by name, beside those found from their clocks
 SCAN_SYNC_PATTERN     ?= _sync\.first_stage
-SCAN_OUT_BUFFER       ?= BUFx2_ASAP7_75t_R
+SCAN_OUT_BUFFER       ?= BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -104,7 +104,9 @@ PLACE_DENSITY         ?= 0.55
 GLOBAL_PLACEMENT_ARGS ?= -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 SLEW_MARGIN           ?= 20
 CAP_MARGIN            ?= 20
-DONT_USE_CELLS        ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+# LVT is the base flavour: repair may not fall back to RVT, and SLVT is taken
+# only where a path needs it.
+DONT_USE_CELLS        ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
 TIME_CORNER           ?= SS
 REPORT_PATHS          ?= 10
 
