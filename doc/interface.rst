@@ -352,9 +352,14 @@ reaches the bank. A write that finds otherwise leaves the set unchanged.
 An own-core snoop takes an in-flight entry like any other and is answered
 NULL. On a RETRY combined response its entry is freed. On a GOOD combined
 response its entry stays live and blocks the line until the L2 sends the
-update that names the line (same set and tag, any kind); the entry is freed in
-the cycle that update is accepted. From the GOOD combined response on, the
-entry does not hold back that update (section 6.3).
+update that names the line (same set and tag, any kind but REFRESH); the entry
+is freed in the cycle that update is accepted. A REFRESH update only restates
+the set and never frees the entry. From the GOOD combined response on, the
+entry does not hold back that update, except that the update is not accepted
+while any L2 command is queued and not yet accepted (section 6.3). The L2 then
+has taken every invalidation that was queued before the core's request
+completed, and it uses the request's data only after the update is accepted
+(section 7).
 
 5. Snoop pipeline
 =================
@@ -415,7 +420,7 @@ below. The cause is counted in the register given.
    write needed with no free write-buffer place                         RETRY_RESOURCE
    L2 command needed with no free command-queue place                   RETRY_RESOURCE
    own-core snoop while an L2 command is not yet accepted               RETRY_OWN
-   own-core UPGRADE when the directory holds no valid copy              RETRY_OWN
+   own-core UPGRADE or CASTOUT when the directory holds no valid copy   RETRY_OWN
    ===================================================================  ===============
 
 When several causes hold, the first one in the table is counted. For the
@@ -432,7 +437,8 @@ barrier. With the rule, every invalidation for the core's L2 is accepted by
 the L2 before any later request of the core can complete (section 7).
 
 An own-core snoop answered RETRY because an L2 command is not yet accepted
-sets a drain flag, so that other cores' hits cannot keep the command queue
+sets a drain flag, and so does an own-core entry's update held back by an
+unaccepted command, so that other cores' hits cannot keep the command queue
 busy for ever. While the flag is set, a snoop from another core that would
 reserve a command-queue place is answered RETRY and counted in
 RETRY_RESOURCE. The flag clears when an own-core snoop is answered other than
@@ -483,7 +489,8 @@ read-modify-write of the whole set: the set is read in one free cycle of the
 bank and written in a later one. A write that has waited 16 cycles reserves
 its bank for its read and write cycles, and a snoop that addresses the bank in
 those two cycles is answered RETRY without reading it. The wait is counted in
-refused cycles in a row, for the read and for the write apart, and a read
+refused cycles in a row from when the write becomes the oldest waiting for its
+bank, for the read and for the write apart, and a read
 made in a reserved cycle also reserves its write cycle. The reservation is
 registered one cycle ahead, so the bank enable never waits for logic in S1.
 
@@ -506,8 +513,9 @@ of the following hold:
 
 - ``l2_update_valid`` was 1 in cycle n, and no update was accepted in cycle n.
 - The update presented in cycle n names no line held by a live in-flight entry
-  (own-core entries after their GOOD combined response excepted), by the snoop
-  in S1 in cycle n or cycle n + 1, or by an L2 command not yet accepted.
+  (own-core entries after their GOOD combined response excepted while no L2
+  command is queued and unaccepted in cycle n), by the snoop in S1 in cycle n
+  or cycle n + 1, or by an L2 command not yet accepted.
 - The update queue had a free entry in cycle n.
 - The nest reset and the directory initialization were over in cycle n.
 
@@ -542,7 +550,8 @@ command.
 Any way of the set with an error or an unused state code answers the snoop
 RETRY, because a flipped bit can hide a hit. A state code is judged after
 correction, so a single error whose corrected state is unused counts as
-uncorrectable. A correctable error, with no
+uncorrectable. A snoop answered RETRY for a collision still reads its bank, and
+an error it finds schedules the scrub or starts the refresh. A correctable error, with no
 uncorrectable one in the set, schedules a scrub of the set, which is a
 read-modify-write that changes no way. At most one scrub per set is pending.
 A scrub that finds the scrub queue full is dropped, and the next snoop to the
@@ -554,10 +563,10 @@ set schedules it again.
 An uncorrectable error or an unused state code in any way puts the set in
 refresh and queues a REFRESH command for it, if the set is not in refresh, the
 refresh table has a free entry and the command queue has a free place. The L2
-answers with eight REFRESH updates, one for each way. The set leaves refresh
-when REFRESH updates for all eight ways have been accepted. While a set is in
-refresh, every snoop to it is answered RETRY and combined-response writes to
-it wait.
+answers with eight REFRESH updates, one for each way. Snoops to the set are
+answered RETRY until REFRESH updates for all eight ways have been accepted,
+and combined-response writes to it wait until those updates are all in the
+macro, so that no older write lands after the restated set.
 
 A REFRESH command shares the queue's input with the commands of combined
 responses, which have priority: in a cycle with such a command the refresh is
@@ -583,22 +592,30 @@ Ring:
    acts on it earlier.
 4. A ``ring_data_credit`` pulse returns exactly one beat credit, and the
    credits returned never exceed the beats sent.
+5. The requester of a GOOD READ takes S if the chosen supplier claimed T or M,
+   and SL otherwise, so the ring passes the kind of the winning claim to the
+   requester.
 
 L2:
 
 1. It sends the ALLOCATE or STATE update for a line that its own core
    requested as soon as that request's GOOD combined response is known, and
    before its core uses the data. After a CASTOUT's GOOD combined response it
-   sends the EVICT.
+   sends the EVICT. It uses the data of its own request only after that
+   update has been accepted.
 2. It keeps a line and its data until its EVICT of that line is accepted, and
    evicts a modified or tagged line only after its CASTOUT's combined
    response, answering SUPPLY commands from its castout buffer until then.
 3. It applies each accepted command before it uses the data of any request
-   whose snoop reaches the ring after the command was accepted.
+   whose snoop reaches the ring after the command was accepted, or whose
+   update it sends after the command was accepted.
 4. It answers a REFRESH command with eight REFRESH updates, ways 0 to 7, that
    give the set as it stands after every command accepted before the REFRESH.
+   A line whose EVICT it has already sent is given as invalid.
 5. It answers each SUPPLY with four beats, in command order.
-6. It holds ``l2_intervene_ready`` at 0 for at most 16 cycles in a row. Longer
+6. It does not accept a SUPPLY or STATE command for a line of its own request
+   whose data has not yet arrived.
+7. It holds ``l2_intervene_ready`` at 0 for at most 16 cycles in a row. Longer
    stalls are legal, but snoops may then be retried for lack of command-queue
    places.
 

@@ -60,6 +60,9 @@ module inflight_table
 
   // L2 update check
   input  logic [LINE_BITS-1:0]     update_line,
+  input  logic                     update_refresh,
+  input  logic                     own_update_hold,
+  output logic                     own_update_held,
   output logic                     update_entry_hit,
   input  logic                     update_accept,
 
@@ -172,10 +175,14 @@ module inflight_table
   // ============================================================================
 
   // Own-core entries after their GOOD combined response do not hold the
-  // update back. The accepted update that names such an entry's line frees it.
+  // update back, except while an L2 command is still unaccepted: the L2 must
+  // have taken every older invalidation before it uses its own request's
+  // data. The accepted update that names such an entry's line frees it, unless
+  // it is a REFRESH update, which only restates the set.
   logic [DEPTH-1:0] update_hit;
   logic [DEPTH-1:0] update_own_match;
   logic [DEPTH-1:0] update_own_match_q;
+  logic             update_refresh_q;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_update_hit
     logic line_match;
@@ -184,13 +191,15 @@ module inflight_table
     assign update_own_match[index] = entry_valid[index] && entry_awaiting[index] && line_match;
   end
 
-  assign update_entry_hit = |update_hit;
+  assign update_entry_hit = (|update_hit) || ((|update_own_match) && own_update_hold);
+  assign own_update_held = (|update_own_match) && own_update_hold;
 
   always_ff @(posedge clk) begin
     update_own_match_q <= update_own_match;
+    update_refresh_q <= update_refresh;
   end
 
-  assign release_update = update_accept ? update_own_match_q : '0;
+  assign release_update = (update_accept && !update_refresh_q) ? update_own_match_q : '0;
 
   // ============================================================================
   // Valid and awaiting flags

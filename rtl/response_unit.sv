@@ -36,6 +36,7 @@ module response_unit
   input  logic                     place_free,
   input  logic                     buffer_free,
   input  logic                     cmd_pending,
+  input  logic                     own_update_held,
   input  logic                     refresh_can_start,
 
   // S3 entry update
@@ -127,6 +128,7 @@ module response_unit
   logic is_read;
   logic is_rfo;
   logic is_upgrade;
+  logic is_castout;
   logic valid_copy;
   logic supplier_state;
   logic need_slot;
@@ -136,6 +138,7 @@ module response_unit
   assign is_read = (s3_type == TYPE_READ);
   assign is_rfo = (s3_type == TYPE_RFO);
   assign is_upgrade = (s3_type == TYPE_UPGRADE);
+  assign is_castout = (s3_type == TYPE_CASTOUT);
   assign valid_copy = (hit_state != 3'(STATE_I));
   assign supplier_state = (hit_state == 3'(STATE_SL)) || (hit_state == 3'(STATE_T)) || (hit_state == 3'(STATE_M));
 
@@ -168,7 +171,7 @@ module response_unit
   assign cause[CAUSE_RESOURCE] = !s3_own && ((need_slot && !slot_free)
                                           || (need_place && !buffer_free)
                                           || (need_command && (!place_free || drain_active)));
-  assign cause[CAUSE_OWN] = s3_own && (own_command || (is_upgrade && !valid_copy));
+  assign cause[CAUSE_OWN] = s3_own && (own_command || ((is_upgrade || is_castout) && !valid_copy));
 
   assign cause_first = cause & ~(cause << 1) & ~(cause << 2) & ~(cause << 3)
                      & ~(cause << 4) & ~(cause << 5) & ~(cause << 6);
@@ -185,7 +188,7 @@ module response_unit
   logic       drain_start;
   logic       drain_end;
 
-  assign drain_start = s3_valid && s3_known && s3_own && own_command;
+  assign drain_start = (s3_valid && s3_known && s3_own && own_command) || own_update_held;
   assign drain_end = (s3_valid && s3_known && s3_own && !retry) || (drain_timer == 8'd0);
 
   always_ff @(posedge clk) begin

@@ -101,6 +101,8 @@ module snoop_agent
   // clock-gate enables of the intervention unit, so the nest side takes a
   // registered copy. The ring slave keeps the port on its own clock.
   logic [3:0] nest_core_id;
+  logic       cmd_pending;
+  logic       own_update_match_held;
 
   always_ff @(posedge clk) begin
     nest_core_id <= core_id;
@@ -357,6 +359,9 @@ module snoop_agent
     .cr_has_command   (cr_has_command),
     .cr_has_place     (cr_has_place),
     .update_line      (update_line),
+    .update_refresh   (l2_update[1:0] == UPDATE_REFRESH),
+    .own_update_hold  (cmd_pending),
+    .own_update_held  (own_update_match_held),
     .update_entry_hit (update_entry_hit),
     .update_accept    (update_accept),
     .inflight_count   (inflight_count)
@@ -636,7 +641,6 @@ module snoop_agent
   logic                     slot_take;
   logic                     place_take;
   logic                     place_free;
-  logic                     cmd_pending;
   logic                     cmd_push;
   logic [63:0]              cmd_word;
   logic [RING_TAG_BITS-1:0] cmd_ring_tag;
@@ -670,6 +674,7 @@ module snoop_agent
     .place_free              (place_free),
     .buffer_free             (buffer_free),
     .cmd_pending             (cmd_pending),
+    .own_update_held         (l2_update_valid && own_update_match_held),
     .refresh_can_start       (refresh_can_start),
     .entry_confirm           (entry_confirm),
     .entry_release           (entry_release),
