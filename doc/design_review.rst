@@ -182,11 +182,13 @@ not state a result, and the status of each run is in the README.
        value of line B, written by another core after its store to A and a
        barrier, and then reads its old copy of A.
      - high
-     - The same own-core RETRY rule, under which each queued invalidation is
-       accepted before a later request of the core completes, and the L2
-       applies an accepted command before it uses later data (interface
-       specification, sections 5.3 and 7).
-     - the message model (two lines), +test=cases
+     - The same own-core RETRY rule, and, for a read already past its agent
+       when the invalidation is queued, the update that completes an own-core
+       request is held while any L2 command is unaccepted. The L2 uses its
+       request's data only after that update and applies every accepted
+       command first. A drain guard keeps the core's own requests from
+       starving (interface specification, sections 4.4, 5.3, 6.3 and 7).
+     - the message model (two lines), +test=own, +test=cases
    * - R3
      - After its GOOD combined response an own-core entry waits for the L2's
        update of its line, while ``l2_update_ready`` stays 0 for that update
@@ -202,9 +204,10 @@ not state a result, and the status of each run is in the README.
        restores the state from before the change.
      - high
      - Snoops to a set in refresh answer RETRY, combined-response writes to it
-       wait until the refresh ends, and the L2's REFRESH updates reflect each
+       wait until every REFRESH update is in the macro, a REFRESH update never
+       frees an own-core entry, and the L2's REFRESH updates reflect each
        command it accepted before the REFRESH (interface specification,
-       sections 6.3, 6.6 and 7).
+       sections 4.4, 6.3, 6.6 and 7).
      - +test=ecc, +test=cases, the pipeline model
    * - R5
      - With 16 write-buffer places reserved in S3 and D command places reserved
