@@ -6,8 +6,9 @@ SHELL       := /bin/bash
 BUILD       ?= build
 THREADS     ?= 8
 INFLIGHT_DEPTH ?= 32
+export INFLIGHT_DEPTH
 
-.PHONY: all model sim synth place ci signoff clean
+.PHONY: all ci clean
 
 all: place
 
@@ -16,6 +17,10 @@ include model/model.mk
 include tb/tb.mk
 include flow/synth.mk
 include flow/layout.mk
+
+# Integration checks, as continuous integration runs them
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci_steps.sh
 
 clean:
 	rm -rf $(BUILD)/*

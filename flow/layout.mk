@@ -14,7 +14,7 @@ LAYOUT_DIR   := $(BUILD)/layout
 LAYOUT_STAMP := $(LAYOUT_DIR)/stamps
 export LAYOUT_DIR
 
-.PHONY: floorplan place check-layout early-layout FORCE
+.PHONY: floorplan place check-layout early-layout doc-picture FORCE
 
 FORCE:
 
@@ -91,3 +91,8 @@ check-layout: $(LAYOUT_DIR)/placed.odb
 
 early-layout: $(LAYOUT_DIR)/placed.odb
 	$(SIGNOFF) run signoff/snoop_agent.toml --early $(LAYOUT_DIR)/placed.def --out $(LAYOUT_DIR)/early
+
+# The README's picture, a small copy committed with its generator
+doc-picture: $(LAYOUT_DIR)/placed.png flow/scale_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd src=$(LAYOUT_DIR)/placed.png -rd dst=doc/placed.png \
+	    -rd width=800 -r flow/scale_picture.py

@@ -12,3 +12,4 @@ save_image -width 1600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(LAYOUT_DIR)/placed.png
+
