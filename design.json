@@ -90,7 +90,10 @@
  },
  "spec": "doc/specification.rst",
  "model": "model/snoop_agent_model.sv",
- "macros": [],
+ "macros": [
+  "fakeram_256x128",
+  "fakeregfile_128x64"
+ ],
  "platform": "asap7",
  "flow": {
   "config": "flow/settings.mk",

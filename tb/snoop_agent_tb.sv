@@ -1,0 +1,1984 @@
+// ============================================================================
+// snoop_agent_tb.sv - self-checking top-level testbench of snoop_agent
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module snoop_agent_tb;
+
+  import snoop_agent_model::*;
+  import tb_base::*;
+  import ring_agent::*;
+  import l2_agent::*;
+  import reg_agent::*;
+  import scoreboard::*;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  bit           clk_nest = 1'b0;
+  logic         rst_nest_n;
+  logic         ring_snoop_valid;
+  logic [127:0] ring_snoop_flit;
+  logic         ring_cresp_valid;
+  logic [31:0]  ring_cresp;
+  logic         ring_presp_valid;
+  logic [31:0]  ring_presp;
+  logic         ring_data_valid;
+  logic [287:0] ring_data_beat;
+  logic         ring_data_credit;
+  logic         l2_update_valid;
+  logic [63:0]  l2_update;
+  logic         l2_update_ready;
+  logic         l2_intervene_valid;
+  logic [63:0]  l2_intervene;
+  logic         l2_intervene_ready;
+  logic         l2_data_valid;
+  logic [255:0] l2_data;
+  bit           clk_reg = 1'b0;
+  logic         rst_reg_n;
+  logic         reg_in_valid;
+  logic [15:0]  reg_in;
+  logic         reg_out_valid;
+  logic [15:0]  reg_out;
+  logic [3:0]   core_id;
+  bit           clk_scan = 1'b0;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  snoop_agent dut (
+    .clk_nest           (clk_nest),
+    .rst_nest_n         (rst_nest_n),
+    .ring_snoop_valid   (ring_snoop_valid),
+    .ring_snoop_flit    (ring_snoop_flit),
+    .ring_cresp_valid   (ring_cresp_valid),
+    .ring_cresp         (ring_cresp),
+    .ring_presp_valid   (ring_presp_valid),
+    .ring_presp         (ring_presp),
+    .ring_data_valid    (ring_data_valid),
+    .ring_data_beat     (ring_data_beat),
+    .ring_data_credit   (ring_data_credit),
+    .l2_update_valid    (l2_update_valid),
+    .l2_update          (l2_update),
+    .l2_update_ready    (l2_update_ready),
+    .l2_intervene_valid (l2_intervene_valid),
+    .l2_intervene       (l2_intervene),
+    .l2_intervene_ready (l2_intervene_ready),
+    .l2_data_valid      (l2_data_valid),
+    .l2_data            (l2_data),
+    .clk_reg            (clk_reg),
+    .rst_reg_n          (rst_reg_n),
+    .reg_in_valid       (reg_in_valid),
+    .reg_in             (reg_in),
+    .reg_out_valid      (reg_out_valid),
+    .reg_out            (reg_out),
+    .core_id            (core_id),
+    .clk_scan           (clk_scan),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns;
+
+  // The clocks are two-state variables that start low from their
+  // declarations, so that no simulator sees an edge at time 0. Cycle n ends
+  // at rising edge n.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk_nest = ~clk_nest;
+  end
+
+  // An odd number of picoseconds keeps every clk_reg edge off the clk_nest
+  // ones, so that both simulators order the two sides alike.
+  initial begin
+    #3.301;
+    forever #5.0 clk_reg = ~clk_reg;
+  end
+
+  initial
+    forever #5.0 clk_scan = ~clk_scan;
+
+  // ==========================================================================
+  // Environment
+  // ==========================================================================
+
+  random_source rng;
+  random_source reg_rng;
+  nest_env      env;
+  agent_model   model;
+  ring_agent    ring;
+  l2_agent      l2;
+  reg_agent     regs;
+
+  string  test_name;
+  int     seed = '0;
+  int     watched_cause = '0;
+  longint nest_now = 1;
+  longint reg_now  = 1;
+  bit     reg_reset_request = '0;
+  bit     reg_reset_pin = '0;
+  bit     running = '0;
+
+  initial begin
+    rst_nest_n         = 1'b0;
+    rst_reg_n          = 1'b0;
+    ring_snoop_valid   = 1'b0;
+    ring_snoop_flit    = '0;
+    ring_cresp_valid   = 1'b0;
+    ring_cresp         = '0;
+    ring_data_credit   = 1'b0;
+    l2_update_valid    = 1'b0;
+    l2_update          = '0;
+    l2_intervene_ready = 1'b0;
+    l2_data_valid      = 1'b0;
+    l2_data            = '0;
+    reg_in_valid       = 1'b0;
+    reg_in             = '0;
+    test_mode          = 1'b0;
+    scan_en            = 1'b0;
+    scan_in            = '0;
+  end
+
+  // Nest side: outputs of the cycle are sampled and inputs driven at the
+  // falling edge, half a cycle earlier the design samples them.
+  always @(negedge clk_nest) begin
+    bit         snoop_valid;
+    bit [127:0] flit;
+    bit         cresp_valid;
+    bit [31:0]  cresp_word;
+    bit         credit;
+    bit         update_valid;
+    bit [63:0]  update_word;
+    bit         command_ready;
+    bit         data_valid;
+    bit [255:0] data_word;
+    bit         reset_pin;
+    nest_now = nest_now + 1;
+    if (running) begin
+      env.step(nest_now, ring_presp_valid, ring_presp, ring_data_valid, ring_data_beat,
+               l2_update_ready, l2_intervene_valid, l2_intervene,
+               snoop_valid, flit, cresp_valid, cresp_word, credit, update_valid, update_word,
+               command_ready, data_valid, data_word, reset_pin);
+      ring_snoop_valid   = snoop_valid;
+      ring_snoop_flit    = flit;
+      ring_cresp_valid   = cresp_valid;
+      ring_cresp         = cresp_word;
+      ring_data_credit   = credit;
+      l2_update_valid    = update_valid;
+      l2_update          = update_word;
+      l2_intervene_ready = command_ready;
+      l2_data_valid      = data_valid;
+      l2_data            = data_word;
+      rst_nest_n         = reset_pin;
+    end
+  end
+
+  // Register ring side, on clk_reg
+  always @(negedge clk_reg) begin
+    bit        valid;
+    bit [15:0] word;
+    reg_now = reg_now + 1;
+    if (running) begin
+      regs.observe(reg_now, reg_out_valid, reg_out);
+      if (reg_reset_pin && !reg_reset_request)
+        regs.reset_assert();
+      if (!reg_reset_pin && reg_reset_request)
+        regs.reset_release(reg_now);
+      reg_reset_pin = reg_reset_request;
+      rst_reg_n     = reg_reset_pin;
+      regs.drive(reg_now, valid, word);
+      reg_in_valid = valid;
+      reg_in       = word;
+      regs.watchdog(reg_now);
+    end
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  longint watchdog_cycles = '0;
+
+  always @(posedge clk_nest) begin
+    if (running && stop_now)
+      end_run();
+    if (running && nest_now > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_cycles));
+      end_run();
+    end
+  end
+
+  task automatic end_run();
+    running = 0;
+    if (model != null)
+      foreach (model.notes[i])
+        if (i < 8)
+          $display("note: %s", model.notes[i]);
+    $display("snoops %0d answered %0d retried %0d, L2 updates %0d, L2 commands %0d, data beats %0d, register responses %0d, signature %016h",
+             env.snoops_issued, env.answers_seen, env.retries_seen, l2.accepted_updates,
+             l2.accepted_commands, ring.beats_seen, regs.responses, env.signature);
+    $display("FIGURE cycles %0d", nest_now);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic void progress(string text);
+    $display("cycle %0d: %s", nest_now, text);
+  endfunction
+
+  function automatic longint next_cycle();
+    return nest_now + 1;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_nest);
+  endtask
+
+  task automatic wait_until(longint cycle);
+    while (nest_now + 1 < cycle)
+      @(posedge clk_nest);
+  endtask
+
+  task automatic wait_quiet(int settle = 120, int limit = 20000);
+    longint start = '0;
+    start = nest_now;
+    while (!env.quiet()) begin
+      @(posedge clk_nest);
+      if (nest_now - start > limit) begin
+        fail($sformatf("the agent did not become quiet within %0d cycles (%0d commands, %0d lines, %0d live entries, %0d L2 updates pending)",
+                       limit, model.commands.size(), model.lines.size(), model.live.size(),
+                       l2.updates.size()));
+        return;
+      end
+    end
+    cycles(settle);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic start_up();
+    env.reset_request = 0;
+    reg_reset_request = 0;
+    cycles(12);
+    reg_reset_request = 1;
+    env.reset_request = 1;
+    cycles(2);
+    wait_until(model.answer_from + 4);
+  endtask
+
+  task automatic nest_reset(int low_cycles);
+    env.reset_request = 0;
+    cycles(low_cycles);
+    env.reset_request = 1;
+    cycles(2);
+  endtask
+
+  task automatic reg_reset(int low_cycles);
+    reg_reset_request = 0;
+    repeat (low_cycles) @(posedge clk_reg);
+    reg_reset_request = 1;
+    @(posedge clk_reg);
+  endtask
+
+  // ==========================================================================
+  // Register accesses
+  // ==========================================================================
+
+  task automatic reg_access(bit [7:0] address, bit write, bit [15:0] data,
+                            output bit [1:0] status, output bit [15:0] value);
+    reg_request request;
+    // An access open at a register ring reset loses its response, and the
+    // master sends it again.
+    do begin
+      request = regs.push(address, write, data);
+      while (!request.done)
+        @(posedge clk_reg);
+    end while (request.lost && !stop_now);
+    status = request.status;
+    value  = request.read_data;
+  endtask
+
+  task automatic reg_read(bit [7:0] address, output bit [15:0] value);
+    bit [1:0] status = '0;
+    reg_access(address, 0, 16'h0000, status, value);
+    if (status != 0)
+      fail($sformatf("read of register %02h answered status %0d", address, status));
+  endtask
+
+  task automatic reg_write(bit [7:0] address, bit [15:0] data);
+    bit [1:0]  status = '0;
+    bit [15:0] value = '0;
+    reg_access(address, 1, data, status, value);
+    if (status != 0)
+      fail($sformatf("write of register %02h answered status %0d", address, status));
+  endtask
+
+  task automatic reg_expect(bit [7:0] address, bit [15:0] expected, bit [15:0] mask = 16'hffff);
+    bit [15:0] value = '0;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("register %02h reads %04h, expected %04h (mask %04h)", address, value,
+                     expected, mask));
+  endtask
+
+  task automatic reg_expect_range(bit [7:0] address, longint low, longint high, string name);
+    bit [15:0] value = '0;
+    reg_read(address, value);
+    if (high - low >= 65536)
+      return;
+    if (!in_window(value, low, high))
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+  endtask
+
+  function automatic bit in_window(bit [15:0] value, longint low, longint high);
+    for (longint v = low; v <= high; v++)
+      if (value == 16'(v))
+        return 1;
+    return 0;
+  endfunction
+
+  // Every counter against the model, with the agent quiet
+  task automatic check_counters();
+    bit [15:0] value = '0;
+    for (int k = 0; k < CAUSES; k++)
+      reg_expect_range(REG_RETRY_INIT + 8'(k), model.retry_low[k], model.retry_high[k],
+                       $sformatf("RETRY_%s", cause_name(k)));
+    reg_expect_range(REG_LOOKUPS, model.lookups, model.lookups_high, "LOOKUPS");
+    reg_expect_range(REG_INTERVENTIONS, model.interventions, model.interventions, "INTERVENTIONS");
+    reg_expect_range(REG_ECC_CORRECTABLE, model.correctable_low, model.correctable_high,
+                     "ECC_CORRECTABLE");
+    reg_expect_range(REG_ECC_UNCORRECTABLE, model.uncorrectable_low, model.uncorrectable_high,
+                     "ECC_UNCORRECTABLE");
+    reg_expect_range(REG_INFLIGHT_PEAK, model.peak_low,
+                     (model.peak_high > DEPTH) ? DEPTH : model.peak_high, "INFLIGHT_PEAK");
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b1 || value[1] !== 1'b0)
+      fail($sformatf("STATUS reads %04h with the agent initialized and no set in refresh", value));
+    reg_expect(REG_ID, {8'(DEPTH), 4'd0, core_id});
+  endtask
+
+  // The write reaches the nest side at some point before its response.
+  task automatic credit_init_write(int value);
+    if (value > env.credit_limit)
+      env.credit_limit = value;
+    reg_write(REG_CREDIT_INIT, 16'(value));
+    env.credit_init  = value;
+    env.credit_limit = value;
+  endtask
+
+  task automatic clear_counters();
+    reg_write(REG_CONTROL, 16'h0001);
+    for (int k = 0; k < CAUSES; k++) begin
+      model.retry_low[k]  = 0;
+      model.retry_high[k] = 0;
+    end
+    model.lookups            = 0;
+    model.lookups_high       = 0;
+    model.interventions      = 0;
+    model.correctable_low    = 0;
+    model.correctable_high   = 0;
+    model.uncorrectable_low  = 0;
+    model.uncorrectable_high = 0;
+    model.peak_low           = 0;
+    model.peak_high          = 0;
+    reg_expect(REG_CONTROL, 16'h0000);
+    reg_expect(REG_LOOKUPS, 16'h0000);
+  endtask
+
+  // Arms the injection of the next directory write
+  task automatic inject(int way, int bit_a, int bit_b = -1);
+    bit [15:0] value = '0;
+    reg_write(REG_INJECT_BITS, {2'b00, 6'(bit_b < 0 ? 0 : bit_b), 2'b00, 6'(bit_a)});
+    reg_write(REG_INJECT_CONTROL, {11'd0, 3'(way), (bit_b >= 0), 1'b1});
+    reg_read(REG_INJECT_CONTROL, value);
+    if (value[0] !== 1'b1)
+      fail("INJECT_CONTROL bit 0 does not read 1 once armed");
+    model.inject_armed = 1;
+    model.inject_done  = 0;
+    model.inject_way   = way;
+    model.inject_bit_a = bit_a;
+    model.inject_bit_b = bit_b;
+    model.inject_two   = (bit_b >= 0);
+  endtask
+
+  task automatic inject_spent();
+    if (!model.inject_done)
+      fail("the armed injection was not applied by the next directory write");
+    reg_expect(REG_INJECT_CONTROL, 16'h0000, 16'h0001);
+  endtask
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  function automatic bit [33:0] fresh_tag();
+    bit [33:0] tag = '0;
+    do
+      tag = 34'(rng.next());
+    while (tag == 0);
+    return tag;
+  endfunction
+
+  function automatic bit [50:0] pa_of(int set, bit [33:0] tag);
+    int offset;
+    offset = below(rng, 128);
+    return {tag, 10'(set), 7'(offset)};
+  endfunction
+
+  function automatic longint line_of(int set, bit [33:0] tag);
+    return {tag, 10'(set)};
+  endfunction
+
+  function automatic snoop_request snoop(bit [3:0] kind, int set, bit [33:0] tag, int core = -1,
+                                         longint at = -1, int latency = -1, int outcome = -1,
+                                         int expect_response = -1, string label = "");
+    snoop_request request;
+    bit [50:0]    pa;
+    // The address is taken into a variable first: Verilator 5.046 passes 0
+    // to a constructor whose argument is a call of such a function.
+    pa      = pa_of(set, tag);
+    request = new(kind, pa);
+    if (core >= 0) begin
+      request.tag       = ring.new_tag(4'(core));
+      request.tag_given = 1;
+    end
+    request.at              = at;
+    request.latency         = latency;
+    request.expect_response = expect_response;
+    request.label           = label;
+    if (outcome == 3) begin
+      request.outcome  = O_SUPPLIED;
+      request.supplier = core_id;
+    end
+    else
+      request.outcome = outcome;
+    ring.push(request);
+    return request;
+  endfunction
+
+  function automatic snoop_request own_snoop(bit [3:0] kind, int set, bit [33:0] tag,
+                                             longint at = -1, int latency = -1, int outcome = -1,
+                                             int expect_response = -1);
+    return snoop(kind, set, tag, core_id, at, latency, outcome, expect_response);
+  endfunction
+
+  function automatic bit [3:0] any_state();
+    int pick = '0;
+    pick = below(rng, 100);
+    if (pick < 30)
+      return ST_S;
+    if (pick < 50)
+      return ST_SL;
+    if (pick < 70)
+      return ST_T;
+    return ST_M;
+  endfunction
+
+  task automatic drain_updates();
+    longint start = '0;
+    start = nest_now;
+    while (l2.updates.size() > 0 && nest_now - start < 20000)
+      @(posedge clk_nest);
+  endtask
+
+  // Fills ways 0 to 'ways' - 1 of the given sets
+  task automatic preload(int sets[$], int ways);
+    foreach (sets[i])
+      for (int w = 0; w < ways; w++) begin
+        bit [33:0] tag = '0;
+        tag = fresh_tag();
+        l2.allocate(sets[i], w, tag, any_state());
+      end
+    drain_updates();
+    wait_quiet();
+  endtask
+
+  // Snoops every valid line of the given sets and lets the model judge them
+  task automatic sweep(int sets[$]);
+    foreach (sets[i])
+      for (int w = 0; w < WAYS; w++)
+        if (l2.state[sets[i]][w] != ST_I || model.dir[sets[i]][w][37:34] != ST_I) begin
+          void'(snoop(T_READ, sets[i], l2.tag[sets[i]][w], -1, -1, -1, O_RETRY));
+          cycles(1);
+        end
+    wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Traffic of every kind
+  // ==========================================================================
+
+  int        pool_set[$];
+  bit [33:0] pool_tag[$];
+  int        traffic_snoop_percent    = 70;
+  int        traffic_own_percent      = 10;
+  int        traffic_update_percent   = 8;
+  int        traffic_reserved_percent = 2;
+  bit        traffic_stop = '0;
+
+  task automatic make_pool(int lines, int sets);
+    int first = '0;
+    pool_set.delete();
+    pool_tag.delete();
+    first = below(rng, SETS - sets);
+    for (int i = 0; i < lines; i++) begin
+      pool_set.push_back(first + below(rng, sets));
+      pool_tag.push_back(fresh_tag());
+    end
+  endtask
+
+  function automatic bit [3:0] other_type();
+    int pick = '0;
+    pick = below(rng, 100);
+    if (pick < traffic_reserved_percent)
+      return 4'(chance(rng, 50) ? 0 : between(rng, 5, 15));
+    if (pick < 45)
+      return T_READ;
+    if (pick < 70)
+      return T_RFO;
+    if (pick < 90)
+      return T_UPGRADE;
+    return T_CASTOUT;
+  endfunction
+
+  task automatic traffic_cycle();
+    int        pick = '0;
+    int        set = '0;
+    int        way = '0;
+    bit [33:0] tag = '0;
+    bit [3:0]  kind = '0;
+    if (pool_set.size() == 0)
+      return;
+    if (chance(rng, traffic_snoop_percent) && ring.requests.size() < 2) begin
+      pick = below(rng, pool_set.size());
+      set  = pool_set[pick];
+      tag  = pool_tag[pick];
+      if (chance(rng, traffic_own_percent)) begin
+        way = l2.find(set, tag);
+        if (way >= 0 && l2.state[set][way] == ST_M)
+          kind = chance(rng, 50) ? T_CASTOUT : T_RFO;
+        else if (way >= 0)
+          kind = chance(rng, 60) ? T_UPGRADE : T_RFO;
+        else
+          kind = chance(rng, 60) ? T_READ : T_RFO;
+        if (l2.free_way(set, tag) < 0 && way < 0)
+          kind = T_UPGRADE;
+        void'(own_snoop(kind, set, tag));
+      end
+      else
+        void'(snoop(other_type(), set, tag));
+    end
+    if (chance(rng, traffic_update_percent) && l2.updates.size() < 3) begin
+      pick = below(rng, pool_set.size());
+      set  = pool_set[pick];
+      tag  = pool_tag[pick];
+      way  = l2.find(set, tag);
+      if (way < 0) begin
+        way = l2.free_way(set, tag);
+        if (way >= 0)
+          l2.allocate(set, way, tag, any_state());
+        else begin
+          way = below(rng, WAYS);
+          if (l2.state[set][way] == ST_S || l2.state[set][way] == ST_SL)
+            l2.evict(set, way);
+        end
+      end
+      else if (chance(rng, 50))
+        l2.evict(set, way);
+      else
+        l2.send(U_STATE, set, way, tag, any_state());
+    end
+  endtask
+
+  task automatic traffic(int count);
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      traffic_cycle();
+      @(posedge clk_nest);
+    end
+  endtask
+
+  task automatic background_registers(int count);
+    bit [1:0]  status = '0;
+    bit [15:0] value = '0;
+    bit [7:0]  address = '0;
+    int        bit_a = '0;
+    int        bit_b = '0;
+    bit        write = '0;
+    for (int i = 0; i < count && !traffic_stop; i++) begin
+      case (below(reg_rng, 6))
+        0: reg_expect(REG_ID, {8'(DEPTH), 4'd0, core_id});
+        1: reg_expect(REG_STATUS, 16'h0001, 16'h0001);
+        2: begin
+          bit_a = below(reg_rng, 45);
+          bit_b = below(reg_rng, 45);
+          reg_write(REG_INJECT_BITS, {2'b00, 6'(bit_b), 2'b00, 6'(bit_a)});
+        end
+        3: begin
+          address = 8'(between(reg_rng, 8'h13, 8'hff));
+          write   = chance(reg_rng, 50);
+          reg_access(address, write, 16'(reg_rng.next()), status, value);
+          if (status != 2'd2)
+            fail($sformatf("access of unmapped register %02h answered status %0d, expected 2",
+                           address, status));
+          if (!write && value != 0)
+            fail($sformatf("read of unmapped register %02h returned %04h", address, value));
+        end
+        4: reg_read(8'(between(reg_rng, REG_ECC_CORRECTABLE, REG_INFLIGHT_PEAK)), value);
+        default: reg_expect(REG_CREDIT_INIT, 16'(CREDIT_RESET), 16'h00ff);
+      endcase
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  int claim_times[$];
+
+  function automatic bit claim_allowed(longint cycle);
+    while (claim_times.size() > 0 && claim_times[0] < cycle - 64)
+      void'(claim_times.pop_front());
+    return claim_times.size() < 9;
+  endfunction
+
+  function automatic snoop_request workload_snoop(longint cycle, int bank);
+    bit [50:0] pa;
+    int        set = '0;
+    int        way = '0;
+    bit [33:0] tag = '0;
+    bit [3:0]  state = '0;
+    bit [3:0]  kind = '0;
+    snoop_request request;
+    if (chance(rng, 55))
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        set   = below(rng, 64) * 4 + bank;
+        way   = below(rng, WAYS);
+        state = l2.state[set][way];
+        tag   = l2.tag[set][way];
+        if (state == ST_I || !env.line_free(line_of(set, tag), cycle))
+          continue;
+        if (model.dir[set][way] != way_encode(tag, state))
+          continue;
+        if (claims(state)) begin
+          if (claim_allowed(cycle) && chance(rng, 70)) begin
+            kind = chance(rng, 50) ? T_READ : T_RFO;
+            claim_times.push_back(int'(cycle));
+          end
+          else
+            kind = T_UPGRADE;
+        end
+        else
+          kind = (below(rng, 100) < 40) ? T_READ : (chance(rng, 50) ? T_RFO : T_UPGRADE);
+        pa      = pa_of(set, tag);
+        request = new(kind, pa);
+        return request;
+      end
+    set = below(rng, 256) * 4 + bank;
+    kind = (below(rng, 100) < 60) ? T_READ : (chance(rng, 50) ? T_RFO : T_UPGRADE);
+    tag     = fresh_tag();
+    pa      = pa_of(set, tag);
+    request = new(kind, pa);
+    return request;
+  endfunction
+
+  // The L2 refills and evicts lines of the hot sets alongside the snoops.
+  task automatic workload_l2(longint cycle);
+    int        set = '0;
+    int        way = '0;
+    bit [33:0] tag = '0;
+    if (l2.updates.size() >= 2)
+      return;
+    set = below(rng, 256);
+    set = (set / 4) % 64 * 4 + set % 4;
+    if (chance(rng, 30)) begin
+      way = l2.free_way(set, 34'd0);
+      if (way < 0 || l2.state[set][way] != ST_I)
+        return;
+      if (!env.line_free(line_of(set, l2.tag[set][way]), cycle))
+        return;
+      tag = fresh_tag();
+      l2.allocate(set, way, tag, any_state());
+      env.touch(line_of(set, tag), cycle + 400);
+    end
+    else if (chance(rng, 4)) begin
+      way = below(rng, WAYS);
+      tag = l2.tag[set][way];
+      if ((l2.state[set][way] == ST_S || l2.state[set][way] == ST_SL) &&
+          env.line_free(line_of(set, tag), cycle)) begin
+        l2.evict(set, way);
+        env.touch(line_of(set, tag), cycle + 400);
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    int           hot[$];
+    longint       start = '0;
+    longint       count = '0;
+    longint       cycle = '0;
+    snoop_request request;
+    real          figure;
+    start_up();
+    for (int set = 0; set < 256; set++)
+      hot.push_back(set);
+    preload(hot, 3);
+
+    ring.retry_percent  = 5;
+    ring.chosen_percent = 85;
+    ring.credit_low     = 3;
+    ring.credit_high    = 12;
+    l2.ready_percent    = 90;
+
+    count = 5000;
+    start = next_cycle();
+    env.window_start  = start + 200;
+    env.window_end    = start + count - 50;
+    env.window_strict = 1;
+    for (longint i = 0; i < count; i++) begin
+      cycle = start + i;
+      if ((i / 1000) % 2 == 1) begin
+        ring.latency_low  = 28;
+        ring.latency_high = 32;
+      end
+      else begin
+        ring.latency_low  = 5;
+        ring.latency_high = 32;
+      end
+      request = workload_snoop(cycle, int'(cycle % 4));
+      request.at = cycle;
+      ring.push(request);
+      env.touch(line_of(int'(request.pa[16:7]), request.pa[50:17]), cycle + 200);
+      workload_l2(cycle);
+      @(posedge clk_nest);
+    end
+    wait_quiet();
+
+    figure = real'(env.window_lookups) / real'(env.window_end - env.window_start);
+    $display("workload: %0d snoops in the window of %0d cycles, %0d answered, %0d retried",
+             env.window_snoops, env.window_end - env.window_start, env.window_lookups,
+             env.window_retries);
+    $display("FIGURE lookups_per_cycle %0.3f", figure);
+    $display("FIGURE window_start_ns %0.1f", real'(env.window_start) * period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(env.window_end) * period_ns);
+    if (env.window_snoops != env.window_end - env.window_start)
+      fail("the workload did not put a snoop on the port in every cycle of its window");
+    if (figure < 1.0)
+      fail($sformatf("lookups_per_cycle %0.3f is below 1.0", figure));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: collide
+  // ==========================================================================
+
+  longint accepted_at[longint];
+
+  // Records when the L2 update of each line is accepted.
+  always @(posedge clk_nest)
+    if (running && l2_update_valid === 1'b1 && l2_update_ready === 1'b1 && rst_nest_n === 1'b1)
+      accepted_at[{l2_update[48:15], l2_update[11:2]}] = nest_now;
+
+  task automatic test_collide();
+    int           set = '0;
+    bit [33:0]    tag = '0;
+    bit [33:0]    tags[$];
+    longint       c = '0;
+    longint       p = '0;
+    longint       c0 = '0;
+    longint       line = '0;
+    snoop_request request;
+    int           own_set = '0;
+    bit [15:0]    value = '0;
+    start_up();
+
+    // back-to-back snoops to one line
+    set = 40;
+    tag = fresh_tag();
+    l2.allocate(set, 3, tag, ST_M);
+    wait_quiet();
+    c = next_cycle() + 2;
+    void'(snoop(T_READ, set, tag, -1, c, 20, O_RETRY, R_CLAIM_M, "first"));
+    for (int i = 1; i <= 4; i++)
+      void'(snoop(T_READ, set, tag, -1, c + i, -1, -1, R_RETRY, "behind"));
+    wait_quiet();
+    void'(snoop(T_RFO, set, tag, -1, -1, -1, O_RETRY, R_CLAIM_M, "again"));
+    wait_quiet();
+
+    // snoops against the write of a combined response
+    set = 41;
+    tag = fresh_tag();
+    l2.allocate(set, 0, tag, ST_S);
+    wait_quiet();
+    c = next_cycle() + 2;
+    void'(snoop(T_RFO, set, tag, -1, c, 6, O_GOOD, R_SHARED, "writer"));
+    void'(snoop(T_READ, set, tag, -1, c + 5, -1, -1, R_RETRY, "S1 in the cresp cycle"));
+    void'(snoop(T_READ, set, tag, -1, c + 6, -1, -1, R_RETRY, "S1 after the cresp"));
+    wait_quiet();
+    void'(snoop(T_READ, set, tag, -1, -1, -1, -1, R_NULL, "after the write"));
+    wait_quiet();
+
+    // snoop in the cycle after an update was accepted
+    set = 42;
+    tag = fresh_tag();
+    p = next_cycle();
+    l2.allocate(set, 1, tag, ST_SL);
+    void'(snoop(T_READ, set, tag, -1, p + 1, -1, O_RETRY, R_RETRY, "after the update"));
+    wait_quiet();
+    line = line_of(set, tag);
+    check(accepted_at.exists(line) && accepted_at[line] == p + 1,
+          $sformatf("update presented in cycle %0d alone was accepted in cycle %0d, expected %0d (section 6.3)",
+                    p, accepted_at.exists(line) ? accepted_at[line] : -1, p + 1));
+    void'(snoop(T_READ, set, tag, -1, -1, -1, O_RETRY, R_CLAIM_SL, "update written"));
+    wait_quiet();
+
+    // update against a snoop in S1 in cycle n + 1 and in cycle n
+    for (int variant = 0; variant < 2; variant++) begin
+      set = 43 + variant;
+      tag = fresh_tag();
+      p   = next_cycle() + 1;
+      void'(snoop(T_READ, set, tag, -1, p - variant, 10, O_GOOD, R_NULL, "snoop against update"));
+      wait_until(p);
+      l2.allocate(set, 2, tag, ST_S);
+      wait_quiet();
+      line = line_of(set, tag);
+      check(accepted_at.exists(line) && accepted_at[line] > p - variant + 10,
+            $sformatf("update of line %011h accepted in cycle %0d while the snoop of cycle %0d held the line",
+                      line, accepted_at.exists(line) ? accepted_at[line] : -1, p - variant));
+    end
+
+    // update against a live entry and its unsent SUPPLY
+    set = 45;
+    tag = fresh_tag();
+    l2.allocate(set, 1, tag, ST_M);
+    wait_quiet();
+    l2.stall = 1;
+    c = next_cycle();
+    void'(snoop(T_READ, set, tag, -1, c, 25, 3, R_CLAIM_M, "supplier"));
+    wait_until(c + 3);
+    l2.send(U_STATE, set, 1, tag, ST_T);
+    wait_until(c + 45);
+    line = line_of(set, tag);
+    check(!accepted_at.exists(line) || accepted_at[line] < c,
+          "update accepted while its line had an unsent L2 command");
+    l2.stall = 0;
+    wait_quiet();
+    check(accepted_at.exists(line) && accepted_at[line] > c + 45,
+          "update of a line with a SUPPLY command never accepted");
+
+    // full table and reuse of an entry in the cycle it is freed
+    set = 60;
+    tag = fresh_tag();
+    l2.allocate(set, 0, tag, ST_S);
+    wait_quiet();
+    clear_counters();
+    c0 = next_cycle() + 4;
+    wait_until(c0 - 1);
+    for (int i = 0; i < 4; i++)
+      tags.push_back(fresh_tag());
+    // A snoop of line Y every 33 cycles keeps the L2's EVICT of Y waiting,
+    // so the ALLOCATEs of four own-core reads wait behind it and their
+    // entries stay live. Each chain snoop comes the cycle after the previous
+    // one's entry is freed, and the cycle before it stays empty so that no
+    // other snoop takes that entry.
+    for (longint t = c0; t < c0 + 200; t++) begin
+      if (t < c0 + 165 && (t - c0) % 33 == 0)
+        void'(snoop(T_READ, set, tag, -1, t, 32, O_GOOD, R_SHARED, "chain"));
+      else if (t == c0 + 2)
+        l2.evict(set, 0);
+      else if (t >= c0 + 3 && t < c0 + 7) begin
+        int own = '0;
+        own = int'(t - c0 - 3);
+        void'(own_snoop(T_READ, 61 + own, tags[own], t, 6, O_GOOD, R_NULL));
+      end
+      else if (t >= c0 + 10 && t < c0 + 165 && (t - c0) % 33 != 32)
+        void'(snoop(T_READ, 100 + int'(t % 512), fresh_tag(), -1, t, 32, O_GOOD));
+      @(posedge clk_nest);
+    end
+    wait_quiet();
+    if (model.retry_high[CAUSE_FULL] == 0)
+      fail("the full-table phase never filled the in-flight table");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: stride
+  // ==========================================================================
+
+  task automatic test_stride();
+    int        sets[$];
+    bit [33:0] tags[$];
+    int        set = '0;
+    longint    start = '0;
+    longint    last = '0;
+    longint    gap = '0;
+    longint    worst = '0;
+    longint    line = '0;
+    longint    times[$];
+    bit [15:0] value = '0;
+    start_up();
+
+    for (int i = 0; i < 40; i++) begin
+      sets.push_back(below(rng, 256) * 4);
+      tags.push_back(fresh_tag());
+    end
+    ring.latency_low  = 6;
+    ring.latency_high = 12;
+    ring.retry_percent = 0;
+    start = next_cycle();
+    for (int i = 0; i < 40; i++)
+      l2.allocate(sets[i], below(rng, WAYS), tags[i], ST_SL);
+    for (longint i = 0; i < 1500; i++) begin
+      set = int'(((start + i) * 4) % SETS);
+      void'(snoop(T_READ, set, fresh_tag(), -1, start + i));
+      @(posedge clk_nest);
+    end
+    wait_quiet();
+
+    for (int i = 0; i < 40; i++) begin
+      line = line_of(sets[i], tags[i]);
+      if (!accepted_at.exists(line))
+        fail($sformatf("update %0d of the stride run was never accepted", i));
+      else
+        times.push_back(accepted_at[line]);
+    end
+    times.sort();
+    worst = 0;
+    for (int i = 17; i < times.size(); i++) begin
+      gap = times[i] - times[i - 1];
+      if (gap > worst)
+        worst = gap;
+    end
+    $display("stride: %0d retries, last update accepted %0d cycles after the first, longest gap %0d cycles",
+             env.retries_seen, times[times.size() - 1] - times[0], worst);
+    if (worst > 30)
+      fail($sformatf("with the bank under a snoop every cycle an update waited %0d cycles for the previous one (section 6.2 bounds it)",
+                     worst));
+    if (env.retries_seen == 0)
+      fail("no snoop was answered RETRY for a reserved bank");
+    if (env.retries_seen > 2 * 40)
+      fail($sformatf("%0d bank retries for 40 writes", env.retries_seen));
+    reg_expect_range(REG_RETRY_INIT + 8'(CAUSE_BANK), env.retries_seen, env.retries_seen, "RETRY_BANK");
+    sweep(sets);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: ecc
+  // ==========================================================================
+
+  task automatic load_set(int set, int ways);
+    for (int w = 0; w < ways; w++) begin
+      bit [33:0] tag = '0;
+      tag = fresh_tag();
+      l2.allocate(set, w, tag, any_state());
+    end
+  endtask
+
+  task automatic expect_snoop(int set, int way, int response, string label);
+    void'(snoop(T_READ, set, l2.tag[set][way], -1, -1, -1, O_RETRY, response, label));
+    wait_quiet();
+  endtask
+
+  task automatic test_ecc();
+    bit [15:0] value = '0;
+    int        s0 = '0;
+    int        s1 = '0;
+    int        s2 = '0;
+    int        s3 = '0;
+    int        s4 = '0;
+    int        s5 = '0;
+    start_up();
+    s0 = 100;
+    s1 = 201;
+    s2 = 302;
+    s3 = 403;
+    s4 = 504;
+    s5 = 605;
+
+    // single error, scrub
+    load_set(s0, 3);
+    wait_quiet();
+    inject(1, 5);
+    l2.send(U_STATE, s0, 0, l2.tag[s0][0], l2.state[s0][0]);
+    wait_quiet();
+    inject_spent();
+    expect_snoop(s0, 1, R_RETRY, "single error");
+    reg_expect(REG_ECC_CORRECTABLE, 16'd1);
+    reg_expect(REG_ECC_LAST_SET, 16'h8000 | 16'(s0));
+    reg_expect(REG_RETRY_INIT + 8'(CAUSE_ECC), 16'd1);
+    expect_snoop(s0, 1, partial_for(T_READ, l2.state[s0][1]), "scrubbed");
+    expect_snoop(s0, 0, partial_for(T_READ, l2.state[s0][0]), "scrubbed, other way");
+
+    // single error in a check bit, two snoops in a row
+    load_set(s5, 2);
+    wait_quiet();
+    inject(0, 42);
+    l2.send(U_STATE, s5, 1, l2.tag[s5][1], l2.state[s5][1]);
+    wait_quiet();
+    inject_spent();
+    void'(snoop(T_READ, s5, l2.tag[s5][0], -1, -1, -1, O_RETRY, R_RETRY, "check bit"));
+    void'(snoop(T_READ, s5, l2.tag[s5][1], -1, -1, -1, O_RETRY, R_RETRY, "check bit again"));
+    wait_quiet();
+    expect_snoop(s5, 0, partial_for(T_READ, l2.state[s5][0]), "check bit scrubbed");
+
+    // double error, refresh held by the L2
+    load_set(s1, 6);
+    wait_quiet();
+    inject(2, 3, 20);
+    l2.send(U_STATE, s1, 0, l2.tag[s1][0], l2.state[s1][0]);
+    wait_quiet();
+    inject_spent();
+    l2.stall = 1;
+    void'(snoop(T_READ, s1, l2.tag[s1][5], -1, -1, -1, O_RETRY, R_RETRY, "double error"));
+    cycles(40);
+    reg_expect(REG_STATUS, 16'h0003);
+    void'(snoop(T_READ, s1, l2.tag[s1][4], -1, -1, -1, O_RETRY, R_RETRY, "set in refresh"));
+    cycles(20);
+    l2.stall = 0;
+    wait_quiet();
+    reg_expect(REG_STATUS, 16'h0001);
+    reg_expect(REG_ECC_LAST_SET, 16'h8000 | 16'(s1));
+    expect_snoop(s1, 2, partial_for(T_READ, l2.state[s1][2]), "refreshed");
+
+    // double error kept by a later read-modify-write of another way
+    load_set(s2, 4);
+    wait_quiet();
+    inject(3, 1, 30);
+    l2.allocate(s2, 6, fresh_tag(), ST_SL);
+    wait_quiet();
+    inject_spent();
+    l2.stall = 1;
+    l2.send(U_STATE, s2, 0, l2.tag[s2][0], ST_T);
+    cycles(60);
+    void'(snoop(T_READ, s2, l2.tag[s2][6], -1, -1, -1, O_RETRY, R_RETRY, "double error kept"));
+    cycles(40);
+    l2.stall = 0;
+    wait_quiet();
+    expect_snoop(s2, 3, partial_for(T_READ, l2.state[s2][3]), "refreshed after rmw");
+
+    // single error corrected by a later read-modify-write of another way
+    load_set(s3, 4);
+    wait_quiet();
+    inject(2, 7);
+    l2.send(U_STATE, s3, 0, l2.tag[s3][0], l2.state[s3][0]);
+    wait_quiet();
+    inject_spent();
+    l2.send(U_STATE, s3, 1, l2.tag[s3][1], l2.state[s3][1]);
+    wait_quiet();
+    expect_snoop(s3, 2, partial_for(T_READ, l2.state[s3][2]), "corrected by rmw");
+
+    // unused state code
+    load_set(s4, 3);
+    wait_quiet();
+    l2.send(U_ALLOCATE, s4, 3, fresh_tag(), 4'd9);
+    l2.state[s4][3] = ST_I;
+    wait_quiet();
+    expect_snoop(s4, 0, R_RETRY, "unused state code");
+    wait_quiet();
+    expect_snoop(s4, 1, partial_for(T_READ, l2.state[s4][1]), "refreshed unused code");
+
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: exhaust
+  // ==========================================================================
+
+  task automatic test_exhaust();
+    int        sets[$];
+    int        set = '0;
+    bit [33:0] tag = '0;
+    longint    start = '0;
+    int        count = '0;
+    longint    retries = '0;
+    start_up();
+
+    // command queue: invalidations with the L2 not ready
+    for (int i = 0; i < 60; i++)
+      sets.push_back(100 + 5 * i);
+    foreach (sets[i])
+      l2.allocate(sets[i], 0, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    l2.stall = 1;
+    start = next_cycle() + 1;
+    foreach (sets[i])
+      void'(snoop(T_RFO, sets[i], l2.tag[sets[i]][0], -1, start + i, 6, O_GOOD));
+    wait_until(start + 160);
+    if (env.retries_seen == 0)
+      fail("no invalidation was retried with the command queue full");
+    l2.stall = 0;
+    wait_quiet();
+    foreach (sets[i])
+      if (model.dir[sets[i]][0][37:34] != ST_I)
+        void'(snoop(T_RFO, sets[i], l2.tag[sets[i]][0], -1, -1, 6, O_GOOD, R_SHARED, "again"));
+    wait_quiet();
+    sweep(sets);
+
+    // buffer slots: supplier claims with the L2 not ready, misses beside them
+    sets.delete();
+    for (int i = 0; i < 40; i++)
+      sets.push_back(2 + 7 * i);
+    foreach (sets[i])
+      l2.allocate(sets[i], 1, fresh_tag(), ST_M);
+    foreach (sets[i])
+      l2.allocate(sets[i], 2, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    l2.stall = 1;
+    start = next_cycle() + 1;
+    count = 0;
+    retries = env.retries_seen;
+    foreach (sets[i]) begin
+      void'(snoop(T_READ, sets[i], l2.tag[sets[i]][1], -1, start + count, 6, 3));
+      count++;
+      if (i % 4 == 0) begin
+        void'(snoop(T_READ, sets[i] + 1, fresh_tag(), -1, start + count, 6, O_GOOD, R_NULL,
+                    "miss among claims"));
+        count++;
+      end
+      if (i % 4 == 1) begin
+        void'(snoop(T_READ, sets[i], l2.tag[sets[i]][2], -1, start + count, 6, O_GOOD, R_SHARED,
+                    "shared hit among claims"));
+        count++;
+      end
+    end
+    wait_until(start + count + 60);
+    if (env.retries_seen == retries)
+      fail("no supplier claim was retried with every buffer slot taken");
+    l2.stall = 0;
+    wait_quiet();
+
+    // data ring credits withheld
+    sets.delete();
+    for (int i = 0; i < 10; i++)
+      sets.push_back(600 + 3 * i);
+    foreach (sets[i])
+      l2.allocate(sets[i], 4, fresh_tag(), ST_T);
+    drain_updates();
+    wait_quiet();
+    ring.credit_hold = 1;
+    start = next_cycle() + 1;
+    foreach (sets[i])
+      void'(snoop(T_READ, sets[i], l2.tag[sets[i]][4], -1, start + 2 * i, 8, 3, R_CLAIM_T));
+    wait_until(start + 200);
+    if (env.outstanding != env.credit_init)
+      fail($sformatf("with credits withheld the data ring stopped with %0d beats not credited, CREDIT_INIT %0d",
+                     env.outstanding, env.credit_init));
+    ring.credit_hold = 0;
+    wait_quiet();
+
+    // a smaller CREDIT_INIT takes effect at once
+    credit_init_write(6);
+    sets.delete();
+    for (int i = 0; i < 4; i++)
+      sets.push_back(700 + 3 * i);
+    foreach (sets[i])
+      l2.allocate(sets[i], 4, fresh_tag(), ST_M);
+    drain_updates();
+    wait_quiet();
+    ring.credit_hold = 1;
+    start = next_cycle() + 1;
+    foreach (sets[i])
+      void'(snoop(T_READ, sets[i], l2.tag[sets[i]][4], -1, start + 2 * i, 8, 3, R_CLAIM_M));
+    wait_until(start + 150);
+    if (env.outstanding != 6)
+      fail($sformatf("with CREDIT_INIT 6 and credits withheld the data ring stopped with %0d beats not credited",
+                     env.outstanding));
+    ring.credit_hold = 0;
+    wait_quiet();
+    credit_init_write(CREDIT_RESET);
+    reg_expect(REG_CREDIT_INIT, 16'(CREDIT_RESET));
+
+    // write buffer and update queue with one bank under snoops every cycle
+    sets.delete();
+    for (int i = 0; i < 80; i++)
+      sets.push_back(4 * (i + 10) + 1);
+    foreach (sets[i])
+      l2.allocate(sets[i], 5, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    start = next_cycle() + 1;
+    for (int i = 0; i < 20; i++)
+      l2.allocate(sets[i], 6, fresh_tag(), ST_SL);
+    for (int i = 0; i < 400; i++) begin
+      if (i % 2 == 0 && i / 2 < sets.size())
+        void'(snoop(T_RFO, sets[i / 2], l2.tag[sets[i / 2]][5], -1, start + i, 6, O_GOOD));
+      else
+      begin
+        int set = '0;
+        set = 4 * below(rng, 256) + 1;
+        void'(snoop(T_READ, set, fresh_tag(), -1, start + i, 6, O_GOOD));
+      end
+    end
+    wait_until(start + 420);
+    wait_quiet();
+    sweep(sets);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: own
+  // ==========================================================================
+
+  task automatic test_own();
+    int        set = '0;
+    bit [33:0] tag = '0;
+    bit [33:0] other = '0;
+    longint    c = '0;
+    longint    g = '0;
+    start_up();
+
+    // own read: entry blocks other cores until the update is in
+    set = 70;
+    tag = fresh_tag();
+    other = fresh_tag();
+    l2.allocate(71, 0, other, ST_S);
+    wait_quiet();
+    c = next_cycle() + 1;
+    void'(snoop(T_READ, 71, other, -1, c, 30, O_GOOD, R_SHARED, "holds the older update"));
+    void'(own_snoop(T_READ, set, tag, c + 1, 10, O_GOOD, R_NULL));
+    wait_until(c + 3);
+    l2.evict(71, 0);
+    void'(snoop(T_READ, set, tag, -1, c + 4, -1, -1, R_RETRY, "earlier GOOD"));
+    void'(snoop(T_READ, set, tag, -1, c + 12, -1, -1, R_RETRY, "GOOD, update not in"));
+    void'(snoop(T_RFO, set, tag, -1, c + 20, -1, -1, R_RETRY, "GOOD, update waits"));
+    wait_quiet();
+    void'(snoop(T_READ, set, tag, -1, -1, -1, O_RETRY, R_CLAIM_SL, "after the update"));
+    wait_quiet();
+
+    // own read with the update sent at once
+    set = 72;
+    tag = fresh_tag();
+    c = next_cycle() + 1;
+    void'(own_snoop(T_RFO, set, tag, c, 8, O_GOOD, R_NULL));
+    void'(snoop(T_READ, set, tag, -1, c + 8, -1, -1, R_RETRY, "S1 after own GOOD"));
+    wait_quiet();
+    void'(snoop(T_READ, set, tag, -1, -1, -1, O_RETRY, R_CLAIM_M, "own line now M"));
+    wait_quiet();
+
+    // own snoop retried by the ring frees its entry
+    set = 73;
+    tag = fresh_tag();
+    c = next_cycle() + 1;
+    void'(own_snoop(T_READ, set, tag, c, 8, O_RETRY, R_NULL));
+    void'(snoop(T_READ, set, tag, -1, c + 9, -1, -1, R_NULL, "after own RETRY"));
+    wait_quiet();
+
+    // own snoops while an invalidation waits for the L2
+    set = 74;
+    tag = fresh_tag();
+    l2.allocate(set, 0, tag, ST_S);
+    wait_quiet();
+    l2.stall = 1;
+    c = next_cycle() + 1;
+    void'(snoop(T_RFO, set, tag, -1, c, 6, O_GOOD, R_SHARED, "invalidation"));
+    other = fresh_tag();
+    void'(own_snoop(T_READ, 75, other, c + 20, 8, O_GOOD, R_RETRY));
+    void'(own_snoop(T_RFO, 76, fresh_tag(), c + 30, 8, O_GOOD, R_RETRY));
+    wait_until(c + 60);
+    l2.stall = 0;
+    wait_quiet();
+    void'(own_snoop(T_READ, 75, other, -1, 8, O_GOOD, R_NULL));
+    wait_quiet();
+
+    // own upgrade without and with a valid copy
+    void'(own_snoop(T_UPGRADE, 77, fresh_tag(), -1, 8, O_GOOD, R_RETRY));
+    wait_quiet();
+    tag = fresh_tag();
+    l2.allocate(78, 2, tag, ST_S);
+    wait_quiet();
+    void'(own_snoop(T_UPGRADE, 78, tag, -1, 8, O_GOOD, R_NULL));
+    wait_quiet();
+    void'(snoop(T_READ, 78, tag, -1, -1, -1, O_RETRY, R_CLAIM_M, "upgraded"));
+    wait_quiet();
+
+    // own castout of a modified line
+    void'(own_snoop(T_CASTOUT, 78, tag, -1, 8, O_GOOD, R_NULL));
+    wait_quiet();
+    void'(snoop(T_READ, 78, tag, -1, -1, -1, O_RETRY, R_NULL, "cast out"));
+    wait_quiet();
+
+    // own and other cores racing on a few lines
+    make_pool(24, 6);
+    traffic_own_percent    = 40;
+    traffic_snoop_percent  = 80;
+    traffic_update_percent = 6;
+    ring.latency_low  = 5;
+    ring.latency_high = 20;
+    traffic(2000);
+    wait_quiet();
+
+    // no place or slot is left taken by the racing
+    begin
+      int lines[$];
+      for (int i = 0; i < 40; i++)
+        lines.push_back(400 + 3 * i);
+      foreach (lines[i])
+        l2.allocate(lines[i], 0, fresh_tag(), ST_S);
+      drain_updates();
+      wait_quiet();
+      foreach (lines[i]) begin
+        void'(snoop(T_RFO, lines[i], l2.tag[lines[i]][0], -1, -1, 6, O_GOOD, R_SHARED, "after racing"));
+        cycles(2);
+      end
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: reset_nest
+  // ==========================================================================
+
+  task automatic test_reset_nest();
+    int           set = '0;
+    int           any_set = '0;
+    bit [33:0]    tag = '0;
+    longint       e0 = '0;
+    longint       line = '0;
+    snoop_request first;
+    bit [1:0]     status = '0;
+    bit [15:0]    value = '0;
+    start_up();
+    make_pool(64, 40);
+    traffic_own_percent = 10;
+    env.reset_noise     = 1;
+    traffic(800);
+
+    // reset in mid-traffic, snoops every cycle throughout
+    fork
+      begin
+        reg_access(REG_ID, 0, 0, status, value);
+      end
+      begin
+        env.reset_request = 0;
+        ring.requests.delete();
+        for (int i = 0; i < 24; i++) begin
+          any_set = below(rng, SETS);
+          if (i == 12)
+            void'(snoop(4'd0, any_set, fresh_tag(), -1, -1, -1, -1, R_NULL, "reserved type in reset"));
+          else
+            void'(snoop(T_READ, any_set, fresh_tag()));
+          @(posedge clk_nest);
+        end
+        env.reset_request = 1;
+      end
+    join
+    e0 = model.first_high;
+    ring.requests.delete();
+
+    // snoops every cycle through the initialization, an update from the first
+    // cycle allowed, a register access meanwhile
+    set = 333;
+    tag = fresh_tag();
+    line = line_of(set, tag);
+    fork
+      begin
+        reg_access(REG_STATUS, 0, 0, status, value);
+        if (status != 2'd1)
+          fail($sformatf("register access during initialization answered status %0d, expected 1",
+                         status));
+      end
+      begin
+        while (next_cycle() <= e0 + 262) begin
+          if (next_cycle() == e0 + 200)
+            l2.allocate(set, 0, tag, ST_M);
+          any_set = below(rng, SETS);
+          if (next_cycle() == e0 + 257)
+            first = snoop(T_READ, any_set, fresh_tag(), -1, next_cycle(), -1, -1, R_NULL,
+                          "first cycle after initialization");
+          else if (next_cycle() == e0 + 100)
+            void'(snoop(4'd9, any_set, fresh_tag(), -1, next_cycle(), -1, -1, R_NULL,
+                        "reserved type during initialization"));
+          else
+            void'(snoop(T_READ, any_set, fresh_tag(), -1, next_cycle()));
+          @(posedge clk_nest);
+        end
+      end
+    join
+    wait_quiet();
+    check(accepted_at.exists(line) && accepted_at[line] == e0 + 259,
+          $sformatf("first update accepted in cycle %0d, section 9.1 allows it from cycle %0d",
+                    accepted_at.exists(line) ? accepted_at[line] : -1, e0 + 259));
+
+    // the data ring starts again with the 16 credits of CREDIT_INIT, and the
+    // credit pulses during the reset were not counted
+    begin
+      int     sets[$];
+      longint beats;
+      for (int i = 0; i < 6; i++)
+        sets.push_back(400 + 5 * i);
+      foreach (sets[i])
+        l2.allocate(sets[i], 1, fresh_tag(), ST_M);
+      drain_updates();
+      wait_quiet();
+      ring.credit_hold = 1;
+      beats = ring.beats_seen;
+      foreach (sets[i]) begin
+        void'(snoop(T_READ, sets[i], l2.tag[sets[i]][1], -1, -1, 8, 3, R_CLAIM_M, "credits"));
+        cycles(2);
+      end
+      cycles(150);
+      if (ring.beats_seen - beats != CREDIT_RESET)
+        fail($sformatf("after the nest reset the data ring sent %0d beats on its %0d credits",
+                       ring.beats_seen - beats, CREDIT_RESET));
+      ring.credit_hold = 0;
+      wait_quiet();
+    end
+    check_counters();
+
+    ring.stray_percent = 5;
+    traffic(800);
+    ring.stray_percent = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: reset_reg
+  // ==========================================================================
+
+  task automatic test_reset_reg();
+    reg_request request;
+    bit [1:0]   status = '0;
+    bit [15:0]  value = '0;
+    bit [15:0]  earlier = '0;
+    longint     taken = '0;
+    start_up();
+    make_pool(64, 40);
+    traffic_stop = 0;
+    fork
+      traffic(100000);
+    join_none
+
+    reg_write(REG_INJECT_BITS, 16'h0102);
+    reg_expect(REG_INJECT_BITS, 16'h0102, 16'h3f3f);
+
+    progress("register ring reset while a write is open");
+    // register ring reset while a write is open
+    request = regs.push(REG_INJECT_BITS, 1, 16'h0a0b);
+    while (request.sent_at == 0)
+      @(posedge clk_reg);
+    @(posedge clk_reg);
+    reg_reset_request = 0;
+    repeat (6) @(posedge clk_reg);
+    if (!request.lost)
+      fail("the access open at the register ring reset was answered");
+    request = regs.push(REG_INJECT_BITS, 0, 16'h0000);
+    reg_reset_request = 1;
+    while (!request.done)
+      @(posedge clk_reg);
+    if (request.sent_at != regs.taken_from)
+      fail($sformatf("first request after the register ring reset left in cycle %0d, not %0d",
+                     request.sent_at, regs.taken_from));
+    if (request.status != 0 || (request.read_data != 16'h0102 && request.read_data != 16'h0a0b))
+      fail($sformatf("first access after the register ring reset answered status %0d data %04h",
+                     request.status, request.read_data));
+    earlier = request.read_data;
+    reg_expect(REG_INJECT_BITS, earlier);
+    reg_expect(REG_ID, {8'(DEPTH), 4'd0, core_id});
+
+    progress("register ring reset with nothing open");
+    reg_reset(4);
+    reg_expect(REG_STATUS, 16'h0001);
+
+    progress("nest reset while an access is open");
+    traffic_stop = 1;
+    wait_quiet();
+    request = regs.push(REG_ID, 0, 16'h0000);
+    while (request.sent_at == 0)
+      @(posedge clk_reg);
+    env.reset_request = 0;
+    while (!request.done)
+      @(posedge clk_reg);
+    if (request.status != 2'd1)
+      fail($sformatf("access open at the nest reset answered status %0d, expected 1", request.status));
+    reg_access(REG_ID, 0, 0, status, value);
+    if (status != 2'd1)
+      fail($sformatf("access during the nest reset answered status %0d, expected 1", status));
+
+    progress("register ring reset inside the nest reset");
+    reg_reset(3);
+    reg_access(REG_ID, 0, 0, status, value);
+    if (status != 2'd1)
+      fail($sformatf("access during the nest reset answered status %0d, expected 1", status));
+    env.reset_request = 1;
+    cycles(2);
+    wait_until(model.answer_from);
+    reg_access(REG_ID, 0, 0, status, value);
+    if (status == 2'd0 && value != {8'(DEPTH), 4'd0, core_id})
+      fail($sformatf("first access after the initialization read ID %04h", value));
+    if (status != 2'd0 && status != 2'd1)
+      fail($sformatf("first access after the initialization answered status %0d", status));
+    reg_expect(REG_ID, {8'(DEPTH), 4'd0, core_id});
+    reg_expect(REG_INJECT_BITS, 16'h0000);
+
+    traffic_stop = 0;
+    fork
+      traffic(1500);
+    join_none
+    for (int i = 0; i < 6; i++) begin
+      reg_expect(REG_CREDIT_INIT, 16'(CREDIT_RESET));
+      if (i == 3)
+        reg_reset(2);
+    end
+    traffic_stop = 1;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: cases (scenario files)
+  // ==========================================================================
+
+  function automatic bit [3:0] state_code(string word);
+    case (word)
+      "I":     return ST_I;
+      "S":     return ST_S;
+      "SL":    return ST_SL;
+      "T":     return ST_T;
+      "M":     return ST_M;
+      default: return 4'(number(word));
+    endcase
+  endfunction
+
+  function automatic bit [3:0] type_code(string word);
+    case (word)
+      "READ":    return T_READ;
+      "RFO":     return T_RFO;
+      "UPGRADE": return T_UPGRADE;
+      "CASTOUT": return T_CASTOUT;
+      default:   return 4'(number(word));
+    endcase
+  endfunction
+
+  function automatic int response_code(string word);
+    case (word)
+      "NULL":     return R_NULL;
+      "SHARED":   return R_SHARED;
+      "CLAIM_SL": return R_CLAIM_SL;
+      "CLAIM_T":  return R_CLAIM_T;
+      "CLAIM_M":  return R_CLAIM_M;
+      "RETRY":    return R_RETRY;
+      "-":        return -1;
+      default: begin
+        fail($sformatf("scenario: unknown response '%s'", word));
+        return -1;
+      end
+    endcase
+  endfunction
+
+  function automatic int outcome_code(string word);
+    case (word)
+      "RETRY":  return O_RETRY;
+      "GOOD":   return O_GOOD;
+      "OTHER":  return O_SUPPLIED;
+      "SUPPLY": return 3;
+      "-":      return -1;
+      default: begin
+        fail($sformatf("scenario: unknown outcome '%s'", word));
+        return -1;
+      end
+    endcase
+  endfunction
+
+  function automatic longint number(string word);
+    longint value = '0;
+    if (word == "-")
+      return -1;
+    if (word.len() > 2 && word.substr(0, 1) == "0x") begin
+      if ($sscanf(word.substr(2, word.len() - 1), "%h", value) != 1)
+        fail($sformatf("scenario: bad number '%s'", word));
+      return value;
+    end
+    if ($sscanf(word, "%d", value) != 1)
+      fail($sformatf("scenario: bad number '%s'", word));
+    return value;
+  endfunction
+
+  longint scenario_tag [string];
+
+  // Tags are named in the scenario files, so that a file never depends on
+  // the random source.
+  function automatic bit [33:0] tag_named(string word);
+    if (word.len() > 2 && word.substr(0, 1) == "0x")
+      return 34'(number(word));
+    if (!scenario_tag.exists(word))
+      scenario_tag[word] = longint'(fresh_tag());
+    return 34'(scenario_tag[word]);
+  endfunction
+
+  snoop_request scenario_snoops [string];
+
+  task automatic run_scenario(string path);
+    int           file = '0;
+    string        text;
+    string        word [12];
+    int           count = '0;
+    int           line_number = '0;
+    longint       cursor = '0;
+    snoop_request request;
+    int           core = '0;
+    bit [1:0]     status = '0;
+    bit [15:0]    value = '0;
+    longint       first_snoop = '0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("scenario %s cannot be opened", path));
+      return;
+    end
+    $display("scenario %s", path);
+    first_snoop = env.snoops_issued;
+    scenario_tag.delete();
+    scenario_snoops.delete();
+    cursor = next_cycle();
+    line_number = 0;
+    while (!$feof(file)) begin
+      text = "";
+      if ($fgets(text, file) == 0)
+        break;
+      line_number++;
+      foreach (word[i])
+        word[i] = "";
+      // The return value of $sscanf differs between simulators on a short
+      // line, so the words are counted here.
+      void'($sscanf(text, "%s %s %s %s %s %s %s %s %s %s %s %s", word[0], word[1], word[2],
+                    word[3], word[4], word[5], word[6], word[7], word[8], word[9], word[10],
+                    word[11]));
+      count = 0;
+      foreach (word[i])
+        if (word[i] != "")
+          count = i + 1;
+      if (count == 0)
+        continue;
+      if (word[0].substr(0, 0) == "#")
+        continue;
+      if (trace)
+        $display("TRACE %0d scenario line %0d: %s %s %s (cursor %0d)", nest_now, line_number,
+                 word[0], word[1], word[2], cursor);
+      wait_until(cursor);
+      // a command that waited for the register ring leaves the cursor behind
+      if (cursor < next_cycle())
+        cursor = next_cycle();
+      case (word[0])
+        "load": begin
+          l2.allocate(int'(number(word[1])), int'(number(word[2])), tag_named(word[3]),
+                      state_code(word[4]));
+        end
+        "fill": begin
+          // fill FIRST_SET SET_STEP COUNT WAY TAG_PREFIX STATE
+          for (int i = 0; i < number(word[3]); i++) begin
+            int set = '0;
+            set = int'(number(word[1]) + i * number(word[2])) % SETS;
+            l2.allocate(set, int'(number(word[4])), tag_named($sformatf("%s_%0d", word[5], set)),
+                        state_code(word[6]));
+          end
+        end
+        "evict": l2.evict(int'(number(word[1])), int'(number(word[2])));
+        "state": begin
+          l2.send(U_STATE, int'(number(word[1])), int'(number(word[2])),
+                  l2.tag[number(word[1])][number(word[2])], state_code(word[3]));
+        end
+        "l2_holds": begin
+          l2.state[number(word[1])][number(word[2])] = state_code(word[3]);
+        end
+        "snoop", "sweep": begin
+          // snoop LABEL CORE TYPE SET TAG LATENCY OUTCOME EXPECT
+          // sweep LABEL CORE TYPE FIRST_SET SET_STEP COUNT TAG_PREFIX LATENCY OUTCOME EXPECT
+          int total = '0;
+          total = (word[0] == "snoop") ? 1 : int'(number(word[6]));
+          for (int i = 0; i < total; i++) begin
+            int        set = '0;
+            bit [33:0] tag = '0;
+            int        base = '0;
+            base = (word[0] == "snoop") ? 0 : 2;
+            if (word[0] == "snoop") begin
+              set = int'(number(word[4]));
+              tag = tag_named(word[5]);
+            end
+            else begin
+              set = int'(number(word[4]) + i * number(word[5])) % SETS;
+              tag = tag_named($sformatf("%s_%0d", word[7], set));
+            end
+            core = (word[2] == "own") ? int'(core_id) :
+                   (word[2] == "other") ? -1 : int'(number(word[2]));
+            request = snoop(type_code(word[3]), set, tag, core, cursor,
+                            int'(number(word[6 + base])), outcome_code(word[7 + base]),
+                            response_code(word[8 + base]), word[1]);
+            scenario_snoops[word[1]] = request;
+            cursor++;
+            if (i + 1 < total) begin
+              wait_until(cursor);
+            end
+          end
+        end
+        "wait": cursor += number(word[1]);
+        "until": cursor = scenario_snoops[word[1]].txn.issue + number(word[2]);
+        "quiet": begin
+          wait_quiet();
+          cursor = next_cycle();
+        end
+        "l2ready": begin
+          l2.stall = (word[1] == "off");
+          if (word[1] == "always")
+            l2.ready_percent = 100;
+        end
+        "credits": ring.credit_hold = (word[1] == "off");
+        "inject": begin
+          inject(int'(number(word[1])), int'(number(word[2])),
+                 (count > 3) ? int'(number(word[3])) : -1);
+          cursor = next_cycle();
+        end
+        "injected": inject_spent();
+        "regread": begin
+          reg_access(8'(number(word[1])), 0, 0, status, value);
+          if (status != 0 || (word[2] != "-" && value != 16'(number(word[2]))))
+            fail($sformatf("%s line %0d: register %s reads %04h status %0d, expected %s", path,
+                           line_number, word[1], value, status, word[2]));
+          cursor = next_cycle();
+        end
+        "show": begin
+          reg_access(8'(number(word[1])), 0, 0, status, value);
+          $display("%s line %0d: register %s reads %0d (status %0d)", path, line_number, word[1],
+                   value, status);
+          cursor = next_cycle();
+        end
+        "regwrite": begin
+          reg_write(8'(number(word[1])), 16'(number(word[2])));
+          cursor = next_cycle();
+        end
+        "accepted_after": begin
+          // accepted_after SET TAG LABEL: the update of the line was accepted
+          // after the combined response of the labelled snoop
+          longint line = '0;
+          line = line_of(int'(number(word[1])), tag_named(word[2]));
+          if (!accepted_at.exists(line) ||
+              accepted_at[line] <= scenario_snoops[word[3]].txn.cresp_cycle)
+            fail($sformatf("%s line %0d: update of set %s tag %s accepted in cycle %0d, not after the combined response of '%s' (cycle %0d)",
+                           path, line_number, word[1], word[2],
+                           accepted_at.exists(line) ? accepted_at[line] : -1, word[3],
+                           scenario_snoops[word[3]].txn.cresp_cycle));
+        end
+        "accepted_by": begin
+          // accepted_by SET TAG LABEL OFFSET: the update of the line was
+          // accepted at most OFFSET cycles after the labelled combined
+          // response was on the port
+          longint line = '0;
+          longint due = '0;
+          line = line_of(int'(number(word[1])), tag_named(word[2]));
+          due  = scenario_snoops[word[3]].txn.cresp_cycle - CRESP_DELAY + number(word[4]);
+          if (!accepted_at.exists(line) || accepted_at[line] > due ||
+              accepted_at[line] <= scenario_snoops[word[3]].txn.cresp_cycle - CRESP_DELAY)
+            fail($sformatf("%s line %0d: update of set %s tag %s accepted in cycle %0d, expected by %0d",
+                           path, line_number, word[1], word[2],
+                           accepted_at.exists(line) ? accepted_at[line] : -1, due));
+        end
+        "counters": check_counters();
+        default: fail($sformatf("%s line %0d: unknown command '%s'", path, line_number, word[0]));
+      endcase
+    end
+    $fclose(file);
+    wait_quiet();
+    if (env.snoops_issued == first_snoop)
+      fail($sformatf("scenario %s put no snoop on the port", path));
+  endtask
+
+  task automatic test_cases();
+    int    list = '0;
+    string name;
+    string text;
+    start_up();
+    if ($value$plusargs("case=%s", name)) begin
+      run_scenario({"tests/cases/", name});
+      check_counters();
+      return;
+    end
+    list = $fopen("tests/cases/cases.lst", "r");
+    if (list == 0) begin
+      fail("tests/cases/cases.lst cannot be opened");
+      return;
+    end
+    while (!$feof(list)) begin
+      text = "";
+      if ($fgets(text, list) == 0)
+        break;
+      name = "";
+      void'($sscanf(text, "%s", name));
+      if (name == "")
+        continue;
+      if (name.substr(0, 0) == "#")
+        continue;
+      run_scenario({"tests/cases/", name});
+      nest_reset(6);
+      wait_until(model.answer_from + 4);
+      l2.ready_percent   = 90;
+      l2.stall           = 0;
+      ring.credit_hold   = 0;
+    end
+    $fclose(list);
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic ecc_event();
+    int set = '0;
+    int way = '0;
+    int bit_a = '0;
+    set = below(rng, SETS);
+    load_set(set, between(rng, 2, 5));
+    wait_quiet();
+    way   = below(rng, WAYS);
+    bit_a = below(rng, 45);
+    if (chance(rng, 50))
+      inject(way, bit_a, (bit_a + 1 + below(rng, 44)) % 45);
+    else
+      inject(way, bit_a);
+    l2.send(U_STATE, set, 0, l2.tag[set][0], l2.state[set][0]);
+    wait_quiet();
+    inject_spent();
+    void'(snoop(T_READ, set, l2.tag[set][1], -1, -1, -1, O_RETRY));
+    wait_quiet();
+    void'(snoop(T_READ, set, l2.tag[set][0], -1, -1, -1, O_RETRY));
+    wait_quiet();
+  endtask
+
+  task automatic test_random();
+    int phases = '0;
+    int lines = '0;
+    start_up();
+    phases = 5;
+    for (int phase = 0; phase < phases; phase++) begin
+      lines = between(rng, 16, 200);
+      make_pool(lines, between(rng, 4, 200));
+      traffic_snoop_percent    = between(rng, 30, 100);
+      traffic_own_percent      = between(rng, 0, 30);
+      traffic_update_percent   = between(rng, 2, 20);
+      traffic_reserved_percent = between(rng, 0, 4);
+      ring.latency_low         = between(rng, 5, 20);
+      ring.latency_high        = between(rng, ring.latency_low, 32);
+      ring.retry_percent       = between(rng, 0, 20);
+      ring.reserved_outcome_percent = between(rng, 0, 30);
+      ring.chosen_percent      = between(rng, 30, 100);
+      ring.credit_low          = between(rng, 1, 10);
+      ring.credit_high         = ring.credit_low + below(rng, 20);
+      ring.stray_percent       = between(rng, 0, 3);
+      l2.ready_percent         = between(rng, 40, 100);
+      l2.data_low              = between(rng, 1, 6);
+      l2.data_high             = l2.data_low + below(rng, 10);
+      l2.gap_percent           = between(rng, 0, 40);
+      traffic_stop             = 0;
+      fork
+        background_registers(6);
+      join_none
+      for (int part = 0; part < 4; part++) begin
+        if (chance(rng, 15))
+          l2.stall_until = nest_now + between(rng, 5, 40);
+        if (chance(rng, 10))
+          ring.credit_hold = 1;
+        traffic(250);
+        ring.credit_hold = 0;
+        if (chance(rng, 8))
+          reg_reset(between(rng, 1, 4));
+      end
+      traffic_stop = 1;
+      ring.stray_percent = 0;
+      wait_quiet();
+      if (chance(rng, 50))
+        ecc_event();
+      if (chance(rng, 25)) begin
+        check_counters();
+        clear_counters();
+      end
+      if (phase == phases / 2 && chance(rng, 50)) begin
+        check_counters();
+        env.reset_noise = 1;
+        nest_reset(between(rng, 2, 30));
+        wait_until(model.answer_from + 4);
+      end
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    rng = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()) * 64'd7919);
+    core_id = (test_name == "random") ? 4'(below(rng, 16)) : 4'd5;
+    env   = new(rng, core_id);
+    model = env.model;
+    model.trace_resources = $test$plusargs("trace_resources");
+    ring  = env.ring;
+    l2    = env.l2;
+    reg_rng = new(64'(seed) * 64'd2_000_029 + 64'd17);
+    regs  = new(reg_rng, core_id);
+    reg_reset_request = 0;
+    reg_reset_pin     = 0;
+    watchdog_cycles   = 120000;
+    running           = 1;
+    $display("run %s, seed %0d, core %0d, clk_nest period %0.3f ns", test_name, seed, core_id,
+             period_ns);
+    // diagnosis: the retry counters read over and over through the ring
+    if ($value$plusargs("watch_counter=%d", watched_cause))
+      fork
+        forever begin
+          bit [15:0] watched;
+          bit [1:0]  status;
+          @(posedge clk_reg);
+          if (model.answer_from < nest_now) begin
+            reg_access(REG_RETRY_INIT + 8'(watched_cause), 0, 0, status, watched);
+            $display("WATCH %0d %s %0d", nest_now, cause_name(watched_cause), watched);
+          end
+        end
+      join_none
+    case (test_name)
+      "workload":   test_workload();
+      "collide":    test_collide();
+      "stride":     test_stride();
+      "ecc":        test_ecc();
+      "exhaust":    test_exhaust();
+      "own":        test_own();
+      "reset_nest": test_reset_nest();
+      "reset_reg":  test_reset_reg();
+      "cases":      test_cases();
+      "random":     test_random();
+      default:      fail($sformatf("unknown run '%s'", test_name));
+    endcase
+    traffic_stop = 1;
+    wait_quiet();
+    if (model.required_commands() != 0 || model.lines.size() != 0)
+      fail($sformatf("%0d L2 commands and %0d data lines still expected at the end",
+                     model.required_commands(), model.lines.size()));
+    end_run();
+  end
+
+endmodule
