@@ -4,3 +4,4 @@ synth_depth32,2026-12-20,bf23e50,synthesis,0.006,0.000,,,,9397,62363,INFLIGHT_DE
 synth_depth48,2026-12-20,bf23e50,synthesis,0.019,0.000,,,,11376,74972,INFLIGHT_DEPTH 48 of the depth sweep; uncommitted RTL; ideal clocks and no wires at SS; hold not timed before the clock tree
 place_rvt_allowed,2026-12-20,9f3ec91,placement,-0.127,-1.008,,,,,76983,RTL of 9f3ec91 plus the registered core number; repair moved 52565 cells to RVT; ideal clocks with the -60 ps macro advance at SS
 place_lvt_base,2026-12-20,9f3ec91,placement,-0.024,-0.024,,0,,,76810,RVT barred from repair; SLVT 5.0% of cells; one failing endpoint (queue_unit.ready_q); global route overflow 0
+place_final_rtl,2026-12-20,207331e,placement,-0.0145,-0.0145,,0,,,76719,RTL after the protocol models' rules; 63135 synthesized cells; 69537 placed standard cells without taps; SLVT 4.6%; one failing endpoint (queue_unit.ready_q)
