@@ -243,9 +243,10 @@ Reserving in S3 rather than S1 keeps places for the snoops that need them.
 
 Every directory write is a read-modify-write of one set, because the macros
 have no write mask. The set is read in one free cycle of its bank and written
-in a later one. The bank arbiter merges queue entries and write-buffer places
-that name the same set into one read-modify-write, applied in their order of
-arrival. Combined-response writes are conditional on the way still holding the
+in a later one. Each bank takes its writes from the update queue and the write
+buffer one at a time, in their order of arrival, and reads the set of its next
+write while the current one is being merged, when the two sets differ. Writes
+are not merged into one read-modify-write. Combined-response writes are conditional on the way still holding the
 snoop's tag (interface specification, section 4.3).
 
 Snoops win the bank. A bank is free in any cycle in which the snoop in S1 does
