@@ -41,6 +41,9 @@ global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) {*}$
 
 estimate_parasitics -placement
 buffer_ports
+# Bounds the high-fanout nets (scan enable, resets) so that repair builds
+# them a buffer tree
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 detailed_placement

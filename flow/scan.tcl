@@ -95,6 +95,20 @@ proc scan_swap {} {
     dict for {master count} $kept {
         puts "flops kept without scan: $count $master"
     }
+
+    # Synthesis ties the test enable of the clock gates it infers low, so in
+    # shift mode the flops behind them would see no clock.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst]} continue
+        set test_enable [$inst findITerm SE]
+        if {$test_enable eq "NULL"} continue
+        if {[$test_enable getNet] eq $enable} continue
+        $test_enable disconnect
+        $test_enable connect $enable
+        incr gates
+    }
+    puts "clock gates given the scan enable: $gates"
 }
 
 # ------------------------------------------------------------------------------
