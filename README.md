@@ -18,24 +18,25 @@ standard cells fill the band below the directory.
 
 ## Targets and results
 
-The layout figures come from the placement of commit `207331e`
-(`place_final_rtl` in `runs/runs.csv`) and the bench figures from the sign-off
-command's bench check on commit `a2b6991`. The runs are listed in
+The layout figures come from the placement of commit `c88b1ae`
+(`place_scan_enable` in `runs/runs.csv`) and the bench figures from the
+sign-off command's bench check on commit `a2b6991` (`runs/bench_first_pass.rst`). The runs are listed in
 `runs/runs.csv`, with a record of each run that decided something in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Snoop lookups per cycle, sustained workload | at least 1.0 | 1.000 | bench `+test=workload` |
 | Partial response latency | 4 cycles after the flit | 4, checked on every snoop | every bench run |
-| Placed WNS at SS, ideal clocks with the macro advance | no worse than -59 ps | -14.5 ps (one endpoint) | `place_final_rtl` |
-| Global route overflow after placement | 0 | 0 | `place_final_rtl` |
-| Placed standard cells | about 50,000 | 69,537 without taps (63,135 synthesized) | `place_final_rtl` |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 63,135 | `place_final_rtl` |
-| SLVT share of cells | at most 32% | 4.6% after placement | `place_final_rtl` |
-| Starting utilization | 53% | 53.0% (54.3% after placement) | `place_final_rtl` |
-| Outline | 1.6:1, long east-west | core 293.2 x 183.3 um, die 297.5 x 187.7 um | `place_final_rtl` |
+| Placed WNS at SS, ideal clocks with the macro advance | no worse than -59 ps | -1.0 ps (one endpoint) | `place_scan_enable` |
+| Global route overflow after placement | 0 | 0 | `place_scan_enable` |
+| Placed standard cells | about 50,000 | 69,613 without taps (63,135 synthesized) | `place_scan_enable` |
+| Synthesized cells | at most 150,000 (1.5 x 100,000) | 63,135 | `place_scan_enable` |
+| SLVT share of cells | at most 32% | 5.0% after placement | `place_scan_enable` |
+| Starting utilization | 53% | 53.0% (54.3% after placement) | `place_scan_enable` |
+| Outline | 1.6:1, long east-west | core 293.2 x 183.3 um, die 297.5 x 187.7 um | `place_scan_enable` |
 | Signal routing layers | M1 to M7 | M2 to M7 set for the router | `flow/settings.mk` |
 | Equivalence of the synthesized netlist with the RTL | proved | proved | `make equiv` |
+| Mutants caught, all draw and control draw | 85% of 30, 70% of 20 | 73.3% (22 of 30), control draw passed | `runs/bench_first_pass.rst` |
 | Setup and hold at SS and FF with OCV, after the tree | no violation | not run yet | |
 | Insertion delay, skew, scheduled groups | 350 ps, 80 ps, 15 ps | not run yet | |
 | Hold buffers at FF | under 10% of cell area | not run yet | |
@@ -55,14 +56,20 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   cells. Depth 32 is kept, because one snoop per cycle with combined responses
   at up to 32 cycles needs 32 entries (`runs/synthesis_depth.rst`).
 - Clock tree with the skew schedule, routing, GDS, IR drop and the whole
-  sign-off run are not done yet.
+  sign-off run are not done yet, nor the scan shift and four-state
+  simulations.
+- The one failing endpoint after placement is the update port's ready
+  (interface specification, section 6.3): the L2 update pins, 470 ps into the
+  cycle, through the compare with the in-flight entries into a register.
 - The reset crossing check: the reset synchronizers assert at once into
   synchronous-reset logic, which the crossing check does not accept as a reset
   scheme (seen on a trial layout of the synthesized netlist).
 
 The bench's eleven runs pass in Verilator and in the simulator, and the sign-off
 command's design and bench checks pass (commit `a2b6991`). Mutants run in CI;
-coverage is not judged before RTL freeze. Scan, test mode and depths other than
+22 of 30 of the all draw are caught against 26 needed, so that miss stands in
+`signoff/pending` until better tests catch the survivors. Coverage is not
+judged before RTL freeze. Scan, test mode and depths other than
 32 are not exercised by the bench.
 
 ## Use
