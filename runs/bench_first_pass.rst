@@ -51,7 +51,9 @@ The model was brought to the specification, not the RTL to the model.
 4. Open
 =======
 
-Each survivor needs a test that reaches it: an ECC sweep over banks, ways and
-bit positions, a check that lines with a write answer normally once the agent
-is quiet, a refresh whose erroneous way is restated first, and four scrubs
-pending together. Until then the miss stands in the pending list.
+Mutants 1, 21 and 27 sit on single (bank, way, bit) cases that the sweep does
+not reach within the bench's time; a full sweep needs a cheaper way to arm
+injections. Mutants 3 and 28 need more than 33 write-buffer places held at
+once, for example writes held behind a set in refresh. Mutant 12 needs the
+model to accept a scrub of uncertain timing. Until then the miss stands in
+the pending list.

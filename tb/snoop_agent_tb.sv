@@ -914,7 +914,34 @@ module snoop_agent_tb;
     wait_quiet();
     if (model.retry_high[CAUSE_FULL] == 0)
       fail("the full-table phase never filled the in-flight table");
+
+    buffer_cycle();
     check_counters();
+  endtask
+
+  // An RFO every cycle keeps the in-flight table full and walks the writes
+  // through the write-buffer places. Each line is then snooped again and
+  // must not collide with a place that its write has left.
+  task automatic buffer_cycle();
+    int     sets[$];
+    longint c = '0;
+    for (int i = 0; i < 64; i++)
+      sets.push_back(900 + i);
+    preload(sets, 2);
+    for (int way = 0; way < 2; way++) begin
+      c = next_cycle() + 2;
+      foreach (sets[i])
+        void'(snoop(T_RFO, sets[i], l2.tag[sets[i]][way], -1, c + i, 32, O_GOOD));
+      wait_quiet();
+    end
+
+    for (int way = 0; way < 2; way++)
+      foreach (sets[i]) begin
+        void'(snoop(T_READ, sets[i], l2.tag[sets[i]][way], -1, -1, -1, O_RETRY,
+                    partial_for(T_READ, model.dir[sets[i]][way][37:34]), "after its write"));
+        cycles(1);
+      end
+    wait_quiet();
   endtask
 
   // ==========================================================================
@@ -1094,7 +1121,119 @@ module snoop_agent_tb;
     wait_quiet();
     expect_snoop(s4, 1, partial_for(T_READ, l2.state[s4][1]), "refreshed unused code");
 
+    ecc_sweep();
+    refresh_held();
     check_counters();
+  endtask
+
+  // Arms one flip without reading back, for the long sweeps
+  task automatic inject_quick(int way, int bit_a);
+    reg_write(REG_INJECT_CONTROL, {11'd0, 3'(way), 1'b0, 1'b1});
+    model.inject_armed = 1;
+    model.inject_done  = 0;
+    model.inject_way   = way;
+    model.inject_bit_a = bit_a;
+    model.inject_bit_b = -1;
+    model.inject_two   = 0;
+  endtask
+
+  // An update of another way of the set carries the armed flip.
+  task automatic inject_into(int set, int way, int bit_a);
+    int     other = '0;
+    longint start = '0;
+    other = (way + 4) % WAYS;
+    inject_quick(way, bit_a);
+    l2.send(U_STATE, set, other, l2.tag[set][other], l2.state[set][other]);
+    start = nest_now;
+    while (!model.inject_done && nest_now - start < 2000)
+      @(posedge clk_nest);
+    if (!model.inject_done)
+      fail($sformatf("flip of set %0d way %0d bit %0d was not applied", set, way, bit_a));
+    cycles(8);
+  endtask
+
+  // Single errors in every bank, one way of each bank for every fourth bit
+  // position, the way turning with the position so that each bank sees all
+  // eight. Each flip is scrubbed and every way of the set is then read.
+  task automatic ecc_sweep();
+    int sets[4];
+    int way = '0;
+    foreach (sets[b]) begin
+      sets[b] = 640 + b;
+      load_set(sets[b], WAYS);
+    end
+    drain_updates();
+    wait_quiet();
+
+    for (int position = 0; position < 45; position += 4) begin
+      reg_write(REG_INJECT_BITS, 16'(position));
+      foreach (sets[b])
+        inject_into(sets[b], (position / 4 + 3 * b) % WAYS, position);
+
+      foreach (sets[b]) begin
+        way = (position / 4 + 3 * b) % WAYS;
+        void'(snoop(T_READ, sets[b], l2.tag[sets[b]][way], -1, -1, -1, O_RETRY, R_RETRY,
+                    $sformatf("bit %0d flipped in way %0d", position, way)));
+        cycles(12);
+      end
+      wait_quiet(20);
+
+      foreach (sets[b])
+        for (int w = 0; w < WAYS; w++) begin
+          void'(snoop(T_READ, sets[b], l2.tag[sets[b]][w], -1, -1, -1, O_RETRY,
+                      partial_for(T_READ, l2.state[sets[b]][w]),
+                      $sformatf("bit %0d corrected", position)));
+          cycles(1);
+        end
+      wait_quiet(20);
+    end
+    inject_spent();
+    reg_expect(REG_ECC_LAST_SET, 16'h8000 | 16'(sets[3]));
+  endtask
+
+  // The L2 rewrites the bad way first and holds the other seven REFRESH
+  // updates, so the set reads clean while it is still in refresh.
+  task automatic refresh_held();
+    int        set = '0;
+    int        commands = '0;
+    longint    start = '0;
+    set = 811;
+    load_set(set, WAYS);
+    drain_updates();
+    wait_quiet();
+    inject(0, 4, 25);
+    l2.send(U_STATE, set, 1, l2.tag[set][1], l2.state[set][1]);
+    wait_quiet();
+    inject_spent();
+
+    commands = l2.accepted_commands;
+    void'(snoop(T_READ, set, l2.tag[set][3], -1, -1, -1, O_RETRY, R_RETRY, "double error, way 0"));
+    start = nest_now;
+    while (l2.accepted_commands == commands && nest_now - start < 2000)
+      @(posedge clk_nest);
+    if (l2.updates.size() != WAYS || l2.updates[0].way != 0) begin
+      fail($sformatf("REFRESH of set %0d not seen as eight updates (%0d queued)", set,
+                     l2.updates.size()));
+      return;
+    end
+    while (l2.updates.size() > 1)
+      void'(l2.updates.pop_back());
+    drain_updates();
+    cycles(40);
+    reg_expect(REG_STATUS, 16'h0003);
+    for (int w = 0; w < WAYS; w++) begin
+      void'(snoop(T_READ, set, l2.tag[set][w], -1, -1, -1, O_RETRY, R_RETRY,
+                  "bad way restated, seven REFRESH updates held"));
+      cycles(3);
+    end
+    cycles(20);
+
+    for (int w = 1; w < WAYS; w++)
+      l2.send(U_REFRESH, set, w, l2.tag[set][w], l2.state[set][w]);
+    wait_quiet();
+    reg_expect(REG_STATUS, 16'h0001);
+    for (int w = 0; w < WAYS; w++)
+      expect_snoop(set, w, partial_for(T_READ, l2.state[set][w]), "refresh complete");
   endtask
 
   // ==========================================================================

@@ -36,7 +36,7 @@ sign-off command's bench check on commit `a2b6991` (`runs/bench_first_pass.rst`)
 | Outline | 1.6:1, long east-west | core 293.2 x 183.3 um, die 297.5 x 187.7 um | `place_scan_enable` |
 | Signal routing layers | M1 to M7 | M2 to M7 set for the router | `flow/settings.mk` |
 | Equivalence of the synthesized netlist with the RTL | proved | proved | `make equiv` |
-| Mutants caught, all draw and control draw | 85% of 30, 70% of 20 | 73.3% (22 of 30), control draw passed | `runs/bench_first_pass.rst` |
+| Mutants caught, all draw and control draw | 85% of 30, 70% of 20 | 80% (24 of 30), control draw passed | `runs/bench_first_pass.rst` |
 | Setup and hold at SS and FF with OCV, after the tree | no violation | not run yet | |
 | Insertion delay, skew, scheduled groups | 350 ps, 80 ps, 15 ps | not run yet | |
 | Hold buffers at FF | under 10% of cell area | not run yet | |
@@ -67,7 +67,7 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 
 The bench's eleven runs pass in Verilator and in the simulator, and the sign-off
 command's design and bench checks pass (commit `a2b6991`). Mutants run in CI;
-22 of 30 of the all draw are caught against 26 needed, so that miss stands in
+24 of 30 of the all draw are caught against 26 needed, so that miss stands in
 `signoff/pending` until better tests catch the survivors. Coverage is not
 judged before RTL freeze. Scan, test mode and depths other than
 32 are not exercised by the bench.
