@@ -713,9 +713,13 @@ clock edge.
 at least eight cycles of a running ``clk_nest``, so that the unreset valid
 bits of stages S0 to S4 are flushed. The L2 and this core's ring-stop port
 state, its data ring credits included, reset with it, and transactions open at
-that moment are abandoned. Let E0 be the first ``clk_nest`` edge at which
-``rst_nest_n`` is sampled high. The reset is asserted at once when the pin
-falls and is released inside the agent at edge E0 + 1.
+that moment are abandoned. Let A0 be the first ``clk_nest`` edge at which
+``rst_nest_n`` is sampled low, and E0 the first edge after it at which the pin
+is sampled high. The reset is asserted inside the agent at edge A0 and
+released at edge E0 + 1. Only the synchronizer's first stage is cleared by the
+pin itself, so a pin that falls and rises between two edges still asserts the
+reset for one cycle. A partial response that leaves in the cycle after edge
+A0, or later, is RETRY.
 
 While the reset is asserted:
 
@@ -733,8 +737,9 @@ update can be accepted from the cycle after edge E0 + 258.
 9.2 Register ring reset
 -----------------------
 
-``rst_reg_n`` clears the ring slave alone. Let R0 be the first ``clk_reg`` edge
-at which ``rst_reg_n`` is sampled high. Words on ``reg_in`` are taken from the
+``rst_reg_n`` clears the ring slave alone. It is asserted at the first
+``clk_reg`` edge at which ``rst_reg_n`` is sampled low. Let R0 be the first
+``clk_reg`` edge after it at which ``rst_reg_n`` is sampled high. Words on ``reg_in`` are taken from the
 cycle that ends at edge R0 + 2. While the reset is asserted, ``reg_out_valid``
 is 0 and words are neither forwarded nor taken. An access that is open when
 either reset is asserted ends without a hang: after a register ring reset the

@@ -125,9 +125,11 @@ mode.
 ----------
 
 Each clock domain has its own active-low reset, ``rst_nest_n`` for clk_nest and
-``rst_reg_n`` for clk_reg. Each is asserted asynchronously and released through
-a two-flop reset synchronizer. The other flops take a synchronous reset from
-that synchronizer and can all map to scan flops (the kit has no scan flop with
+``rst_reg_n`` for clk_reg. Each passes a two-flop reset synchronizer whose
+first stage alone is cleared asynchronously by the pin, so the reset is
+asserted at the next clock edge and released at the second edge after the pin
+rises. The raw pin therefore reaches no logic beyond that first stage. The
+other flops take a synchronous reset from that synchronizer and can all map to scan flops (the kit has no scan flop with
 an asynchronous reset). With ``test_mode`` at 1 the synchronizer is bypassed
 and the port drives the reset directly.
 
@@ -384,8 +386,8 @@ the table below.
    clock_gate       integrated clock gate         gated register groups
    clock_mux        clock multiplexer             clk_scan selection at each root
    sync_cell        two flops                     crossing levels
-   reset_sync       two flops, asynchronous       reset synchronizers
-                    clear
+   reset_sync       two flops, the first with     reset synchronizers
+                    asynchronous clear
    ===============  ============================  =================================
 
 5. Snoop pipeline
@@ -666,8 +668,8 @@ top's drop to those pins adds to it.
 10. Test
 ========
 
-All flops are scan flops except the reset synchronizers, whose asynchronous
-clear has no scan equivalent in the kit. The flops are swapped for their scan
+All flops are scan flops except the first stage of each reset synchronizer,
+whose asynchronous clear has no scan equivalent in the kit. The flops are swapped for their scan
 versions after the floorplan, and sixteen chains are stitched by location after
 the first global placement. Fifteen balanced chains hold the clk_nest flops and
 one holds the clk_reg flops. No chain ends on a synchronizer's first stage. The
