@@ -32,6 +32,9 @@ SIM_THREADS   ?= 4
 SIM_RUN        = $(SIM) sim --threads $(SIM_THREADS)
 SIM_VERILATE   = $(SIM) verilate
 
+# Netlists run from X with the cells' specify blocks off, in ns like the benches
+SIM_NETLIST_FLAGS := -nospecify --timescale 1ns/1ps
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
