@@ -17,6 +17,8 @@ include model/model.mk
 include tb/tb.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/measure.mk
+include tb/netlist.mk
 
 # Integration checks, as continuous integration runs them
 ci:

@@ -1,0 +1,131 @@
+# ==============================================================================
+# measure.mk - layout measurements beside sign-off
+# ==============================================================================
+
+.PHONY: measure measure-clock measure-hold measure-slvt measure-utilization measure-selftest
+
+# ------------------------------------------------------------------------------
+# Inputs and limits
+# ------------------------------------------------------------------------------
+
+MEASURE_DB            ?= $(LAYOUT_DIR)/final.odb
+FLOORPLAN_DB          ?= $(LAYOUT_DIR)/floorplan.odb
+MEASURE_REPORTS       ?= $(LAYOUT_DIR)/reports/measure
+MEASURE_SDC           ?= constraints/func/snoop_agent.sdc
+MEASURE_CLOCKS        ?= clk_nest clk_reg
+SKEW_SCHEDULE         ?= flow/skew_schedule.tcl
+
+# Parasitics are extracted from the routing unless a SPEF is given. The kit
+# has one extraction corner, so SS and FF see the same wires. The placement
+# estimate is for a database without routing.
+MEASURE_SPEF          ?=
+MEASURE_PARASITICS    ?= $(if $(MEASURE_SPEF),spef,extract)
+MEASURE_RC_RULES      ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT      ?= 80
+
+HOLD_BUFFER_NAMES     ?= ^hold[0-9]+$$
+HOLD_BUFFER_LIMIT     ?= 10
+
+VT_FLAVOURS           ?= RVT *_ASAP7_75t_R LVT *_ASAP7_75t_L SLVT *_ASAP7_75t_SL
+SLVT_FLAVOUR          ?= SLVT
+SLVT_LIMIT            ?= 32
+
+# The target of the specification, not the floorplan's own setting. The core
+# is sized at 53% without tap cells, which add about 0.4 points here.
+UTILIZATION_TARGET    ?= 53
+UTILIZATION_TOLERANCE ?= 0.5
+
+export MEASURE_DB FLOORPLAN_DB MEASURE_SDC MEASURE_CLOCKS SKEW_SCHEDULE
+export MEASURE_SPEF MEASURE_PARASITICS MEASURE_RC_RULES CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
+export HOLD_BUFFER_NAMES HOLD_BUFFER_LIMIT VT_FLAVOURS SLVT_FLAVOUR SLVT_LIMIT
+export UTILIZATION_TARGET UTILIZATION_TOLERANCE
+
+# Runs one script in the router, with the variables given, and shows its
+# report. A run that writes no report has failed to measure.
+measure_run = { mkdir -p $(MEASURE_REPORTS); rm -f $(MEASURE_REPORTS)/$(2).rpt; \
+    echo "measure: $(2)"; \
+    env $(3) MEASURE_REPORT=$(MEASURE_REPORTS)/$(2).rpt \
+        $(PNR_RUN) scripts/$(1).tcl > $(MEASURE_REPORTS)/$(2).log 2>&1; \
+    run_status=$$?; \
+    if [ -s $(MEASURE_REPORTS)/$(2).rpt ]; then \
+        cat $(MEASURE_REPORTS)/$(2).rpt; \
+    else \
+        tail -20 $(MEASURE_REPORTS)/$(2).log; \
+        echo "$(2): FAIL, nothing measured, see $(MEASURE_REPORTS)/$(2).log"; \
+        run_status=1; \
+    fi; \
+    if grep -E '$(UNMATCHED_CONSTRAINT)' $(MEASURE_REPORTS)/$(2).log; then \
+        echo "$(2): FAIL, a constraint matches nothing"; \
+        run_status=1; \
+    fi; \
+    [ $$run_status -eq 0 ]; }
+
+SLOW_CORNER = MEASURE_CORNER=SS MEASURE_LIB_FILES='$(strip $(SLOW_LIB_FILES))'
+FAST_CORNER = MEASURE_CORNER=FF MEASURE_LIB_FILES='$(strip $(FAST_LIB_FILES))'
+
+# ------------------------------------------------------------------------------
+# Measurements
+# ------------------------------------------------------------------------------
+
+# Both corners run even when the first misses
+measure-clock:
+	@status=0; \
+	$(call measure_run,clock_report,clock_ss,$(SLOW_CORNER)) || status=1; \
+	$(call measure_run,clock_report,clock_ff,$(FAST_CORNER)) || status=1; \
+	exit $$status
+
+measure-hold:
+	@$(call measure_run,hold_buffers,hold_buffers,)
+
+measure-slvt:
+	@$(call measure_run,cell_share,cell_share,)
+
+measure-utilization:
+	@$(call measure_run,utilization,utilization,)
+
+measure:
+	@failed=""; \
+	for target in measure-clock measure-hold measure-slvt measure-utilization; do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measure: FAIL in$$failed"; exit 1; fi; \
+	echo "measure: PASS"
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+
+# Each case spoils one input. It passes only if its script fails and, where a
+# miss is expected, names that miss on its verdict line.
+SELFTEST_DIR = $(MEASURE_REPORTS)/selftest
+
+measure_spoiled = { if $(call measure_run,$(1),selftest/$(2),$(3)) > $(SELFTEST_DIR)/$(2).out 2>&1; then \
+        echo "selftest $(2): FAIL, the spoiled run passed"; false; \
+    elif [ -n "$(4)" ] && ! tail -n 1 $(SELFTEST_DIR)/$(2).rpt 2>/dev/null | grep -q "FAIL (.*$(4)"; then \
+        echo "selftest $(2): FAIL, the verdict does not name $(4)"; tail -3 $(SELFTEST_DIR)/$(2).out; false; \
+    else \
+        echo "selftest $(2): failed as it must"; \
+    fi; }
+
+measure-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	@{ echo 'source $(abspath $(SKEW_SCHEDULE))'; \
+	   echo 'foreach group [dict keys $$skew_schedule] {'; \
+	   echo '    dict for {corner target} [dict get $$skew_schedule $$group targets] {'; \
+	   echo '        dict set skew_schedule $$group targets $$corner [expr {$$target - 40}]'; \
+	   echo '    }'; \
+	   echo '}'; } > $(SELFTEST_DIR)/skew_schedule_moved.tcl
+	@status=0; \
+	$(call measure_spoiled,clock_report,schedule_moved,$(SLOW_CORNER) SKEW_SCHEDULE=$(SELFTEST_DIR)/skew_schedule_moved.tcl,off its target) || status=1; \
+	$(call measure_spoiled,clock_report,insertion_limit,$(SLOW_CORNER) CLOCK_INSERTION_LIMIT=0,insertion delay) || status=1; \
+	$(call measure_spoiled,clock_report,skew_limit,$(SLOW_CORNER) CLOCK_SKEW_LIMIT=0,clk_nest skew) || status=1; \
+	$(call measure_spoiled,clock_report,no_database,$(SLOW_CORNER) MEASURE_DB=$(SELFTEST_DIR)/missing.odb,) || status=1; \
+	$(call measure_spoiled,hold_buffers,hold_limit,HOLD_BUFFER_LIMIT=0,hold buffer share) || status=1; \
+	$(call measure_spoiled,hold_buffers,hold_names,HOLD_BUFFER_NAMES='^no_such_buffer$$',) || status=1; \
+	$(call measure_spoiled,cell_share,slvt_limit,SLVT_LIMIT=0,SLVT share) || status=1; \
+	$(call measure_spoiled,cell_share,flavour_unmatched,VT_FLAVOURS='RVT *_ASAP7_75t_R LVT *_ASAP7_75t_L SLVT *_SLVT',) || status=1; \
+	$(call measure_spoiled,utilization,utilization_target,UTILIZATION_TARGET=60,utilization off its target) || status=1; \
+	if [ $$status -ne 0 ]; then echo "measure-selftest: FAIL"; exit 1; fi; \
+	echo "measure-selftest: PASS"

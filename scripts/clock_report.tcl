@@ -1,0 +1,353 @@
+# ==============================================================================
+# clock_report.tcl - clock insertion delay, skew and schedule at one corner
+# ==============================================================================
+
+source [file join [file dirname [info script]] measure.tcl]
+
+set corner          [measure_input MEASURE_CORNER]
+set database        [measure_file MEASURE_DB]
+set constraints     [measure_file MEASURE_SDC]
+set parasitics      [measure_input MEASURE_PARASITICS]
+set insertion_limit [measure_number CLOCK_INSERTION_LIMIT]
+set skew_limit      [measure_number CLOCK_SKEW_LIMIT]
+
+# ------------------------------------------------------------------------------
+# Layout and constraints
+# ------------------------------------------------------------------------------
+
+# One corner a session, since a session with several mixes their delays
+read_corner_libraries
+read_db $database
+
+set ::clock_tree_built 1
+read_sdc $constraints
+
+set clocks [measure_input MEASURE_CLOCKS]
+foreach clock_name $clocks {
+    set clock [get_clocks $clock_name]
+    if {[llength $clock] != 1} {
+        error "clock $clock_name is not defined by $constraints"
+    }
+    if {![$clock is_propagated]} {
+        error "clock $clock_name is not propagated"
+    }
+    # Arrivals are read as printed, in the constraints' unit
+    if {abs([get_property $clock period] - [$clock period] * 1e12) > 1e-3} {
+        error "the constraints' time unit is not the picosecond"
+    }
+}
+
+set clock_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        incr clock_nets
+    }
+}
+if {$clock_nets == 0} {
+    error "$database has no clock nets, so no clock tree to measure"
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+source [measure_file SET_RC_TCL]
+
+switch -- $parasitics {
+    extract {
+        set routed 0
+        set unrouted_clock_nets 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getWire] ne "NULL"} {
+                incr routed
+            } elseif {[$net getSigType] eq "CLOCK"} {
+                incr unrouted_clock_nets
+            }
+        }
+        if {$routed == 0} {
+            error "$database has no routing to extract"
+        }
+        if {$unrouted_clock_nets > 0} {
+            error "$database has $unrouted_clock_nets clock nets without routing"
+        }
+        set rules [measure_file MEASURE_RC_RULES]
+        extract_parasitics -ext_model_file $rules -for_timing
+        set parasitics_note "extracted from $routed routed nets with [file tail $rules], its one corner at SS and FF alike"
+    }
+    spef {
+        set spef [measure_file MEASURE_SPEF]
+        read_spef $spef
+        set parasitics_note "read from $spef"
+    }
+    placement {
+        estimate_parasitics -placement
+        set parasitics_note "estimated from placement, not extracted"
+    }
+    default {
+        error "MEASURE_PARASITICS is $parasitics, not extract, spef or placement"
+    }
+}
+
+# Every driver on a clock net must have parasitics
+if {$parasitics ne "placement"} {
+    set block [ord::get_db_block]
+    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+    set bare_clock_drivers 0
+    foreach line [split $text \n] {
+        if {![string match " *" $line]} continue
+        set name [string map {\\ ""} [string trim $line]]
+        set slash [string last / $name]
+        if {$slash < 0} {
+            set term [$block findBTerm $name]
+        } else {
+            set inst [$block findInst [string range $name 0 $slash-1]]
+            set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
+        }
+        if {$term eq "NULL"} {
+            error "cannot find the unannotated driver $name"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            puts "no parasitics on the clock driver $name"
+            incr bare_clock_drivers
+        }
+    }
+    if {$bare_clock_drivers > 0} {
+        error "$bare_clock_drivers clock drivers have no parasitics"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock sinks
+# ------------------------------------------------------------------------------
+
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match BLOCK* [$master getType]]} {
+            lappend macro_masters [$master getName]
+        }
+    }
+}
+
+proc is_macro {cell} {
+    return [expr {[get_property $cell ref_name] in $::macro_masters}]
+}
+
+# Clock gates and dividers drive a clock, and their own clock pins are no sinks
+proc drives_clock {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Arrival of the triggering transition at a sink, midway between early and
+# late, so that the symmetric derates cancel. Returns "" when the clock edge
+# does not reach the pin.
+proc sink_arrival {pin clock_name edge} {
+    set clock [get_clocks $clock_name]
+    set mark [expr {$edge eq "rise" ? "^" : "v"}]
+    set head "($clock_name $mark) "
+    set edge_time [expr {[lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]] * 1e12}]
+
+    with_output_to_variable text { report_arrival $pin }
+    foreach line [split $text \n] {
+        if {[string first $head $line] != 0} continue
+        set found {}
+        foreach {transition times} [string range $line [string length $head] end] {
+            if {[scan $times %f:%f early late] == 2} {
+                lappend found [expr {($early + $late) / 2.0 - $edge_time}]
+            }
+        }
+        if {[llength $found] > 1} {
+            error "[get_full_name $pin] takes both transitions from $clock_name $mark"
+        }
+        return [lindex $found 0]
+    }
+    return ""
+}
+
+# {pin {arrival kind master cell}} of a clock. Flops are taken at the edge
+# that triggers them. Macro clock pins that are no register clock in Liberty
+# (the read clock of the buffer macros) are taken at the rising edge, as the
+# kit's macros are.
+proc clock_sinks {clock_name} {
+    set sinks {}
+    foreach edge {rise fall} {
+        foreach pin [all_registers -${edge}_clock $clock_name -edge_triggered -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {[drives_clock $cell]} continue
+            set kind [expr {[is_macro $cell] ? "macro" : "flop"}]
+            set arrival [sink_arrival $pin $clock_name $edge]
+            if {$arrival eq ""} {
+                error "no arrival of $clock_name at [get_full_name $pin]"
+            }
+            dict set sinks [get_full_name $pin] \
+                [list $arrival $kind [get_property $cell ref_name] [get_full_name $cell]]
+        }
+    }
+
+    set macros {}
+    foreach master $::macro_masters {
+        lappend macros {*}[get_cells -hierarchical -filter "ref_name == $master"]
+    }
+    foreach cell $macros {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {![sta::is_clock $pin] || [dict exists $sinks [get_full_name $pin]]} continue
+            set arrival [sink_arrival $pin $clock_name rise]
+            if {$arrival ne ""} {
+                dict set sinks [get_full_name $pin] \
+                    [list $arrival macro [get_property $cell ref_name] [get_full_name $cell]]
+            }
+        }
+    }
+
+    if {[dict size $sinks] == 0} {
+        error "clock $clock_name has no sinks"
+    }
+    return $sinks
+}
+
+proc statistics {values} {
+    if {[llength $values] == 0} {
+        error "no arrivals to summarize"
+    }
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+foreach clock_name $clocks {
+    set sinks($clock_name) [clock_sinks $clock_name]
+}
+
+# ------------------------------------------------------------------------------
+# Schedule groups
+# ------------------------------------------------------------------------------
+
+# Sourced in a procedure of its own, so that its variables cannot change this
+# script's own
+proc read_schedule {path} {
+    source $path
+    return [list $skew_schedule $skew_group_tolerance $skew_target_limit]
+}
+lassign [read_schedule [measure_file SKEW_SCHEDULE]] skew_schedule skew_group_tolerance skew_target_limit
+
+set scheduled {}
+dict for {group spec} $skew_schedule {
+    foreach key {clock cells count targets} {
+        if {![dict exists $spec $key]} {
+            error "group $group has no $key"
+        }
+    }
+    set group_clock [dict get $spec clock]
+    if {$group_clock ni $clocks} {
+        error "group $group is on $group_clock, which is not measured"
+    }
+    if {![dict exists [dict get $spec targets] $corner]} {
+        error "group $group has no target at $corner"
+    }
+
+    set members {}
+    set instances {}
+    dict for {pin sink} $sinks($group_clock) {
+        if {[string match [dict get $spec cells] [lindex $sink 2]]} {
+            dict set members $pin [lindex $sink 0]
+            dict set instances [lindex $sink 3] 1
+        }
+    }
+    if {[dict size $instances] != [dict get $spec count]} {
+        error "group $group has [dict size $instances] cells of [dict get $spec cells], expected [dict get $spec count]"
+    }
+    dict set group_members $group $members
+    foreach pin [dict keys $members] {
+        dict set scheduled $pin $group
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+report_line "Clock report at $corner"
+report_line
+report_line [format "%-14s %s" database $database]
+report_line [format "%-14s %s" constraints $constraints]
+report_line [format "%-14s %s" parasitics $parasitics_note]
+report_line [format "%-14s %s" arrival "from the clock port, midway between early and late, in ps"]
+report_line
+
+report_line "Insertion delay at every sink (flops, macro clock pins)"
+report_line
+report_line [format "%-10s %7s %8s %8s %8s %7s  %s" clock sinks min mean max limit verdict]
+foreach clock_name $clocks {
+    set arrivals [lmap sink [dict values $sinks($clock_name)] { lindex $sink 0 }]
+    lassign [statistics $arrivals] least mean most
+    set verdict [judge "$clock_name insertion delay" $most $insertion_limit ps]
+    report_line [format "%-10s %7d %8.1f %8.1f %8.1f %7s  %s" \
+        $clock_name [llength $arrivals] $least $mean $most $insertion_limit $verdict]
+}
+report_line
+
+report_line "Skew among the flops outside the schedule"
+report_line
+report_line [format "%-10s %7s %8s %8s %8s %8s %7s  %s" clock flops min mean max skew limit verdict]
+foreach clock_name $clocks {
+    set arrivals {}
+    dict for {pin sink} $sinks($clock_name) {
+        if {[lindex $sink 1] eq "flop" && ![dict exists $scheduled $pin]} {
+            lappend arrivals [lindex $sink 0]
+        }
+    }
+    lassign [statistics $arrivals] least mean most
+    set nominal($clock_name) $mean
+    set verdict [judge "$clock_name skew" [expr {$most - $least}] $skew_limit ps]
+    report_line [format "%-10s %7d %8.1f %8.1f %8.1f %8.1f %7s  %s" \
+        $clock_name [llength $arrivals] $least $mean $most [expr {$most - $least}] $skew_limit $verdict]
+}
+report_line
+
+# A member passes within the tolerance of its target, and a target within the
+# bound of nominal. The table is written in reStructuredText for the documents.
+report_line "Scheduled groups against nominal (mean of the flops outside the schedule)"
+report_line
+set rule "================  ======  ======  ======  ======  ======  ======="
+report_line $rule
+report_line "Group             Corner  Target  Min     Mean    Max     Verdict"
+report_line $rule
+dict for {group spec} $skew_schedule {
+    set group_clock [dict get $spec clock]
+    set target [dict get [dict get $spec targets] $corner]
+    set offsets [lmap arrival [dict values [dict get $group_members $group]] {
+        expr {$arrival - $nominal($group_clock)}
+    }]
+    lassign [statistics $offsets] least mean most
+
+    set worst [expr {max(abs($least - $target), abs($most - $target))}]
+    set window [judge "$group off its target by" $worst $skew_group_tolerance ps]
+    set bound  [judge "$group target from nominal" [expr {abs($target)}] $skew_target_limit ps]
+    set verdict [expr {$window eq "pass" && $bound eq "pass" ? "pass" : "FAIL"}]
+    report_line [format "%-16s  %-6s  %6.0f  %6.1f  %6.1f  %6.1f  %s" \
+        $group $corner $target $least $mean $most $verdict]
+}
+report_line $rule
+report_line
+report_line [format "Nominal is %s, with a tolerance of %s ps on every member and a bound of %s ps on each target." \
+    [join [lmap clock_name $clocks { format "%.1f ps on %s" $nominal($clock_name) $clock_name }] ", "] \
+    $skew_group_tolerance $skew_target_limit]
+
+report_line
+report_line "Members, arrival and offset from nominal"
+report_line
+dict for {group members} $group_members {
+    set group_clock [dict get [dict get $skew_schedule $group] clock]
+    foreach pin [lsort -dictionary [dict keys $members]] {
+        set arrival [dict get $members $pin]
+        report_line [format "%-16s  %-56s %8.1f %8.1f" $group $pin $arrival [expr {$arrival - $nominal($group_clock)}]]
+    }
+}
+
+finish_report "clock_report $corner"
