@@ -98,14 +98,20 @@ module snoop_agent
   // ============================================================================
 
   // The strap is static, but its port budget would otherwise run on into the
-  // clock-gate enables of the intervention unit, so the nest side takes a
-  // registered copy. The ring slave keeps the port on its own clock.
+  // clock-gate enables of the intervention unit and, across the crossing
+  // bound, into the ring slave's decode. Each side therefore takes a
+  // registered copy on its own clock.
   logic [3:0] nest_core_id;
+  logic [3:0] reg_core_id;
   logic       cmd_pending;
   logic       own_update_match_held;
 
   always_ff @(posedge clk) begin
     nest_core_id <= core_id;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    reg_core_id <= core_id;
   end
 
   // ============================================================================
@@ -140,7 +146,7 @@ module snoop_agent
     .clk                (reg_clk),
     .reset              (reg_reset),
     .scan_en            (scan_en),
-    .core_id            (core_id),
+    .core_id            (reg_core_id),
     .reg_in_valid       (reg_in_valid),
     .reg_in             (reg_in),
     .reg_out_valid      (reg_out_valid),
