@@ -86,6 +86,8 @@ def main():
     buf_count = int(setting("BUF_MACRO_COUNT"))
     channel = float(setting("MACRO_CHANNEL"))
     buf_offset = float(setting("BUF_MACRO_OFFSET"))
+    buf_channel = float(setting("BUF_MACRO_CHANNEL"))
+    strap_pitch = float(setting("PDN_M5_PITCH"))
     halo_y = float(setting("MACRO_ROWS_HALO_Y"))
     rules = [rule.split("=") for rule in setting("SCAN_SWAP").split()]
 
@@ -154,9 +156,11 @@ def main():
     x = snap(margin_x + buf_offset, site_width)
     for pair in range(buf_count // 2):
         buf_slots.append((x, margin_y, "MY"))
-        buf_slots.append((x + buf_width + channel, margin_y, "R0"))
-        buf_channels.append((x + buf_width, margin_y, x + buf_width + channel, margin_y + buf_height))
-        x += 2 * buf_width + channel
+        buf_slots.append((x + buf_width + buf_channel, margin_y, "R0"))
+        buf_channels.append((x + buf_width, margin_y, x + buf_width + buf_channel, margin_y + buf_height))
+        # Every pair stands at the same place against the M5 straps, so that
+        # the straps leave each pin edge the same room for its vias.
+        x += math.ceil((2 * buf_width + buf_channel) / strap_pitch) * strap_pitch
 
     die = (0.0, 0.0, core_width + 2 * margin_x, core_height + 2 * margin_y)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)

@@ -7,32 +7,27 @@
 # will build. It stays out of the sign-off constraints, which see the built
 # tree and nothing else.
 
-# ------------------------------------------------------------------------------
-# Schedule targets
-# ------------------------------------------------------------------------------
-
-# Group directory_macros, in ps. Clock buffers are about 1.8 times slower at
-# SS than at FF, so an advance built from buffer delay shrinks at FF.
-set directory_advance(SS) -60
-set directory_advance(FF) -33
+source [file join [file dirname [info script]] skew_schedule.tcl]
 
 if {![info exists ideal_skew_corner]} {
     set ideal_skew_corner SS
 }
 
 # ------------------------------------------------------------------------------
-# Directory macro clock pins
+# Scheduled clock pins
 # ------------------------------------------------------------------------------
 
-set directory_clock_pins {}
-foreach macro [get_cells -hierarchical -filter "ref_name == fakeram_256x128"] {
-    lappend directory_clock_pins [get_pins -of_objects $macro -filter "direction == input && name == clk"]
+dict for {group spec} $skew_schedule {
+    set clock_pins {}
+    foreach macro [get_cells -hierarchical -filter "ref_name == [dict get $spec cells]"] {
+        lappend clock_pins [get_pins -of_objects $macro -filter "direction == input && name == clk"]
+    }
+    if {[llength $clock_pins] != [dict get $spec count]} {
+        error "ideal_skew.tcl: group $group has [llength $clock_pins] clock pins, expected [dict get $spec count]"
+    }
+    set advance [dict get [dict get $spec targets] $ideal_skew_corner]
+    foreach clock_pin $clock_pins {
+        set_clock_latency $advance $clock_pin
+    }
+    puts "ideal_skew.tcl: group $group at $advance ps ($ideal_skew_corner)"
 }
-if {[llength $directory_clock_pins] != 12} {
-    error "ideal_skew.tcl: found [llength $directory_clock_pins] directory macro clock pins, expected 12"
-}
-
-foreach clock_pin $directory_clock_pins {
-    set_clock_latency $directory_advance($ideal_skew_corner) $clock_pin
-}
-puts "ideal_skew.tcl: directory macro clocks at $directory_advance($ideal_skew_corner) ps ($ideal_skew_corner)"

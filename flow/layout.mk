@@ -14,7 +14,7 @@ LAYOUT_DIR   := $(BUILD)/layout
 LAYOUT_STAMP := $(LAYOUT_DIR)/stamps
 export LAYOUT_DIR
 
-.PHONY: floorplan place check-layout early-layout doc-picture FORCE
+.PHONY: floorplan place cts route gds views layout-script check-layout early-layout doc-picture FORCE
 
 FORCE:
 
@@ -37,11 +37,15 @@ UNMATCHED_CONSTRAINT := \[WARNING STA-0(36[0-9]|471)\]
 # ------------------------------------------------------------------------------
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan.py flow/pins.tcl flow/pdn.tcl flow/scan.tcl
-FLOORPLAN_INPUTS  = $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc) \
-                    $(FLOORPLAN_SCRIPTS) flow/settings.mk
-FLOORPLAN_VALUES  = LAYOUT_NETLIST LAYOUT_SDC PLATFORM_DIR CORE_UTILIZATION CORE_ASPECT_RATIO \
-                    CORE_MARGIN MACRO_CHANNEL BUF_MACRO_OFFSET MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y \
-                    TAP_DISTANCE IO_PLACER_H IO_PLACER_V PIN_MIN_TRACKS SCAN_SWAP
+# Each stage is stamped with the settings it reads, so a change to another
+# stage's settings redoes nothing here.
+FLOORPLAN_INPUTS  = $(LAYOUT_NETLIST) $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(FLOORPLAN_SCRIPTS)
+FLOORPLAN_VALUES  = LAYOUT_NETLIST LAYOUT_SDC PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS MAKE_TRACKS PLACE_SITE \
+                    SLOW_LIB_FILES DESIGN_NAME CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN \
+                    DIR_MACRO DIR_MACRO_COUNT BUF_MACRO BUF_MACRO_COUNT MACRO_CHANNEL BUF_MACRO_CHANNEL BUF_MACRO_OFFSET \
+                    MACRO_TRACK_MARGIN MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_M5_PITCH TAP_CELL_NAME TAP_DISTANCE \
+                    IO_PLACER_H IO_PLACER_V PIN_CORNER_SPAN PIN_MIN_TRACKS \
+                    SCAN_SWAP SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_DOMAINS SCAN_SYNC_PATTERN SCAN_OUT_BUFFER
 
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 
@@ -58,11 +62,11 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_STAMP)/floorplan
 # Placement
 # ------------------------------------------------------------------------------
 
-PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) \
-               flow/place.tcl flow/scan.tcl flow/settings.mk
-PLACE_VALUES = LAYOUT_SDC IDEAL_SKEW_TCL PLACE_DENSITY GLOBAL_PLACEMENT_ARGS SLEW_MARGIN MAX_FANOUT CAP_MARGIN \
-               DONT_USE_CELLS SCAN_DOMAINS \
-               SCAN_SYNC_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl \
+               flow/place.tcl flow/scan.tcl
+PLACE_VALUES = LAYOUT_SDC SLOW_LIB_FILES SET_RC_TCL IDEAL_SKEW_TCL PLACE_DENSITY GLOBAL_PLACEMENT_ARGS SLEW_MARGIN \
+               MAX_FANOUT CAP_MARGIN DONT_USE_CELLS TIME_CORNER REPORT_PATHS SCAN_DOMAINS SCAN_ENABLE SCAN_IN SCAN_OUT \
+               SCAN_SYNC_PATTERN SCAN_OUT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
 place: $(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/placed.png
 	@cat $(LAYOUT_DIR)/reports/place_summary.rpt
@@ -73,9 +77,10 @@ $(LAYOUT_STAMP)/place: $(LAYOUT_DIR)/floorplan.odb FORCE
 $(LAYOUT_DIR)/placed.odb: $(LAYOUT_STAMP)/place
 	$(call layout_run,flow/place.tcl,place)
 
-$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-	    flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+$(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/picture.tcl > $(LAYOUT_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/picture_$*.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -93,6 +98,80 @@ early-layout: $(LAYOUT_DIR)/placed.odb
 	$(SIGNOFF) run signoff/snoop_agent.toml --early $(LAYOUT_DIR)/placed.def --out $(LAYOUT_DIR)/early
 
 # The README's picture, a small copy committed with its generator
-doc-picture: $(LAYOUT_DIR)/placed.png flow/scale_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd src=$(LAYOUT_DIR)/placed.png -rd dst=doc/placed.png \
+doc-picture: $(LAYOUT_DIR)/final.png flow/scale_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd src=$(LAYOUT_DIR)/final.png -rd dst=doc/layout.png \
 	    -rd width=800 -r flow/scale_picture.py
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl \
+             flow/cts.tcl
+CTS_VALUES = LAYOUT_SDC SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL REPORT_PATHS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+             MIN_CLK_ROUTING_LAYER CLOCK_MUX_PATTERN CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW \
+             CTS_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SCAN_ENABLE
+
+cts: $(LAYOUT_DIR)/cts.odb
+	@cat $(LAYOUT_DIR)/reports/cts_summary.rpt
+
+$(LAYOUT_STAMP)/cts: $(LAYOUT_DIR)/placed.odb FORCE
+	@$(STAMP) $@ $(foreach name,$(CTS_VALUES),--value '$(name)=$($(name))') $(CTS_INPUTS)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_STAMP)/cts
+	$(call layout_run,flow/cts.tcl,cts)
+
+# ------------------------------------------------------------------------------
+# Scripts run by hand in the flow's environment
+# ------------------------------------------------------------------------------
+
+layout-script:
+	$(call layout_run,$(SCRIPT),$(notdir $(basename $(SCRIPT))))
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) flow/route.tcl
+ROUTE_VALUES = LAYOUT_SDC SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL CTS_WIRE_LAYER ROUTE_SETUP_MARGIN HOLD_MARGIN FILL_CELLS DONT_USE_CELLS \
+               SCAN_ENABLE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+
+route: $(LAYOUT_DIR)/final.odb
+	@cat $(LAYOUT_DIR)/reports/route_summary.rpt
+
+$(LAYOUT_STAMP)/route: $(LAYOUT_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $(foreach name,$(ROUTE_VALUES),--value '$(name)=$($(name))') $(ROUTE_INPUTS)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_STAMP)/route
+	$(call layout_run,flow/route.tcl,route)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+CELL_GDS ?= $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds=$@ \
+	    -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	    -r flow/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/logs/gds.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEW_DIR := $(LAYOUT_DIR)/views
+VIEW_LIBS_SS := $(SLOW_LIB_FILES)
+VIEW_LIBS_TT := $(TYP_LIB_FILES)
+VIEW_LIBS_FF := $(FAST_LIB_FILES)
+
+views: $(foreach corner,SS TT FF,$(VIEW_DIR)/snoop_agent_$(corner).lib) $(LAYOUT_DIR)/final.gds
+
+$(VIEW_DIR)/snoop_agent_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(PNR_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }

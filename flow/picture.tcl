@@ -1,15 +1,14 @@
 # ==============================================================================
-# picture.tcl - picture of the placed layout
+# picture.tcl - picture of a layout stage
 # ==============================================================================
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(LAYOUT_DIR)/placed.def
+read_def $::env(PICTURE_DEF)
 
-# Cells and macros, without the supply straps over them
+# Cells, macros and signal wires, without the supply straps over them
 save_image -width 1600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    $::env(LAYOUT_DIR)/placed.png
-
+    $::env(PICTURE_PNG)

@@ -22,6 +22,21 @@ SLOW_LIB_FILES        ?= $(foreach vt,RVT LVT SLVT, \
                          $(LIB_DIR)/fakeram_256x128.lib \
                          $(LIB_DIR)/fakeregfile_128x64.lib
 
+# Fast corner (FF, 0.77 V, 0 C), for hold. The macros have one view for all.
+# The kit's later copy of one RVT library is left out, so each cell is read once.
+FAST_LIB_FILES        ?= $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT, \
+                         $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+                         $(LIB_DIR)/fakeram_256x128.lib \
+                         $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Typical corner (TT, 0.7 V, 25 C), for the hand-off views
+TYP_LIB_FILES         ?= $(foreach vt,RVT LVT SLVT, \
+                         $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)) \
+                         $(LIB_DIR)/fakeram_256x128.lib \
+                         $(LIB_DIR)/fakeregfile_128x64.lib
+
+EXTRACTION_RULES      ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
@@ -46,6 +61,9 @@ DIR_MACRO_COUNT       ?= 12
 BUF_MACRO             ?= fakeregfile_128x64
 BUF_MACRO_COUNT       ?= 4
 MACRO_CHANNEL         ?= 10
+# Each buffer macro has 212 pins on one 33.6 um edge, so a pair's channel
+# carries over 400 nets out to the logic band.
+BUF_MACRO_CHANNEL     ?= 24
 BUF_MACRO_OFFSET      ?= 24
 
 # The directory row stands one M4 pitch below the core's top, since placing a
@@ -55,6 +73,9 @@ MACRO_TRACK_MARGIN    ?= 0.048
 # Keep-outs around macros, cut from the rows
 MACRO_ROWS_HALO_X     ?= 1.0
 MACRO_ROWS_HALO_Y     ?= 1.08
+
+# Power grid: the M5 strap pitch also spaces the buffer macro pairs
+PDN_M5_PITCH          ?= 5.4
 
 TAP_CELL_NAME         ?= TAPCELL_ASAP7_75t_R
 TAP_DISTANCE          ?= 25
@@ -111,12 +132,43 @@ DONT_USE_CELLS        ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R
 TIME_CORNER           ?= SS
 REPORT_PATHS          ?= 10
 
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the trunks run, not at the
+# platform's average.
+CTS_WIRE_LAYER        ?= M5
+# SLVT buffers keep the insertion delay under 350 ps at SS; they are about
+# 2% of the cells.
+CTS_BUF_LIST          ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_ROOT_BUF          ?= BUFx24_ASAP7_75t_SL
+CLOCK_MUX_PATTERN     ?= *clock_mux.mux_cell
+CLOCK_MUX_CELL        ?= AO22x2_ASAP7_75t_SL
+CTS_MAX_SKEW          ?= 50
+CTS_MAX_SLEW          ?= 50
+CTS_SETUP_MARGIN      ?= 10
+# The macros' 50 ps input hold and 8 ps of uncertainty are in the
+# constraints; the margin covers the estimate's error against extraction.
+HOLD_MARGIN           ?= 5
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+ROUTE_SETUP_MARGIN    ?= 5
+# Fill of every threshold voltage, since each implant row must be continued
+FILL_CELLS            ?= $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
+                         $(cell)_ASAP7_75t_$(vt)))
+
 export PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEFS MAKE_TRACKS SET_RC_TCL PLACE_SITE
-export SLOW_LIB_FILES DESIGN_NAME LAYOUT_NETLIST LAYOUT_SDC IDEAL_SKEW_TCL
+export SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES EXTRACTION_RULES DESIGN_NAME LAYOUT_NETLIST LAYOUT_SDC IDEAL_SKEW_TCL
 export CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN
-export DIR_MACRO DIR_MACRO_COUNT BUF_MACRO BUF_MACRO_COUNT MACRO_CHANNEL BUF_MACRO_OFFSET MACRO_TRACK_MARGIN
-export MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME TAP_DISTANCE
+export DIR_MACRO DIR_MACRO_COUNT BUF_MACRO BUF_MACRO_COUNT MACRO_CHANNEL BUF_MACRO_CHANNEL BUF_MACRO_OFFSET MACRO_TRACK_MARGIN
+export PDN_M5_PITCH MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME TAP_DISTANCE
 export IO_PLACER_H IO_PLACER_V PIN_CORNER_SPAN PIN_MIN_TRACKS
 export SCAN_SWAP SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_DOMAINS SCAN_SYNC_PATTERN SCAN_OUT_BUFFER
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+export ROUTE_SETUP_MARGIN FILL_CELLS
+export CLOCK_MUX_PATTERN CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_MARGIN
 export PLACE_DENSITY GLOBAL_PLACEMENT_ARGS SLEW_MARGIN MAX_FANOUT CAP_MARGIN DONT_USE_CELLS TIME_CORNER REPORT_PATHS

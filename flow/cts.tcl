@@ -1,0 +1,128 @@
+# ==============================================================================
+# cts.tcl - clock trees, skew schedule and timing repair
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners and design
+# ------------------------------------------------------------------------------
+
+define_corners SS FF
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner SS $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner FF $lib
+}
+read_db $::env(LAYOUT_DIR)/placed.odb
+
+# The schedule's targets stand on the directory macro clock pins as latencies,
+# which the tree builder turns into skew.
+set ::clock_tree_built 0
+read_sdc $::env(LAYOUT_SDC)
+source $::env(IDEAL_SKEW_TCL)
+
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set reports $::env(LAYOUT_DIR)/reports
+
+# ------------------------------------------------------------------------------
+# Clock muxes
+# ------------------------------------------------------------------------------
+
+# The clock mux wrappers instantiate the kit's RVT cell, which costs about
+# 80 ps of insertion delay at SS. The same function in SLVT takes half.
+set mux_master [[ord::get_db] findMaster $::env(CLOCK_MUX_CELL)]
+set muxes 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(CLOCK_MUX_PATTERN) [$inst getName]]} {
+        $inst swapMaster $mux_master
+        incr muxes
+    }
+}
+if {$muxes != 2} {
+    error "cts.tcl: found $muxes clock muxes, expected 2"
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -buf_list $::env(CTS_BUF_LIST) \
+    -root_buf $::env(CTS_ROOT_BUF) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) \
+    -latency_as_skew \
+    -apply_ndr none
+
+# Trunks take double width and spacing; the nets into sinks keep the default.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sink_pins 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            set master [[$iterm getInst] getMaster]
+            if {![string match "BUF*" [$master getName]] && ![string match "INV*" [$master getName]]} {
+                incr sink_pins
+            }
+        }
+    }
+    if {$sink_pins == 0} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
+    }
+}
+puts "cts.tcl: $trunk_nets trunk nets take the double rule"
+
+# ------------------------------------------------------------------------------
+# Timing repair on the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $reports/cts_skew_before_repair.rpt
+
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+detailed_placement
+
+# Shift paths get hold repair too, so the scan enable is left free here.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+report_checks -path_delay max -corner SS -group_path_count $::env(REPORT_PATHS) -fields {slew cap fanout} \
+    > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -corner FF -group_path_count $::env(REPORT_PATHS) -fields {slew cap fanout} \
+    > $reports/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+
+set summary [open $reports/cts_summary.rpt w]
+puts $summary [format "%-24s %.1f ps" "worst setup slack SS" [sta::worst_slack -max -corner SS]]
+puts $summary [format "%-24s %.1f ps" "total setup slack SS" [sta::total_negative_slack -max -corner SS]]
+puts $summary [format "%-24s %.1f ps" "worst hold slack FF" [sta::worst_slack -min -corner FF]]
+puts $summary [format "%-24s %.1f ps" "worst hold slack SS" [sta::worst_slack -min -corner SS]]
+puts $summary [format "%-24s %d" "instances" [llength [[ord::get_db_block] getInsts]]]
+close $summary
+
+write_db $::env(LAYOUT_DIR)/cts.odb
