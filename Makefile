@@ -8,7 +8,7 @@ THREADS     ?= 8
 INFLIGHT_DEPTH ?= 32
 export INFLIGHT_DEPTH
 
-.PHONY: all ci clean
+.PHONY: all ci signoff clean
 
 all: place
 
@@ -23,6 +23,10 @@ include tb/netlist.mk
 # Integration checks, as continuous integration runs them
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci_steps.sh
+
+# Layout to GDS, the whole sign-off run and the project's own checks
+signoff:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff_steps.sh
 
 clean:
 	rm -rf $(BUILD)/*

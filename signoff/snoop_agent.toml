@@ -2,7 +2,7 @@
 # snoop_agent.toml - sign-off configuration of the snoop agent
 # ==============================================================================
 
-include = "signoff/snoop_agent.limits.toml"
+include = ["signoff/snoop_agent.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff_steps.sh - full layout, sign-off run and the project's own checks
+# ==============================================================================
+set -uo pipefail
+
+build=${BUILD:-build}
+threads=${THREADS:-8}
+logs=$build/signoff_steps
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "signoff: $name"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "signoff: $name FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
+        tail -25 "$logs/$name.log"
+    fi
+}
+
+# Layout to GDS and the hand-off views; nothing below can run without it
+step layout make gds views THREADS="$threads"
+if [ "$failed" -ne 0 ]; then
+    echo "signoff: the layout failed, so nothing was judged"
+    exit 1
+fi
+
+# The sign-off command on the whole design, then the checks it does not make
+step command     signoff run signoff/snoop_agent.toml --out "$build/signoff/snoop_agent"
+step measure     make measure THREADS="$threads"
+step netlist-sim make netlist-sim THREADS="$threads"
+step selftests   make measure-selftest netlist-sim-selftest THREADS="$threads"
+
+grep -h "^SIGNOFF" "$logs/command.log" || true
+echo "signoff: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
