@@ -219,3 +219,63 @@ not state a result, and the status of each run is in the README.
        in S3 only by snoops whose combined response can use them (interface
        specification, sections 1 and 6.4).
      - +test=workload, +test=exhaust, +test=cases
+
+2. Review of the reset and shift clock changes
+==============================================
+
+Two later changes were reviewed in the same way. The reset synchronizers now
+clear only their first stage from the pin, so the reset asserts at the next
+clock edge, with the test-mode bypass as a kit cell. The second change delayed
+the clk_reg tree at its root to the clk_nest tree's mean arrival, because
+clk_scan drives both trees in shift mode and the register crossing missed hold
+there. The review found the cases below, and found the reset change sound in
+the others it worked through (reset in mid-traffic, each reset alone, release
+timing, the crossing rule). The delay line was then dropped for the fix of C1.
+
+.. list-table:: Findings of the second review and their cover
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - With the clk_reg tree at the clk_nest tree's mean, the register
+       crossing's flop-to-flop paths in shift mode meet hold at FF by about
+       1 ps, and a nest flop 20 ps late misses by 20 ps. The flow repaired
+       hold only under the functional constraints, where these paths are
+       false paths, and checked the delay line at SS alone.
+     - medium
+     - The clock tree and routing stages repair hold in the shift mode's
+       scenes at SS and FF beside the functional ones, and the clk_reg tree
+       keeps its own insertion delay without a delay line.
+     - sign-off slack, shift mode at SS, TT and FF
+   * - C2
+     - A nest reset lands while a read's acknowledge is raised and the ring
+       side is about to capture. The reset lowered the acknowledge, the
+       request was served again with status 1, and the held answer changed
+       under the ring side's capture.
+     - medium
+     - A nest reset neither lowers a raised acknowledge nor serves a request
+       (interface specification, section 8.1).
+     - +test=reset_nest
+   * - C3
+     - With ``clk_nest`` stopped the pin no longer asserts the reset, the
+       outputs keep their values, and a register access waits, while the
+       integration notes still said the reset asserts asynchronously.
+     - low
+     - Integration notes, section 4.1, and interface specification, section
+       9.1, state that the reset needs a running clock.
+     - four-state netlist run (outputs unknown until reset has acted)
+   * - C4
+     - A pulse that falls and rises between two edges asserts the reset for
+       one cycle, but the interface specification defined its edges only by
+       sampling the pin low, so the first snoop answered after it was
+       undefined.
+     - low
+     - A0 is the first edge after the pin falls and E0 the first edge at or
+       after A0 that samples the pin high (interface specification, sections
+       9.1 and 9.2).
+     - +test=reset_nest

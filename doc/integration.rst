@@ -88,9 +88,12 @@ clock roots inside the block, and in functional operation ``test_mode`` and
 
 ``rst_nest_n`` is the core's nest reset, active low. The L2 and this core's
 ring-stop port state, its data ring credits included, must reset with it,
-because transactions open at that moment are abandoned. It is asserted
-asynchronously and released through a synchronizer inside the block, and
-``clk_nest`` must run while it is low.
+because transactions open at that moment are abandoned. The pin clears the
+first stage of a synchronizer inside the block, and the reset is asserted at
+the next ``clk_nest`` edge and released at the second edge after the pin
+rises. ``clk_nest`` must therefore run while the pin is low. With the clock
+stopped the reset does not take effect, the outputs keep their values, and a
+register access to the block waits for the clock.
 
 The valid bits of the snoop pipeline take no reset, because snoops are answered
 even during a reset. At power-up ``rst_nest_n`` must therefore stay low for at

@@ -656,8 +656,11 @@ A request reaches the nest side through a four-phase handshake: the ring side
 raises a request level, the nest side performs the access and raises an
 acknowledge level, the ring side lowers its request, and the nest side lowers
 its acknowledge. Address, write flag and data are held stable while the
-request is raised. While the nest side is in reset or initializing, the access
-is not performed and the status is 1.
+request is raised, and the answer while the acknowledge is raised. While the
+nest side is in reset or initializing, the access is not performed and the
+status is 1. A nest reset does not lower an acknowledge that is already
+raised, so an answer given before the reset stays stable until the ring side
+lowers its request.
 
 8.2 Register map
 ----------------
@@ -713,13 +716,15 @@ clock edge.
 at least eight cycles of a running ``clk_nest``, so that the unreset valid
 bits of stages S0 to S4 are flushed. The L2 and this core's ring-stop port
 state, its data ring credits included, reset with it, and transactions open at
-that moment are abandoned. Let A0 be the first ``clk_nest`` edge at which
-``rst_nest_n`` is sampled low, and E0 the first edge after it at which the pin
-is sampled high. The reset is asserted inside the agent at edge A0 and
-released at edge E0 + 1. Only the synchronizer's first stage is cleared by the
-pin itself, so a pin that falls and rises between two edges still asserts the
-reset for one cycle. A partial response that leaves in the cycle after edge
-A0, or later, is RETRY.
+that moment are abandoned. Let A0 be the first ``clk_nest`` edge after the
+pin falls, and E0 the first edge at or after A0 at which the pin is sampled
+high. The reset is asserted inside the agent at edge A0 and released at edge
+E0 + 1. Only the synchronizer's first stage is cleared by the pin itself, so a
+pin that falls and rises between two edges still asserts the reset, for one
+cycle (A0 = E0). A partial response that leaves in the cycle after edge A0, or
+later, is RETRY. The reset needs a running clock to assert: with ``clk_nest``
+stopped the outputs keep their values, and at power-up they are unknown until
+the first edge.
 
 While the reset is asserted:
 
@@ -738,8 +743,8 @@ update can be accepted from the cycle after edge E0 + 258.
 -----------------------
 
 ``rst_reg_n`` clears the ring slave alone. It is asserted at the first
-``clk_reg`` edge at which ``rst_reg_n`` is sampled low. Let R0 be the first
-``clk_reg`` edge after it at which ``rst_reg_n`` is sampled high. Words on ``reg_in`` are taken from the
+``clk_reg`` edge after the pin falls. Let R0 be the first ``clk_reg`` edge at
+or after that one at which ``rst_reg_n`` is sampled high. Words on ``reg_in`` are taken from the
 cycle that ends at edge R0 + 2. While the reset is asserted, ``reg_out_valid``
 is 0 and words are neither forwarded nor taken. An access that is open when
 either reset is asserted ends without a hang: after a register ring reset the

@@ -91,13 +91,13 @@ module control_registers #(
 
   // A request is served once. The acknowledge falls with the request, also
   // while the ring side is in reset, so the ring side is never left waiting.
-  assign perform = request_seen && !access_acknowledge && !ring_in_reset;
+  // A nest reset neither clears a raised acknowledge nor serves a request, so
+  // the held answer cannot change while the ring side may be capturing it.
+  assign perform = request_seen && !access_acknowledge && !ring_in_reset && !reset;
   assign perform_write = perform && access_write && init_done;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      access_acknowledge <= 1'b0;
-    end else if (perform) begin
+    if (perform) begin
       access_acknowledge <= 1'b1;
     end else if (!request_seen) begin
       access_acknowledge <= 1'b0;

@@ -27,7 +27,23 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
-  // These two flops have no scan equivalent, so test mode takes the pin directly
-  assign reset = test_mode ? ~rst_n : ~second_stage;
+  // The first stage has no scan equivalent, so test mode takes the pin
+  // directly. The select is a kit cell placed by name: merged into the logic
+  // behind it, the pin would reach that logic even with test_mode held at 0.
+  logic test_mode_n;
+  logic pin_reset;
+  logic synchronized_reset;
+
+  assign test_mode_n = ~test_mode;
+  assign pin_reset = ~rst_n;
+  assign synchronized_reset = ~second_stage;
+
+  AO22x2_ASAP7_75t_R bypass_cell (
+    .A1 (synchronized_reset),
+    .A2 (test_mode_n),
+    .B1 (pin_reset),
+    .B2 (test_mode),
+    .Y  (reset)
+  );
 
 endmodule
