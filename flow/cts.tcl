@@ -18,7 +18,7 @@ read_db $::env(LAYOUT_DIR)/placed.odb
 # The schedule's targets stand on the directory macro clock pins as latencies,
 # which the tree builder turns into skew.
 set ::clock_tree_built 0
-read_sdc $::env(LAYOUT_SDC)
+read_sdc -mode func $::env(LAYOUT_SDC)
 source $::env(IDEAL_SKEW_TCL)
 
 source $::env(SET_RC_TCL)
@@ -81,14 +81,21 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "cts.tcl: $trunk_nets trunk nets take the double rule"
 
+# Port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+estimate_parasitics -placement
+
 # ------------------------------------------------------------------------------
 # Timing repair on the built tree
 # ------------------------------------------------------------------------------
 
-# Port budgets follow the built tree, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+# In shift mode clk_scan drives both trees, and the register crossing's paths
+# become paths of one clock, which hold repair must see.
+set shift_parasitics {estimate_parasitics -placement}
+source [file join [file dirname [info script]] shift_mode.tcl]
 estimate_parasitics -placement
 
 report_clock_skew > $reports/cts_skew_before_repair.rpt
@@ -101,6 +108,9 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+
+# The scan enable is held by case analysis, so its tree is repaired by name.
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 
@@ -122,6 +132,8 @@ puts $summary [format "%-24s %.1f ps" "worst setup slack SS" [sta::worst_slack -
 puts $summary [format "%-24s %.1f ps" "total setup slack SS" [sta::total_negative_slack -max -corner SS]]
 puts $summary [format "%-24s %.1f ps" "worst hold slack FF" [sta::worst_slack -min -corner FF]]
 puts $summary [format "%-24s %.1f ps" "worst hold slack SS" [sta::worst_slack -min -corner SS]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack SS" [sta::worst_slack -min -corner shift_SS]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack FF" [sta::worst_slack -min -corner shift_FF]]
 puts $summary [format "%-24s %d" "instances" [llength [[ord::get_db_block] getInsts]]]
 close $summary
 

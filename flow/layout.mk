@@ -14,7 +14,7 @@ LAYOUT_DIR   := $(BUILD)/layout
 LAYOUT_STAMP := $(LAYOUT_DIR)/stamps
 export LAYOUT_DIR
 
-.PHONY: floorplan place cts route gds views layout-script check-layout early-layout doc-picture FORCE
+.PHONY: floorplan place cts route eco gds views layout-script check-layout early-layout doc-picture FORCE
 
 FORCE:
 
@@ -107,10 +107,10 @@ doc-picture: $(LAYOUT_DIR)/final.png flow/scale_picture.py
 # ------------------------------------------------------------------------------
 
 CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl \
-             flow/cts.tcl
-CTS_VALUES = LAYOUT_SDC SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL REPORT_PATHS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+             flow/cts.tcl flow/shift_mode.tcl $(wildcard $(dir $(SHIFT_SDC))*.sdc)
+CTS_VALUES = LAYOUT_SDC SHIFT_SDC MAX_FANOUT SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL REPORT_PATHS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
              MIN_CLK_ROUTING_LAYER CLOCK_MUX_PATTERN CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW \
-             CTS_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SCAN_ENABLE
+             CTS_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SCAN_ENABLE SLEW_MARGIN CAP_MARGIN
 
 cts: $(LAYOUT_DIR)/cts.odb
 	@cat $(LAYOUT_DIR)/reports/cts_summary.rpt
@@ -132,18 +132,38 @@ layout-script:
 # Routing
 # ------------------------------------------------------------------------------
 
-ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) flow/route.tcl
-ROUTE_VALUES = LAYOUT_SDC SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL CTS_WIRE_LAYER ROUTE_SETUP_MARGIN HOLD_MARGIN FILL_CELLS DONT_USE_CELLS \
+ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) flow/route.tcl flow/shift_mode.tcl \
+               $(wildcard $(dir $(SHIFT_SDC))*.sdc)
+ROUTE_VALUES = LAYOUT_SDC SHIFT_SDC MAX_FANOUT SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL EXTRACTION_RULES SLEW_MARGIN CAP_MARGIN CTS_WIRE_LAYER ROUTE_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS \
                SCAN_ENABLE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
-route: $(LAYOUT_DIR)/final.odb
+route: $(LAYOUT_DIR)/routed.odb
 	@cat $(LAYOUT_DIR)/reports/route_summary.rpt
 
 $(LAYOUT_STAMP)/route: $(LAYOUT_DIR)/cts.odb FORCE
 	@$(STAMP) $@ $(foreach name,$(ROUTE_VALUES),--value '$(name)=$($(name))') $(ROUTE_INPUTS)
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_STAMP)/route
+$(LAYOUT_DIR)/routed.odb: $(LAYOUT_STAMP)/route
 	$(call layout_run,flow/route.tcl,route)
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires and fill
+# ------------------------------------------------------------------------------
+
+ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(wildcard $(dir $(SHIFT_SDC))*.sdc) \
+             flow/eco.tcl flow/shift_mode.tcl
+ECO_VALUES = LAYOUT_SDC SHIFT_SDC SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL EXTRACTION_RULES MAX_FANOUT SLEW_MARGIN \
+             CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN PORT_BUFFER FILL_CELLS DONT_USE_CELLS SCAN_ENABLE \
+             MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPORT_PATHS
+
+eco: $(LAYOUT_DIR)/final.odb
+	@cat $(LAYOUT_DIR)/reports/eco_summary.rpt
+
+$(LAYOUT_STAMP)/eco: $(LAYOUT_DIR)/routed.odb FORCE
+	@$(STAMP) $@ $(foreach name,$(ECO_VALUES),--value '$(name)=$($(name))') $(ECO_INPUTS)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_STAMP)/eco
+	$(call layout_run,flow/eco.tcl,eco)
 
 # ------------------------------------------------------------------------------
 # GDS

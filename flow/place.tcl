@@ -44,7 +44,17 @@ buffer_ports
 # Bounds the high-fanout nets (scan enable, resets) so that repair builds
 # them a buffer tree
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# Later repairs may not take the port buffers out again.
+set port_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        set_dont_touch [$inst getName]
+        incr port_buffers
+    }
+}
+puts "place.tcl: $port_buffers port buffers kept"
 
 detailed_placement
 check_placement -verbose

@@ -16,8 +16,9 @@ foreach lib $::env(FAST_LIB_FILES) {
 read_db $::env(LAYOUT_DIR)/cts.odb
 
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+read_sdc -mode func $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -34,6 +35,9 @@ set reports $::env(LAYOUT_DIR)/reports
 
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
+set shift_parasitics {estimate_parasitics -global_routing}
+source [file join [file dirname [info script]] shift_mode.tcl]
+estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 
@@ -42,6 +46,7 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 detailed_placement
 check_placement -verbose
@@ -52,6 +57,8 @@ set summary [open $reports/global_route_summary.rpt w]
 puts $summary [format "%-24s %.1f ps" "worst setup slack SS" [sta::worst_slack -max -corner SS]]
 puts $summary [format "%-24s %.1f ps" "total setup slack SS" [sta::total_negative_slack -max -corner SS]]
 puts $summary [format "%-24s %.1f ps" "worst hold slack FF" [sta::worst_slack -min -corner FF]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack SS" [sta::worst_slack -min -corner shift_SS]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack FF" [sta::worst_slack -min -corner shift_FF]]
 puts $summary [format "%-24s %d" "instances" [llength [[ord::get_db_block] getInsts]]]
 close $summary
 
@@ -65,26 +72,18 @@ detailed_route \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
 
-# ------------------------------------------------------------------------------
-# Fill and supplies
-# ------------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-write_db $::env(LAYOUT_DIR)/final.odb
-write_def $::env(LAYOUT_DIR)/final.def
-write_verilog $::env(LAYOUT_DIR)/final.v
+write_db $::env(LAYOUT_DIR)/routed.odb
 
 # ------------------------------------------------------------------------------
-# Reports
+# Reports on extracted wires
 # ------------------------------------------------------------------------------
 
-set drc_count [detailed_route -check_only]
+extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
 set summary [open $reports/route_summary.rpt w]
 puts $summary [format "%-24s %.1f ps" "worst setup slack SS" [sta::worst_slack -max -corner SS]]
 puts $summary [format "%-24s %.1f ps" "total setup slack SS" [sta::total_negative_slack -max -corner SS]]
 puts $summary [format "%-24s %.1f ps" "worst hold slack FF" [sta::worst_slack -min -corner FF]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack SS" [sta::worst_slack -min -corner shift_SS]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack FF" [sta::worst_slack -min -corner shift_FF]]
 puts $summary [format "%-24s %d" "instances" [llength [[ord::get_db_block] getInsts]]]
 close $summary

@@ -1,0 +1,101 @@
+# ==============================================================================
+# eco.tcl - timing repair on extracted wires, port buffers and fill
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Corners, modes and design
+# ------------------------------------------------------------------------------
+
+define_corners SS FF
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner SS $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner FF $lib
+}
+read_db $::env(LAYOUT_DIR)/routed.odb
+
+source $::env(SET_RC_TCL)
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set extraction [list -ext_model_file $::env(EXTRACTION_RULES)]
+
+set ::clock_tree_built 1
+extract_parasitics -for_timing {*}$extraction
+read_sdc -mode func $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set shift_parasitics [list extract_parasitics -for_timing {*}$extraction]
+source [file join [file dirname [info script]] shift_mode.tcl]
+
+set reports $::env(LAYOUT_DIR)/reports
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Logic rebuilt by repair can take a port's buffer with it. Each signal port
+# that meets anything but a buffer gets one again.
+set restored 0
+foreach port [get_ports * -filter "direction == input || direction == output"] {
+    set name [get_full_name $port]
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+    if {[llength $cells] == 1 && [string match "BUF*" [get_property [lindex $cells 0] ref_name]]} continue
+    if {[llength $cells] == 0} continue
+    if {[get_property $port direction] eq "input"} {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_full_name $net] \
+            -buffer_name port_input -net_name port_input
+    } else {
+        insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [list $port] \
+            -buffer_name port_output -net_name port_output
+    }
+    incr restored
+}
+puts "eco.tcl: $restored port buffers restored"
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Shift paths are timed in the shift mode's scenes, so the scan enable stays
+# held in the functional ones.
+repair_routed_timing \
+    -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -extract_args $extraction \
+    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports] \
+    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+
+# ------------------------------------------------------------------------------
+# Fill and supplies
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(LAYOUT_DIR)/final.odb
+write_def $::env(LAYOUT_DIR)/final.def
+write_verilog $::env(LAYOUT_DIR)/final.v
+
+# ------------------------------------------------------------------------------
+# Reports on extracted wires
+# ------------------------------------------------------------------------------
+
+extract_parasitics -for_timing {*}$extraction
+set summary [open $reports/eco_summary.rpt w]
+puts $summary [format "%-24s %.1f ps" "worst setup slack SS" [sta::worst_slack -max -corner SS]]
+puts $summary [format "%-24s %.1f ps" "total setup slack SS" [sta::total_negative_slack -max -corner SS]]
+puts $summary [format "%-24s %.1f ps" "worst hold slack FF" [sta::worst_slack -min -corner FF]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack SS" [sta::worst_slack -min -corner shift_SS]]
+puts $summary [format "%-24s %.1f ps" "shift hold slack FF" [sta::worst_slack -min -corner shift_FF]]
+puts $summary [format "%-24s %d" "port buffers restored" $restored]
+puts $summary [format "%-24s %d" "instances" [llength [[ord::get_db_block] getInsts]]]
+close $summary
+report_checks -path_delay min -corner FF -group_path_count $::env(REPORT_PATHS) > $reports/eco_hold_paths.rpt
+report_checks -path_delay max -corner SS -group_path_count $::env(REPORT_PATHS) > $reports/eco_setup_paths.rpt
