@@ -22,6 +22,9 @@ PNR           := laypnr
 PNR_FLAGS     := -no_init -no_splash -exit -threads $(THREADS)
 PNR_RUN        = $(PNR) $(PNR_FLAGS)
 PNR_VERSION    = $(shell $(PNR) --version)
+# The router's own commands, behind the procedures that layout scripts call
+PNR_HOOKS     := tools/pnr_hooks.tcl
+export PNR_HOOKS
 
 # ------------------------------------------------------------------------------
 # Simulation

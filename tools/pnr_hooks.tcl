@@ -1,0 +1,51 @@
+# ==============================================================================
+# pnr_hooks.tcl - the router's own commands behind the flow's hooks
+# ==============================================================================
+
+# The layout scripts keep to OpenROAD's commands. Where they need one of the
+# router's own commands or options, they call a procedure of this file, which
+# another router can supply in its own way.
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The latencies set on sink pins (the skew schedule) are built as skew.
+proc hook_clock_tree {buffers root max_skew max_slew} {
+    clock_tree_synthesis \
+        -buf_list $buffers \
+        -root_buf $root \
+        -max_skew $max_skew \
+        -max_slew $max_slew \
+        -latency_as_skew \
+        -apply_ndr none
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Extracted parasitics go straight to the timer.
+proc hook_extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Slew, capacitance and fanout, on the nets of ports held by case analysis too
+proc hook_repair_design {slew_margin cap_margin} {
+    repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
+}
+
+# Setup, hold and limits on extracted wires, with routing and extraction in
+# each round
+proc hook_repair_routed {setup_margin hold_margin rules slew_margin cap_margin bottom top} {
+    repair_routed_timing \
+        -setup_margin $setup_margin \
+        -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
+        -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
+}
