@@ -2,6 +2,8 @@
 # cts.tcl - clock trees, skew schedule and timing repair
 # ==============================================================================
 
+source $::env(PNR_HOOKS)
+
 # ------------------------------------------------------------------------------
 # Corners and design
 # ------------------------------------------------------------------------------
@@ -52,13 +54,7 @@ if {$muxes != 2} {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-clock_tree_synthesis \
-    -buf_list $::env(CTS_BUF_LIST) \
-    -root_buf $::env(CTS_ROOT_BUF) \
-    -max_skew $::env(CTS_MAX_SKEW) \
-    -max_slew $::env(CTS_MAX_SLEW) \
-    -latency_as_skew \
-    -apply_ndr none
+hook_clock_tree $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF) $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)
 
 # Trunks take double width and spacing; the nets into sinks keep the default.
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -110,7 +106,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
 # The scan enable is held by case analysis, so its tree is repaired by name.
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,8 @@
 # eco.tcl - timing repair on extracted wires, port buffers and fill
 # ==============================================================================
 
+source $::env(PNR_HOOKS)
+
 # ------------------------------------------------------------------------------
 # Corners, modes and design
 # ------------------------------------------------------------------------------
@@ -20,14 +22,13 @@ set_routing_layers \
     -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
-set extraction [list -ext_model_file $::env(EXTRACTION_RULES)]
 
 set ::clock_tree_built 1
-extract_parasitics -for_timing {*}$extraction
+hook_extract_for_timing $::env(EXTRACTION_RULES)
 read_sdc -mode func $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-set shift_parasitics [list extract_parasitics -for_timing {*}$extraction]
+set shift_parasitics [list hook_extract_for_timing $::env(EXTRACTION_RULES)]
 source [file join [file dirname [info script]] shift_mode.tcl]
 
 set reports $::env(LAYOUT_DIR)/reports
@@ -64,12 +65,8 @@ puts "eco.tcl: $restored port buffers restored"
 
 # Shift paths are timed in the shift mode's scenes, so the scan enable stays
 # held in the functional ones.
-repair_routed_timing \
-    -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -extract_args $extraction \
-    -design_args [list -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -case_ports] \
-    -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+hook_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(EXTRACTION_RULES) \
+    $::env(SLEW_MARGIN) $::env(CAP_MARGIN) $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
 
 # ------------------------------------------------------------------------------
 # Fill and supplies
@@ -87,7 +84,7 @@ write_verilog $::env(LAYOUT_DIR)/final.v
 # Reports on extracted wires
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing {*}$extraction
+hook_extract_for_timing $::env(EXTRACTION_RULES)
 set summary [open $reports/eco_summary.rpt w]
 puts $summary [format "%-24s %.1f ps" "worst setup slack SS" [sta::worst_slack -max -corner SS]]
 puts $summary [format "%-24s %.1f ps" "total setup slack SS" [sta::total_negative_slack -max -corner SS]]

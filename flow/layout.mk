@@ -63,7 +63,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_STAMP)/floorplan
 # ------------------------------------------------------------------------------
 
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl \
-               flow/place.tcl flow/scan.tcl
+               flow/place.tcl flow/scan.tcl $(PNR_HOOKS)
 PLACE_VALUES = LAYOUT_SDC SLOW_LIB_FILES SET_RC_TCL IDEAL_SKEW_TCL PLACE_DENSITY GLOBAL_PLACEMENT_ARGS SLEW_MARGIN \
                MAX_FANOUT CAP_MARGIN DONT_USE_CELLS TIME_CORNER REPORT_PATHS SCAN_DOMAINS SCAN_ENABLE SCAN_IN SCAN_OUT \
                SCAN_SYNC_PATTERN SCAN_OUT_BUFFER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
@@ -107,7 +107,7 @@ doc-picture: $(LAYOUT_DIR)/final.png flow/scale_picture.py
 # ------------------------------------------------------------------------------
 
 CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl \
-             flow/cts.tcl flow/shift_mode.tcl $(wildcard $(dir $(SHIFT_SDC))*.sdc)
+             flow/cts.tcl flow/shift_mode.tcl $(wildcard $(dir $(SHIFT_SDC))*.sdc) $(PNR_HOOKS)
 CTS_VALUES = LAYOUT_SDC SHIFT_SDC MAX_FANOUT SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL REPORT_PATHS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
              MIN_CLK_ROUTING_LAYER CLOCK_MUX_PATTERN CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW \
              CTS_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SCAN_ENABLE SLEW_MARGIN CAP_MARGIN
@@ -132,7 +132,7 @@ layout-script:
 # Routing
 # ------------------------------------------------------------------------------
 
-ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) flow/route.tcl flow/shift_mode.tcl \
+ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) flow/route.tcl flow/shift_mode.tcl $(PNR_HOOKS) \
                $(wildcard $(dir $(SHIFT_SDC))*.sdc)
 ROUTE_VALUES = LAYOUT_SDC SHIFT_SDC MAX_FANOUT SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL EXTRACTION_RULES SLEW_MARGIN CAP_MARGIN CTS_WIRE_LAYER ROUTE_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS \
                SCAN_ENABLE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
@@ -151,7 +151,7 @@ $(LAYOUT_DIR)/routed.odb: $(LAYOUT_STAMP)/route
 # ------------------------------------------------------------------------------
 
 ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(wildcard $(dir $(SHIFT_SDC))*.sdc) \
-             flow/eco.tcl flow/shift_mode.tcl
+             flow/eco.tcl flow/shift_mode.tcl $(PNR_HOOKS)
 ECO_VALUES = LAYOUT_SDC SHIFT_SDC SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL EXTRACTION_RULES MAX_FANOUT SLEW_MARGIN \
              CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN PORT_BUFFER FILL_CELLS DONT_USE_CELLS SCAN_ENABLE \
              MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPORT_PATHS

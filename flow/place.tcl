@@ -2,6 +2,8 @@
 # place.tcl - global placement, scan chains, repair and legalization
 # ==============================================================================
 
+source $::env(PNR_HOOKS)
+
 # ------------------------------------------------------------------------------
 # Floorplan and constraints
 # ------------------------------------------------------------------------------
@@ -44,7 +46,7 @@ buffer_ports
 # Bounds the high-fanout nets (scan enable, resets) so that repair builds
 # them a buffer tree
 set_max_fanout $::env(MAX_FANOUT) [current_design]
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 
 # Later repairs may not take the port buffers out again.
 set port_buffers 0

@@ -2,6 +2,8 @@
 # route.tcl - global route, repair, detailed route and fill
 # ==============================================================================
 
+source $::env(PNR_HOOKS)
+
 # ------------------------------------------------------------------------------
 # Corners and design
 # ------------------------------------------------------------------------------
@@ -46,7 +48,7 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 
 detailed_placement
 check_placement -verbose
@@ -78,7 +80,7 @@ write_db $::env(LAYOUT_DIR)/routed.odb
 # Reports on extracted wires
 # ------------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(EXTRACTION_RULES)
+hook_extract_for_timing $::env(EXTRACTION_RULES)
 set summary [open $reports/route_summary.rpt w]
 puts $summary [format "%-24s %.1f ps" "worst setup slack SS" [sta::worst_slack -max -corner SS]]
 puts $summary [format "%-24s %.1f ps" "total setup slack SS" [sta::total_negative_slack -max -corner SS]]

@@ -71,7 +71,8 @@ switch -- $parasitics {
             error "$database has $unrouted_clock_nets clock nets without routing"
         }
         set rules [measure_file MEASURE_RC_RULES]
-        extract_parasitics -ext_model_file $rules -for_timing
+        source $::env(PNR_HOOKS)
+        hook_extract_for_timing $rules
         set parasitics_note "extracted from $routed routed nets with [file tail $rules], its one corner at SS and FF alike"
     }
     spef {
