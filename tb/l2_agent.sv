@@ -53,6 +53,8 @@ package l2_agent;
     int     ready_percent = '0;
     longint stall_until = '0;
     bit     stall = '0;
+    bit     hold_refresh = '0;
+    l2_update held_refresh[$];
     int     data_low = '0;
     int     data_high = '0;
     int     gap_percent = '0;
@@ -80,6 +82,8 @@ package l2_agent;
       updates.delete();
       beats.delete();
       owns.delete();
+      held_refresh.delete();
+      hold_refresh  = 0;
       stall_until   = 0;
       stall         = 0;
       last_beat_due = 0;
@@ -149,6 +153,15 @@ package l2_agent;
       return updates[0];
     endfunction
 
+    // The REFRESH updates of a set that were held back, in their order
+    function void release_refresh(int set);
+      for (int i = held_refresh.size() - 1; i >= 0; i--)
+        if (held_refresh[i].set == set) begin
+          updates.push_back(held_refresh[i]);
+          held_refresh.delete(i);
+        end
+    endfunction
+
     function void update_taken();
       void'(updates.pop_front());
       accepted_updates++;
@@ -216,6 +229,9 @@ package l2_agent;
         C_REFRESH: begin
           for (int w = 0; w < WAYS; w++)
             send(U_REFRESH, set, w, tag[set][w], state[set][w]);
+          if (hold_refresh)
+            repeat (WAYS)
+              held_refresh.push_back(updates.pop_back());
         end
         default: ;
       endcase

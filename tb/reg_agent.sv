@@ -98,16 +98,15 @@ package reg_agent;
       bit [15:0] header = '0;
       valid = 0;
       word  = '0;
-      if (in_reset) begin
-        // words during the reset must be neither forwarded nor taken
+      // Words during the reset, and until the cycle that ends at edge R0 + 2,
+      // must be neither forwarded nor taken.
+      if (in_reset || cycle < taken_from) begin
         if (chance(rng, 30)) begin
           valid = 1;
           word  = 16'(rng.next());
         end
         return;
       end
-      if (cycle < taken_from)
-        return;
       if (second_pending) begin
         valid          = 1;
         word           = second_word;

@@ -31,10 +31,13 @@ package scoreboard;
     snoop_request pipe[$];
     snoop_txn     by_issue[longint];
 
-    // nest reset pin
+    // nest reset pin, and a pulse of it that falls and rises between two edges
     bit     reset_n = '0;
     bit     reset_request = '0;
     longint reset_low_at = '0;
+    longint release_edge = '0;
+    bit     pulse_request = '0;
+    bit     pulse_now = '0;
 
     // data ring credits: beats sent and not yet credited stay below
     // CREDIT_INIT, which a write changes at once; credit_limit is the larger
@@ -77,6 +80,7 @@ package scoreboard;
       this.reset_n       = 0;
       this.reset_request = 0;
       this.reset_low_at  = 0;
+      this.release_edge  = NEVER;
       this.window_start  = NEVER;
       this.window_end    = NEVER;
     endfunction
@@ -124,9 +128,11 @@ package scoreboard;
       snoop_txn     txn;
       ready_record  record;
 
+      // The reset is asserted from edge A0 to edge E0 + 1, so the cycle that
+      // ends at the release edge is still in reset (section 9.1).
       nest_cycle = cycle;
       was_high   = reset_n;
-      in_reset   = !reset_n;
+      in_reset   = !reset_n || cycle == release_edge + 1;
 
       snoop_valid   = 0;
       flit          = '0;
@@ -322,25 +328,46 @@ package scoreboard;
       end
 
       // ---------------- nest reset pin, changed in the second half ---------
-      if (reset_n && !reset_request) begin
-        reset_low_at = cycle;
-        model.reset_assert(cycle);
-        foreach (pipe[i])
-          if (pipe[i].txn.issue + 4 >= cycle + 1)
-            pipe[i].txn.forced_retry = 1;
-        ring.nest_reset();
-        l2.clear();
-        ready_log.delete();
-        last_command_valid = 0;
+      // Edge A0 ends this cycle. A pulse that rises again before the edge is
+      // sampled high there, so this edge is A0 and E0 at once.
+      pulse_now = 0;
+      if (reset_n && !reset_request)
+        reset_asserted(cycle);
+      if (reset_n && reset_request && pulse_request) begin
+        pulse_request = 0;
+        pulse_now     = 1;
+        reset_asserted(cycle);
+        reset_released(cycle);
       end
-      if (!reset_n && reset_request) begin
-        model.reset_release(cycle);
-        outstanding  = 0;
-        credit_init  = CREDIT_RESET;
-        credit_limit = CREDIT_RESET;
-      end
+      if (!reset_n && reset_request)
+        reset_released(cycle);
       reset_n   = reset_request;
       reset_out = reset_n;
+    endfunction
+
+    function void reset_asserted(longint a0);
+      if (trace)
+        $display("TRACE %0d nest reset asserted at edge A0 %0d", a0, a0);
+      reset_low_at = a0;
+      model.reset_assert(a0);
+      // every partial response from cycle A0 + 1 on is RETRY
+      foreach (pipe[i])
+        if (pipe[i].txn.issue + 4 >= a0 + 1)
+          pipe[i].txn.forced_retry = 1;
+      ring.nest_reset();
+      l2.clear();
+      ready_log.delete();
+      last_command_valid = 0;
+    endfunction
+
+    function void reset_released(longint e0);
+      if (trace)
+        $display("TRACE %0d nest reset pin sampled high at edge E0 %0d", e0, e0);
+      model.reset_release(e0);
+      release_edge = e0;
+      outstanding  = 0;
+      credit_init  = CREDIT_RESET;
+      credit_limit = CREDIT_RESET;
     endfunction
 
     function void sign(bit [67:0] value);
@@ -421,7 +448,7 @@ package scoreboard;
     endfunction
 
     function bit in_reset_now();
-      return !reset_n;
+      return !reset_n || nest_cycle == release_edge + 1;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -99,10 +99,13 @@ module snoop_agent_tb;
   end
 
   // An odd number of picoseconds keeps every clk_reg edge off the clk_nest
-  // ones, so that both simulators order the two sides alike.
+  // ones, so that both simulators order the two sides alike. The ECC sweep
+  // shortens the period for a while.
+  real reg_half_ns = 5.0;
+
   initial begin
     #3.301;
-    forever #5.0 clk_reg = ~clk_reg;
+    forever #(reg_half_ns) clk_reg = ~clk_reg;
   end
 
   initial
@@ -180,6 +183,11 @@ module snoop_agent_tb;
       l2_data_valid      = data_valid;
       l2_data            = data_word;
       rst_nest_n         = reset_pin;
+      if (env.pulse_now) begin
+        rst_nest_n = 1'b0;
+        #(period_ns / 8.0);
+        rst_nest_n = 1'b1;
+      end
     end
   end
 
@@ -1036,7 +1044,7 @@ module snoop_agent_tb;
     s1 = 201;
     s2 = 302;
     s3 = 403;
-    s4 = 504;
+    s4 = 0;
     s5 = 605;
 
     // single error, scrub
@@ -1111,7 +1119,7 @@ module snoop_agent_tb;
     wait_quiet();
     expect_snoop(s3, 2, partial_for(T_READ, l2.state[s3][2]), "corrected by rmw");
 
-    // unused state code
+    // unused state code, in set 0, whose address is all zeros like an idle bus
     load_set(s4, 3);
     wait_quiet();
     l2.send(U_ALLOCATE, s4, 3, fresh_tag(), 4'd9);
@@ -1121,9 +1129,38 @@ module snoop_agent_tb;
     wait_quiet();
     expect_snoop(s4, 1, partial_for(T_READ, l2.state[s4][1]), "refreshed unused code");
 
+    scrub_own_set();
     ecc_sweep();
     refresh_held();
     check_counters();
+  endtask
+
+  // Sets 900 to 903 share their index within the bank. Each one in turn is
+  // scrubbed while the other three hold single errors, which a scrub of the
+  // wrong bank would remove.
+  task automatic scrub_own_set();
+    int set = '0;
+    for (int b = 0; b < 4; b++)
+      load_set(900 + b, 2);
+    wait_quiet();
+    reg_write(REG_INJECT_BITS, 16'd9);
+    for (int scrubbed = 0; scrubbed < 4; scrubbed++) begin
+      for (int b = 0; b < 4; b++) begin
+        set = 900 + b;
+        inject_quick(1, 9);
+        l2.send(U_STATE, set, 0, l2.tag[set][0], l2.state[set][0]);
+        while (!model.inject_done)
+          @(posedge clk_nest);
+      end
+      wait_quiet();
+      expect_snoop(900 + scrubbed, 1, R_RETRY, "single error, scrubbed");
+      for (int b = 0; b < 4; b++)
+        if (b != scrubbed)
+          expect_snoop(900 + b, 1, R_RETRY, "single error kept by the scrub of another bank");
+      for (int b = 0; b < 4; b++)
+        expect_snoop(900 + b, 1, partial_for(T_READ, l2.state[900 + b][1]), "scrubbed");
+    end
+    inject_spent();
   endtask
 
   // Arms one flip without reading back, for the long sweeps
@@ -1137,58 +1174,58 @@ module snoop_agent_tb;
     model.inject_two   = 0;
   endtask
 
-  // An update of another way of the set carries the armed flip.
-  task automatic inject_into(int set, int way, int bit_a);
-    int     other = '0;
-    longint start = '0;
-    other = (way + 4) % WAYS;
-    inject_quick(way, bit_a);
-    l2.send(U_STATE, set, other, l2.tag[set][other], l2.state[set][other]);
-    start = nest_now;
-    while (!model.inject_done && nest_now - start < 2000)
-      @(posedge clk_nest);
-    if (!model.inject_done)
-      fail($sformatf("flip of set %0d way %0d bit %0d was not applied", set, way, bit_a));
-    cycles(8);
-  endtask
-
-  // Single errors in every bank, one way of each bank for every fourth bit
-  // position, the way turning with the position so that each bank sees all
-  // eight. Each flip is scrubbed and every way of the set is then read.
+  // Every bank, way and bit position takes one single error. Set 640 + 4w + b
+  // collects the errors of way w in bank b, one position after the other. The
+  // update that carries each flip rewrites the next way of the set, and a
+  // snoop then finds the flip and schedules its scrub. A correction that the
+  // scrub misses turns the next flip of that way into a double error.
   task automatic ecc_sweep();
-    int sets[4];
-    int way = '0;
-    foreach (sets[b]) begin
-      sets[b] = 640 + b;
-      load_set(sets[b], WAYS);
+    int sets[WAYS][4];
+    int set = '0;
+    int next = '0;
+    foreach (sets[w, b]) begin
+      sets[w][b] = 640 + 4 * w + b;
+      load_set(sets[w][b], WAYS);
     end
     drain_updates();
     wait_quiet();
 
-    for (int position = 0; position < 45; position += 4) begin
+    // clk_reg runs at 2 ns instead of 10 ns during the sweep, only so that
+    // 1,440 flips can be armed within the bench's time. The register path
+    // crosses by handshake and does not depend on the ratio of the clocks.
+    reg_half_ns = 1.0;
+    @(posedge clk_reg);
+    for (int position = 0; position < 45; position++) begin
       reg_write(REG_INJECT_BITS, 16'(position));
-      foreach (sets[b])
-        inject_into(sets[b], (position / 4 + 3 * b) % WAYS, position);
-
-      foreach (sets[b]) begin
-        way = (position / 4 + 3 * b) % WAYS;
-        void'(snoop(T_READ, sets[b], l2.tag[sets[b]][way], -1, -1, -1, O_RETRY, R_RETRY,
-                    $sformatf("bit %0d flipped in way %0d", position, way)));
-        cycles(12);
-      end
-      wait_quiet(20);
-
-      foreach (sets[b])
-        for (int w = 0; w < WAYS; w++) begin
-          void'(snoop(T_READ, sets[b], l2.tag[sets[b]][w], -1, -1, -1, O_RETRY,
-                      partial_for(T_READ, l2.state[sets[b]][w]),
-                      $sformatf("bit %0d corrected", position)));
-          cycles(1);
+      for (int way = 0; way < WAYS; way++)
+        for (int b = 0; b < 4; b++) begin
+          set  = sets[way][b];
+          next = (way + 1) % WAYS;
+          inject_quick(way, position);
+          l2.send(U_STATE, set, next, l2.tag[set][next], l2.state[set][next]);
+          while (!model.inject_done)
+            @(posedge clk_nest);
+          cycles(3);
+          void'(snoop(T_READ, set, l2.tag[set][way], -1, -1, -1, O_RETRY, R_RETRY,
+                      $sformatf("bit %0d flipped in way %0d", position, way)));
+          cycles(2);
         end
-      wait_quiet(20);
     end
+    reg_half_ns = 5.0;
+    @(posedge clk_reg);
+    wait_quiet(40);
+
+    foreach (sets[w, b])
+      for (int v = 0; v < WAYS; v++) begin
+        set = sets[w][b];
+        void'(snoop(T_READ, set, l2.tag[set][v], -1, -1, -1, O_RETRY,
+                    partial_for(T_READ, l2.state[set][v]),
+                    $sformatf("every position of way %0d corrected", w)));
+        cycles(1);
+      end
+    wait_quiet(20);
     inject_spent();
-    reg_expect(REG_ECC_LAST_SET, 16'h8000 | 16'(sets[3]));
+    reg_expect(REG_ECC_LAST_SET, 16'h8000 | 16'(sets[WAYS - 1][3]));
   endtask
 
   // The L2 rewrites the bad way first and holds the other seven REFRESH
@@ -1371,6 +1408,70 @@ module snoop_agent_tb;
     wait_quiet();
     sweep(sets);
     check_counters();
+
+    places_held_by_refresh();
+    check_counters();
+  endtask
+
+  // Seven RFOs to a set whose combined responses come after the set has gone
+  // into refresh, so that their writes wait in the write buffer
+  task automatic held_writes(int set, longint c);
+    for (int w = 0; w < 7; w++)
+      void'(snoop(T_RFO, set, l2.tag[set][w], -1, c + w, 32, O_GOOD, R_SHARED, "write to be held"));
+    wait_until(c + 9);
+    l2.send(U_ALLOCATE, set, 7, fresh_tag(), 4'd9);
+    l2.state[set][7] = ST_I;
+    void'(snoop(T_READ, set, fresh_tag(), -1, c + 16, -1, O_RETRY, R_RETRY, "starts the refresh"));
+  endtask
+
+  // Three sets in refresh hold 21 writes in places 0 to 20, and eleven live
+  // RFOs hold places 21 to 31, so that the fourth set's writes wait in places
+  // 32 to 38. The sets then leave refresh one at a time, the last one first,
+  // and each one's lines must be free of the write buffer at once.
+  task automatic places_held_by_refresh();
+    int        held[4];
+    int        fillers[$];
+    longint    c = '0;
+    held = '{801, 802, 803, 804};
+    foreach (held[k])
+      for (int w = 0; w < WAYS; w++)
+        l2.allocate(held[k], w, fresh_tag(), ST_S);
+    for (int i = 0; i < 11; i++) begin
+      fillers.push_back(4 * (220 + i));
+      l2.allocate(fillers[i], 0, fresh_tag(), ST_S);
+    end
+    drain_updates();
+    wait_quiet();
+    l2.hold_refresh = 1;
+
+    for (int k = 0; k < 3; k++) begin
+      c = next_cycle() + 1;
+      held_writes(held[k], c);
+      wait_until(c + 50);
+    end
+    c = next_cycle() + 1;
+    foreach (fillers[i])
+      void'(snoop(T_RFO, fillers[i], l2.tag[fillers[i]][0], -1, c + i, 32, O_GOOD, R_SHARED,
+                  "live reservation"));
+    held_writes(held[3], c + 11);
+    wait_until(c + 80);
+    if (l2.held_refresh.size() != 4 * WAYS)
+      fail($sformatf("%0d REFRESH updates held, expected those of four sets",
+                     l2.held_refresh.size()));
+
+    for (int k = 3; k >= 0; k--) begin
+      l2.release_refresh(held[k]);
+      drain_updates();
+      cycles(40);
+      for (int w = 0; w < WAYS; w++) begin
+        void'(snoop(T_READ, held[k], l2.tag[held[k]][w], -1, -1, -1, -1,
+                    partial_for(T_READ, l2.state[held[k]][w]), "after its refresh"));
+        cycles(1);
+      end
+      cycles(20);
+    end
+    l2.hold_refresh = 0;
+    wait_quiet();
   endtask
 
   // ==========================================================================
@@ -1488,12 +1589,8 @@ module snoop_agent_tb;
   // ==========================================================================
 
   task automatic test_reset_nest();
-    int           set = '0;
     int           any_set = '0;
-    bit [33:0]    tag = '0;
     longint       e0 = '0;
-    longint       line = '0;
-    snoop_request first;
     bit [1:0]     status = '0;
     bit [15:0]    value = '0;
     start_up();
@@ -1523,10 +1620,28 @@ module snoop_agent_tb;
     join
     e0 = model.first_high;
     ring.requests.delete();
+    through_initialization(e0, 333);
+    credits_after_reset(400);
+    check_counters();
 
-    // snoops every cycle through the initialization, an update from the first
-    // cycle allowed, a register access meanwhile
-    set = 333;
+    ring.stray_percent = 5;
+    traffic(800);
+    ring.stray_percent = 0;
+    wait_quiet();
+    check_counters();
+
+    reset_pulse();
+  endtask
+
+  // Snoops every cycle through the initialization, an update from the first
+  // cycle allowed and a register access meanwhile
+  task automatic through_initialization(longint e0, int set);
+    int           any_set = '0;
+    bit [33:0]    tag = '0;
+    longint       line = '0;
+    snoop_request first;
+    bit [1:0]     status = '0;
+    bit [15:0]    value = '0;
     tag = fresh_tag();
     line = line_of(set, tag);
     fork
@@ -1557,37 +1672,75 @@ module snoop_agent_tb;
     check(accepted_at.exists(line) && accepted_at[line] == e0 + 259,
           $sformatf("first update accepted in cycle %0d, section 9.1 allows it from cycle %0d",
                     accepted_at.exists(line) ? accepted_at[line] : -1, e0 + 259));
+  endtask
 
-    // the data ring starts again with the 16 credits of CREDIT_INIT, and the
-    // credit pulses during the reset were not counted
-    begin
-      int     sets[$];
-      longint beats;
-      for (int i = 0; i < 6; i++)
-        sets.push_back(400 + 5 * i);
-      foreach (sets[i])
-        l2.allocate(sets[i], 1, fresh_tag(), ST_M);
-      drain_updates();
-      wait_quiet();
-      ring.credit_hold = 1;
-      beats = ring.beats_seen;
-      foreach (sets[i]) begin
-        void'(snoop(T_READ, sets[i], l2.tag[sets[i]][1], -1, -1, 8, 3, R_CLAIM_M, "credits"));
-        cycles(2);
-      end
-      cycles(150);
-      if (ring.beats_seen - beats != CREDIT_RESET)
-        fail($sformatf("after the nest reset the data ring sent %0d beats on its %0d credits",
-                       ring.beats_seen - beats, CREDIT_RESET));
-      ring.credit_hold = 0;
-      wait_quiet();
-    end
-    check_counters();
-
-    ring.stray_percent = 5;
-    traffic(800);
-    ring.stray_percent = 0;
+  // The data ring starts again with the credits of CREDIT_INIT's reset value,
+  // and credit pulses during the reset were not counted.
+  task automatic credits_after_reset(int first_set);
+    int     sets[$];
+    longint beats;
+    for (int i = 0; i < 6; i++)
+      sets.push_back(first_set + 5 * i);
+    foreach (sets[i])
+      l2.allocate(sets[i], 1, fresh_tag(), ST_M);
+    drain_updates();
     wait_quiet();
+    ring.credit_hold = 1;
+    beats = ring.beats_seen;
+    foreach (sets[i]) begin
+      void'(snoop(T_READ, sets[i], l2.tag[sets[i]][1], -1, -1, 8, 3, R_CLAIM_M, "credits"));
+      cycles(2);
+    end
+    cycles(150);
+    if (ring.beats_seen - beats != CREDIT_RESET)
+      fail($sformatf("after the nest reset the data ring sent %0d beats on its %0d credits",
+                     ring.beats_seen - beats, CREDIT_RESET));
+    ring.credit_hold = 0;
+    wait_quiet();
+  endtask
+
+  // A pin pulse between two edges resets the agent for one cycle. Lines wait
+  // for credits, an L2 command waits for ready and registers hold written
+  // values when it comes. No snoop is in flight, so that the pulse is judged
+  // apart from the partial responses of the long reset.
+  task automatic reset_pulse();
+    int     sets[$];
+    longint e0 = '0;
+    longint last_snoop = '0;
+    progress("reset pulse between two edges");
+    credit_init_write(9);
+    reg_write(REG_INJECT_BITS, 16'h0305);
+    for (int i = 0; i < 6; i++)
+      sets.push_back(520 + 7 * i);
+    foreach (sets[i])
+      l2.allocate(sets[i], 2, fresh_tag(), ST_T);
+    l2.allocate(560, 0, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    ring.credit_hold = 1;
+    foreach (sets[i]) begin
+      void'(snoop(T_READ, sets[i], l2.tag[sets[i]][2], -1, -1, 8, 3, R_CLAIM_T, "before the pulse"));
+      cycles(2);
+    end
+    cycles(60);
+    l2.stall = 1;
+    void'(snoop(T_RFO, 560, l2.tag[560][0], -1, -1, 6, O_GOOD, R_SHARED, "command at the pulse"));
+    last_snoop = next_cycle();
+    wait_until(last_snoop + 12);
+    if (env.outstanding != 9)
+      fail($sformatf("before the pulse %0d beats wait for credits, expected 9", env.outstanding));
+
+    env.pulse_request = 1;
+    cycles(1);
+    e0 = model.first_high;
+    if (e0 < last_snoop + 4)
+      fail("the reset pulse came with a snoop in flight");
+    ring.credit_hold = 0;
+    l2.stall = 0;
+    through_initialization(e0, 561);
+    reg_expect(REG_CREDIT_INIT, 16'(CREDIT_RESET));
+    reg_expect(REG_INJECT_BITS, 16'h0000);
+    credits_after_reset(600);
     check_counters();
   endtask
 
