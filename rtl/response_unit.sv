@@ -230,10 +230,19 @@ module response_unit
     end
   end
 
+  logic [31:0] presp_q;
+  logic        presp_known_q;
+
   always_ff @(posedge clk) begin
     ring_presp_valid <= s3_valid;
-    ring_presp <= {12'd0, core_id, 1'b0, response_code, s3_ring_tag};
+    presp_q <= {12'd0, core_id, 1'b0, response_code, s3_ring_tag};
+    presp_known_q <= s3_known;
   end
+
+  // The response register was loaded before a nest reset reached S3, so the
+  // reset turns the answer leaving in its first cycle into RETRY here. A
+  // reserved type stays NULL.
+  assign ring_presp = (reset && presp_known_q) ? {presp_q[31:15], RESP_RETRY, presp_q[11:0]} : presp_q;
 
   // ============================================================================
   // Reservations and entry update

@@ -90,7 +90,7 @@ module update_queue
   assign new_low_check = check_bits(new_data);
   assign new_check = {(^new_data) ^ (^new_low_check), new_low_check};
 
-  // The reset is asserted without a clock, so the registered ready is masked
+  // The reset is asserted after ready was registered, so ready is masked here
   assign l2_update_ready = ready_q && !reset;
   assign accept = l2_update_valid && l2_update_ready;
   assign accept_kind = l2_update[1:0];

@@ -92,7 +92,7 @@ reason = "reserved field of the L2 command, driven 0 as the interface specificat
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_nest_n", "rst_reg_n"]
-reason = "asynchronous reset pins, asserted at once and released through a two-flop reset synchronizer of their own clock"
+reason = "asynchronous reset pins, each clearing the first stage of a two-flop reset synchronizer of its own clock, which asserts and releases the reset at clock edges"
 
 [[crossing]]
 scheme = "other"
