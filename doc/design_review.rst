@@ -260,7 +260,8 @@ timing, the crossing rule). The delay line was then dropped for the fix of C1.
      - medium
      - A nest reset neither lowers a raised acknowledge nor serves a request
        (interface specification, section 8.1).
-     - +test=reset_nest
+     - +test=reset_nest, with register accesses around nest resets; the
+       bench does not place a reset on the ring side's capture edge
    * - C3
      - With ``clk_nest`` stopped the pin no longer asserts the reset, the
        outputs keep their values, and a register access waits, while the
