@@ -29,8 +29,8 @@ step() {
     fi
 }
 
-# Function: lock, design, bench and the throughput goal, then mutants
-step function  signoff run signoff/snoop_agent.toml --only lock,design,bench,goals --out "$build/signoff/function"
+# Function: lock, design, bench, the throughput goal and coverage, then mutants
+step function  signoff run signoff/snoop_agent.toml --only lock,design,bench,goals,coverage --out "$build/signoff/function"
 step mutants   signoff run signoff/snoop_agent.toml --only mutants --out "$build/signoff/mutants"
 
 # Layout through global placement, with its own failure conditions
