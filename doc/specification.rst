@@ -599,24 +599,44 @@ at both corners.
 ------------
 
 The schedule has one group. The table below lists it with the unscheduled
-sinks, their targets and the path that needs each.
+sinks, their targets at each corner and the path that needs each. The targets
+are kept in the flow's schedule file (flow/skew_schedule.tcl), which the
+placement, the clock tree stage and the clock report all read.
 
 .. table:: Skew schedule
 
-   ================  =======================  ======  ======  ===============================  ===================
-   Group             Sinks                    SS      FF      Path that needs it               Implemented arrival
-   ================  =======================  ======  ======  ===============================  ===================
-   directory_macros  clock pins of the 12     -60 ps  -33 ps  S2 read, from macro access and   not yet measured
+   ================  =======================  ======  ======  ===============================
+   Group             Sinks                    SS      FF      Path that needs it
+   ================  =======================  ======  ======  ===============================
+   directory_macros  clock pins of the 12     -60 ps  -33 ps  S2 read, from macro access and
                      directory macros                         wire to the channel through the
                                                               8-way compare and syndromes
-   (balanced)        every flop, the 4        0       0       S1 in-flight loop and every      not yet measured
+   (balanced)        every flop, the 4        0       0       S1 in-flight loop and every
                      buffer macros, port                      port path, which skew cannot
                      registers                                help
-   ================  =======================  ======  ======  ===============================  ===================
+   ================  =======================  ======  ======  ===============================
 
-The buffer macros stay at nominal unless a read path shows a need, and port
-registers are not in a scheduled group. The arrivals are measured by the
-project's own script after the clock tree, at each corner.
+The buffer macros stay at nominal, since no read path from them showed a
+need, and port registers are not in a scheduled group. The arrivals measured
+on the routed layout of the RTL freeze (run ``final_freeze``, commit
+``39d35e8``) are given below, midway between the early and late derates and
+against nominal, the mean arrival of the clk_nest flops outside the group. The
+project's clock report (``make measure``) made them from parasitics extracted
+from the routing.
+
+.. table:: Implemented arrivals
+
+   ================  ======  ======  ==============================  =======
+   Group             Corner  Target  Measured, min / mean / max      Window
+   ================  ======  ======  ==============================  =======
+   directory_macros  SS      -60 ps  -65.4 / -61.2 / -56.2 ps         pass
+   directory_macros  FF      -33 ps  -41.8 / -38.4 / -32.9 ps         pass
+   (balanced)        SS      0       nominal 317.1 ps, skew 22.6 ps   pass
+   (balanced)        FF      0       nominal 204.3 ps, skew 17.2 ps   pass
+   ================  ======  ======  ==============================  =======
+
+Both targets lie within 100 ps of nominal, and the latest sink is reached in
+328.7 ps at SS against the limit of 350 ps.
 
 8.3 Targets and hold
 --------------------
@@ -634,6 +654,19 @@ FF, with the -33 ps advance and 8 ps of uncertainty, a path into a macro needs
 advance. Hold buffers are expected there and on short flop-to-flop and scan
 shift paths at the fast corner. Their share is measured at the fast corner
 against 10% of the standard-cell area.
+
+8.4 Implementation
+------------------
+
+The tree is built after placement with the schedule's SS targets set as
+latencies on the directory macro clock pins, which the tree builder turns into
+skew. Both clock muxes are swapped for the same AND-OR function in SLVT, and
+the tree uses SLVT buffers, which brought the latest sink from 424 ps to under
+350 ps at SS. Clock wires are estimated on M5, and the trunks take double
+width and spacing on M5 to M7. clk_reg has its own tree. In shift mode
+clk_scan drives both trees through the muxes, so hold is repaired in the shift
+mode's scenes at SS and FF beside the functional ones, and the register
+crossing's paths are timed there as paths of one clock.
 
 9. Power
 ========
@@ -716,12 +749,16 @@ Verilator and in the simulator.
                              reuse in the cycle of a combined response
    +test=stride              a 512 B stride to one bank with updates pending
    +test=ecc                 single and double errors injected through the registers,
-                             scrub, refresh, unused state codes and the counters
+                             a single error at every bank, way and bit (1,440 cases,
+                             with clk_reg at 2 ns during the sweep), scrub kept to its
+                             own set, refresh, unused state codes and the counters
    +test=exhaust             slots, write-buffer and command places and credits used up
-                             with the L2 not ready, then recovery
+                             with the L2 not ready, places above the 32nd held behind
+                             refreshes, then recovery
    +test=own                 own-core requests racing other cores' snoops
-   +test=reset_nest          nest reset alone in mid-traffic, then a snoop and an
-                             update in the first cycle allowed
+   +test=reset_nest          nest reset alone in mid-traffic, a pulse between two
+                             edges, then a snoop and an update in the first cycle
+                             allowed
    +test=reset_reg           register ring reset alone in mid-traffic, and accesses
                              across both resets
    +test=cases               the directed scenarios of the design review and of the

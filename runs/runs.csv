@@ -6,3 +6,11 @@ place_rvt_allowed,2026-12-20,9f3ec91,placement,-0.127,-1.008,,,,,76983,RTL of 9f
 place_lvt_base,2026-12-20,9f3ec91,placement,-0.024,-0.024,,0,,,76810,RVT barred from repair; SLVT 5.0% of cells; one failing endpoint (queue_unit.ready_q); global route overflow 0
 place_final_rtl,2026-12-20,207331e,placement,-0.0145,-0.0145,,0,,,76719,RTL after the protocol models' rules; 63135 synthesized cells; 69537 placed standard cells without taps; SLVT 4.6%; one failing endpoint (queue_unit.ready_q)
 place_scan_enable,2026-12-20,c88b1ae,placement,-0.0010,-0.0010,,0,,,76795,inferred clock gates on scan_en; fanout bound 48; 69613 placed standard cells without taps; SLVT 5.0%; one failing endpoint (queue_unit.ready_q)
+cts_lvt_tree,2026-12-20,5343e19,clock tree,-0.0645,-1.0358,0.0058,,,,83829,LVT tree buffers and the RTL's RVT clock mux; latest sink 424 ps late (limit 350); worst path core_id into the ring slave on the crossing bound; estimated wires
+cts_slvt_tree,2026-12-20,34d910c,clock tree,0.0384,0.000,0.0051,,,,80510,SLVT tree and clock muxes; flops 308 to 327 ps midway; directory macros -52 to -63 ps against nominal; hold buffers 2.7% of cell area; estimated wires
+route_buffer_channel_10,2026-12-20,34d910c,detailed route,0.0125,0.000,0.0040,0,725,,82712,router gave up after four rounds; violations in the two 10 um buffer macro channels on M4 to M6; slack on global routes
+route_buffer_channel_24,2026-12-20,34d910c,detailed route,0.0082,0.000,0.0060,0,412,,,buffer channels 24 um; violations left at the second pair's west pin edge with an M5 strap 0.4 um in front
+route_strap_pitch,2026-12-20,34d910c,detailed route,,,,0,0,,,buffer pairs on the M5 strap pitch; routed clean; fill stopped with DPL-0050 (no LVT filler)
+route_fill_every_vt,2026-12-20,700dd51,sign-off,0.0543,0.000,-0.0915,0,0,11708,212528,first whole sign-off run (full1); hold miss in shift mode; SE slew; reserved fields; reset crossing; bench reset run; IR 2.39%; power 102.4 mW
+route_shift_mode,2026-12-20,01832bd,sign-off,0.0389,0.000,0.0102,0,0,,218829,shift mode in every repair and repair on extracted wires; slack and electrical of the sign-off command pass (check4)
+final_freeze,2026-12-20,39d35e8,sign-off,0.0739,0.000,0.0104,0,0,12193,81418,RTL freeze; whole sign-off run (--record); all checks pass but mutants' stale pending row; IR 2.40%; power 102.3 mW; hold buffers 7.0%; SLVT 3.7%; coverage 100% lines 99.3% branches; mutants 29 of 30 and 19 of 20
