@@ -9,81 +9,105 @@ buffer of four 128x64 two-port macros. It tracks the I, S, SL, T and M states so
 that exactly one cache supplies a shared line. The block is flat, in ASAP7, at
 850 MHz on `clk_nest` (1.176 ns), with a 100 MHz register ring on `clk_reg`.
 
-<img src="doc/placed.png" width="560" alt="placed layout">
+<img src="doc/layout.png" width="560" alt="routed layout">
 
-The picture is the placed design (`make place doc-picture`): the twelve
-directory macros stand along the north edge as six mirrored pairs around 10 um
-channels, the buffer macros sit in the logic band near the west edge, and the
-standard cells fill the band below the directory.
+The picture is the routed design (`make doc-picture`): the twelve directory
+macros stand along the north edge as six mirrored pairs around 10 um channels,
+the four buffer macros stand in two mirrored pairs on the south edge near the
+data ring outputs, and the standard cells fill the band below the directory.
 
 ## Targets and results
 
-The layout figures come from the placement of commit `c88b1ae`
-(`place_scan_enable` in `runs/runs.csv`) and the bench figures from the
-sign-off command's bench check on commit `a2b6991` (`runs/bench_first_pass.rst`). The runs are listed in
-`runs/runs.csv`, with a record of each run that decided something in `runs/`.
+The figures come from the whole sign-off run on commit `39d35e8`
+(`final_freeze` in `runs/runs.csv`, its figures in `runs/signoff.csv`) and
+from the project's own checks on the same layout (`make measure`,
+`make netlist-sim`). The runs are listed in `runs/runs.csv`, with a record of
+each run that decided something in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Check |
 |---|---|---|---|
 | Snoop lookups per cycle, sustained workload | at least 1.0 | 1.000 | bench `+test=workload` |
-| Partial response latency | 4 cycles after the flit | 4, checked on every snoop | every bench run |
-| Placed WNS at SS, ideal clocks with the macro advance | no worse than -59 ps | -1.0 ps (one endpoint) | `place_scan_enable` |
-| Global route overflow after placement | 0 | 0 | `place_scan_enable` |
-| Placed standard cells | about 50,000 | 69,613 without taps (63,135 synthesized) | `place_scan_enable` |
-| Synthesized cells | at most 150,000 (1.5 x 100,000) | 63,135 | `place_scan_enable` |
-| SLVT share of cells | at most 32% | 5.0% after placement | `place_scan_enable` |
-| Starting utilization | 53% | 53.0% (54.3% after placement) | `place_scan_enable` |
-| Outline | 1.6:1, long east-west | core 293.2 x 183.3 um, die 297.5 x 187.7 um | `place_scan_enable` |
-| Signal routing layers | M1 to M7 | M2 to M7 set for the router | `flow/settings.mk` |
-| Equivalence of the synthesized netlist with the RTL | proved | proved | `make equiv` |
-| Mutants caught, all draw and control draw | 85% of 30, 70% of 20 | 80% (24 of 30), control draw passed | `runs/bench_first_pass.rst` |
-| Setup and hold at SS and FF with OCV, after the tree | no violation | not run yet | |
-| Insertion delay, skew, scheduled groups | 350 ps, 80 ps, 15 ps | not run yet | |
-| Hold buffers at FF | under 10% of cell area | not run yet | |
-| Static IR drop | 3% per rail | not run yet | |
+| Partial response latency | within 5 cycles | 4, checked on every snoop | every bench run |
+| Setup, func and shift, SS, TT and FF, 5% OCV | no violation | +73.9 ps (func, SS) | sign-off slack |
+| Hold, func and shift, SS, TT and FF | no violation | +10.4 ps (func, FF) | sign-off slack |
+| Insertion delay to any sink | at most 350 ps | 328.7 ps at SS, 213.4 ps at FF | clock report |
+| Skew among flops outside the schedule | at most 80 ps | 22.6 ps at SS, 17.2 ps at FF | clock report |
+| `directory_macros` against its target | within 15 ps | SS -65.4 to -56.2 ps for -60; FF -41.8 to -32.9 ps for -33 | clock report |
+| Targets against nominal | at most 100 ps | 60 ps (SS), 33 ps (FF) | clock report |
+| Hold buffers at FF, share of cell area | under 10% | 7.0% | hold-buffer report |
+| SLVT share of cells | at most 32% | 3.7% | cell-share report |
+| Starting utilization | 53% | 53.0% (cells and macros), 53.4% with taps | utilization report |
+| Outline | 1.6:1, long east-west, fixed at RTL freeze | die 297.594 x 187.650 um, core 293.274 x 183.330 um | `runs/rtl_freeze.rst` |
+| Signal routing layers | M1 to M7 | M2 to M7, no router violation | sign-off routing |
+| Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.40% (16.8 mV), estimated macro power | sign-off ir |
+| DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
+| Synthesized cells | at most 150,000 | 63,744 | sign-off size |
+| Placed standard cells | about 50,000 | 81,418 | sign-off placement, open |
+| Coverage, lines and branches | 90% | 100% and 99.3% | sign-off coverage |
+| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| Equivalence | proved | synthesized netlist with the RTL, routed with the synthesized | `make equiv`, sign-off equiv |
+| Scan shift through every chain | all 16 | 16 of 16, lengths as placed | `make netlist-sim` |
+| Control outputs known after reset, four states | none unknown | none of 5 | `make netlist-sim` |
+
+Power is 102.3 mW at TT in the sustained workload, of which 89.1 mW is the
+macros' estimate. Figures that touch the SRAMs rest on their typical-only
+views and estimated power.
 
 ## Status
 
-Closed: the interface specification and the block specification, the review
-table, the full RTL at depth 32, the self-checking testbench and reference
-model, the protocol models, the constraints of both modes, and the flow through
-placement on the designed floorplan, with placed timing inside 5% of the period.
+The RTL is frozen at commit `f4c56c2` (`runs/rtl_freeze.rst`). The whole
+sign-off run on the frozen layout passed every check except one, a pending row
+for mutants under which nothing failed any more; the row has been removed, and
+no whole run has yet been made after that.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+Closed: the interface specification and block specification with the skew
+schedule and its implemented arrivals, the review tables, the RTL, the
+self-checking testbench and reference model, the protocol models, the
+constraints of both modes, and the flow from synthesis to GDS and the hand-off
+views: clock trees with the scheduled directory group, routing, repair on
+extracted wires, fill, IR drop, and the project's own clock, hold-buffer, SLVT,
+utilization, scan shift and four-state checks.
 
-- The design is larger than planned: 63,135 synthesized cells at depth 32,
-  against the plan's 37,500, so no depth from 16 to 48 comes near 50,000 placed
-  cells. Depth 32 is kept, because one snoop per cycle with combined responses
-  at up to 32 cycles needs 32 entries (`runs/synthesis_depth.rst`).
-- Clock tree with the skew schedule, routing, GDS, IR drop and the whole
-  sign-off run are not done yet, nor the scan shift and four-state
-  simulations.
-- The one failing endpoint after placement is the update port's ready
-  (interface specification, section 6.3): the L2 update pins, 470 ps into the
-  cycle, through the compare with the in-flight entries into a register.
-- The reset crossing check: the reset synchronizers assert at once into
-  synchronous-reset logic, which the crossing check does not accept as a reset
-  scheme (seen on a trial layout of the synthesized netlist).
+Open:
 
-The bench's eleven runs pass in Verilator and in the simulator, and the sign-off
-command's design and bench checks pass (commit `a2b6991`). Mutants run in CI;
-24 of 30 of the all draw are caught against 26 needed, so that miss stands in
-`signoff/pending` until better tests catch the survivors. Coverage is not
-judged before RTL freeze. Scan, test mode and depths other than
-32 are not exercised by the bench.
+- Size: 81,418 placed standard cells against about 50,000 (63,744
+  synthesized, against the plan's 37,500). Depth 32 is kept, because one snoop
+  per cycle with combined responses at up to 32 cycles needs 32 entries
+  (`runs/synthesis_depth.rst`). Listed in `signoff/pending`.
+- One mutant of the all draw survives (the fourth scrub entry's taken bit),
+  whose only effects the specification allows, and one of the control draw
+  (the test-mode reset bypass, which the bench never drives). Both draws pass.
+- Two branches of the ring slave are not reached by the bench (a request
+  header without its data word, and a start with the acknowledge not yet
+  quiet).
+- The equivalence of the routed netlist with the RTL rests partly on random
+  runs (15,601 of 44,678 compare points, as the sign-off rtl check notes).
+- The bench runs `clk_reg` at 2 ns during the ECC sweep only, to fit the
+  sweep into the bench's time; scan capture, test mode and depths other than
+  32 are not exercised by the bench.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and goal checks and its mutants, synthesis and
+command's lock, design, bench, goal and coverage checks and its mutants, synthesis and
 placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the synthesized netlist, the early sign-off run on the placed design and the
 floorplan and scan check, and ends with a count of passed and failed steps.
 
+`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
+whole sign-off command, and then the project's own checks: `make measure`
+(insertion delay, skew and the scheduled group at SS and FF, hold-buffer share,
+SLVT share, starting utilization), `make netlist-sim` (scan shift through
+every chain and the four-state run on the routed netlist) and the spoiled
+inputs that each of these must fail on.
+
 Other targets: `make sim` (every bench run in Verilator and in the simulator),
 `make model` (the Murphi models, outside CI), `make synth`, `make floorplan`,
-`make place`, `make equiv`, `make check-layout`, `make early-layout`.
+`make place`, `make cts`, `make route`, `make eco` (repair on extracted wires
+and fill), `make gds`, `make views` (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC under `build/layout/views`), `make equiv`,
+`make check-layout`, `make early-layout`, `make doc-picture`.
 
 The project needs the `signoff` command, Verilator, Yosys, OpenROAD, KLayout,
 rumur for `make model`, and the team's synthesis, layout, simulation and
