@@ -14,7 +14,7 @@ LAYOUT_DIR   := $(BUILD)/layout
 LAYOUT_STAMP := $(LAYOUT_DIR)/stamps
 export LAYOUT_DIR
 
-.PHONY: floorplan place cts route eco gds views layout-script check-layout early-layout doc-picture FORCE
+.PHONY: floorplan place cts route eco gds views ir-sources ir-sources-check layout-script check-layout early-layout doc-picture FORCE
 
 FORCE:
 
@@ -195,3 +195,21 @@ $(VIEW_DIR)/snoop_agent_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl
 	@mkdir -p $(VIEW_DIR)
 	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(PNR_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# IR-drop feed points
+# ------------------------------------------------------------------------------
+
+# The top's M8 pitch of each net, as the integration notes, section 5, assume
+TOP_M8_PITCH ?= 32
+IR_SOURCES   := signoff/power_sources.toml
+
+ir-sources: $(LAYOUT_DIR)/floorplan.odb scripts/ir_sources.py
+	$(PYTHON) scripts/ir_sources.py --def $(LAYOUT_DIR)/floorplan.def --pitch $(TOP_M8_PITCH) --out $(IR_SOURCES)
+
+# The committed feed points must be those of the current floorplan
+ir-sources-check: $(LAYOUT_DIR)/floorplan.odb scripts/ir_sources.py
+	$(PYTHON) scripts/ir_sources.py --def $(LAYOUT_DIR)/floorplan.def --pitch $(TOP_M8_PITCH) \
+	    --out $(LAYOUT_DIR)/power_sources.toml
+	@cmp $(LAYOUT_DIR)/power_sources.toml $(IR_SOURCES) || \
+	    { echo "$(IR_SOURCES) is not that of the current floorplan: run make ir-sources"; exit 1; }

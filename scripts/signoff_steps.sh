@@ -37,6 +37,7 @@ if [ "$failed" -ne 0 ]; then
 fi
 
 # The sign-off command on the whole design, then the checks it does not make
+step ir-sources  make ir-sources-check THREADS="$threads"
 step command     signoff run signoff/snoop_agent.toml --out "$build/signoff/snoop_agent"
 step measure     make measure THREADS="$threads"
 step netlist-sim make netlist-sim THREADS="$threads"
