@@ -120,6 +120,17 @@ def main():
     core_area = (cell_area + scan_area + macro_area) / utilization
     core_width = snap_up(math.sqrt(core_area / aspect), site_width)
     core_height = snap(core_area / core_width, row_height)
+
+    # From RTL freeze on the outline is fixed, and the netlist only changes
+    # the utilization at it.
+    frozen = os.environ.get("FROZEN_CORE", "").split()
+    if frozen:
+        if len(frozen) != 2:
+            sys.exit(f"floorplan.py: FROZEN_CORE '{' '.join(frozen)}' is not a width and a height")
+        core_width = snap(float(frozen[0]), site_width)
+        core_height = snap(float(frozen[1]), row_height)
+        if abs(core_width - float(frozen[0])) > 1e-6 or abs(core_height - float(frozen[1])) > 1e-6:
+            sys.exit(f"floorplan.py: FROZEN_CORE {frozen[0]} x {frozen[1]} um is off the site or row grid")
     margin_x = snap(margin, site_width)
     margin_y = snap(margin, row_height)
 

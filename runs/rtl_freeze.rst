@@ -64,5 +64,6 @@ starting utilization and 1.6:1, long east-west, as follows.
    =====================================  ================================
 
 The outline is fixed from here on: die 297.594 x 187.650 um (55,843.5 um2),
-core 293.274 x 183.330 um. With tap cells the starting utilization is 53.4%,
+core 293.274 x 183.330 um. The floorplan takes it from ``FROZEN_CORE`` in the
+flow's settings, so a later netlist changes only the utilization at it. With tap cells the starting utilization is 53.4%,
 as the project's utilization script measured on the floorplan database.
