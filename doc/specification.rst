@@ -546,6 +546,13 @@ with the compare arrays of the update queue and write buffer beside it, and the
 four intervention buffer macros near the data ring outputs. The L2 port
 registers sit at the east edge.
 
+The buffer macros stand on the south core edge in two mirrored pairs, each
+pair's pins facing a common channel of 24 um, from 24 um east of the core's
+west edge. Each macro has 212 pins on one 33.6 um side, so a pair sends over
+400 nets out of its channel, and a 10 um channel did not route. The pairs are
+43.2 um apart, eight M5 strap pitches, so that both pairs' pin edges meet the
+supply straps alike (the run record of the first routing).
+
 Arrangement A (two rows of six macros in the east half, with a column for the
 L2 port registers at the east edge) needs a core height of 171 um and is
 allowed only from 6,800 um2 of cells. The estimate of section 6 lies above
