@@ -58,8 +58,11 @@ views and estimated power.
 The RTL is frozen at commit `f4c56c2` (`runs/rtl_freeze.rst`). The whole
 sign-off run on the frozen layout of commit `a65f8ec` gave SIGNOFF PASS
 (`runs/signoff_pass.rst`), and the project's own checks passed on the same
-layout. The size target below stays open as the project's own row in
-`signoff/pending`, so the block is handed over with that miss listed.
+layout. `make signoff` on a clean clone of commit `6ec0604` rebuilt the design
+from synthesis to GDS and the views, and gave SIGNOFF PASS with all six of its
+steps passing, in about 36 minutes. The size target below stays open as the
+project's own row in `signoff/pending`, so the block is handed over with that
+miss listed.
 
 Closed: the interface specification and block specification with the skew
 schedule and its implemented arrivals, the review tables, the RTL, the
