@@ -78,7 +78,7 @@ def main():
     counts = count_masters(args.netlist)
 
     utilization = float(setting("CORE_UTILIZATION")) / 100
-    aspect = float(setting("CORE_ASPECT_RATIO"))
+    aspect = float(setting("DIE_ASPECT_RATIO"))
     margin = float(setting("CORE_MARGIN"))
     dir_macro = setting("DIR_MACRO")
     buf_macro = setting("BUF_MACRO")
@@ -116,10 +116,16 @@ def main():
             scan_area += count * (sizes[twin][0] * sizes[twin][1] - width * height)
             flops += count
 
-    # Outline at the starting utilization
+    # Outline at the starting utilization: the die at its aspect ratio, on the
+    # row grid in y and the site grid in x, around a core of the area needed
+    margin_x = snap(margin, site_width)
+    margin_y = snap(margin, row_height)
     core_area = (cell_area + scan_area + macro_area) / utilization
-    core_width = snap_up(math.sqrt(core_area / aspect), site_width)
-    core_height = snap(core_area / core_width, row_height)
+    die_height = snap_up(math.sqrt(core_area / aspect), row_height)
+    while (snap(aspect * die_height, site_width) - 2 * margin_x) * (die_height - 2 * margin_y) < core_area:
+        die_height += row_height
+    core_width = snap(aspect * die_height, site_width) - 2 * margin_x
+    core_height = die_height - 2 * margin_y
 
     # From RTL freeze on the outline is fixed, and the netlist only changes
     # the utilization at it.
@@ -131,8 +137,10 @@ def main():
         core_height = snap(float(frozen[1]), row_height)
         if abs(core_width - float(frozen[0])) > 1e-6 or abs(core_height - float(frozen[1])) > 1e-6:
             sys.exit(f"floorplan.py: FROZEN_CORE {frozen[0]} x {frozen[1]} um is off the site or row grid")
-    margin_x = snap(margin, site_width)
-    margin_y = snap(margin, row_height)
+    die_width = core_width + 2 * margin_x
+    die_height = core_height + 2 * margin_y
+    if abs(die_width - aspect * die_height) > site_width / 2 + 1e-6:
+        sys.exit(f"floorplan.py: die {die_width:.3f} x {die_height:.3f} um is not {aspect}:1 to within half a site")
 
     # Directory macros in mirrored pairs along the north edge
     dir_width, dir_height = sizes[dir_macro]
@@ -204,8 +212,9 @@ def main():
         out.write(f"core                    {core_width:.3f} x {core_height:.3f} um\n")
         out.write(f"core area               {core_width * core_height:10.1f} um2\n")
         out.write(f"utilization at outline  {100 * (cell_area + scan_area + macro_area) / (core_width * core_height):10.2f} %\n")
-        out.write(f"aspect                  {core_width / core_height:10.3f} : 1\n")
         out.write(f"die                     {die[2]:.3f} x {die[3]:.3f} um\n")
+        out.write(f"die area                {die[2] * die[3]:10.1f} um2\n")
+        out.write(f"die aspect              {die[2] / die[3]:10.4f} : 1\n")
         out.write(f"pair pitch              {pitch:10.3f} um\n")
         out.write(f"channel                 {channel:10.3f} um\n")
         out.write(f"logic band height       {top - margin_y:10.3f} um\n")

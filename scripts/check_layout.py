@@ -15,8 +15,8 @@ from collections import defaultdict
 
 UTILIZATION = 53.0          # starting utilization, cells and macros over the core
 UTILIZATION_GROWTH = 6.0    # taps and repair buffers allowed on top by placement
-ASPECT = 1.6                # core width over height
-ASPECT_TOLERANCE = 0.02
+ASPECT = 1.6                # die width over height, to within one site
+SITE_WIDTH = 0.054
 DIR_MACRO = "fakeram_256x128"
 DIR_MACRO_COUNT = 12
 BUF_MACRO = "fakeregfile_128x64"
@@ -33,7 +33,7 @@ SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
 SCAN_ENABLE_FANOUT = 64     # most loads on one net of the scan enable tree
 
-MUTATIONS = ["settings", "utilization", "keepout", "orientation", "channel", "pin-side",
+MUTATIONS = ["settings", "outline", "utilization", "keepout", "orientation", "channel", "pin-side",
              "pin-layer", "chain-break", "chain-balance", "chain-end", "routing"]
 
 
@@ -341,8 +341,8 @@ def check_settings(settings, layers, results):
     problems = []
     if float(settings.get("CORE_UTILIZATION", 0)) != UTILIZATION:
         problems.append(f"CORE_UTILIZATION {settings.get('CORE_UTILIZATION')} for {UTILIZATION}")
-    if abs(float(settings.get("CORE_ASPECT_RATIO", 0)) - 1 / ASPECT) > 1e-3:
-        problems.append(f"CORE_ASPECT_RATIO {settings.get('CORE_ASPECT_RATIO')} for 1/{ASPECT}")
+    if float(settings.get("DIE_ASPECT_RATIO", 0)) != ASPECT:
+        problems.append(f"DIE_ASPECT_RATIO {settings.get('DIE_ASPECT_RATIO')} for {ASPECT}")
     if float(settings.get("MACRO_CHANNEL", 0)) != CHANNEL:
         problems.append(f"MACRO_CHANNEL {settings.get('MACRO_CHANNEL')} for {CHANNEL}")
     if set(settings.get("IO_PLACER_H", "").split()) != EDGE_LAYERS["west"]:
@@ -377,10 +377,14 @@ def check_outline(design, masters, results):
             continue
         area += master["size"][0] * master["size"][1]
     utilization = 100 * area / (width * height)
-    aspect = width / height
-    ok_aspect = abs(aspect - ASPECT) <= ASPECT_TOLERANCE
+    die = [v / dbu for v in design["die"]]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    ok_aspect = abs(die_width - ASPECT * die_height) <= SITE_WIDTH + 1e-6
     ok_utilization = UTILIZATION - 1 <= utilization <= UTILIZATION + UTILIZATION_GROWTH
-    results.append(("outline", ok_aspect, f"core {width:.2f} x {height:.2f} um, {aspect:.3f}:1"))
+    results.append(("outline", ok_aspect,
+                    f"die {die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.4f}:1 "
+                    f"({die_width - ASPECT * die_height:+.3f} um from {ASPECT}:1, one site allowed); "
+                    f"core {width:.3f} x {height:.3f} um"))
     results.append(("utilization", ok_utilization,
                     f"{utilization:.2f}% (cells, taps and macros over the core), "
                     f"{UTILIZATION:.0f} to {UTILIZATION + UTILIZATION_GROWTH:.0f}% allowed"))
@@ -669,6 +673,9 @@ def mutate(kind, design, settings, masters):
                        key=lambda n: components[n]["x"])
     if kind == "settings":
         settings["MAX_ROUTING_LAYER"] = "M8"
+    elif kind == "outline":
+        die = design["die"]
+        design["die"] = (die[0], die[1], die[2] + round(2 * SITE_WIDTH * design["dbu"]), die[3])
     elif kind == "utilization":
         design["rows"] = [(x0, y, x0 + int((x1 - x0) * 1.3)) for x0, y, x1 in design["rows"]]
     elif kind == "keepout":
