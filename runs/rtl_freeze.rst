@@ -67,3 +67,47 @@ The outline is fixed from here on: die 297.594 x 187.650 um (55,843.5 um2),
 core 293.274 x 183.330 um. The floorplan takes it from ``FROZEN_CORE`` in the
 flow's settings, so a later netlist changes only the utilization at it. With tap cells the starting utilization is 53.4%,
 as the project's utilization script measured on the floorplan database.
+
+4. Correction of 2026-12-20: the die at 1.6:1
+=============================================
+
+The outline above makes the core 1.600:1, but the 2.16 um margins were added
+afterwards, so the die, which chip integration places (the SIZE of the LEF),
+came out at 1.586:1. The die itself is now held at 1.6:1, long east-west, at
+the same area and starting utilization, and the core follows from it.
+
+.. table:: Corrected outline arithmetic
+
+   =====================================  ================================
+   Quantity                               Value
+   =====================================  ================================
+   Die area of the freeze                 55,843.5 um2
+   Die height, sqrt(55,843.5 / 1.6)       186.820 um, to 692 rows of
+                                          0.27 um = 186.840 um
+   Die width, 1.6 x 186.840               298.944 um, exactly 5,536 sites
+                                          of 0.054 um
+   Die                                    298.944 x 186.840 um (1.6000:1)
+   Die area                               55,854.7 um2
+   Margin on each side                    2.16 um
+   Core                                   294.624 x 182.520 um
+   Core area                              53,774.8 um2
+   Utilization at the core, no taps       28,485.1 / 53,774.8 = 52.97%
+   =====================================  ================================
+
+Because 1.6 times the row height (0.432 um) is exactly eight sites, every
+die height on the row grid gives a width on the site grid at exactly 1.6:1.
+Of these, 186.840 um is the first whose core holds the 53,745.5 um2 needed at
+53%; the next lower height (186.570 um) would leave 53,616.5 um2. The die
+area lies inside the specification's band of 55,780 to 55,900 um2.
+
+``FROZEN_CORE`` in the flow's settings now reads 294.624 x 182.520 um, and
+the floorplan script refuses a frozen core whose die is off 1.6:1 by more
+than half a site. The project's floorplan check measures the die from the
+placed layout and fails when its width is more than one site away from 1.6
+times its height. On the first placement of the corrected outline it read
+die 298.944 x 186.840 um, 1.6000:1 (+0.000 um from 1.6:1), and caught a die
+spoiled by two sites. The directory row, the channels, the buffer macro
+pairs and the pin slots are placed by query from the core, as before: the
+pair pitch is 49.104 um and the logic band under the directory row 98.472 um.
+With tap cells the starting utilization is 53.37%, as the project's
+utilization script measured on the new floorplan database.
