@@ -28,6 +28,16 @@ CLOCK_SKEW_LIMIT      ?= 80
 HOLD_BUFFER_NAMES     ?= ^hold[0-9]+$$
 HOLD_BUFFER_LIMIT     ?= 10
 
+# Hold buffer classes by the pins that their cone through buffers ends on.
+# The buffer macros' write mask is tied high and left out.
+HOLD_THROUGH_CELLS    ?= BUF* INV* CKINV* HB*
+HOLD_MACRO_PINS       ?= fakeram_256x128/addr_in fakeram_256x128/wd_in \
+                         fakeram_256x128/ce_in fakeram_256x128/we_in \
+                         fakeregfile_128x64/raddr_in fakeregfile_128x64/waddr_in \
+                         fakeregfile_128x64/wdata_in fakeregfile_128x64/ren_in \
+                         fakeregfile_128x64/wen_in
+HOLD_SCAN_PINS        ?= SDF*/SI
+
 VT_FLAVOURS           ?= RVT *_ASAP7_75t_R LVT *_ASAP7_75t_L SLVT *_ASAP7_75t_SL
 SLVT_FLAVOUR          ?= SLVT
 SLVT_LIMIT            ?= 32
@@ -39,7 +49,8 @@ UTILIZATION_TOLERANCE ?= 0.5
 
 export MEASURE_DB FLOORPLAN_DB MEASURE_SDC MEASURE_CLOCKS SKEW_SCHEDULE
 export MEASURE_SPEF MEASURE_PARASITICS MEASURE_RC_RULES CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
-export HOLD_BUFFER_NAMES HOLD_BUFFER_LIMIT VT_FLAVOURS SLVT_FLAVOUR SLVT_LIMIT
+export HOLD_BUFFER_NAMES HOLD_BUFFER_LIMIT HOLD_THROUGH_CELLS HOLD_MACRO_PINS HOLD_SCAN_PINS
+export VT_FLAVOURS SLVT_FLAVOUR SLVT_LIMIT
 export UTILIZATION_TARGET UTILIZATION_TOLERANCE
 
 # Runs one script in the router, with the variables given, and shows its
@@ -124,6 +135,7 @@ measure-selftest:
 	$(call measure_spoiled,clock_report,no_database,$(SLOW_CORNER) MEASURE_DB=$(SELFTEST_DIR)/missing.odb,) || status=1; \
 	$(call measure_spoiled,hold_buffers,hold_limit,HOLD_BUFFER_LIMIT=0,hold buffer share) || status=1; \
 	$(call measure_spoiled,hold_buffers,hold_names,HOLD_BUFFER_NAMES='^no_such_buffer$$',) || status=1; \
+	$(call measure_spoiled,hold_buffers,hold_class_pins,HOLD_MACRO_PINS='$(HOLD_MACRO_PINS) fakeram_256x128/no_such_pin',) || status=1; \
 	$(call measure_spoiled,cell_share,slvt_limit,SLVT_LIMIT=0,SLVT share) || status=1; \
 	$(call measure_spoiled,cell_share,flavour_unmatched,VT_FLAVOURS='RVT *_ASAP7_75t_R LVT *_ASAP7_75t_L SLVT *_SLVT',) || status=1; \
 	$(call measure_spoiled,utilization,utilization_target,UTILIZATION_TARGET=60,utilization off its target) || status=1; \
