@@ -2,7 +2,7 @@
 # measure.mk - layout measurements beside sign-off
 # ==============================================================================
 
-.PHONY: measure measure-clock measure-hold measure-slvt measure-utilization measure-selftest
+.PHONY: measure measure-clock measure-read-path measure-hold measure-slvt measure-utilization measure-selftest
 
 # ------------------------------------------------------------------------------
 # Inputs and limits
@@ -87,6 +87,10 @@ measure-clock:
 	$(call measure_run,clock_report,clock_ff,$(FAST_CORNER)) || status=1; \
 	exit $$status
 
+# Reads nominal from the clock report at SS, so it runs after measure-clock
+measure-read-path:
+	@$(call measure_run,read_path_slack,read_path_ss,$(SLOW_CORNER) CLOCK_REPORT=$(MEASURE_REPORTS)/clock_ss.rpt)
+
 measure-hold:
 	@$(call measure_run,hold_buffers,hold_buffers,)
 
@@ -98,7 +102,7 @@ measure-utilization:
 
 measure:
 	@failed=""; \
-	for target in measure-clock measure-hold measure-slvt measure-utilization; do \
+	for target in measure-clock measure-read-path measure-hold measure-slvt measure-utilization; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "measure: FAIL in$$failed"; exit 1; fi; \
@@ -133,6 +137,7 @@ measure-selftest:
 	$(call measure_spoiled,clock_report,insertion_limit,$(SLOW_CORNER) CLOCK_INSERTION_LIMIT=0,insertion delay) || status=1; \
 	$(call measure_spoiled,clock_report,skew_limit,$(SLOW_CORNER) CLOCK_SKEW_LIMIT=0,clk_nest skew) || status=1; \
 	$(call measure_spoiled,clock_report,no_database,$(SLOW_CORNER) MEASURE_DB=$(SELFTEST_DIR)/missing.odb,) || status=1; \
+	$(call measure_spoiled,read_path_slack,read_path_report,$(SLOW_CORNER) CLOCK_REPORT=$(MEASURE_REPORTS)/clock_ff.rpt,) || status=1; \
 	$(call measure_spoiled,hold_buffers,hold_limit,HOLD_BUFFER_LIMIT=0,hold buffer share) || status=1; \
 	$(call measure_spoiled,hold_buffers,hold_names,HOLD_BUFFER_NAMES='^no_such_buffer$$',) || status=1; \
 	$(call measure_spoiled,hold_buffers,hold_class_pins,HOLD_MACRO_PINS='$(HOLD_MACRO_PINS) fakeram_256x128/no_such_pin',) || status=1; \

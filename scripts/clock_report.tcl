@@ -51,72 +51,7 @@ if {$clock_nets == 0} {
 # Parasitics
 # ------------------------------------------------------------------------------
 
-source [measure_file SET_RC_TCL]
-
-switch -- $parasitics {
-    extract {
-        set routed 0
-        set unrouted_clock_nets 0
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getWire] ne "NULL"} {
-                incr routed
-            } elseif {[$net getSigType] eq "CLOCK"} {
-                incr unrouted_clock_nets
-            }
-        }
-        if {$routed == 0} {
-            error "$database has no routing to extract"
-        }
-        if {$unrouted_clock_nets > 0} {
-            error "$database has $unrouted_clock_nets clock nets without routing"
-        }
-        set rules [measure_file MEASURE_RC_RULES]
-        source $::env(PNR_HOOKS)
-        hook_extract_for_timing $rules
-        set parasitics_note "extracted from $routed routed nets with [file tail $rules], its one corner at SS and FF alike"
-    }
-    spef {
-        set spef [measure_file MEASURE_SPEF]
-        read_spef $spef
-        set parasitics_note "read from $spef"
-    }
-    placement {
-        estimate_parasitics -placement
-        set parasitics_note "estimated from placement, not extracted"
-    }
-    default {
-        error "MEASURE_PARASITICS is $parasitics, not extract, spef or placement"
-    }
-}
-
-# Every driver on a clock net must have parasitics
-if {$parasitics ne "placement"} {
-    set block [ord::get_db_block]
-    with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-    set bare_clock_drivers 0
-    foreach line [split $text \n] {
-        if {![string match " *" $line]} continue
-        set name [string map {\\ ""} [string trim $line]]
-        set slash [string last / $name]
-        if {$slash < 0} {
-            set term [$block findBTerm $name]
-        } else {
-            set inst [$block findInst [string range $name 0 $slash-1]]
-            set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $slash+1 end]]}]
-        }
-        if {$term eq "NULL"} {
-            error "cannot find the unannotated driver $name"
-        }
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            puts "no parasitics on the clock driver $name"
-            incr bare_clock_drivers
-        }
-    }
-    if {$bare_clock_drivers > 0} {
-        error "$bare_clock_drivers clock drivers have no parasitics"
-    }
-}
+set parasitics_note [load_parasitics $database $parasitics]
 
 # ------------------------------------------------------------------------------
 # Clock sinks
@@ -143,32 +78,6 @@ proc drives_clock {cell} {
         }
     }
     return 0
-}
-
-# Arrival of the triggering transition at a sink, midway between early and
-# late, so that the symmetric derates cancel. Returns "" when the clock edge
-# does not reach the pin.
-proc sink_arrival {pin clock_name edge} {
-    set clock [get_clocks $clock_name]
-    set mark [expr {$edge eq "rise" ? "^" : "v"}]
-    set head "($clock_name $mark) "
-    set edge_time [expr {[lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]] * 1e12}]
-
-    with_output_to_variable text { report_arrival $pin }
-    foreach line [split $text \n] {
-        if {[string first $head $line] != 0} continue
-        set found {}
-        foreach {transition times} [string range $line [string length $head] end] {
-            if {[scan $times %f:%f early late] == 2} {
-                lappend found [expr {($early + $late) / 2.0 - $edge_time}]
-            }
-        }
-        if {[llength $found] > 1} {
-            error "[get_full_name $pin] takes both transitions from $clock_name $mark"
-        }
-        return [lindex $found 0]
-    }
-    return ""
 }
 
 # {pin {arrival kind master cell}} of a clock. Flops are taken at the edge

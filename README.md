@@ -101,8 +101,9 @@ floorplan and scan check, and ends with a count of passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, and then the project's own checks: `make measure`
-(insertion delay, skew and the scheduled group at SS and FF, hold-buffer share,
-SLVT share, starting utilization), `make netlist-sim` (scan shift through
+(insertion delay, skew and the scheduled group at SS and FF, the scheduled
+macros' paths at SS with and without their advance, hold-buffer share by path
+class, SLVT share, starting utilization), `make netlist-sim` (scan shift through
 every chain and the four-state run on the routed netlist) and the spoiled
 inputs that each of these must fail on.
 
