@@ -15,7 +15,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) too
 
 EQUIV_CLOCKS := clk_nest clk_reg clk_scan
 
-.PHONY: synth synth-depths synth-units equiv FORCE
+.PHONY: synth synth-depths synth-units unit-cells equiv FORCE
 
 FORCE:
 
@@ -81,6 +81,17 @@ $(SYNTH_DIR)/units/snoop_agent.v: $(STAMP_DIR)/synth-units
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/units/rtl.list
 	$(SYNTH_RUN) rtl $(SYNTH_DIR)/units/rtl.list depth $(INFLIGHT_DEPTH) out $(SYNTH_DIR)/units units 1 \
 	    > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+
+# Cells of the flat netlist by top-level unit, the size table of the
+# specification. The run named under the table is given by UNIT_CELLS_RUN.
+UNIT_CELLS_NETLIST ?= $(SYNTH_DIR)/snoop_agent.v
+UNIT_CELLS_RUN     ?=
+
+unit-cells: $(UNIT_CELLS_NETLIST)
+	@mkdir -p $(SYNTH_DIR)/reports
+	$(PYTHON) scripts/unit_cells.py --netlist $(UNIT_CELLS_NETLIST) --lef $(SC_LEF) $(MACRO_LEFS) \
+	    --rtl $(RTL_FILES) --run "$(UNIT_CELLS_RUN)" > $(SYNTH_DIR)/reports/unit_cells.rst
+	@cat $(SYNTH_DIR)/reports/unit_cells.rst
 
 # ------------------------------------------------------------------------------
 # Equivalence of the netlist with the RTL
