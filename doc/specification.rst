@@ -443,8 +443,8 @@ At D = 32 the block synthesizes to 63,744 standard cells, of which 14,007 are
 flops, in 9,486.9 um2 beside the 16 macros. The routed layout holds 81,418
 standard cells without fill and taps in 12,193 um2 (layout of commit
 ``a65f8ec``). Placement thus adds 17,674 cells, 28% of the synthesized count,
-of which 10,678 are hold buffers and the rest clock tree and repair
-buffers.
+of which 10,678 are hold buffers (section 8.7) and the rest clock tree and
+repair buffers.
 
 The synthesized cells of that layout are broken down by top-level unit in the
 table below, which ``make unit-cells`` generates (scripts/unit_cells.py) from
@@ -646,45 +646,32 @@ at both corners.
 8.2 Schedule
 ------------
 
-The schedule has one group. The table below lists it with the unscheduled
-sinks, their targets at each corner and the path that needs each. The targets
-are kept in the flow's schedule file (flow/skew_schedule.tcl), which the
-placement, the clock tree stage and the clock report all read.
+The schedule has one group, listed in the table below with the sinks outside
+it. The targets are quoted from the flow's schedule file
+(flow/skew_schedule.tcl), their one source, which placement, the clock tree
+stage and the measurement scripts all read.
 
 .. table:: Skew schedule
 
    ================  =======================  ======  ======  ===============================
    Group             Sinks                    SS      FF      Path that needs it
    ================  =======================  ======  ======  ===============================
-   directory_macros  clock pins of the 12     -60 ps  -33 ps  S2 read, from macro access and
-                     directory macros                         wire to the channel through the
-                                                              8-way compare and syndromes
+   directory_macros  pin clk of the 12        -60 ps  -33 ps  S2 read of the directory banks
+                     directory macros
    (balanced)        every flop, the 4        0       0       S1 in-flight loop and every
                      buffer macros, port                      port path, which skew cannot
                      registers                                help
    ================  =======================  ======  ======  ===============================
 
-The buffer macros stay at nominal, since no read path from them showed a
-need, and port registers are not in a scheduled group. The arrivals measured
-on the routed layout of the RTL freeze (run ``final_freeze``, commit
-``39d35e8``) are given below, midway between the early and late derates and
-against nominal, the mean arrival of the clk_nest flops outside the group. The
-project's clock report (``make measure``) made them from parasitics extracted
-from the routing.
-
-.. table:: Implemented arrivals
-
-   ================  ======  ======  ==============================  =======
-   Group             Corner  Target  Measured, min / mean / max      Window
-   ================  ======  ======  ==============================  =======
-   directory_macros  SS      -60 ps  -65.4 / -61.2 / -56.2 ps         pass
-   directory_macros  FF      -33 ps  -41.8 / -38.4 / -32.9 ps         pass
-   (balanced)        SS      0       nominal 317.1 ps, skew 22.6 ps   pass
-   (balanced)        FF      0       nominal 204.3 ps, skew 17.2 ps   pass
-   ================  ======  ======  ==============================  =======
-
-Both targets lie within 100 ps of nominal, and the latest sink is reached in
-328.7 ps at SS against the limit of 350 ps.
+The twelve directory macros (fakeram_256x128) are the instances
+``g_bank[b].bank_unit.g_macro[m].ram.ram_macro`` for banks b = 0 to 3 and
+macros m = 0 to 2, each listed in section 8.6. Their S2 read path starts at
+the macro clock and runs through the access time and the read data wire to
+the bank's channel. From there it passes the raw 8-way compare, state rank and
+ECC syndromes into the S3 result registers (``s3_state``, ``s3_way``,
+``s3_error``, ``s3_bad``), and the SEC-DED correction and merge into the set
+buffer (``set_buffer``). The buffer macros stay at nominal, since no read path
+from them showed a need, and port registers are not in a scheduled group.
 
 8.3 Targets and hold
 --------------------
@@ -701,7 +688,7 @@ FF, with the -33 ps advance and 8 ps of uncertainty, a path into a macro needs
 50 + 8 - 33 = 25 ps of clock-to-output and wire, against 58 ps without the
 advance. Hold buffers are expected there and on short flop-to-flop and scan
 shift paths at the fast corner. Their share is measured at the fast corner
-against 10% of the standard-cell area.
+against 10% of the standard-cell area (section 8.7).
 
 8.4 Implementation
 ------------------
@@ -715,6 +702,129 @@ width and spacing on M5 to M7. clk_reg has its own tree. In shift mode
 clk_scan drives both trees through the muxes, so hold is repaired in the shift
 mode's scenes at SS and FF beside the functional ones, and the register
 crossing's paths are timed there as paths of one clock.
+
+8.5 Implemented arrivals
+------------------------
+
+The arrivals on the layout of commit ``a65f8ec`` are given below, as the
+project's clock report (``make measure-clock``) measured them with parasitics
+extracted from the routing. An arrival is taken midway between the early and
+late derates, and the group is given against nominal, the mean arrival of the
+clk_nest flops outside the schedule.
+
+.. table:: Implemented arrivals on clk_nest
+
+   ======  =========  ========  ===========  ======  ==========================  ======
+   Corner  Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
+   ======  =========  ========  ===========  ======  ==========================  ======
+   SS      317.1 ps   22.6 ps   328.7 ps     -60 ps  -65.4 / -61.2 / -56.2 ps    pass
+   FF      204.3 ps   17.2 ps   213.4 ps     -33 ps  -41.8 / -38.4 / -32.9 ps    pass
+   ======  =========  ========  ===========  ======  ==========================  ======
+
+Nominal is the insertion delay of the balanced tree, and the skew is that of
+the 13,911 clk_nest flops outside the schedule, against the limit of 80 ps.
+Every member lies within 15 ps of its target, and both targets lie within
+100 ps of nominal (60 ps at SS and 33 ps at FF). The latest sink is reached
+in 328.7 ps at SS against the limit of 350 ps. clk_reg reaches its 96 flops in
+166.3 to 169.1 ps at SS.
+
+8.6 Read path with and without the advance
+-------------------------------------------
+
+The slack without the advance is measured on the same layout by lengthening
+each directory macro's last clock wire by its measured advance, so that the
+clock reaches the macro at nominal while the clock path it shares with the
+capturing registers, and with it the pessimism removal, stays as built
+(scripts/read_path_slack.tcl, ``make measure-read-path``). The layout of commit
+``a65f8ec`` gave the worst setup paths below at SS, with parasitics extracted
+from the routing. The S2 path runs from the macro's clock pin and the S1 path
+into the macro's other inputs.
+
+.. code-block:: text
+
+   S2 read with the advance        84.6  g_bank[1].bank_unit.g_macro[1].ram.ram_macro to g_bank[1].bank_unit.set_buffer[176]$_DFF_P_/D
+   S2 read without the advance     19.9  g_bank[1].bank_unit.g_macro[1].ram.ram_macro to g_bank[1].bank_unit.set_buffer[176]$_DFF_P_/D
+   S1 into with the advance       190.0  g_bank[3].bank_unit.g_macro[2].ram.ram_macro from registers.inject_flip_b$_SDFFE_PP0P_/QN
+   S1 into without the advance    248.1  g_bank[3].bank_unit.g_macro[2].ram.ram_macro from registers.inject_flip_b$_SDFFE_PP0P_/QN
+
+Each macro's offset from nominal at both corners and the worst slack of its S2
+read path at SS are listed in the table below, in ps.
+
+.. table:: Directory macros, offsets and S2 read slack
+
+   =============================================  ======  ======  ========  ========
+   Instance                                       SS      FF      S2 with   S2
+                                                                  advance   without
+   =============================================  ======  ======  ========  ========
+   g_bank[0].bank_unit.g_macro[0].ram.ram_macro    -56.2   -32.9      92.4      33.4
+   g_bank[0].bank_unit.g_macro[1].ram.ram_macro    -56.4   -33.1     101.5      42.3
+   g_bank[0].bank_unit.g_macro[2].ram.ram_macro    -61.8   -39.1     113.9      49.0
+   g_bank[1].bank_unit.g_macro[0].ram.ram_macro    -62.9   -40.1     134.8      68.8
+   g_bank[1].bank_unit.g_macro[1].ram.ram_macro    -61.6   -38.9      84.6      19.9
+   g_bank[1].bank_unit.g_macro[2].ram.ram_macro    -61.5   -38.8     116.9      52.3
+   g_bank[2].bank_unit.g_macro[0].ram.ram_macro    -61.7   -40.3     115.7      50.9
+   g_bank[2].bank_unit.g_macro[1].ram.ram_macro    -61.5   -40.1     125.0      60.4
+   g_bank[2].bank_unit.g_macro[2].ram.ram_macro    -63.5   -40.0     116.4      49.7
+   g_bank[3].bank_unit.g_macro[0].ram.ram_macro    -65.4   -41.8     139.8      71.1
+   g_bank[3].bank_unit.g_macro[1].ram.ram_macro    -61.3   -37.6     133.4      69.1
+   g_bank[3].bank_unit.g_macro[2].ram.ram_macro    -61.2   -37.5     127.6      63.3
+   =============================================  ======  ======  ========  ========
+
+The advance gives the worst S2 read path 64.7 ps, its macro's 61.6 ps plus
+the late derate on it, and takes 58.1 ps from the worst S1 path into the
+macros, which keeps 190.0 ps. Without the advance the S2 paths of this layout
+would still meet setup, by 19.9 ps at the worst, but the layout was placed and
+repaired with the advance in place. The S2 figures rest on the macros'
+typical-only views with 10% derate and are estimates.
+
+8.7 Hold-buffer share at FF
+---------------------------
+
+Hold repair runs with the fast corner loaded and names each buffer it inserts
+(``hold<N>``). The share is their area over the standard-cell area without
+macros, fill, decap and tap cells, and its limit is 10%. The project's
+hold-buffer report (``make measure-hold``) puts each buffer in one class by the
+pins that its forward cone through buffers and inverters ends on, as listed
+below. A buffer whose cone reaches several classes counts in the first of
+them in the order given, which applied to 5 buffers on the layout of commit
+``a65f8ec``.
+
+.. table:: Hold-buffer classes
+
+   =============================  =====================================================
+   Class                          Endpoint pins
+   =============================  =====================================================
+   Macro address and write data   addr_in, wd_in, ce_in and we_in of fakeram_256x128,
+                                  raddr_in, waddr_in, wdata_in, ren_in and wen_in of
+                                  fakeregfile_128x64
+   Scan links                     SI of the scan flops (SDF*)
+   Other paths                    every other pin and output port, inputs of logic
+                                  gates included
+   =============================  =====================================================
+
+The macro class is kept apart because the early clock of the directory macros
+changes the hold check on their inputs. The measured classes are given below,
+each with its cells, area and share of the standard-cell area. Each measured
+layout has a column of its own.
+
+.. table:: Hold buffers at FF by class
+
+   =============================  ===============================
+   Class                          Layout of commit ``a65f8ec``
+   =============================  ===============================
+   Macro address and write data   111 cells, 8.9 um2, 0.07%
+   Scan links                     8,602 cells, 678.4 um2, 5.56%
+   Other paths                    1,965 cells, 166.3 um2, 1.36%
+   All hold buffers               10,678 cells, 853.6 um2, 7.00%
+   Standard cells                 81,418 cells, 12,193.0 um2
+   =============================  ===============================
+
+The share is 7.00% against the limit of 10%. Scan links hold 81% of the
+buffers, since a link has no logic between its two flops. No hold buffer lies
+on a directory macro input, where the advance captures the inputs earlier and
+relieves the hold check (section 8.3). The 111 buffers of the macro class all
+feed the buffer macros, which stay at nominal: write data (79), read address
+(17), write address (14) and read enable (1).
 
 9. Power
 ========
@@ -848,8 +958,9 @@ and its early check of the placed design, and the flow through global placement
 with an equivalence check of that netlist against the RTL. ``make signoff``
 rebuilds the block to GDS and runs all checks at the slow and fast corners in
 both modes. The project's own scripts measure what the command does not:
-insertion delay, skew, the schedule of section 8, the hold-buffer share, the
-SLVT share and the utilization. They also run a scan shift simulation through
+insertion delay, skew, the schedule of section 8 with the read paths with
+and without the advance, the hold-buffer share by class, the SLVT share and
+the utilization. They also run a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. Each miss stands in signoff/pending with its figure until it is
 met.

@@ -16,3 +16,4 @@ route_shift_mode,2026-12-20,01832bd,sign-off,0.0389,0.000,0.0102,0,0,,218829,shi
 final_freeze,2026-12-20,39d35e8,sign-off,0.0739,0.000,0.0104,0,0,12193,81418,RTL freeze; whole sign-off run (--record); all checks pass but mutants' stale pending row; IR 2.40%; power 102.3 mW; hold buffers 7.0%; SLVT 3.7%; coverage 100% lines 99.3% branches; mutants 29 of 30 and 19 of 20
 signoff_pass,2026-12-20,a65f8ec,sign-off,0.0739,0.000,0.0104,0,0,12193,81418,same layout as final_freeze; whole sign-off run gave SIGNOFF PASS (29 passed); measure and netlist checks pass
 trial_eco_margin_5,2026-12-20,13b0c1f,repair on extracted wires,0.0740,0.000,0.0093,0,,,219377,ECO_HOLD_MARGIN 5 in place of 10 (own build folder); hold buffers 10342 against 10678; too small a saving to take; flow estimate only
+freeze_measurements,2026-12-20,a65f8ec,measurement,,,,,,12193,81418,layout of signoff_pass measured again; S2 read slack at SS 84.6 ps with the directory macro advance and 19.9 ps without; hold buffers 7.00% (scan links 5.56%; macro inputs 0.07% all on buffer macros; other 1.36%); 63744 synthesized cells by unit
