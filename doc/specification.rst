@@ -649,7 +649,7 @@ at both corners.
 The schedule has one group, listed in the table below with the sinks outside
 it. The targets are quoted from the flow's schedule file
 (flow/skew_schedule.tcl), their one source, which placement, the clock tree
-stage and the measurement scripts all read.
+stage and the clock and read-path measurements all read.
 
 .. table:: Skew schedule
 
@@ -670,8 +670,10 @@ the macro clock and runs through the access time and the read data wire to
 the bank's channel. From there it passes the raw 8-way compare, state rank and
 ECC syndromes into the S3 result registers (``s3_state``, ``s3_way``,
 ``s3_error``, ``s3_bad``), and the SEC-DED correction and merge into the set
-buffer (``set_buffer``). The buffer macros stay at nominal, since no read path
-from them showed a need, and port registers are not in a scheduled group.
+buffer (``set_buffer``). On the layout of commit ``a65f8ec`` the worst of
+these paths has 84.6 ps of setup slack at SS with the advance and 19.9 ps
+without it (section 8.6). The buffer macros stay at nominal, since no read
+path from them showed a need, and port registers are not in a scheduled group.
 
 8.3 Targets and hold
 --------------------
