@@ -49,6 +49,37 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$muxes != 2} {
     error "cts.tcl: found $muxes clock muxes, expected 2"
 }
+# The clock gates stand in the deepest branches of the tree, so they take
+# the tree's SLVT too.
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] eq "NULL"} continue
+    set fast [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL}]]
+    if {$fast eq "NULL"} {
+        error "cts.tcl: no SLVT twin of [$master getName]"
+    }
+    if {$fast ne $master} {
+        $inst swapMaster $fast
+        incr gates
+    }
+}
+puts "cts.tcl: $gates clock gates moved to SLVT"
+
+# The tree builder and repair would size the muxes down to a slower cell.
+set_dont_touch [get_cells $::env(CLOCK_MUX_PATTERN)]
+
+# Placement pulls the muxes to the test ports on the south edge, and the
+# tree then starts there. Each mux is moved to the centre of the core, where
+# the tree builder puts its root.
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::env(CLOCK_MUX_PATTERN) [$inst getName]]} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {([$core xMin] + [$core xMax] - [$master getWidth]) / 2}] \
+        [expr {([$core yMin] + [$core yMax] - [$master getHeight]) / 2}]
+}
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -92,6 +123,11 @@ estimate_parasitics -placement
 # become paths of one clock, which hold repair must see.
 set shift_parasitics {estimate_parasitics -placement}
 source [file join [file dirname [info script]] shift_mode.tcl]
+estimate_parasitics -placement
+
+# Scan chains in clock order
+source [file join [file dirname [info script]] scan.tcl]
+scan_restitch $reports/scan_chains.rpt $reports/scan_links.rpt
 estimate_parasitics -placement
 
 report_clock_skew > $reports/cts_skew_before_repair.rpt

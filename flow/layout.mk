@@ -107,10 +107,11 @@ doc-picture: $(LAYOUT_DIR)/final.png flow/scale_picture.py
 # ------------------------------------------------------------------------------
 
 CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl \
-             flow/cts.tcl flow/shift_mode.tcl $(wildcard $(dir $(SHIFT_SDC))*.sdc) $(PNR_HOOKS)
+             flow/cts.tcl flow/shift_mode.tcl flow/scan.tcl $(wildcard $(dir $(SHIFT_SDC))*.sdc) $(PNR_HOOKS)
 CTS_VALUES = LAYOUT_SDC SHIFT_SDC MAX_FANOUT SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL REPORT_PATHS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
              MIN_CLK_ROUTING_LAYER CLOCK_MUX_PATTERN CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW \
-             CTS_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SCAN_ENABLE SLEW_MARGIN CAP_MARGIN
+             CTS_SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SCAN_ENABLE SLEW_MARGIN CAP_MARGIN \
+             SCAN_DOMAINS SCAN_IN SCAN_OUT SCAN_SYNC_PATTERN
 
 cts: $(LAYOUT_DIR)/cts.odb
 	@cat $(LAYOUT_DIR)/reports/cts_summary.rpt

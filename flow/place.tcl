@@ -33,7 +33,7 @@ set reports $::env(LAYOUT_DIR)/reports
 global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
 source [file dirname [info script]]/scan.tcl
-scan_stitch $reports/scan_chains.rpt
+scan_stitch $reports/scan_chains_placement.rpt
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) {*}$::env(GLOBAL_PLACEMENT_ARGS)
 
