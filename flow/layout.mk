@@ -14,7 +14,7 @@ LAYOUT_DIR   := $(BUILD)/layout
 LAYOUT_STAMP := $(LAYOUT_DIR)/stamps
 export LAYOUT_DIR
 
-.PHONY: floorplan place cts route eco gds views ir-sources ir-sources-check layout-script check-layout early-layout doc-picture FORCE
+.PHONY: floorplan place cts route eco gds views ir-sources ir-sources-check layout-script check-layout check-layout-final early-layout doc-picture FORCE
 
 FORCE:
 
@@ -86,13 +86,17 @@ $(LAYOUT_DIR)/%.png: $(LAYOUT_DIR)/%.odb flow/picture.tcl
 # Checks
 # ------------------------------------------------------------------------------
 
-LAYOUT_CHECK = $(PYTHON) scripts/check_layout.py --def $(LAYOUT_DIR)/placed.def --settings flow/settings.mk \
+LAYOUT_CHECK = $(PYTHON) scripts/check_layout.py --settings flow/settings.mk \
                --interface doc/interface.rst --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 
 # The check itself must fail on every spoiled copy of the layout
 check-layout: $(LAYOUT_DIR)/placed.odb
-	@$(LAYOUT_CHECK)
-	@$(LAYOUT_CHECK) --mutate all
+	@$(LAYOUT_CHECK) --def $(LAYOUT_DIR)/placed.def
+	@$(LAYOUT_CHECK) --def $(LAYOUT_DIR)/placed.def --mutate all
+
+# The routed layout, whose chains the clock tree stage stitched again
+check-layout-final: $(LAYOUT_DIR)/final.odb
+	@$(LAYOUT_CHECK) --def $(LAYOUT_DIR)/final.def
 
 early-layout: $(LAYOUT_DIR)/placed.odb
 	$(SIGNOFF) run signoff/snoop_agent.toml --early $(LAYOUT_DIR)/placed.def --out $(LAYOUT_DIR)/early
