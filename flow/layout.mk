@@ -175,6 +175,7 @@ KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 gds: $(LAYOUT_DIR)/final.gds
 
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
+	@mkdir -p $(LAYOUT_DIR)/logs
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds=$@ \
 	    -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
 	    -r flow/gds.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
@@ -184,17 +185,86 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEW_DIR := $(LAYOUT_DIR)/views
-VIEW_LIBS_SS := $(SLOW_LIB_FILES)
-VIEW_LIBS_TT := $(TYP_LIB_FILES)
-VIEW_LIBS_FF := $(FAST_LIB_FILES)
+VIEW_DIR      := $(LAYOUT_DIR)/views
+VIEW_WORK     := $(LAYOUT_DIR)/view_work
+VIEW_CORNERS  := SS TT FF
+VIEW_MODES    := func shift
+VIEW_LIBS_SS  := $(SLOW_LIB_FILES)
+VIEW_LIBS_TT  := $(TYP_LIB_FILES)
+VIEW_LIBS_FF  := $(FAST_LIB_FILES)
+VIEW_SDC_func  := $(LAYOUT_SDC)
+VIEW_SDC_shift := $(SHIFT_SDC)
 
-views: $(foreach corner,SS TT FF,$(VIEW_DIR)/snoop_agent_$(corner).lib) $(LAYOUT_DIR)/final.gds
+VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/snoop_agent_$(corner).spef)
+VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/snoop_agent_$(corner).lib)
+VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/snoop_agent_$(mode)_$(corner).sdc))
 
-$(VIEW_DIR)/snoop_agent_%.lib: $(LAYOUT_DIR)/final.odb flow/views.tcl
-	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(PNR_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/logs/views_$*.log; exit 1; }
+.PHONY: views-check
+
+views: $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/snoop_agent.lef $(VIEW_DIR)/snoop_agent.v $(VIEW_SPEFS) $(VIEW_LIBERTY) \
+       $(VIEW_SDCS) views-check
+
+# Run a view script with its log kept
+define view_run
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LAYOUT_DIR)/logs
+	@echo "views: $(2)"
+	@$(3) $(PNR_RUN) $(1) > $(LAYOUT_DIR)/logs/views_$(2).log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/views_$(2).log; exit 1; }
+	@if grep -E '$(UNMATCHED_CONSTRAINT)' $(LAYOUT_DIR)/logs/views_$(2).log; then \
+	    echo "views: $(2): a constraint matches nothing"; exit 1; fi
+endef
+
+# The kit has one extraction corner, so the three SPEF names share one file.
+$(VIEW_WORK)/layout.done: $(LAYOUT_DIR)/final.odb flow/views_layout.tcl
+	$(call view_run,flow/views_layout.tcl,layout)
+	@for corner in $(VIEW_CORNERS); do ln -f $(VIEW_DIR)/snoop_agent.spef $(VIEW_DIR)/snoop_agent_$$corner.spef; done
+	@rm $(VIEW_DIR)/snoop_agent.spef
+	@touch $@
+
+$(VIEW_DIR)/snoop_agent.lef $(VIEW_DIR)/snoop_agent.v $(VIEW_SPEFS): $(VIEW_WORK)/layout.done
+
+# Stand-alone constraints of each mode and corner, with the budgets counted
+# from that corner's arrivals
+$(VIEW_DIR)/snoop_agent_%.sdc: $(VIEW_WORK)/layout.done flow/views_sdc.tcl flow/skew_schedule.tcl \
+                               $(wildcard constraints/*/*.sdc)
+	$(call view_run,flow/views_sdc.tcl,sdc_$*,\
+	    VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	    VIEW_MODE_SDC=$(VIEW_SDC_$(word 1,$(subst _, ,$*))) VIEW_LIB_FILES="$(VIEW_LIBS_$(word 2,$(subst _, ,$*)))" \
+	    VIEW_SPEF=$(VIEW_DIR)/snoop_agent_$(word 2,$(subst _, ,$*)).spef VIEW_SDC=$@ SKEW_SCHEDULE=flow/skew_schedule.tcl)
+
+$(VIEW_DIR)/snoop_agent_%.lib: $(VIEW_WORK)/layout.done $(VIEW_DIR)/snoop_agent_func_%.sdc flow/views.tcl
+	$(call view_run,flow/views.tcl,lib_$*,\
+	    VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEW_DIR)/snoop_agent_$*.spef \
+	    VIEW_SDC=$(VIEW_DIR)/snoop_agent_func_$*.sdc VIEW_MODEL_SDC=$(VIEW_WORK)/model_$*.sdc VIEW_LIB=$@)
+
+# ------------------------------------------------------------------------------
+# Hand-off constraints read with the netlist
+# ------------------------------------------------------------------------------
+
+STA ?= sta
+
+sdc_check = CHECK_SDC=$(1) CHECK_NETLIST=$(VIEW_DIR)/snoop_agent.v CHECK_LIB_FILES="$(VIEW_LIBS_SS)" \
+    $(STA) -no_init -no_splash -exit flow/check_sdc.tcl > $(2) 2>&1
+
+# Every hand-off SDC, then two spoiled copies that must fail for their fault:
+# an unknown command and a port that the netlist lacks
+views-check: $(VIEW_SDCS) $(VIEW_DIR)/snoop_agent.v flow/check_sdc.tcl
+	@mkdir -p $(VIEW_WORK)
+	@for sdc in $(VIEW_SDCS); do \
+	    log=$(VIEW_WORK)/check_$$(basename $$sdc .sdc).log; \
+	    $(call sdc_check,$$sdc,$$log) || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
+	@{ cat $(VIEW_DIR)/snoop_agent_func_SS.sdc; echo 'set_ideal_net_of_ports [get_ports clk_nest]'; } \
+	    > $(VIEW_WORK)/spoiled_command.sdc
+	@{ cat $(VIEW_DIR)/snoop_agent_func_SS.sdc; echo 'set_load 10 [get_ports ring_presp_spare]'; } \
+	    > $(VIEW_WORK)/spoiled_port.sdc
+	@for fault in 'command:invalid command name' "port:port 'ring_presp_spare' not found"; do \
+	    spoiled=$${fault%%:*}; log=$(VIEW_WORK)/check_spoiled_$$spoiled.log; \
+	    if $(call sdc_check,$(VIEW_WORK)/spoiled_$$spoiled.sdc,$$log); then \
+	        echo "views-check: the spoiled SDC ($$spoiled) read cleanly, so the check sees nothing"; exit 1; fi; \
+	    grep -q "$${fault#*:}" $$log || { tail -5 $$log; echo "views-check: the spoiled SDC ($$spoiled) failed for another cause"; exit 1; }; \
+	    echo "views-check: spoiled SDC ($$spoiled) refused"; \
+	done
 
 # ------------------------------------------------------------------------------
 # IR-drop feed points
