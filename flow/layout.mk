@@ -199,7 +199,7 @@ VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/snoop_agent_$(corn
 VIEW_LIBERTY   = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/snoop_agent_$(corner).lib)
 VIEW_SDCS      = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/snoop_agent_$(mode)_$(corner).sdc))
 
-.PHONY: views-check
+.PHONY: views-check integration-tables
 
 views: $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/snoop_agent.lef $(VIEW_DIR)/snoop_agent.v $(VIEW_SPEFS) $(VIEW_LIBERTY) \
        $(VIEW_SDCS) views-check
@@ -265,6 +265,18 @@ views-check: $(VIEW_SDCS) $(VIEW_DIR)/snoop_agent.v flow/check_sdc.tcl
 	    grep -q "$${fault#*:}" $$log || { tail -5 $$log; echo "views-check: the spoiled SDC ($$spoiled) failed for another cause"; exit 1; }; \
 	    echo "views-check: spoiled SDC ($$spoiled) refused"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Integration tables
+# ------------------------------------------------------------------------------
+
+# The outline and port timing tables of the integration notes, from the views
+# of the layout that VIEW_SOURCE names (a run or commit)
+integration-tables: $(VIEW_LIBERTY) $(VIEW_DIR)/snoop_agent.lef scripts/port_timing_table.py
+	@test -n "$(VIEW_SOURCE)" || { echo "integration-tables: name the layout in VIEW_SOURCE"; exit 1; }
+	$(PYTHON) scripts/port_timing_table.py --lib $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_DIR)/snoop_agent_$(corner).lib) \
+	    --constraints $(wildcard $(dir $(LAYOUT_SDC))*.sdc) --lef $(VIEW_DIR)/snoop_agent.lef --def $(LAYOUT_DIR)/final.def \
+	    --document doc/integration.rst --source "$(VIEW_SOURCE)"
 
 # ------------------------------------------------------------------------------
 # IR-drop feed points

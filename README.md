@@ -110,7 +110,10 @@ Other targets: `make sim` (every bench run in Verilator and in the simulator),
 `make model` (the Murphi models, outside CI), `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make eco` (repair on extracted wires
 and fill), `make gds`, `make views` (GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF and SDC under `build/layout/views`), `make equiv`,
+netlist, SPEF and stand-alone SDC of both modes at each corner under
+`build/layout/views`, each SDC read back with the netlist),
+`make integration-tables` (outline and port timing tables of the integration
+notes from the views), `make equiv`,
 `make check-layout`, `make early-layout`, `make doc-picture`.
 
 The project needs the `signoff` command, Verilator, Yosys, OpenROAD, KLayout,
