@@ -140,6 +140,9 @@ proc section {title} {
 proc latency_block {} {
     global arrivals corner
     set lines {
+        "# The delays below hold only with the routed tree's latency."
+        "set_propagated_clock [all_clocks]"
+        ""
         "# Port budgets count from the mean arrival of the clock at the block's"
         "# registers. Each delay below is the budget with that arrival added for an"
         "# input and taken off for an output, from the routed tree at CORNER. A max"
