@@ -17,3 +17,11 @@ final_freeze,2026-12-20,39d35e8,sign-off,0.0739,0.000,0.0104,0,0,12193,81418,RTL
 signoff_pass,2026-12-20,a65f8ec,sign-off,0.0739,0.000,0.0104,0,0,12193,81418,same layout as final_freeze; whole sign-off run gave SIGNOFF PASS (29 passed); measure and netlist checks pass
 trial_eco_margin_5,2026-12-20,13b0c1f,repair on extracted wires,0.0740,0.000,0.0093,0,,,219377,ECO_HOLD_MARGIN 5 in place of 10 (own build folder); hold buffers 10342 against 10678; too small a saving to take; flow estimate only
 freeze_measurements,2026-12-20,a65f8ec,measurement,,,,,,12193,81418,layout of signoff_pass measured again; S2 read slack at SS 84.6 ps with the directory macro advance and 19.9 ps without; hold buffers 7.00% (scan links 5.56%; macro inputs 0.07% all on buffer macros; other 1.36%); 63744 synthesized cells by unit
+clock_order_first,2026-12-20,24b324e,measurement,0.0511,0.000,0.0121,,,11589,73643,uncommitted clock-stage change: chains restitched in clock order after the tree on the 1.6:1 die; hold buffers 2947 (2.12%); clk_nest insertion 364.1 ps at SS over the 350 limit; clock muxes left at the south edge by placement
+clock_order_mux_loads,2026-12-20,24b324e,measurement,0.0466,0.000,0.0137,,,11598,73810,as clock_order_first with the muxes kept in SLVT and moved to the centre of their loads; insertion 354.9 ps at SS (miss); hold buffers 3117
+clock_order_gates_slvt,2026-12-20,24b324e,measurement,,,0.0135,,,11566,73603,as clock_order_mux_loads with the 314 clock gates in SLVT; insertion 359.6 ps at SS (miss); hold buffers 2960
+trial_mux_core,2026-12-20,24b324e,measurement,0.0568,0.000,0.0134,,,11580,73511,muxes at the core's centre and clock gates in SLVT (own build folder); insertion 340.7 ps at SS; hold buffers 2733 (1.93%); taken as commit 70564ca
+trial_no_bufx4,2026-12-20,24b324e,measurement,0.0500,0.000,0.0128,,,11653,73867,muxes at the centre of loads and no BUFx4 in the tree (own build folder); insertion 341.4 ps at SS; hold buffers 3120; not taken
+trial_gates_as_synth,2026-12-20,24b324e,measurement,0.0121,0.000,0.0134,,,11604,73912,muxes at the core's centre with the clock gates as synthesized (own build folder); insertion 344.2 ps at SS; hold buffers 2856; not taken
+trial_core_no_bufx4,2026-12-20,24b324e,measurement,0.0737,0.000,0.0126,,,,,muxes at the core's centre and no BUFx4 (own build folder); insertion 368.3 ps at SS (miss); not taken
+clock_order,2026-12-20,70564ca,measurement,0.0568,0.000,0.0134,,,11580,73511,committed clock stage; same figures as trial_mux_core; hold buffers by class: scan links 186, macro inputs 131, other 2416; clk_nest 268.3 to 340.7 ps at SS; directory group -62.0 to -52.8 ps (SS) and -41.1 to -33.3 ps (FF)
