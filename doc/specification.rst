@@ -440,11 +440,15 @@ macros takes about 22 ps more from S2 at sign-off.
 =======
 
 At D = 32 the block synthesizes to 63,744 standard cells, of which 14,007 are
-flops, in 9,486.9 um2 beside the 16 macros. The routed layout holds 81,418
-standard cells without fill and taps in 12,193 um2 (layout of commit
-``a65f8ec``). Placement thus adds 17,674 cells, 28% of the synthesized count,
-of which 10,678 are hold buffers (section 8.7) and the rest clock tree and
-repair buffers.
+flops, in 9,486.9 um2 beside the 16 macros. The first routed layout held
+81,418 standard cells without fill and taps in 12,193 um2 (layout of commit
+``a65f8ec``), so placement added 17,674 cells, 28% of the synthesized count,
+of which 10,678 were hold buffers and the rest clock tree and repair buffers.
+Most of those hold buffers sat on scan links. With the chains stitched in
+clock order after the tree (section 10) the layout of the 1.6:1 die holds
+73,511 standard cells in 11,580 um2, of which 2,733 are hold buffers (section
+8.7; run clock_order, commit ``70564ca``). The count stays above the
+requirement's estimate of about 50,000, because synthesis alone gives 63,744.
 
 The synthesized cells of that layout are broken down by top-level unit in the
 table below, which ``make unit-cells`` generates (scripts/unit_cells.py) from
@@ -529,16 +533,19 @@ SLVT cells may be at most 32% of the cells, and LVT is unrestricted.
 7.1 Outline
 -----------
 
-The core is sized from the cell area at 53% starting utilization (cells and
-macros over the core) and a ratio of 1.6:1, long east-west. The outline is set
-from the first synthesis and frozen at RTL freeze. The macro area is
+The die has a ratio of 1.6:1, long east-west, and the core inside it a
+margin of 2.16 um on each side. The core is sized from the cell area at 53%
+starting utilization (cells and macros over the core). The outline is set
+from the first synthesis and frozen at RTL freeze: die 298.944 x 186.840 um
+(55,854.7 um2), core 294.624 x 182.520 um (run record of the RTL freeze, with
+its correction). The macro area is
 
    12 x 16.72 x 84.0 + 4 x 8.36 x 33.6 = 16,853.8 + 1,123.6 = 17,977.3 um2.
 
-The core area is (17,977.3 + cell area) / 0.53, its height is the square root
-of area / 1.6, and its width is 1.6 times the height. The table below gives the
-core for the first range of cell area and for the estimate made before the
-first synthesis.
+The core area is (17,977.3 + cell area) / 0.53. The table below, made before
+the first synthesis for the plan's range of cell area, sizes the core itself
+at 1.6:1 (height the square root of area / 1.6); the frozen outline holds the
+die at 1.6:1 instead, which makes the core 1.614:1.
 
 .. table:: Core size at 53% and 1.6:1
 
@@ -697,9 +704,11 @@ against 10% of the standard-cell area (section 8.7).
 
 The tree is built after placement with the schedule's SS targets set as
 latencies on the directory macro clock pins, which the tree builder turns into
-skew. Both clock muxes are swapped for the same AND-OR function in SLVT, and
-the tree uses SLVT buffers, which brought the latest sink from 424 ps to under
-350 ps at SS. Clock wires are estimated on M5, and the trunks take double
+skew. Both clock muxes are swapped for the same AND-OR function in SLVT, kept
+from being sized down, and moved to the centre of the core, where the tree
+builder puts its root. Placement had pulled them to the test ports on the
+south edge. The clock gates take SLVT too, and the tree uses SLVT buffers,
+which brought the latest sink from 424 ps to under 350 ps at SS. Clock wires are estimated on M5, and the trunks take double
 width and spacing on M5 to M7. clk_reg has its own tree. In shift mode
 clk_scan drives both trees through the muxes, so hold is repaired in the shift
 mode's scenes at SS and FF beside the functional ones, and the register
@@ -868,6 +877,16 @@ the first global placement. Fifteen balanced chains hold the clk_nest flops and
 one holds the clk_reg flops. No chain ends on a synchronizer's first stage. The
 kit's scan flop has only an inverted output, and the value shifted through a
 chain inverts at each stage. The scan shift simulation allows for it.
+
+Once the clock trees are built, the chains are stitched again in clock order.
+Each domain's tree is walked from its port, the flops of one clock net follow
+each other, the branches of one buffer stay together, and sibling branches are
+visited in falling arrival, so that a link between branches launches no
+earlier than it captures. The walk is cut into the same balanced chains on the
+same ports. A link inside one leaf keeps the whole clock path in common and
+needs no hold buffer at FF, where a link between distant leaves pays the
+derates of its unshared clock path. The stitch took the hold buffers on scan
+links from 8,602 to 186 (section 8.7, run record of the clock-order stitch).
 
 In shift mode ``test_mode`` selects ``clk_scan`` at both clock roots, the reset
 synchronizers are bypassed, and ``scan_en`` holds the clock gates open through
