@@ -10,7 +10,7 @@ export INFLIGHT_DEPTH
 
 .PHONY: all ci signoff clean
 
-all: place
+all: views
 
 include tools/tools.mk
 include model/model.mk
