@@ -517,6 +517,15 @@ proc scan_restitch {report link_report} {
             }
             set tail [lindex $inputs 0]
             set net [$tail getNet]
+            # Repair may have moved the scan output onto an equal net of the
+            # function; the cells behind such a net are left as they are.
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads > 1} break
         }
         if {$tail eq ""} {
             error "scan output $name is driven by a flop without a cell between"
