@@ -136,13 +136,13 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 detailed_placement
 
 # Shift paths get hold repair too, so the scan enable is left free here.
+# Design repair sees no slew on a net that case analysis holds constant,
+# while sign-off judges it, so the enable stays free through that too.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
-
-# The scan enable is held by case analysis, so its tree is repaired by name.
 hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 detailed_placement
 check_placement -verbose
 

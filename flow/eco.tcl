@@ -68,6 +68,18 @@ puts "eco.tcl: $restored port buffers restored"
 hook_repair_routed $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(EXTRACTION_RULES) \
     $::env(SLEW_MARGIN) $::env(CAP_MARGIN) $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
 
+# Sign-off judges slew on the scan enable tree too, which case analysis holds
+# constant in both modes. Freed during repair, the enable's functional-mode
+# paths miss setup by far and spoil the round, so it is freed for the check only.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+set electrical [open $reports/eco_electrical.rpt]
+if {[string match *VIOLATED* [read $electrical]]} {
+    error "eco.tcl: slew or capacitance violations remain, see $reports/eco_electrical.rpt"
+}
+close $electrical
+
 # ------------------------------------------------------------------------------
 # Fill and supplies
 # ------------------------------------------------------------------------------

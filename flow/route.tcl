@@ -43,12 +43,13 @@ estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 
-# Shift paths get hold repair too, so the scan enable is left free here.
+# Shift paths get hold repair too, and the scan enable tree slew repair, so
+# the enable is left free here.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
 detailed_placement
 check_placement -verbose
