@@ -108,6 +108,13 @@ to     = ["ring_slave.nest_reset_stretch.*"]
 reason = "the nest reset clears the ring side's own reset synchronizer, which holds it for two clk_reg edges after it ends"
 
 [[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["*"]
+to     = ["scan_out*"]
+reason = "the scan output of the clk_reg chain shows that chain's last flop, which the clock-order stitch picks, and the tester reads it in shift mode alone; in functional mode the scan outputs carry nothing. The entry stands ahead of the qualified ones, which would otherwise take a chain that ends on a held request field"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["ring_slave.access_request*", "registers.access_acknowledge*", "reg_reset_sync.second_stage*"]
 reason = "four-phase request and acknowledge levels, and each side's reset, through two-flop synchronizers"
@@ -121,13 +128,6 @@ reason = "address, write flag and data are held while the request is raised and 
 scheme = "qualified"
 from   = ["registers.access_rdata*", "registers.access_status*"]
 reason = "read data and status are held while the acknowledge is raised and captured only after its synchronizer"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func"]
-from   = ["*"]
-to     = ["scan_out*"]
-reason = "the scan output of the clk_reg chain shows that chain's last flop, which placement picks, and the tester reads it in shift mode alone; in functional mode the scan outputs carry nothing"
 
 [[crossing]]
 scheme = "static"
