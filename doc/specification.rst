@@ -677,9 +677,9 @@ the macro clock and runs through the access time and the read data wire to
 the bank's channel. From there it passes the raw 8-way compare, state rank and
 ECC syndromes into the S3 result registers (``s3_state``, ``s3_way``,
 ``s3_error``, ``s3_bad``), and the SEC-DED correction and merge into the set
-buffer (``set_buffer``). On the layout of commit ``a65f8ec`` the worst of
-these paths has 84.6 ps of setup slack at SS with the advance and 19.9 ps
-without it (section 8.6). The buffer macros stay at nominal, since no read
+buffer (``set_buffer``). The worst of
+these paths has 57.2 ps of setup slack at SS with the advance and 1.4 ps
+without it on the layout of commit ``34a8ac2`` (section 8.6). The buffer macros stay at nominal, since no read
 path from them showed a need, and port registers are not in a scheduled group.
 
 8.3 Targets and hold
@@ -717,27 +717,31 @@ crossing's paths are timed there as paths of one clock.
 8.5 Implemented arrivals
 ------------------------
 
-The arrivals on the layout of commit ``a65f8ec`` are given below, as the
-project's clock report (``make measure-clock``) measured them with parasitics
-extracted from the routing. An arrival is taken midway between the early and
-late derates, and the group is given against nominal, the mean arrival of the
-clk_nest flops outside the schedule.
+The arrivals on the layout of commit ``34a8ac2``, the 1.6:1 die with the chains in
+clock order, are given below, as the project's clock report
+(``make measure-clock``) measured them with parasitics extracted from the
+routing. An arrival is taken midway between the early and late derates, and
+the group is given against nominal, the mean arrival of the clk_nest flops
+outside the schedule. The first routed layout (commit ``a65f8ec``) is given
+beside it.
 
 .. table:: Implemented arrivals on clk_nest
 
-   ======  =========  ========  ===========  ======  ==========================  ======
-   Corner  Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
-   ======  =========  ========  ===========  ======  ==========================  ======
-   SS      317.1 ps   22.6 ps   328.7 ps     -60 ps  -65.4 / -61.2 / -56.2 ps    pass
-   FF      204.3 ps   17.2 ps   213.4 ps     -33 ps  -41.8 / -38.4 / -32.9 ps    pass
-   ======  =========  ========  ===========  ======  ==========================  ======
+   ======  =========  =========  ========  ===========  ======  ==========================  ======
+   Corner  Layout     Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
+   ======  =========  =========  ========  ===========  ======  ==========================  ======
+   SS      34a8ac2    331.2 ps   24.4 ps   342.5 ps     -60 ps  -61.5 / -56.4 / -51.5 ps    pass
+   FF      34a8ac2    218.1 ps   19.9 ps   226.4 ps     -33 ps  -41.3 / -36.7 / -33.1 ps    pass
+   SS      a65f8ec    317.1 ps   22.6 ps   328.7 ps     -60 ps  -65.4 / -61.2 / -56.2 ps    pass
+   FF      a65f8ec    204.3 ps   17.2 ps   213.4 ps     -33 ps  -41.8 / -38.4 / -32.9 ps    pass
+   ======  =========  =========  ========  ===========  ======  ==========================  ======
 
 Nominal is the insertion delay of the balanced tree, and the skew is that of
 the 13,911 clk_nest flops outside the schedule, against the limit of 80 ps.
 Every member lies within 15 ps of its target, and both targets lie within
-100 ps of nominal (60 ps at SS and 33 ps at FF). The latest sink is reached
-in 328.7 ps at SS against the limit of 350 ps. clk_reg reaches its 96 flops in
-166.3 to 169.1 ps at SS.
+100 ps of nominal (60 ps at SS and 33 ps at FF). On the layout of commit ``34a8ac2``
+the latest sink is reached in 342.5 ps at SS against the limit of 350 ps,
+and clk_reg reaches its 96 flops in 161.6 to 166.4 ps at SS.
 
 8.6 Read path with and without the advance
 -------------------------------------------
@@ -746,17 +750,17 @@ The slack without the advance is measured on the same layout by lengthening
 each directory macro's last clock wire by its measured advance, so that the
 clock reaches the macro at nominal while the clock path it shares with the
 capturing registers, and with it the pessimism removal, stays as built
-(scripts/read_path_slack.tcl, ``make measure-read-path``). The layout of commit
-``a65f8ec`` gave the worst setup paths below at SS, with parasitics extracted
+(scripts/read_path_slack.tcl, ``make measure-read-path``). The layout of commit ``34a8ac2``
+gave the worst setup paths below at SS, with parasitics extracted
 from the routing. The S2 path runs from the macro's clock pin and the S1 path
 into the macro's other inputs.
 
 .. code-block:: text
 
-   S2 read with the advance        84.6  g_bank[1].bank_unit.g_macro[1].ram.ram_macro to g_bank[1].bank_unit.set_buffer[176]$_DFF_P_/D
-   S2 read without the advance     19.9  g_bank[1].bank_unit.g_macro[1].ram.ram_macro to g_bank[1].bank_unit.set_buffer[176]$_DFF_P_/D
-   S1 into with the advance       190.0  g_bank[3].bank_unit.g_macro[2].ram.ram_macro from registers.inject_flip_b$_SDFFE_PP0P_/QN
-   S1 into without the advance    248.1  g_bank[3].bank_unit.g_macro[2].ram.ram_macro from registers.inject_flip_b$_SDFFE_PP0P_/QN
+   S2 read with the advance        57.2  g_bank[1].bank_unit.g_macro[1].ram.ram_macro to g_bank[1].bank_unit.set_buffer[178]$_DFF_P_/D
+   S2 read without the advance      1.4  g_bank[1].bank_unit.g_macro[1].ram.ram_macro to g_bank[1].bank_unit.set_buffer[178]$_DFF_P_/D
+   S1 into with the advance       219.5  g_bank[1].bank_unit.g_macro[0].ram.ram_macro from nest_reset_sync.second_stage$_DFF_P_/QN
+   S1 into without the advance    270.4  g_bank[1].bank_unit.g_macro[0].ram.ram_macro from nest_reset_sync.second_stage$_DFF_P_/QN
 
 Each macro's offset from nominal at both corners and the worst slack of its S2
 read path at SS are listed in the table below, in ps.
@@ -767,26 +771,28 @@ read path at SS are listed in the table below, in ps.
    Instance                                       SS      FF      S2 with   S2
                                                                   advance   without
    =============================================  ======  ======  ========  ========
-   g_bank[0].bank_unit.g_macro[0].ram.ram_macro    -56.2   -32.9      92.4      33.4
-   g_bank[0].bank_unit.g_macro[1].ram.ram_macro    -56.4   -33.1     101.5      42.3
-   g_bank[0].bank_unit.g_macro[2].ram.ram_macro    -61.8   -39.1     113.9      49.0
-   g_bank[1].bank_unit.g_macro[0].ram.ram_macro    -62.9   -40.1     134.8      68.8
-   g_bank[1].bank_unit.g_macro[1].ram.ram_macro    -61.6   -38.9      84.6      19.9
-   g_bank[1].bank_unit.g_macro[2].ram.ram_macro    -61.5   -38.8     116.9      52.3
-   g_bank[2].bank_unit.g_macro[0].ram.ram_macro    -61.7   -40.3     115.7      50.9
-   g_bank[2].bank_unit.g_macro[1].ram.ram_macro    -61.5   -40.1     125.0      60.4
-   g_bank[2].bank_unit.g_macro[2].ram.ram_macro    -63.5   -40.0     116.4      49.7
-   g_bank[3].bank_unit.g_macro[0].ram.ram_macro    -65.4   -41.8     139.8      71.1
-   g_bank[3].bank_unit.g_macro[1].ram.ram_macro    -61.3   -37.6     133.4      69.1
-   g_bank[3].bank_unit.g_macro[2].ram.ram_macro    -61.2   -37.5     127.6      63.3
+   g_bank[0].bank_unit.g_macro[0].ram.ram_macro    -61.1   -36.9      79.5      15.4
+   g_bank[0].bank_unit.g_macro[1].ram.ram_macro    -61.5   -37.3     115.4      50.7
+   g_bank[0].bank_unit.g_macro[2].ram.ram_macro    -52.5   -33.6      92.0      36.8
+   g_bank[1].bank_unit.g_macro[0].ram.ram_macro    -53.5   -34.5      86.2      30.0
+   g_bank[1].bank_unit.g_macro[1].ram.ram_macro    -53.2   -33.2      57.2       1.4
+   g_bank[1].bank_unit.g_macro[2].ram.ram_macro    -53.1   -33.1      93.4      37.6
+   g_bank[2].bank_unit.g_macro[0].ram.ram_macro    -58.5   -39.9     155.3      93.8
+   g_bank[2].bank_unit.g_macro[1].ram.ram_macro    -60.1   -41.3      77.6      14.4
+   g_bank[2].bank_unit.g_macro[2].ram.ram_macro    -51.5   -35.1      59.2       5.1
+   g_bank[3].bank_unit.g_macro[0].ram.ram_macro    -53.1   -36.5     120.4      64.6
+   g_bank[3].bank_unit.g_macro[1].ram.ram_macro    -59.8   -40.0     109.1      46.3
+   g_bank[3].bank_unit.g_macro[2].ram.ram_macro    -59.1   -39.3     116.3      54.2
    =============================================  ======  ======  ========  ========
 
-The advance gives the worst S2 read path 64.7 ps, its macro's 61.6 ps plus
-the late derate on it, and takes 58.1 ps from the worst S1 path into the
-macros, which keeps 190.0 ps. Without the advance the S2 paths of this layout
-would still meet setup, by 19.9 ps at the worst, but the layout was placed and
-repaired with the advance in place. The S2 figures rest on the macros'
-typical-only views with 10% derate and are estimates.
+The advance gives the worst S2 read path 55.8 ps, its macro's 53.2 ps plus
+the late derate on it, and takes 50.9 ps from the worst S1 path into the
+macros, which keeps 219.5 ps. Without the advance the worst S2 path of this
+layout would keep only 1.4 ps, and the layout was placed and repaired with the
+advance in place. On the first routed layout (commit ``a65f8ec``) the same
+measurement gave 84.6 ps with the advance and 19.9 ps without (run record of
+the freeze measurements). The S2 figures rest on the macros' typical-only
+views with 10% derate and are estimates.
 
 8.7 Hold-buffer share at FF
 ---------------------------
@@ -820,22 +826,25 @@ layout has a column of its own.
 
 .. table:: Hold buffers at FF by class
 
-   =============================  ===============================
-   Class                          Layout of commit ``a65f8ec``
-   =============================  ===============================
-   Macro address and write data   111 cells, 8.9 um2, 0.07%
-   Scan links                     8,602 cells, 678.4 um2, 5.56%
-   Other paths                    1,965 cells, 166.3 um2, 1.36%
-   All hold buffers               10,678 cells, 853.6 um2, 7.00%
-   Standard cells                 81,418 cells, 12,193.0 um2
-   =============================  ===============================
+   =============================  ===============================  ===============================
+   Class                          Layout of commit ``a65f8ec``     Layout of commit ``34a8ac2``
+   =============================  ===============================  ===============================
+   Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%
+   Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%
+   Other paths                    1,965 cells, 166.3 um2, 1.36%    2,303 cells, 191.3 um2, 1.65%
+   All hold buffers               10,678 cells, 853.6 um2, 7.00%   2,614 cells, 216.0 um2, 1.87%
+   Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2
+   =============================  ===============================  ===============================
 
-The share is 7.00% against the limit of 10%. Scan links hold 81% of the
-buffers, since a link has no logic between its two flops. No hold buffer lies
-on a directory macro input, where the advance captures the inputs earlier and
-relieves the hold check (section 8.3). The 111 buffers of the macro class all
-feed the buffer macros, which stay at nominal: write data (79), read address
-(17), write address (14) and read enable (1).
+The share is 1.87% against the limit of 10% on the layout of commit ``34a8ac2``. On the first routed
+layout scan links held 81% of the buffers, since a link has no logic between
+its two flops and its chain had been stitched by location before the tree
+existed. Stitched again in clock order (section 10), the links kept the whole
+clock path of their leaf in common, and 178 buffers remain on them. Of the
+133 buffers of the macro class, 113 feed the buffer macros, which stay at
+nominal (write data 62, write address 30, read address 21). The other 20 feed
+the directory macros' write data, which still need 50 ps of hold less the
+advance (section 8.3); none lies on a directory macro address or enable.
 
 9. Power
 ========
