@@ -38,7 +38,7 @@ fi
 
 # The sign-off command on the whole design, then the checks it does not make
 step ir-sources  make ir-sources-check THREADS="$threads"
-step command     signoff run signoff/snoop_agent.toml --out "$build/signoff/snoop_agent"
+step command     signoff run signoff/snoop_agent.toml --record --out "$build/signoff/snoop_agent"
 step measure     make measure THREADS="$threads"
 step floorplan   make check-layout check-layout-final THREADS="$threads"
 step netlist-sim make netlist-sim THREADS="$threads"
@@ -46,5 +46,5 @@ step selftests   make measure-selftest netlist-sim-selftest THREADS="$threads"
 
 grep -h "^SIGNOFF" "$logs/command.log" || true
 echo "signoff: failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, in $SECONDS s"
 [ "$failed" -eq 0 ]
