@@ -85,7 +85,8 @@
    "+test=reset_reg",
    "+test=cases",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=scan"
   ]
  },
  "spec": "doc/specification.rst",

@@ -751,6 +751,35 @@ either reset is asserted ends without a hang: after a register ring reset the
 nest side completes its half of the handshake and the response is lost, and
 after a nest reset the ring side answers status 1.
 
+9.3 Test mode
+-------------
+
+With ``test_mode`` at 1 both clock roots take ``clk_scan``, and each reset pin
+drives its reset directly, without the synchronizer. ``clk_nest`` and
+``clk_reg`` then have no effect. With ``scan_en`` at 0 every ``clk_scan`` edge
+is a capture cycle, in which both domains behave as in functional mode on that
+clock, apart from the reset timing given here.
+
+A reset is asserted as soon as its pin falls, and the outputs that sections 9.1
+and 9.2 hold at 0, and the partial response that they make RETRY, take those
+values before the next edge. The first ``clk_scan`` edge that samples the pin
+high (E0 or R0) is also the first edge out of reset, so the release comes two
+edges earlier than in functional mode. The table below gives the resulting
+cycles.
+
+.. table:: Reset release in test mode
+
+   ==================================================  ===========  =========
+   Event                                               Functional   Test mode
+   ==================================================  ===========  =========
+   first snoop answered normally, on the port in       E0 + 257     E0 + 255
+   the cycle that ends at edge
+   first update accepted, in the cycle that ends at    E0 + 259     E0 + 257
+   edge
+   first word taken from ``reg_in``, in the cycle      R0 + 2       R0
+   that ends at edge
+   ==================================================  ===========  =========
+
 10. Order where requests meet
 =============================
 

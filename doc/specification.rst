@@ -772,10 +772,21 @@ Verilator and in the simulator.
                              protocol models' counterexamples
    +test=random +seed=1      constrained-random mix checked against the model
    +test=random +seed=2      the same with another seed
+   +test=scan                test mode with ``scan_en`` at 0, both domains on clk_scan
+                             while clk_nest and clk_reg run: each reset pin asserting
+                             between two edges and released without its synchronizer
+                             (interface specification, section 9.3), a register read,
+                             and an update captured by one pulse, held with the clock
+                             stopped and taken by the next
    ========================  ==========================================================
 
 The sustained workload must measure at least 1.0 lookups per cycle, and its
 activity gives the standard-cell power of section 9.
+
+The chains are stitched in the layout, so the RTL has none. The scan run
+therefore keeps ``scan_en`` at 0, which also lets it pass on the final netlist,
+where a cycle with ``scan_en`` at 1 would shift the chains. Shifting is checked
+on the netlist by the scan shift simulation (section 11.4).
 
 11.3 Protocol models
 --------------------

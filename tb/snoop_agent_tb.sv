@@ -108,8 +108,7 @@ module snoop_agent_tb;
     forever #(reg_half_ns) clk_reg = ~clk_reg;
   end
 
-  initial
-    forever #5.0 clk_scan = ~clk_scan;
+  // clk_scan runs only in the scan run, which gives it one pulse at a time
 
   // ==========================================================================
   // Environment
@@ -131,6 +130,7 @@ module snoop_agent_tb;
   bit     reg_reset_request = '0;
   bit     reg_reset_pin = '0;
   bit     running = '0;
+  bit     agents_drive = 1'b1;
 
   initial begin
     rst_nest_n         = 1'b0;
@@ -167,7 +167,7 @@ module snoop_agent_tb;
     bit [255:0] data_word;
     bit         reset_pin;
     nest_now = nest_now + 1;
-    if (running) begin
+    if (running && agents_drive) begin
       env.step(nest_now, ring_presp_valid, ring_presp, ring_data_valid, ring_data_beat,
                l2_update_ready, l2_intervene_valid, l2_intervene,
                snoop_valid, flit, cresp_valid, cresp_word, credit, update_valid, update_word,
@@ -196,7 +196,7 @@ module snoop_agent_tb;
     bit        valid;
     bit [15:0] word;
     reg_now = reg_now + 1;
-    if (running) begin
+    if (running && agents_drive) begin
       regs.observe(reg_now, reg_out_valid, reg_out);
       if (reg_reset_pin && !reg_reset_request)
         regs.reset_assert();
@@ -2129,6 +2129,283 @@ module snoop_agent_tb;
   endtask
 
   // ==========================================================================
+  // Run: scan
+  // ==========================================================================
+
+  // Test mode puts both domains on clk_scan and lets each reset pin act
+  // without its synchronizer. The cycle that ends at clk_scan edge n is
+  // cycle n, as on clk_nest.
+  longint    scan_now = '0;
+  int        scan_expect [longint];
+  bit [11:0] scan_tags [longint];
+  bit [31:0] scan_cresp [longint];
+
+  task automatic scan_pulse();
+    #5.0 clk_scan = 1'b1;
+    scan_now++;
+    #5.0 clk_scan = 1'b0;
+  endtask
+
+  // A snoop from core_id + 1 on the port in the next cycle, and its RETRY
+  // combined response six cycles later
+  function automatic void scan_snoop(bit [3:0] kind, int set, bit [33:0] line_tag, int expected);
+    longint    cycle = '0;
+    bit [11:0] tag = '0;
+    cycle = scan_now + 1;
+    tag   = {core_id + 4'd1, 8'(cycle)};
+    ring_snoop_valid = 1'b1;
+    ring_snoop_flit  = {61'd0, line_tag, 10'(set), 7'd0, kind, tag};
+    scan_expect[cycle] = expected;
+    scan_tags[cycle]   = tag;
+    scan_cresp[cycle + 6] = {12'd0, core_id + 4'd1, 2'd0, O_RETRY, tag};
+  endfunction
+
+  // One clock: inputs set before the call are on the port in the cycle that
+  // the edge ends. The partial response of the flit from four cycles before
+  // the new cycle is then checked.
+  task automatic scan_cycle();
+    longint cycle = '0;
+    ring_cresp_valid = scan_cresp.exists(scan_now + 1);
+    ring_cresp       = ring_cresp_valid ? scan_cresp[scan_now + 1] : 32'd0;
+    scan_pulse();
+    scan_cresp.delete(scan_now);
+    ring_snoop_valid = 1'b0;
+    ring_snoop_flit  = '0;
+    ring_cresp_valid = 1'b0;
+    ring_cresp       = '0;
+    cycle = scan_now + 1;
+    if (cycle <= 8) begin
+      scan_expect.delete(cycle - 4);
+      return;
+    end
+    if (scan_expect.exists(cycle - 4)) begin
+      if (ring_presp_valid !== 1'b1 || ring_presp[11:0] !== scan_tags[cycle - 4] ||
+          ring_presp[19:16] !== core_id)
+        fail($sformatf("test mode: partial response valid %b word %08h in clk_scan cycle %0d, expected tag %03h",
+                       ring_presp_valid, ring_presp, cycle, scan_tags[cycle - 4]));
+      else if (ring_presp[14:12] != 3'(scan_expect[cycle - 4]))
+        fail($sformatf("test mode: snoop of clk_scan cycle %0d answered %0d, expected %0d",
+                       cycle - 4, ring_presp[14:12], scan_expect[cycle - 4]));
+      scan_expect.delete(cycle - 4);
+    end
+    else if (ring_presp_valid !== 1'b0)
+      fail($sformatf("test mode: partial response in clk_scan cycle %0d with no snoop four cycles earlier",
+                     cycle));
+  endtask
+
+  function automatic void scan_nest_outputs_low(string when);
+    if (l2_update_ready !== 1'b0 || l2_intervene_valid !== 1'b0 || ring_data_valid !== 1'b0)
+      fail($sformatf("test mode, %s: ready %b, L2 command valid %b, data ring valid %b in clk_scan cycle %0d",
+                     when, l2_update_ready, l2_intervene_valid, ring_data_valid, scan_now + 1));
+  endfunction
+
+  function automatic void scan_update(bit [1:0] kind, int set, int way, bit [33:0] tag,
+                                      bit [3:0] state);
+    l2_update_valid = 1'b1;
+    l2_update       = {11'd0, state, tag, 3'(way), 10'(set), kind};
+  endfunction
+
+  // Nest reset released at edge E0, snoops in every cycle of the
+  // initialization and an update presented before it ends. With the
+  // synchronizer bypassed, edge E0 is the first edge out of reset, two
+  // cycles before E0 + 2 of functional mode.
+  task automatic scan_initialization(int update_set, bit [33:0] update_tag);
+    longint e0 = '0;
+    longint cycle = '0;
+    e0 = scan_now + 1;
+    rst_nest_n = 1'b1;
+    while (scan_now + 1 <= e0 + 258) begin
+      cycle = scan_now + 1;
+      scan_snoop(T_READ, 200 + int'(cycle % 512), fresh_tag(), (cycle < e0 + 255) ? R_RETRY : R_NULL);
+      if (cycle == e0 + 250)
+        scan_update(U_ALLOCATE, update_set, 3, update_tag, ST_T);
+      scan_cycle();
+      cycle = scan_now + 1;
+      if (l2_update_ready !== 1'(cycle == e0 + 257))
+        fail($sformatf("test mode: l2_update_ready is %b in clk_scan cycle %0d, E0 + %0d",
+                       l2_update_ready, cycle, cycle - e0));
+      if (l2_update_ready === 1'b1) begin
+        scan_cycle();
+        l2_update_valid = 1'b0;
+        l2_update       = '0;
+      end
+    end
+  endtask
+
+  // A register ring frame from the testbench, words in consecutive cycles
+  task automatic scan_register_read(bit [7:0] address, output bit [1:0] status,
+                                    output bit [15:0] value);
+    bit response = '0;
+    reg_in_valid = 1'b1;
+    reg_in       = {1'b0, 1'b0, 2'b00, core_id, address};
+    scan_cycle();
+    reg_in       = 16'h0000;
+    scan_cycle();
+    reg_in_valid = 1'b0;
+    reg_in       = '0;
+    for (int i = 0; i < 64; i++) begin
+      scan_cycle();
+      if (reg_out_valid === 1'b1) begin
+        if (reg_out[15] !== 1'b1 || reg_out[11:0] !== {core_id, address})
+          fail($sformatf("test mode: word %04h on reg_out is not the response to a read of %02h",
+                         reg_out, address));
+        status = reg_out[13:12];
+        scan_cycle();
+        value = reg_out;
+        if (reg_out_valid !== 1'b1)
+          fail("test mode: response header without its data word");
+        return;
+      end
+    end
+    fail($sformatf("test mode: no response to the read of register %02h", address));
+  endtask
+
+  task automatic test_scan();
+    bit [33:0] held_tag = '0;
+    bit [33:0] captured_tag = '0;
+    bit [15:0] header = '0;
+    bit [15:0] value = '0;
+    bit [1:0]  status = '0;
+    longint    r0 = '0;
+    longint    cycle = '0;
+    agents_drive = 0;
+    // after the port initialization at time 0
+    #1.0;
+    test_mode  = 1'b1;
+    scan_en    = 1'b0;
+    rst_nest_n = 1'b0;
+    rst_reg_n  = 1'b0;
+    $display("test mode, scan_en low, clk_scan 10 ns");
+
+    // power-up reset with a snoop in every cycle
+    for (int i = 0; i < 16; i++) begin
+      scan_snoop(T_READ, 100 + i, fresh_tag(), R_RETRY);
+      reg_in_valid = chance(rng, 50);
+      reg_in       = 16'(rng.next());
+      scan_cycle();
+      if (scan_now > 8)
+        scan_nest_outputs_low("power-up reset");
+      if (scan_now > 2 && reg_out_valid !== 1'b0)
+        fail($sformatf("test mode: reg_out_valid is %b in register ring reset", reg_out_valid));
+    end
+
+    // Register ring reset released at edge R0 during the nest initialization.
+    // The word of the cycle that ends at R0 is the first one taken.
+    held_tag = fresh_tag();
+    header   = {1'b0, 1'b1, 2'b00, core_id + 4'd2, 8'h31};
+    fork
+      scan_initialization(40, held_tag);
+      begin
+        r0 = scan_now + 21;
+        while (scan_now + 1 < r0 - 1) begin
+          reg_in_valid = chance(rng, 50);
+          reg_in       = 16'(rng.next());
+          @(negedge clk_scan);
+        end
+        reg_in_valid = 1'b1;
+        reg_in       = header ^ 16'h00ff;
+        @(negedge clk_scan);
+        rst_reg_n    = 1'b1;
+        reg_in       = header;
+        @(negedge clk_scan);
+        reg_in       = 16'h5aa5;
+        @(negedge clk_scan);
+        reg_in_valid = 1'b0;
+        reg_in       = '0;
+        repeat (4) begin
+          cycle = scan_now + 1;
+          if (reg_out_valid !== 1'(cycle == r0 + 2 || cycle == r0 + 3) ||
+              (cycle == r0 + 2 && reg_out !== header) || (cycle == r0 + 3 && reg_out !== 16'h5aa5))
+            fail($sformatf("test mode: reg_out valid %b word %04h in clk_scan cycle R0 + %0d",
+                           reg_out_valid, reg_out, cycle - r0));
+          @(negedge clk_scan);
+        end
+      end
+    join
+
+    scan_register_read(REG_ID, status, value);
+    if (status != 2'd0 || value != {8'(DEPTH), 4'd0, core_id})
+      fail($sformatf("test mode: ID read with status %0d as %04h", status, value));
+    scan_snoop(T_READ, 40, held_tag, R_CLAIM_T);
+    repeat (10)
+      scan_cycle();
+
+    // Each pin asserts its reset as soon as it falls, between two edges
+    scan_snoop(T_READ, 300, fresh_tag(), R_NULL);
+    scan_cycle();
+    scan_cycle();
+    scan_cycle();
+    scan_update(U_ALLOCATE, 41, 0, fresh_tag(), ST_M);
+    scan_cycle();
+    if (l2_update_ready !== 1'b1 || ring_presp_valid !== 1'b1 || ring_presp[14:12] !== R_NULL)
+      fail("test mode: no ready or no NULL answer before the nest reset pin fell");
+    #2.0;
+    rst_nest_n = 1'b0;
+    #0.1;
+    if (l2_update_ready !== 1'b0)
+      fail("test mode: l2_update_ready stays 1 after the nest reset pin fell");
+    if (ring_presp_valid !== 1'b1 || ring_presp[14:12] !== R_RETRY)
+      fail($sformatf("test mode: partial response %08h after the nest reset pin fell, expected RETRY",
+                     ring_presp));
+    scan_cycle();
+    l2_update_valid = 1'b0;
+    l2_update       = '0;
+    scan_nest_outputs_low("nest reset");
+
+    reg_in_valid = 1'b1;
+    reg_in       = header;
+    scan_cycle();
+    reg_in       = 16'hc33c;
+    scan_cycle();
+    reg_in_valid = 1'b0;
+    reg_in       = '0;
+    if (reg_out_valid !== 1'b1 || reg_out !== header)
+      fail("test mode: header of another core not forwarded");
+    #2.0;
+    rst_reg_n = 1'b0;
+    #0.1;
+    if (reg_out_valid !== 1'b0)
+      fail("test mode: reg_out_valid stays 1 after the register ring reset pin fell");
+    scan_cycle();
+    if (reg_out_valid !== 1'b0)
+      fail("test mode: a word forwarded in register ring reset");
+    rst_reg_n = 1'b1;
+    scan_cycle();
+
+    held_tag = fresh_tag();
+    scan_initialization(43, held_tag);
+    repeat (6)
+      scan_cycle();
+
+    // Capture cycles with scan_en low: an update is captured by one pulse
+    // and held while clk_nest and clk_reg run, then taken by the next.
+    captured_tag = fresh_tag();
+    scan_update(U_ALLOCATE, 42, 5, captured_tag, ST_M);
+    scan_cycle();
+    if (l2_update_ready !== 1'b1)
+      fail("test mode: the capture pulse did not raise l2_update_ready");
+    #200.0;
+    if (l2_update_ready !== 1'b1 || ring_presp_valid !== 1'b0 || reg_out_valid !== 1'b0)
+      fail("test mode: outputs moved while clk_scan was stopped");
+    scan_cycle();
+    l2_update_valid = 1'b0;
+    l2_update       = '0;
+    if (l2_update_ready !== 1'b0)
+      fail("test mode: l2_update_ready stays 1 after the update was taken");
+    repeat (20)
+      scan_cycle();
+
+    scan_snoop(T_READ, 42, captured_tag, R_CLAIM_M);
+    scan_cycle();
+    scan_snoop(T_READ, 43, held_tag, R_CLAIM_T);
+    repeat (12)
+      scan_cycle();
+    if (scan_expect.size() != 0)
+      fail("test mode: partial responses not seen");
+    $display("test mode: %0d clk_scan cycles", scan_now);
+  endtask
+
+  // ==========================================================================
   // Run: random
   // ==========================================================================
 
@@ -2263,6 +2540,7 @@ module snoop_agent_tb;
       "reset_reg":  test_reset_reg();
       "cases":      test_cases();
       "random":     test_random();
+      "scan":       test_scan();
       default:      fail($sformatf("unknown run '%s'", test_name));
     endcase
     traffic_stop = 1;

@@ -31,7 +31,8 @@ TB_RUNS := +test=workload \
            +test=reset_reg \
            +test=cases \
            +test=random,+seed=1 \
-           +test=random,+seed=2
+           +test=random,+seed=2 \
+           +test=scan
 
 TB_VERILATOR := $(TB_BUILD)/verilator/V$(TB_TOP)
 
