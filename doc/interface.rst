@@ -744,12 +744,20 @@ update can be accepted from the cycle after edge E0 + 258.
 
 ``rst_reg_n`` clears the ring slave alone. It is asserted at the first
 ``clk_reg`` edge after the pin falls. Let R0 be the first ``clk_reg`` edge at
-or after that one at which ``rst_reg_n`` is sampled high. Words on ``reg_in`` are taken from the
-cycle that ends at edge R0 + 2. While the reset is asserted, ``reg_out_valid``
-is 0 and words are neither forwarded nor taken. An access that is open when
-either reset is asserted ends without a hang: after a register ring reset the
-nest side completes its half of the handshake and the response is lost, and
-after a nest reset the ring side answers status 1.
+or after that one at which ``rst_reg_n`` is sampled high. Words on ``reg_in``
+are taken from the cycle that ends at edge R0 + 2. While the reset is asserted,
+``reg_out_valid`` is 0 and words are neither forwarded nor taken. An access
+that is open when either reset is asserted ends without a hang: after a
+register ring reset the nest side completes its half of the handshake and the
+response is lost, and after a nest reset the ring side answers status 1.
+
+The first word taken is read as a header. A frame that the release cuts in two
+therefore loses its header, and its data word is forwarded or taken off the
+ring as its own bits 15 and 11:8 decide. The words that follow keep this
+framing until the first cycle without a word. A request header to this core
+that has no word in the next cycle, which only such a cut frame can give, is
+taken off the ring and dropped, with no access and no response. One that has a
+word in the next cycle is performed with that word as its data.
 
 9.3 Test mode
 -------------

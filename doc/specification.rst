@@ -766,8 +766,9 @@ Verilator and in the simulator.
    +test=reset_nest          nest reset alone in mid-traffic, a pulse between two
                              edges, then a snoop and an update in the first cycle
                              allowed
-   +test=reset_reg           register ring reset alone in mid-traffic, and accesses
-                             across both resets
+   +test=reset_reg           register ring reset alone in mid-traffic, accesses across
+                             both resets, and a frame cut by the release whose data
+                             word reads as a request header with no word after it
    +test=cases               the directed scenarios of the design review and of the
                              protocol models' counterexamples
    +test=random +seed=1      constrained-random mix checked against the model
@@ -823,3 +824,31 @@ SLVT share and the utilization. They also run a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. Each miss stands in signoff/pending with its figure until it is
 met.
+
+11.5 Unreached branch
+---------------------
+
+One branch of the RTL is not reached by the testbench, and it cannot be
+reached with the clocks of the interface specification. In its START state the
+ring slave raises a new request only when the synchronized acknowledge has
+been sampled low at two ``clk_reg`` edges in a row, and it otherwise waits
+there. The nest side lowers its acknowledge at the third ``clk_nest`` edge
+after the request falls (two synchronizer stages and the acknowledge flop),
+also during a nest reset, so within 3.5 ns, which is less than one ``clk_reg``
+period. The ring side then sees the acknowledge quiet from the third
+``clk_reg`` edge after the request fell. The request falls in one of three
+ways:
+
+- in RELEASE, after the acknowledge was seen, and RELEASE itself waits until
+  the acknowledge is quiet;
+- at edge w, when a nest reset is seen in WAIT or RELEASE. The response frame
+  leaves in the two cycles after edge w + 1, and the master sends the next
+  request only after the response has returned (interface specification,
+  section 8.1), so its header is taken at edge w + 4 at the earliest and START
+  is reached at w + 6;
+- at edge R0 + 1 at the latest, when a register ring reset clears the slave.
+  Words are taken from the cycle that ends at edge R0 + 2, so START is reached
+  at R0 + 4 at the earliest, which is the third edge after the fall.
+
+In each case the acknowledge is quiet when START is reached. The wait is kept
+as a guard, for a ``clk_reg`` period shorter than four ``clk_nest`` periods.

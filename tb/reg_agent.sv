@@ -42,6 +42,8 @@ package reg_agent;
 
     bit         in_reset = '0;
     longint     taken_from = '0;
+    bit         cut_pending = '0;
+    bit [15:0]  cut_word = '0;
     int         traffic_percent = '0;
     int         timeout = '0;
     int         responses = '0;
@@ -98,6 +100,22 @@ package reg_agent;
       bit [15:0] header = '0;
       valid = 0;
       word  = '0;
+      // A frame of another core cut by the release: its header falls in the
+      // last cycle not taken, and its data word, which reads as a request
+      // header to this core, is the first word taken. No word follows it.
+      if (cut_pending && !in_reset && cycle >= taken_from - 1 && cycle <= taken_from + 1) begin
+        if (cycle == taken_from - 1) begin
+          valid = 1;
+          word  = {1'b0, 1'b0, 2'b00, core_id + 4'd1, 8'h20};
+        end
+        if (cycle == taken_from) begin
+          valid = 1;
+          word  = cut_word;
+        end
+        if (cycle == taken_from + 1)
+          cut_pending = 0;
+        return;
+      end
       // Words during the reset, and until the cycle that ends at edge R0 + 2,
       // must be neither forwarded nor taken.
       if (in_reset || cycle < taken_from) begin

@@ -1792,6 +1792,14 @@ module snoop_agent_tb;
     reg_reset(4);
     reg_expect(REG_STATUS, 16'h0001);
 
+    progress("frame cut by the release of a register ring reset");
+    regs.cut_word    = {1'b0, 1'b1, 2'b00, core_id, REG_INJECT_BITS};
+    regs.cut_pending = 1;
+    reg_reset(3);
+    while (regs.cut_pending)
+      @(posedge clk_reg);
+    reg_expect(REG_INJECT_BITS, earlier);
+
     progress("nest reset while an access is open");
     traffic_stop = 1;
     wait_quiet();
