@@ -765,7 +765,8 @@ Verilator and in the simulator.
    +test=own                 own-core requests racing other cores' snoops
    +test=reset_nest          nest reset alone in mid-traffic, a pulse between two
                              edges, then a snoop and an update in the first cycle
-                             allowed
+                             allowed, and one-cycle nest resets stepped across the
+                             ring side's capture of a read's answer
    +test=reset_reg           register ring reset alone in mid-traffic, accesses across
                              both resets, and a frame cut by the release whose data
                              word reads as a request header with no word after it

@@ -1631,6 +1631,75 @@ module snoop_agent_tb;
     check_counters();
 
     reset_pulse();
+    reset_on_capture();
+  endtask
+
+  // A nest reset on the ring side's capture edge. A read of CREDIT_INIT, which
+  // holds its reset value, is met by a one-cycle nest reset some clk_nest
+  // cycles after its header. The answer must be the one held before the
+  // reset, with status 0, or status 1 with data 0 (interface specification,
+  // sections 8.1 and 9.2). The first offset that keeps the held answer is
+  // found by halving, and the reset then falls in each of the 20 cycles before
+  // it. The ring side has taken the answer at most one clk_reg edge before the
+  // reset that still gives status 1, so these 20 cycles, over two clk_reg
+  // periods, contain the last clk_nest cycle before the capture edge.
+  int capture_held = '0;
+  int capture_busy = '0;
+
+  task automatic read_met_by_reset(longint offset, output bit held);
+    reg_request request;
+    request = regs.push(REG_CREDIT_INIT, 0, 16'h0000);
+    while (request.sent_at == 0)
+      @(posedge clk_nest);
+    cycles(int'(offset));
+    nest_reset(1);
+    while (!request.done)
+      @(posedge clk_nest);
+    held = 0;
+    if (request.status == 2'd0 && request.read_data == 16'(CREDIT_RESET)) begin
+      held = 1;
+      capture_held++;
+    end
+    else if (request.status == 2'd1 && request.read_data == 16'h0000)
+      capture_busy++;
+    else
+      fail($sformatf("read met by a nest reset %0d cycles after its header answered status %0d data %04h",
+                     offset, request.status, request.read_data));
+    wait_until(model.answer_from + 4);
+  endtask
+
+  task automatic reset_on_capture();
+    reg_request request;
+    longint     header_at = '0;
+    longint     low = '0;
+    longint     high = '0;
+    longint     middle = '0;
+    bit         held = '0;
+    progress("nest reset on the ring side's capture edge");
+    wait_quiet();
+    request = regs.push(REG_CREDIT_INIT, 0, 16'h0000);
+    while (request.sent_at == 0)
+      @(posedge clk_nest);
+    header_at = nest_now;
+    while (!request.done)
+      @(posedge clk_nest);
+
+    low  = 0;
+    high = nest_now - header_at;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      read_met_by_reset(middle, held);
+      if (held)
+        high = middle;
+      else
+        low = middle;
+    end
+    for (longint offset = (high > 20) ? high - 20 : 0; offset < high; offset++)
+      read_met_by_reset(offset, held);
+    $display("reset on capture: first held answer %0d cycles after the header, %0d held, %0d with status 1",
+             high, capture_held, capture_busy);
+    if (capture_held == 0 || capture_busy == 0)
+      fail("the nest resets did not span the capture of the answer");
   endtask
 
   // Snoops every cycle through the initialization, an update from the first
