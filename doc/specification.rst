@@ -758,7 +758,8 @@ Verilator and in the simulator.
    +test=ecc                 single and double errors injected through the registers,
                              a single error at every bank, way and bit (1,440 cases,
                              with clk_reg at 2 ns during the sweep), scrub kept to its
-                             own set, refresh, unused state codes and the counters
+                             own set, four scrubs queued at once and a fifth dropped,
+                             refresh, unused state codes and the counters
    +test=exhaust             slots, write-buffer and command places and credits used up
                              with the L2 not ready, places above the 32nd held behind
                              refreshes, then recovery

@@ -1130,6 +1130,7 @@ module snoop_agent_tb;
     expect_snoop(s4, 1, partial_for(T_READ, l2.state[s4][1]), "refreshed unused code");
 
     scrub_own_set();
+    scrub_queue_full();
     ecc_sweep();
     refresh_held();
     check_counters();
@@ -1161,6 +1162,39 @@ module snoop_agent_tb;
         expect_snoop(900 + b, 1, partial_for(T_READ, l2.state[900 + b][1]), "scrubbed");
     end
     inject_spent();
+  endtask
+
+  // Five sets of bank 0 with single errors are snooped in consecutive
+  // cycles, and misses to the bank behind them keep it busy, so that the
+  // first four scrubs wait in the scrub queue together and the fifth may find
+  // it full. Every set must then read clean, after a second snoop at most.
+  task automatic scrub_queue_full();
+    int     sets[5];
+    longint c = '0;
+    foreach (sets[i]) begin
+      sets[i] = 920 + 4 * i;
+      load_set(sets[i], 2);
+    end
+    wait_quiet();
+    reg_write(REG_INJECT_BITS, 16'd9);
+    foreach (sets[i]) begin
+      inject_quick(1, 9);
+      l2.send(U_STATE, sets[i], 0, l2.tag[sets[i]][0], l2.state[sets[i]][0]);
+      while (!model.inject_done)
+        @(posedge clk_nest);
+    end
+    wait_quiet();
+    c = next_cycle() + 2;
+    foreach (sets[i])
+      void'(snoop(T_READ, sets[i], l2.tag[sets[i]][1], -1, c + i, -1, O_RETRY, R_RETRY,
+                  "single error, four scrubs queued"));
+    for (int i = 5; i < 24; i++)
+      void'(snoop(T_READ, 4 * below(rng, 200), fresh_tag(), -1, c + i, -1, O_RETRY));
+    wait_quiet();
+    foreach (sets[i])
+      expect_snoop(sets[i], 1, (i < 4) ? partial_for(T_READ, l2.state[sets[i]][1]) : -1,
+                   "after four scrubs queued");
+    expect_snoop(sets[4], 1, partial_for(T_READ, l2.state[sets[4]][1]), "fifth set scrubbed");
   endtask
 
   // Arms one flip without reading back, for the long sweeps
