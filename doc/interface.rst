@@ -493,6 +493,11 @@ refused cycles in a row from when the write becomes the oldest waiting for its
 bank, for the read and for the write apart, and a read
 made in a reserved cycle also reserves its write cycle. The reservation is
 registered one cycle ahead, so the bank enable never waits for logic in S1.
+A write is therefore in the macro at the latest 36 cycles after it becomes the
+oldest waiting for its bank. Within that bound, how soon a free cycle is used
+is left to the design. Updates are handed to the banks in the order they were
+accepted, for all banks together, so an update can also wait behind an earlier
+update of another bank before it becomes the oldest waiting for its own.
 
 A write encodes afresh only the way that it changes. Other ways with a single
 error are written corrected. Ways with an uncorrectable error or an unused
@@ -508,16 +513,20 @@ waits until the refresh ends. Combined-response writes are conditional
 6.3 Update queue
 ----------------
 
-``l2_update_ready`` is a registered output. It is 1 in cycle n + 1 only if all
-of the following hold:
+``l2_update_ready`` is a registered output. It is 1 in cycle n + 1 exactly
+when all of the following hold:
 
 - ``l2_update_valid`` was 1 in cycle n, and no update was accepted in cycle n.
 - The update presented in cycle n names no line held by a live in-flight entry
   (own-core entries after their GOOD combined response excepted while no L2
-  command is queued and unaccepted in cycle n), by the snoop in S1 in cycle n
-  or cycle n + 1, or by an L2 command not yet accepted.
+  command is queued in cycle n), by the snoop in S1 in cycle n or cycle n + 1,
+  or by an L2 command not yet accepted.
 - The update queue had a free entry in cycle n.
 - The nest reset and the directory initialization were over in cycle n.
+
+For the own-core exception, a command counts as queued from the second cycle
+after its combined response is on the port up to the cycle in which the L2
+accepts it, that cycle included.
 
 An update is therefore accepted no sooner than one cycle after it is
 presented, and at most every other cycle. While the update collides, ready

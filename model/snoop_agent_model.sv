@@ -86,14 +86,12 @@ package snoop_agent_model;
   // Bank access, as the model bounds it. Each bank serves its writes in
   // order. The write at the head may wait 16 refused cycles for its read and,
   // when the read found a free cycle, 16 more for its write, each with the
-  // reservation registered one cycle ahead, so it is done at the latest 36
-  // cycles after it reached the head. The specification does not say how
-  // soon a free bank cycle must be used, so the model takes no credit for
-  // free cycles. A write is counted as possibly pending for WRITE_SLACK
-  // cycles more, and a snoop answered normally proves that its line's writes
-  // are done.
+  // reservation registered one cycle ahead, so it is in the macro at the
+  // latest 36 cycles after it reached the head (interface specification,
+  // section 6.2). The model takes no credit for free cycles before that, and
+  // a snoop answered normally proves that its line's writes are done.
   localparam int WRITE_HEAD_LIMIT = 36;
-  localparam int WRITE_SLACK      = 4;
+  localparam int WRITE_SLACK      = 0;
   localparam int BANK_WAIT         = 12;
 
   // ==========================================================================
@@ -430,6 +428,7 @@ package snoop_agent_model;
     bit        chosen = '0;
     bit        own_good = '0;
     longint    own_good_cycle = '0;
+    longint    own_update_cycle = '0;
     bit [1:0]  command_kind = '0;
     int        slot = '0;
 
@@ -523,6 +522,7 @@ package snoop_agent_model;
     snoop_txn live      [bit [11:0]];
     snoop_txn acting    [$];
     snoop_txn own_wait  [$];
+    snoop_txn own_freed [$];
     snoop_txn judged_log[$];
 
     // refresh bookkeeping by set
@@ -603,6 +603,7 @@ package snoop_agent_model;
       live.delete();
       acting.delete();
       own_wait.delete();
+      own_freed.delete();
       refresh_ways.delete();
       deferred.delete();
       commands.delete();
@@ -1305,6 +1306,24 @@ package snoop_agent_model;
       return 0;
     endfunction
 
+    // A command holds back an own-core update from the cycle after it enters
+    // the queue up to the cycle in which the L2 accepts it.
+    function bit command_held(longint n, bit sure);
+      longint last = '0;
+      foreach (queue[i])
+        if (queue[i].kind == H_COMMAND) begin
+          if (sure && queue[i].start_def + 1 <= n && n <= queue[i].end_def + 1 &&
+              queue[i].end_def != NEVER)
+            return 1;
+          if (sure && queue[i].start_def + 1 <= n && queue[i].end_def == NEVER)
+            return 1;
+          last = last_possible(queue[i]);
+          if (!sure && queue[i].start_pos <= n && (last == NEVER || n <= last + 1))
+            return 1;
+        end
+      return 0;
+    endfunction
+
     // The L2 presents the update of an own-core line. While an L2 command
     // waits, that update is held back and sets the drain flag.
     function void own_update_presented(longint line, bit [1:0] kind, longint n);
@@ -1498,6 +1517,8 @@ package snoop_agent_model;
       for (int i = 0; i < own_wait.size(); i++)
         if (own_wait[i].line == line && kind != U_REFRESH) begin
           own_wait[i].entry.finish_entry(cycle, cycle, cycle - 1, cycle);
+          own_wait[i].own_update_cycle = cycle;
+          own_freed.push_back(own_wait[i]);
           own_wait.delete(i);
           break;
         end
@@ -1714,9 +1735,19 @@ package snoop_agent_model;
         end
       foreach (own_wait[i])
         if (own_wait[i].line == line && own_wait[i].own_good_cycle <= n) begin
-          if (own_wait[i].own_good_cycle < n && command_waiting(n, 1))
+          if (own_wait[i].own_good_cycle < n && command_held(n, 1))
             block = 2;
-          else if (command_waiting(n, 0) && block < 1)
+          else if (command_held(n, 0) && block < 1)
+            block = 1;
+        end
+      // The readiness is judged some cycles late, when the update that freed
+      // an own-core entry may already have left own_wait.
+      foreach (own_freed[i])
+        if (own_freed[i].line == line && own_freed[i].own_good_cycle <= n &&
+            n < own_freed[i].own_update_cycle) begin
+          if (own_freed[i].own_good_cycle < n && command_held(n, 1))
+            block = 2;
+          else if (command_held(n, 0) && block < 1)
             block = 1;
         end
       if (snoop_sure)
@@ -1796,6 +1827,9 @@ package snoop_agent_model;
       prune_list(marks, old);
       prune_list(drains, old);
       prune_list(refreshes, old);
+      for (int i = own_freed.size() - 1; i >= 0; i--)
+        if (own_freed[i].own_update_cycle < old)
+          own_freed.delete(i);
       foreach (by_id[id])
         if (by_id[id].issue < old && !live.exists(by_id[id].tag) &&
             (by_id[id].entry == null || last_possible(by_id[id].entry) < old) &&

@@ -19,8 +19,6 @@ package scoreboard;
     bit     ready_next = '0;
   endclass
 
-  localparam int READY_LATE = 32;
-
   class nest_env;
     agent_model   model;
     ring_agent    ring;
@@ -52,7 +50,6 @@ package scoreboard;
     bit [63:0] last_command = '0;
 
     ready_record ready_log[$];
-    int          ready_late = '0;
     bit          reset_noise = '0;
 
     // throughput window
@@ -461,10 +458,8 @@ package scoreboard;
       bit  snoop_maybe = '0;
       longint n = '0;
       n = record.n;
-      if (record.in_reset) begin
-        ready_late = 0;
+      if (record.in_reset)
         return;
-      end
       if (record.ready_next && (!record.valid || record.accepted)) begin
         if (!record.valid)
           fail($sformatf("l2_update_ready is 1 in cycle %0d, with no update presented in cycle %0d",
@@ -474,10 +469,8 @@ package scoreboard;
                          n + 1, n));
         return;
       end
-      if (!record.valid || record.accepted) begin
-        ready_late = 0;
+      if (!record.valid || record.accepted)
         return;
-      end
       snoop_sure  = 0;
       snoop_maybe = 0;
       for (longint c = n - 1; c <= n; c++)
@@ -490,16 +483,9 @@ package scoreboard;
       if (record.ready_next && block == 2)
         fail($sformatf("l2_update_ready is 1 in cycle %0d for an update of line %011h that collides in cycle %0d (section 6.3)",
                        n + 1, record.line, n));
-      // Section 6.3 lists what ready needs, not that it must then rise at
-      // once, so in traffic a late ready only has to come within READY_LATE
-      // cycles. The directed runs check the exact cycle where it is defined.
       if (!record.ready_next && block == 0)
-        ready_late++;
-      else
-        ready_late = 0;
-      if (ready_late > READY_LATE)
-        fail($sformatf("l2_update_ready stayed 0 for %0d cycles up to cycle %0d, though the update of line %011h collides with nothing and the queue has room (section 6.3)",
-                       ready_late, n + 1, record.line));
+        fail($sformatf("l2_update_ready is 0 in cycle %0d, though the update of line %011h presented in cycle %0d collides with nothing and the queue has room (section 6.3)",
+                       n + 1, record.line, n));
     endfunction
   endclass
 
