@@ -1188,8 +1188,15 @@ module snoop_agent_tb;
     foreach (sets[i])
       void'(snoop(T_READ, sets[i], l2.tag[sets[i]][1], -1, c + i, -1, O_RETRY, R_RETRY,
                   "single error, four scrubs queued"));
-    for (int i = 5; i < 24; i++)
-      void'(snoop(T_READ, 4 * below(rng, 200), fresh_tag(), -1, c + i, -1, O_RETRY));
+    // drawn one at a time, since simulators order the arguments of a call
+    // differently
+    for (int i = 5; i < 24; i++) begin
+      int        set = '0;
+      bit [33:0] tag = '0;
+      set = 4 * below(rng, 200);
+      tag = fresh_tag();
+      void'(snoop(T_READ, set, tag, -1, c + i, -1, O_RETRY));
+    end
     wait_quiet();
     foreach (sets[i])
       expect_snoop(sets[i], 1, (i < 4) ? partial_for(T_READ, l2.state[sets[i]][1]) : -1,

@@ -78,17 +78,18 @@ Open:
   synthesized, against the plan's 37,500). Depth 32 is kept, because one snoop
   per cycle with combined responses at up to 32 cycles needs 32 entries
   (`runs/synthesis_depth.rst`). Listed in `signoff/pending`.
-- One mutant of the all draw survives (the fourth scrub entry's taken bit),
-  whose only effects the specification allows, and one of the control draw
-  (the test-mode reset bypass, which the bench never drives). Both draws pass.
-- Two branches of the ring slave are not reached by the bench (a request
-  header without its data word, and a start with the acknowledge not yet
-  quiet).
+- One mutant of the all draw survives: the fourth scrub entry's taken bit
+  inverted, which only has that entry's scrub picked a second time, a rewrite
+  that changes no way. The bench's scan run catches the test-mode reset
+  bypass, the former survivor of the control draw.
+- One branch of the ring slave is not reached by the bench, the wait in START
+  for a quiet acknowledge, which the clocks of the interface specification
+  rule out (specification, section 11.5).
 - The equivalence of the routed netlist with the RTL rests partly on random
   runs (15,601 of 44,678 compare points, as the sign-off rtl check notes).
 - The bench runs `clk_reg` at 2 ns during the ECC sweep only, to fit the
-  sweep into the bench's time; scan capture, test mode and depths other than
-  32 are not exercised by the bench.
+  sweep into the bench's time. It runs test mode with `scan_en` at 0 only, as
+  the RTL has no chains, and depths other than 32 are not exercised.
 
 ## Use
 
