@@ -262,10 +262,10 @@ timing, the crossing rule). The delay line was then dropped for the fix of C1.
        (interface specification, section 8.1).
      - +test=reset_nest (nest reset on the ring side's capture edge). A
        one-cycle nest reset falls in each of the 20 clk_nest cycles before
-       the first that leaves the held answer, which include the last cycle
-       before the capture edge, and the answer must be the held one or
-       status 1 with data 0. The fault shows only as mixed bits in silicon,
-       so a design with it also passes in zero-delay simulation
+       the first reset that keeps the held answer, which include the last
+       cycle before the capture edge, and the answer must be the held one
+       or status 1 with data 0. The fault shows only as mixed bits in
+       silicon, so a design with it also passes in zero-delay simulation
    * - C3
      - With ``clk_nest`` stopped the pin no longer asserts the reset, the
        outputs keep their values, and a register access waits, while the
