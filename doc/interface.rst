@@ -493,6 +493,11 @@ refused cycles in a row from when the write becomes the oldest waiting for its
 bank, for the read and for the write apart, and a read
 made in a reserved cycle also reserves its write cycle. The reservation is
 registered one cycle ahead, so the bank enable never waits for logic in S1.
+A write is therefore in the macro at the latest 36 cycles after it becomes the
+oldest waiting for its bank. Within that bound, how soon a free cycle is used
+is left to the design. Updates are handed to the banks in the order they were
+accepted, for all banks together, so an update can also wait behind an earlier
+update of another bank before it becomes the oldest waiting for its own.
 
 A write encodes afresh only the way that it changes. Other ways with a single
 error are written corrected. Ways with an uncorrectable error or an unused
@@ -508,16 +513,20 @@ waits until the refresh ends. Combined-response writes are conditional
 6.3 Update queue
 ----------------
 
-``l2_update_ready`` is a registered output. It is 1 in cycle n + 1 only if all
-of the following hold:
+``l2_update_ready`` is a registered output. It is 1 in cycle n + 1 exactly
+when all of the following hold:
 
 - ``l2_update_valid`` was 1 in cycle n, and no update was accepted in cycle n.
 - The update presented in cycle n names no line held by a live in-flight entry
   (own-core entries after their GOOD combined response excepted while no L2
-  command is queued and unaccepted in cycle n), by the snoop in S1 in cycle n
-  or cycle n + 1, or by an L2 command not yet accepted.
+  command is queued in cycle n), by the snoop in S1 in cycle n or cycle n + 1,
+  or by an L2 command not yet accepted.
 - The update queue had a free entry in cycle n.
 - The nest reset and the directory initialization were over in cycle n.
+
+For the own-core exception, a command counts as queued from the second cycle
+after its combined response is on the port up to the cycle in which the L2
+accepts it, that cycle included.
 
 An update is therefore accepted no sooner than one cycle after it is
 presented, and at most every other cycle. While the update collides, ready
@@ -744,12 +753,49 @@ update can be accepted from the cycle after edge E0 + 258.
 
 ``rst_reg_n`` clears the ring slave alone. It is asserted at the first
 ``clk_reg`` edge after the pin falls. Let R0 be the first ``clk_reg`` edge at
-or after that one at which ``rst_reg_n`` is sampled high. Words on ``reg_in`` are taken from the
-cycle that ends at edge R0 + 2. While the reset is asserted, ``reg_out_valid``
-is 0 and words are neither forwarded nor taken. An access that is open when
-either reset is asserted ends without a hang: after a register ring reset the
-nest side completes its half of the handshake and the response is lost, and
-after a nest reset the ring side answers status 1.
+or after that one at which ``rst_reg_n`` is sampled high. Words on ``reg_in``
+are taken from the cycle that ends at edge R0 + 2. While the reset is asserted,
+``reg_out_valid`` is 0 and words are neither forwarded nor taken. An access
+that is open when either reset is asserted ends without a hang: after a
+register ring reset the nest side completes its half of the handshake and the
+response is lost, and after a nest reset the ring side answers status 1.
+
+The first word taken is read as a header. A frame that the release cuts in two
+therefore loses its header, and its data word is forwarded or taken off the
+ring as its own bits 15 and 11:8 decide. The words that follow keep this
+framing until the first cycle without a word. A request header to this core
+that has no word in the next cycle, which only such a cut frame can give, is
+taken off the ring and dropped, with no access and no response. One that has a
+word in the next cycle is performed with that word as its data.
+
+9.3 Test mode
+-------------
+
+With ``test_mode`` at 1 both clock roots take ``clk_scan``, and each reset pin
+drives its reset directly, without the synchronizer. ``clk_nest`` and
+``clk_reg`` then have no effect. With ``scan_en`` at 0 every ``clk_scan`` edge
+is a capture cycle, in which both domains behave as in functional mode on that
+clock, apart from the reset timing given here.
+
+A reset is asserted as soon as its pin falls, and the outputs that sections 9.1
+and 9.2 hold at 0, and the partial response that they make RETRY, take those
+values before the next edge. The first ``clk_scan`` edge that samples the pin
+high (E0 or R0) is also the first edge out of reset, so the release comes two
+edges earlier than in functional mode. The table below gives the resulting
+cycles.
+
+.. table:: Reset release in test mode
+
+   ==================================================  ===========  =========
+   Event                                               Functional   Test mode
+   ==================================================  ===========  =========
+   first snoop answered normally, on the port in       E0 + 257     E0 + 255
+   the cycle that ends at edge
+   first update accepted, in the cycle that ends at    E0 + 259     E0 + 257
+   edge
+   first word taken from ``reg_in``, in the cycle      R0 + 2       R0
+   that ends at edge
+   ==================================================  ===========  =========
 
 10. Order where requests meet
 =============================

@@ -939,24 +939,38 @@ Verilator and in the simulator.
    +test=ecc                 single and double errors injected through the registers,
                              a single error at every bank, way and bit (1,440 cases,
                              with clk_reg at 2 ns during the sweep), scrub kept to its
-                             own set, refresh, unused state codes and the counters
+                             own set, four scrubs queued at once and a fifth dropped,
+                             refresh, unused state codes and the counters
    +test=exhaust             slots, write-buffer and command places and credits used up
                              with the L2 not ready, places above the 32nd held behind
                              refreshes, then recovery
    +test=own                 own-core requests racing other cores' snoops
    +test=reset_nest          nest reset alone in mid-traffic, a pulse between two
                              edges, then a snoop and an update in the first cycle
-                             allowed
-   +test=reset_reg           register ring reset alone in mid-traffic, and accesses
-                             across both resets
+                             allowed, and one-cycle nest resets stepped across the
+                             ring side's capture of a read's answer
+   +test=reset_reg           register ring reset alone in mid-traffic, accesses across
+                             both resets, and a frame cut by the release whose data
+                             word reads as a request header with no word after it
    +test=cases               the directed scenarios of the design review and of the
                              protocol models' counterexamples
    +test=random +seed=1      constrained-random mix checked against the model
    +test=random +seed=2      the same with another seed
+   +test=scan                test mode with ``scan_en`` at 0, both domains on clk_scan
+                             while clk_nest and clk_reg run: each reset pin asserting
+                             between two edges and released without its synchronizer
+                             (interface specification, section 9.3), a register read,
+                             and an update captured by one pulse, held with the clock
+                             stopped and taken by the next
    ========================  ==========================================================
 
 The sustained workload must measure at least 1.0 lookups per cycle, and its
 activity gives the standard-cell power of section 9.
+
+The chains are stitched in the layout, so the RTL has none. The scan run
+therefore keeps ``scan_en`` at 0, which also lets it pass on the final netlist,
+where a cycle with ``scan_en`` at 1 would shift the chains. Shifting is checked
+on the netlist by the scan shift simulation (section 11.4).
 
 11.3 Protocol models
 --------------------
@@ -994,3 +1008,31 @@ the utilization. They also run a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. Each miss stands in signoff/pending with its figure until it is
 met.
+
+11.5 Unreached branch
+---------------------
+
+One branch of the RTL is not reached by the testbench, and it cannot be
+reached with the clocks of the interface specification. In its START state the
+ring slave raises a new request only when the synchronized acknowledge has
+been sampled low at two ``clk_reg`` edges in a row, and it otherwise waits
+there. The nest side lowers its acknowledge at the third ``clk_nest`` edge
+after the request falls (two synchronizer stages and the acknowledge flop),
+also during a nest reset, so within 3.5 ns, which is less than one ``clk_reg``
+period. The ring side then sees the acknowledge quiet from the third
+``clk_reg`` edge after the request fell. The request falls in one of three
+ways:
+
+- in RELEASE, after the acknowledge was seen, and RELEASE itself waits until
+  the acknowledge is quiet;
+- at edge w, when a nest reset is seen in WAIT or RELEASE. The response frame
+  leaves in the two cycles after edge w + 1, and the master sends the next
+  request only after the response has returned (interface specification,
+  section 8.1), so its header is taken at edge w + 4 at the earliest and START
+  is reached at w + 6;
+- at edge R0 + 1 at the latest, when a register ring reset clears the slave.
+  Words are taken from the cycle that ends at edge R0 + 2, so START is reached
+  at R0 + 4 at the earliest, which is the third edge after the fall.
+
+In each case the acknowledge is quiet when START is reached. The wait is kept
+as a guard, for a ``clk_reg`` period shorter than four ``clk_nest`` periods.
