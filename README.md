@@ -18,78 +18,101 @@ data ring outputs, and the standard cells fill the band below the directory.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs on commits `39d35e8` and
-`a65f8ec` (`final_freeze` and `signoff_pass` in `runs/runs.csv`, one layout,
-its figures in `runs/signoff.csv`) and from the project's own checks on that
-layout (`make measure`, `make netlist-sim`). The runs are listed in `runs/runs.csv`, with a record of
-each run that decided something in `runs/`.
+The figures below come from the whole sign-off run and the project's own
+checks on the layout of commit `34a8ac2` (`layout_1_6` in `runs/runs.csv`),
+and the bench's coverage and mutants from the sign-off command's function and
+mutant checks on the bench of commit `e641135`. The runs that decided
+something have a record in `runs/`.
 
 | Target | Limit | Measured | Check |
 |---|---|---|---|
 | Snoop lookups per cycle, sustained workload | at least 1.0 | 1.000 | bench `+test=workload` |
 | Partial response latency | within 5 cycles | 4, checked on every snoop | every bench run |
-| Setup, func and shift, SS, TT and FF, 5% OCV | no violation | +73.9 ps (func, SS) | sign-off slack |
-| Hold, func and shift, SS, TT and FF | no violation | +10.4 ps (func, FF) | sign-off slack |
-| Insertion delay to any sink | at most 350 ps | 328.7 ps at SS, 213.4 ps at FF | clock report |
-| Skew among flops outside the schedule | at most 80 ps | 22.6 ps at SS, 17.2 ps at FF | clock report |
-| `directory_macros` against its target | within 15 ps | SS -65.4 to -56.2 ps for -60; FF -41.8 to -32.9 ps for -33 | clock report |
+| Setup, func and shift, SS, TT and FF, 5% OCV | no violation | +45.7 ps (func, SS) | sign-off slack |
+| Hold, func and shift, SS, TT and FF | no violation | +13.0 ps (func, FF) | sign-off slack |
+| Insertion delay to any sink | at most 350 ps | 342.5 ps at SS, 226.4 ps at FF | clock report |
+| Skew among flops outside the schedule | at most 80 ps | 24.4 ps at SS, 19.9 ps at FF | clock report |
+| `directory_macros` against its target | within 15 ps | SS -61.5 to -51.5 ps for -60; FF -41.3 to -33.1 ps for -33 | clock report |
 | Targets against nominal | at most 100 ps | 60 ps (SS), 33 ps (FF) | clock report |
-| Hold buffers at FF, share of cell area | under 10% | 7.0% | hold-buffer report |
-| SLVT share of cells | at most 32% | 3.7% | cell-share report |
+| Hold buffers at FF, share of cell area | under 10% | 1.87% (scan links 0.12%) | hold-buffer report |
+| SLVT share of cells | at most 32% | 4.0% | cell-share report |
 | Starting utilization | 53% | 53.0% (cells and macros), 53.4% with taps | utilization report |
-| Outline | 1.6:1, long east-west, fixed at RTL freeze | die 297.594 x 187.650 um, core 293.274 x 183.330 um | `runs/rtl_freeze.rst` |
+| Outline, die | 1.6:1, long east-west, 55,780 to 55,900 um2 | 298.944 x 186.840 um, 1.6000:1, 55,854.7 um2; core 294.624 x 182.520 um | sign-off goals, floorplan check |
 | Signal routing layers | M1 to M7 | M2 to M7, no router violation | sign-off routing |
-| Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.40% (16.8 mV), estimated macro power | sign-off ir |
+| Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.40% (16.8 mV, VSS), estimated macro power | sign-off ir |
 | DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
-| Synthesized cells | at most 150,000 | 63,744 | sign-off size |
-| Placed standard cells | about 50,000 | 81,418 | sign-off placement, open |
-| Coverage, lines and branches | 90% | 100% and 99.3% | sign-off coverage |
-| Mutants caught, all draw and control draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| Equivalence | proved | synthesized netlist with the RTL, routed with the synthesized | `make equiv`, sign-off equiv |
-| Scan shift through every chain | all 16 | 16 of 16, lengths as placed | `make netlist-sim` |
+| Synthesized cells | at most 100,000 | 63,744 | sign-off size |
+| Placed standard cells | about 50,000 | 73,773, open | sign-off placement |
+| Coverage, lines and branches | 90% | 100% and 99.7% | sign-off coverage |
+| Mutants caught, all draw and control draw | 85% and 70% | 29 of 30 (96.7%) and 20 of 20 (100%) | sign-off mutants |
+| Equivalence | proved | synthesized netlist with the RTL, routed with the synthesized | `make equiv`, sign-off equiv, rtl |
+| Scan shift through every chain | all 16 | 16 of 16 (lengths 94, 927 and 928) | `make netlist-sim` |
 | Control outputs known after reset, four states | none unknown | none of 5 | `make netlist-sim` |
 
-Power is 102.3 mW at TT in the sustained workload, of which 89.1 mW is the
+Power is 102.7 mW at TT in the sustained workload, of which 89.1 mW is the
 macros' estimate. Figures that touch the SRAMs rest on their typical-only
-views and estimated power.
+views and estimated power. The clock figures come from `make measure`, the
+project's own clock report.
+
+## Hand-off views
+
+`make views` builds every view from the routed database under
+`build/layout/views`: the GDS (`build/layout/final.gds`), the LEF (SIZE is the
+die), the routed Verilog netlist, SPEF for SS, TT and FF, a Liberty port
+timing model for SS, TT and FF (each written in a session of its own), and a
+stand-alone SDC of the func and shift modes at each corner, with the directory
+group's schedule and every exception's reason. Each SDC is read back with the
+netlist. The integration notes, section 7, describe each view and what rests on
+the SRAMs' typical-only views, and section 8 gives the port timing of the
+models against the port budgets.
 
 ## Status
 
-The RTL is frozen at commit `f4c56c2` (`runs/rtl_freeze.rst`). The whole
-sign-off run on the frozen layout of commit `a65f8ec` gave SIGNOFF PASS
-(`runs/signoff_pass.rst`), and the project's own checks passed on the same
-layout. `make signoff` on a clean clone of commit `6ec0604` rebuilt the design
-from synthesis to GDS and the views, and gave SIGNOFF PASS with all six of its
-steps passing, in about 36 minutes. The size target below stays open as the
-project's own row in `signoff/pending`, so the block is handed over with that
-miss listed.
+The RTL is frozen at commit `f4c56c2` (`runs/rtl_freeze.rst`, with the dated
+correction of the outline to a 1.6:1 die). Since the first signed-off layout
+(commit `a65f8ec`) the scan chains are stitched again in clock order after the
+tree, which took the hold buffers on scan links from 8,602 to 178 and the
+placed cells from 81,418 to 73,773 (`runs/scan_clock_order.rst`).
 
-Closed: the interface specification and block specification with the skew
-schedule and its implemented arrivals, the review tables, the RTL, the
-self-checking testbench and reference model, the protocol models, the
-constraints of both modes, and the flow from synthesis to GDS and the hand-off
-views: clock trees with the scheduled directory group, routing, repair on
-extracted wires, fill, IR drop, and the project's own clock, hold-buffer, SLVT,
-utilization, scan shift and four-state checks.
+Closed: the interface specification and block specification with the written
+skew schedule, its implemented arrivals and the hold-buffer share by class,
+the review tables, the RTL, the self-checking testbench and reference model
+with directed runs for test mode, the ring slave's cut frames and the nest
+reset at the ring side's capture edge, the protocol models, the constraints of
+both modes, the flow from synthesis to GDS, and the hand-off views with the
+integration notes.
 
 Open:
 
-- Size: 81,418 placed standard cells against about 50,000 (63,744
-  synthesized, against the plan's 37,500). Depth 32 is kept, because one snoop
-  per cycle with combined responses at up to 32 cycles needs 32 entries
-  (`runs/synthesis_depth.rst`). Listed in `signoff/pending`.
+- Size: 73,773 placed standard cells against the requirement's estimate of
+  about 50,000 (63,744 synthesized, against the plan's 37,500; specification,
+  section 6). Depth 32 is kept, because depth 16 halves the sustained rate at
+  the ring's 32-cycle combined response. Merging the write buffer and the L2
+  command queue is the next candidate, after the release. Listed in
+  `signoff/pending` with its best figure.
 - One mutant of the all draw survives: the fourth scrub entry's taken bit
   inverted, which only has that entry's scrub picked a second time, a rewrite
-  that changes no way. The bench's scan run catches the test-mode reset
-  bypass, the former survivor of the control draw.
+  that changes no way. A run with four scrubs queued at once reaches the entry
+  and still passes.
 - One branch of the ring slave is not reached by the bench, the wait in START
   for a quiet acknowledge, which the clocks of the interface specification
   rule out (specification, section 11.5).
+- The directed run for the nest reset at the ring side's capture edge places
+  the reset there, but zero-delay simulation cannot show the fault that the
+  design review found (mixed status and data bits); the review table says so.
+- No bench run reaches the 36-cycle bound on write completion: every run also
+  passes with the bound at 24 cycles.
+- A register ring reset released in the middle of a frame can start a register
+  access that no master sent (interface specification, section 9.2); the
+  integration notes, section 4.2, ask the ring to release it between frames.
 - The equivalence of the routed netlist with the RTL rests partly on random
-  runs (15,601 of 44,678 compare points, as the sign-off rtl check notes).
+  runs, as the sign-off rtl check notes.
 - The bench runs `clk_reg` at 2 ns during the ECC sweep only, to fit the
   sweep into the bench's time. It runs test mode with `scan_en` at 0 only, as
   the RTL has no chains, and depths other than 32 are not exercised.
+- The SRAMs have typical-only timing views and estimated power, so every
+  figure through them (the S2 read slack, macro power, IR drop) is an
+  estimate.
 
 ## Use
 
@@ -101,12 +124,14 @@ the synthesized netlist, the early sign-off run on the placed design and the
 floorplan and scan check, and ends with a count of passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off command, and then the project's own checks: `make measure`
+whole sign-off command (recording its figures in `runs/signoff.csv`), and
+then the project's own checks: `make measure`
 (insertion delay, skew and the scheduled group at SS and FF, the scheduled
 macros' paths at SS with and without their advance, hold-buffer share by path
 class, SLVT share, starting utilization), `make netlist-sim` (scan shift through
-every chain and the four-state run on the routed netlist) and the spoiled
-inputs that each of these must fail on.
+every chain and the four-state run on the routed netlist), the floorplan and
+scan check on the placed and the routed layout, and the spoiled inputs that
+each of these must fail on. It took about 40 minutes on 8 threads.
 
 Other targets: `make sim` (every bench run in Verilator and in the simulator),
 `make model` (the Murphi models, outside CI), `make synth`, `make floorplan`,
@@ -116,12 +141,15 @@ netlist, SPEF and stand-alone SDC of both modes at each corner under
 `build/layout/views`, each SDC read back with the netlist),
 `make integration-tables` (outline and port timing tables of the integration
 notes from the views), `make equiv`,
-`make check-layout`, `make early-layout`, `make doc-picture`.
+`make check-layout`, `make check-layout-final`, `make early-layout`,
+`make doc-picture`. `make` alone builds the layout through every hand-off
+view.
 
-The project needs the `signoff` command, Verilator, Yosys, OpenROAD, KLayout,
-rumur for `make model`, and the team's synthesis, layout, simulation and
-equivalence tools. `tools/README.rst` names those four, their versions and
-which runs each step. `build/` should be a link to a folder under `/var/cache`.
+The project needs the `signoff` command, which is its sign-off (only SIGNOFF
+PASS is signed off), Verilator, Yosys, OpenROAD with `sta`, KLayout, rumur for
+`make model`, and the team's synthesis, layout, simulation and equivalence
+tools. `tools/README.rst` names those four, their versions and which runs each
+step. `build/` should be a link to a folder under `/var/cache`.
 
 ## Documents
 
