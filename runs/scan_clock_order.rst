@@ -121,8 +121,49 @@ for -33, and worst setup and hold on the flow's own estimate were +56.8 ps and
 +13.4 ps. The spread between these runs is as large as the effect of a single
 change, so the tree's insertion delay keeps about 9 ps of margin, not more.
 
-5. Not checked here
-===================
+5. Whole sign-off run and two fixes
+===================================
 
-These figures come from the flow and the project's measurement scripts. The
-whole sign-off run of this layout is recorded separately.
+The whole sign-off run of this layout failed four checks, each traced to its
+cause and fixed:
+
+- equiv and rtl: 6,899 registers' next states differed from the synthesized
+  netlist. Repair at placement had moved the scan output of one chain onto a
+  net of the function that carries the same value (the last flop's output
+  through two inverters of the core number's logic), and the stitch rewired
+  the first of those inverters. A check of the stitch alone after the tree,
+  without repair, failed the same way, and one without the stitch passed. The
+  stitch now takes a chain's tail at the last cell that serves only the scan
+  path, and the same check passed.
+- electrical: 8 pins of the scan enable tree at 344 ps of slew against 320 at
+  SS. Case analysis holds the enable constant in both modes, so repair saw no
+  slew on that tree. The enable is now free through design repair after the
+  tree and at global route, and the repair stage on extracted wires reports
+  slew and capacitance with it free and stops on a violation (it was seen to
+  stop on a spoiled limit of 100 ps). Freeing the enable during that stage's
+  timing repair was tried first and dropped: its functional-mode paths miss
+  setup by 899 ps and spoiled the round, which left a port hold miss of
+  0.2 ps.
+- crossings: the clk_reg chain now ends on a held request field of the ring
+  slave, so the qualified crossing of that field took the path to
+  ``scan_out[5]``. The scan output entry of the sign-off configuration now
+  stands ahead of the qualified ones.
+
+On the layout of commit ``34a8ac2`` the whole sign-off run then passed every
+check but the record of the earlier layout's figures (run layout_1_6), and the
+project's checks all passed. Its figures, by the same scripts as above:
+
+.. table:: Layout of commit 34a8ac2
+
+   ============================  ======================
+   Figure                        Value
+   ============================  ======================
+   Scan-link hold buffers        178 / 13.9 um2
+   Macro-input hold buffers      133 / 10.7 um2
+   Other hold buffers            2,303 / 191.3 um2
+   All hold buffers              2,614, 1.87%
+   Placed standard cells         73,773
+   clk_nest insertion, SS        269.6 to 342.5 ps
+   Directory group, SS / FF      -61.5 to -51.5 / -41.3 to -33.1 ps
+   Setup / hold, sign-off        +45.7 / +13.0 ps
+   ============================  ======================
