@@ -29,8 +29,8 @@ step() {
     fi
 }
 
-# Function: lock, design, bench, the throughput goal and coverage, then mutants
-step function  signoff run signoff/snoop_agent.toml --only lock,design,bench,goals,coverage --out "$build/signoff/function"
+# Function: lock, design, bench and coverage, then mutants
+step function  signoff run signoff/snoop_agent.toml --only lock,design,bench,coverage --out "$build/signoff/function"
 step mutants   signoff run signoff/snoop_agent.toml --only mutants --out "$build/signoff/mutants"
 
 # Layout through global placement, with its own failure conditions
@@ -38,6 +38,11 @@ step layout    make place THREADS="$threads"
 step equiv     make equiv THREADS="$threads"
 step early     make early-layout THREADS="$threads"
 step floorplan make check-layout THREADS="$threads"
+
+# The routed layout, whose outline the die-area goal judges beside the
+# throughput goal of the bench
+step routed    make eco check-layout-final THREADS="$threads"
+step goals     signoff run signoff/snoop_agent.toml --only bench,placement,goals --out "$build/signoff/goals"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -117,11 +117,13 @@ Open:
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, goal and coverage checks and its mutants, synthesis and
+command's lock, design, bench and coverage checks and its mutants, synthesis and
 placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of
-the synthesized netlist, the early sign-off run on the placed design and the
-floorplan and scan check, and ends with a count of passed and failed steps.
+the synthesized netlist, the early sign-off run on the placed design, the
+floorplan and scan check, then the routed layout with the same check and the
+sign-off command's goals (throughput and die area) on it, and ends with a
+count of passed and failed steps.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command (recording its figures in `runs/signoff.csv`), and
