@@ -445,9 +445,9 @@ flops, in 9,486.9 um2 beside the 16 macros. The first routed layout held
 ``a65f8ec``), so placement added 17,674 cells, 28% of the synthesized count,
 of which 10,678 were hold buffers and the rest clock tree and repair buffers.
 Most of those hold buffers sat on scan links. With the chains stitched in
-clock order after the tree (section 10) the layout of the 1.6:1 die holds
-73,511 standard cells in 11,580 um2, of which 2,733 are hold buffers (section
-8.7; run clock_order, commit ``70564ca``). The count stays above the
+clock order after the tree (section 10) the release layout of the 1.6:1 die
+holds 73,773 standard cells in 11,579 um2, of which 2,614 are hold buffers
+(section 8.7; release run of commit ``2ff3066``). The count stays above the
 requirement's estimate of about 50,000, because synthesis alone gives 63,744.
 
 The synthesized cells of that layout are broken down by top-level unit in the
@@ -679,7 +679,8 @@ ECC syndromes into the S3 result registers (``s3_state``, ``s3_way``,
 ``s3_error``, ``s3_bad``), and the SEC-DED correction and merge into the set
 buffer (``set_buffer``). The worst of
 these paths has 57.2 ps of setup slack at SS with the advance and 1.4 ps
-without it on the layout of commit ``34a8ac2`` (section 8.6). The buffer macros stay at nominal, since no read
+without it on the release layout of commit ``2ff3066`` (section 8.6). The
+buffer macros stay at nominal, since no read
 path from them showed a need, and port registers are not in a scheduled group.
 
 8.3 Targets and hold
@@ -717,7 +718,7 @@ crossing's paths are timed there as paths of one clock.
 8.5 Implemented arrivals
 ------------------------
 
-The arrivals on the layout of commit ``34a8ac2``, the 1.6:1 die with the chains in
+The arrivals on the release layout (commit ``2ff3066``), the 1.6:1 die with the chains in
 clock order, are given below, as the project's clock report
 (``make measure-clock``) measured them with parasitics extracted from the
 routing. An arrival is taken midway between the early and late derates, and
@@ -730,8 +731,8 @@ beside it.
    ======  =========  =========  ========  ===========  ======  ==========================  ======
    Corner  Layout     Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
    ======  =========  =========  ========  ===========  ======  ==========================  ======
-   SS      34a8ac2    331.2 ps   24.4 ps   342.5 ps     -60 ps  -61.5 / -56.4 / -51.5 ps    pass
-   FF      34a8ac2    218.1 ps   19.9 ps   226.4 ps     -33 ps  -41.3 / -36.7 / -33.1 ps    pass
+   SS      2ff3066    331.2 ps   24.4 ps   342.5 ps     -60 ps  -61.5 / -56.4 / -51.5 ps    pass
+   FF      2ff3066    218.1 ps   19.9 ps   226.4 ps     -33 ps  -41.3 / -36.7 / -33.1 ps    pass
    SS      a65f8ec    317.1 ps   22.6 ps   328.7 ps     -60 ps  -65.4 / -61.2 / -56.2 ps    pass
    FF      a65f8ec    204.3 ps   17.2 ps   213.4 ps     -33 ps  -41.8 / -38.4 / -32.9 ps    pass
    ======  =========  =========  ========  ===========  ======  ==========================  ======
@@ -739,7 +740,7 @@ beside it.
 Nominal is the insertion delay of the balanced tree, and the skew is that of
 the 13,911 clk_nest flops outside the schedule, against the limit of 80 ps.
 Every member lies within 15 ps of its target, and both targets lie within
-100 ps of nominal (60 ps at SS and 33 ps at FF). On the layout of commit ``34a8ac2``
+100 ps of nominal (60 ps at SS and 33 ps at FF). On the release layout (commit ``2ff3066``)
 the latest sink is reached in 342.5 ps at SS against the limit of 350 ps,
 and clk_reg reaches its 96 flops in 161.6 to 166.4 ps at SS.
 
@@ -750,7 +751,7 @@ The slack without the advance is measured on the same layout by lengthening
 each directory macro's last clock wire by its measured advance, so that the
 clock reaches the macro at nominal while the clock path it shares with the
 capturing registers, and with it the pessimism removal, stays as built
-(scripts/read_path_slack.tcl, ``make measure-read-path``). The layout of commit ``34a8ac2``
+(scripts/read_path_slack.tcl, ``make measure-read-path``). The release layout (commit ``2ff3066``)
 gave the worst setup paths below at SS, with parasitics extracted
 from the routing. The S2 path runs from the macro's clock pin and the S1 path
 into the macro's other inputs.
@@ -827,7 +828,7 @@ layout has a column of its own.
 .. table:: Hold buffers at FF by class
 
    =============================  ===============================  ===============================
-   Class                          Layout of commit ``a65f8ec``     Layout of commit ``34a8ac2``
+   Class                          Layout of commit ``a65f8ec``     Release, commit ``2ff3066``
    =============================  ===============================  ===============================
    Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%
    Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%
@@ -836,7 +837,7 @@ layout has a column of its own.
    Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2
    =============================  ===============================  ===============================
 
-The share is 1.87% against the limit of 10% on the layout of commit ``34a8ac2``. On the first routed
+The share is 1.87% against the limit of 10% on the release layout (commit ``2ff3066``). On the first routed
 layout scan links held 81% of the buffers, since a link has no logic between
 its two flops and its chain had been stitched by location before the tree
 existed. Stitched again in clock order (section 10), the links kept the whole

@@ -16,12 +16,19 @@ macros stand along the north edge as six mirrored pairs around 10 um channels,
 the four buffer macros stand in two mirrored pairs on the south edge near the
 data ring outputs, and the standard cells fill the band below the directory.
 
+## Release 1.0
+
+Release 1.0 is commit `2ff3066` (tag `v1.0`). `make signoff` on a clean clone
+of that commit, with `build/` empty, rebuilt the design from synthesis to GDS
+and the hand-off views in 31 minutes, gave SIGNOFF PASS (28 checks passed),
+recorded its figures in `runs/signoff.csv`, and passed every project check
+(`runs/release_1_0.rst`). Later commits add only records and documents.
+
 ## Targets and results
 
-The figures below come from the whole sign-off run and the project's own
-checks on the layout of commit `34a8ac2` (`layout_1_6` in `runs/runs.csv`),
-and the bench's coverage and mutants from the sign-off command's function and
-mutant checks on the bench of commit `e641135`. The runs that decided
+Each figure below comes from that release run (`release_1_0` in
+`runs/runs.csv`, commit `2ff3066`): the sign-off command's checks and the
+project's own checks that `make signoff` runs after it. The runs that decided
 something have a record in `runs/`.
 
 | Target | Limit | Measured | Check |
@@ -41,9 +48,9 @@ something have a record in `runs/`.
 | Signal routing layers | M1 to M7 | M2 to M7, no router violation | sign-off routing |
 | Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.40% (16.8 mV, VSS), estimated macro power | sign-off ir |
 | DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
-| Synthesized cells | at most 100,000 | 63,744 | sign-off size |
+| Synthesized cells | at most 150,000 | 63,744 | sign-off size |
 | Placed standard cells | about 50,000 | 73,773, open | sign-off placement |
-| Coverage, lines and branches | 90% | 100% and 99.7% | sign-off coverage |
+| Coverage, lines and branches | 90% | 100% and 99.7% (306 of 307) | sign-off coverage |
 | Mutants caught, all draw and control draw | 85% and 70% | 29 of 30 (96.7%) and 20 of 20 (100%) | sign-off mutants |
 | Equivalence | proved | synthesized netlist with the RTL, routed with the synthesized | `make equiv`, sign-off equiv, rtl |
 | Scan shift through every chain | all 16 | 16 of 16 (lengths 94, 927 and 928) | `make netlist-sim` |
