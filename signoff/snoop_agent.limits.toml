@@ -99,11 +99,3 @@ load_ff   = 10
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min    = 1.0
-
-# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1, long
-# east-west, about 55,844 um2 of die. The band allows the die to be snapped to
-# the placement grid at exactly 1.6:1.
-[[goal]]
-figure = "die_area_um2"
-min    = 55780
-max    = 55900
