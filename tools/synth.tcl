@@ -116,7 +116,10 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 # Synthesis
 # ------------------------------------------------------------------------------
 
-synthesize -stages $out/hints
+# High effort builds at medium effort too and keeps the better netlist. On the
+# release 1.0 RTL it gave 61,535 cells against 63,744, and the layout on the
+# same outline routed with 51.4 ps of setup slack against 43.5.
+synthesize -effort high -stages $out/hints
 write_hints $out/hints
 write_netlist $out/$option(top).v
 
