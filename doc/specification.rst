@@ -520,10 +520,78 @@ nearer the requirement's estimate of about 50,000, but a depth of 16 halves
 the sustained rate at the ring's 32-cycle combined response (section 1.3),
 which would cut function.
 
-Merging the write buffer and the L2 command queue into one set of reserved
-places is the next candidate for a smaller block after the release. It
-changes the architecture, so it would go through the design review first,
-and it is not part of this design.
+6.1 Area recovery for release 1.1
+---------------------------------
+
+Release 1.0 places 73,773 standard cells. The candidates for a smaller block
+with the same function were judged on its synthesized netlist (the table
+above) before any RTL was changed, and are listed in the table below with the
+saving estimated then. The measured figures follow in section 6.2.
+
+.. table:: Area-recovery candidates, estimated before the change
+
+   ================================  ==================  ==========  =========  ==========================================
+   Candidate                         Units               Cells now   Estimate   Reason
+   ================================  ==================  ==========  =========  ==========================================
+   Registers held as complement      every unit          7,844       -6,000     The kit's flops have only an inverted
+                                                         inverters              output, and each register keeps its own
+                                                                                polarity, so 7,844 inverters follow flop
+                                                                                outputs. Arrays loaded from a shared bus
+                                                                                can hold the complement and share one
+                                                                                inverter a bus bit. Feedback registers
+                                                                                keep theirs.
+   One set of places for directory   write_buffer,       16,937      -2,000     Every snoop that can write the directory
+   writes and L2 commands            intervention_unit                          can also send an L2 command for the same
+                                                                                line, way and state. The 47 commands of
+                                                                                58 bits and their clock gates go, against
+                                                                                8 more bits a place and a 48-entry FIFO
+                                                                                of place numbers. Both needs stay at
+                                                                                D + 16 places (section 1.3), so the store
+                                                                                does too.
+   Directory bank logic              directory_bank      21,437      -1,500     Error injection decoded once for all
+                                                                                ways, the initialization writing zeros
+                                                                                through the set buffer, and the merge
+                                                                                compare and re-encode made for the
+                                                                                written way alone. The eight decoders
+                                                                                stay, since every way is checked beside
+                                                                                the compare and written corrected.
+   Compare arrays in S1              inflight_table,     about       0          Each compare must match the whole 44-bit
+                                     update_queue,       6,900                  line, since a partial match answers RETRY
+                                     write_buffer                               where the interface specification does
+                                                                                not allow one, and fewer places cut the
+                                                                                sustained rate. Not taken.
+   Synthesis at high effort          every unit          63,744      -1,000     About 2.5% of area by the synthesis
+                                                                                tool's own figures, at five times the
+                                                                                run time.
+   Smaller outline                   added by placement  10,029      -900       Repair and clock-tree buffers follow
+                                                                                wire length. Hold buffers do not.
+   ================================  ==================  ==========  =========  ==========================================
+
+The compare arrays are counted from the compare logic of the 96 places and
+entries that S1 checks. The cells added by placement in release 1.0 are split
+in the table below, counted by instance name on its routed layout (no fill,
+decap or tap).
+
+.. table:: Cells added by placement in release 1.0
+
+   ==================================  =======
+   Cells                               Count
+   ==================================  =======
+   From the synthesized netlist        62,116
+   Logic restructured by repair           745
+   Timing and design repair buffers     5,345
+   Hold buffers                         2,614
+   Clock tree buffers                   1,821
+   Port buffers                         1,116
+   Scan output buffers                     16
+   Total placed                        73,773
+   ==================================  =======
+
+Repair removed 1,628 of the 63,744 synthesized cells and put 745 cells of
+restructured logic in the place of some of them. Of the 10,912 buffers that
+placement added, the clock tree and the repair buffers (7,166) follow wire
+length and the size of the die, so a smaller outline removes some of them. The hold buffers follow the clock schedule and the port
+and macro budgets, and the port buffers follow the port count.
 
 SLVT cells may be at most 32% of the cells, and LVT is unrestricted.
 
