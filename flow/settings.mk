@@ -127,8 +127,11 @@ MIN_CLK_ROUTING_LAYER ?= M5
 PLACE_DENSITY         ?= 0.55
 
 # Heavier timing weights and repair margins shorten the worst path of the
-# first placement, from the L2 update pins into the in-flight compare.
-GLOBAL_PLACEMENT_ARGS ?= -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
+# first placement, from the L2 update pins into the in-flight compare. The
+# placer's own buffering only steers the net weights and is not kept, since
+# it left about 5,000 buffers that the repair after the tree did not need.
+GLOBAL_PLACEMENT_ARGS ?= -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20 \
+                         -keep_resize_below_overflow 0
 SLEW_MARGIN           ?= 20
 MAX_FANOUT            ?= 48
 CAP_MARGIN            ?= 20

@@ -30,3 +30,4 @@ release_1_0,2026-12-20,2ff3066,sign-off,0.0457,0.000,0.0130,0,0,11579,73773,rele
 trial_synth_area,2026-12-20,48a1c67,synthesis,,,,,,9473,63666,release 1.0 RTL synthesized with the area goal (own build folder); 78 fewer cells than the default; not taken
 trial_synth_high,2026-12-20,48a1c67,global route,0.0195,0.000,0.0074,,,,,release 1.0 RTL synthesized at high effort (61535 cells; 9396 um2) and laid out on the 1.0 outline (own build folder); routed 0.0514 setup; 72010 placed cells against 73773; taken
 trial_synth_max,2026-12-20,48a1c67,synthesis,,,,,,9383,61325,release 1.0 RTL synthesized at the highest effort (own build folder); 210 fewer cells than high effort for 1.7 times its run time; not taken
+trial_placer_buffers,2026-12-20,806193b,global route,0.0182,0.000,0.0092,,,,,high-effort netlist of the release 1.0 RTL on the 1.0 outline with the placer's timing buffers not kept (own build folder); routed 0.0470 setup; 71057 placed cells against 72010 (repair buffers 4837 against 5927); taken
