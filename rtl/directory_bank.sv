@@ -60,7 +60,11 @@ module directory_bank
   assign ram_enable = init_write || snoop_read || engine_read || engine_write;
   assign ram_write = init_write || engine_write;
   assign ram_address = init_write ? init_set : (snoop_read ? snoop_set : engine_set);
-  assign ram_write_data = init_write ? '0 : {{(READ_BITS - SET_WORD_BITS){1'b0}}, set_buffer ^ inject_mask};
+
+  // Initialization writes the set buffer, which is cleared in reset and not
+  // loaded again before initialization ends. Flips go only with engine
+  // writes, which wait for that end too, so the write data needs no select.
+  assign ram_write_data = {{(READ_BITS - SET_WORD_BITS){1'b0}}, set_buffer ^ inject_mask};
 
   for (genvar part = 0; part < MACROS_PER_BANK; part++) begin : g_macro
     directory_ram ram (
@@ -219,7 +223,7 @@ module directory_bank
   );
 
   always_ff @(posedge buffer_clock) begin
-    set_buffer <= merged_set;
+    set_buffer <= reset ? '0 : merged_set;
   end
 
 endmodule
