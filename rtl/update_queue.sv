@@ -66,7 +66,6 @@ module update_queue
   logic [SET_BITS-1:0]     entry_set [DEPTH];
   logic [2:0]              entry_way [DEPTH];
   logic [TAG_BITS-1:0]     entry_tag [DEPTH];
-  logic [6:0]              entry_check [DEPTH];
   logic [3:0]              entry_state [DEPTH];
   logic [UPDATE_INDEX-1:0] slot;
   logic [UPDATE_INDEX-1:0] dispatch;
@@ -78,17 +77,10 @@ module update_queue
 
   assign update_line = {l2_update[48:15], l2_update[11:2]};
 
-  // The way word is encoded as the update is taken, so that dispatch only
-  // selects it. An EVICT writes state I.
-  logic [3:0]  new_state;
-  logic [37:0] new_data;
-  logic [5:0]  new_low_check;
-  logic [6:0]  new_check;
+  // An EVICT writes state I
+  logic [3:0] new_state;
 
   assign new_state = (l2_update[1:0] == UPDATE_EVICT) ? STATE_I : l2_update[52:49];
-  assign new_data = {new_state, l2_update[48:15]};
-  assign new_low_check = check_bits(new_data);
-  assign new_check = {(^new_data) ^ (^new_low_check), new_low_check};
 
   // The reset is asserted after ready was registered, so ready is masked here
   assign l2_update_ready = ready_q && !reset;
@@ -172,21 +164,18 @@ module update_queue
     logic [SET_BITS-1:0] set_q;
     logic [2:0]          way_q;
     logic [TAG_BITS-1:0] tag_q;
-    logic [6:0]          check_q;
     logic [3:0]          state_q;
 
     always_ff @(posedge entry_clock) begin
       set_q <= l2_update[11:2];
       way_q <= l2_update[14:12];
       tag_q <= l2_update[48:15];
-      check_q <= new_check;
       state_q <= new_state;
     end
 
     assign entry_set[index] = set_q;
     assign entry_way[index] = way_q;
     assign entry_tag[index] = tag_q;
-    assign entry_check[index] = check_q;
     assign entry_state[index] = state_q;
   end
 
@@ -291,6 +280,7 @@ module update_queue
   assign dispatch_index = dispatch;
   assign dispatch_set = entry_set[dispatch][SET_BITS-1:2];
   assign dispatch_way = entry_way[dispatch];
-  assign dispatch_word = {entry_check[dispatch], entry_state[dispatch], entry_tag[dispatch]};
+  // The way word is encoded after the select, so the queue holds no check bits
+  assign dispatch_word = secded_encode({entry_state[dispatch], entry_tag[dispatch]});
 
 endmodule
