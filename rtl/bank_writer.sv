@@ -120,12 +120,13 @@ module bank_writer
   assign update_descriptor.way = update_way;
   assign update_descriptor.word = update_word;
 
-  // A combined-response write carries the snoop's tag and the new state
+  // A combined-response write carries the way word of the snoop's tag in
+  // the new state. The bank writes it only if the way still holds that tag.
   assign buffer_descriptor.kind = WRITE_BUFFER;
   assign buffer_descriptor.index = buffer_place;
   assign buffer_descriptor.set = buffer_line[SET_BITS-1:2];
   assign buffer_descriptor.way = buffer_way;
-  assign buffer_descriptor.word = {8'd0, buffer_state, buffer_line[LINE_BITS-1:SET_BITS]};
+  assign buffer_descriptor.word = secded_encode({1'b0, buffer_state, buffer_line[LINE_BITS-1:SET_BITS]});
 
   assign scrub_descriptor.kind = WRITE_SCRUB;
   assign scrub_descriptor.index = INDEX_BITS'(scrub_index);

@@ -186,23 +186,21 @@ module directory_bank
 
   // Ways with an uncorrectable error or an unused state go back as read.
   // A combined-response write changes its way only if the way still holds
-  // the snoop's tag in a valid state.
+  // the snoop's tag in a valid state. Its merge word is that tag encoded
+  // afresh in the new state, so only the state and check bits are taken,
+  // which keeps the late tag compare off the select of the tag bits.
   logic [SET_WORD_BITS-1:0] merged_set;
   logic                     buffer_clock;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_merge
     logic [WAY_BITS-1:0] kept;
-    logic [WAY_BITS-1:0] changed;
-    logic [3:0]          state_change;
     logic                holds_line;
     logic                selected;
 
     assign kept = way_bad[way] ? raw_way[way] : corrected_way[way];
-    assign state_change = corrected_way[way][37:34] ^ {1'b0, merge_word[36:34]};
     assign holds_line = !way_bad[way]
                       && (corrected_way[way][TAG_BITS-1:0] == merge_word[TAG_BITS-1:0])
                       && (corrected_way[way][37:34] != STATE_I);
-    assign changed = corrected_way[way] ^ secded_encode({state_change, {TAG_BITS{1'b0}}});
     assign selected = (merge_way == 3'(way));
 
     always_comb begin
@@ -210,7 +208,7 @@ module directory_bank
       if (selected && (merge_kind == WRITE_UPDATE)) begin
         merged_set[WAY_BITS * way +: WAY_BITS] = merge_word;
       end else if (selected && (merge_kind == WRITE_BUFFER) && holds_line) begin
-        merged_set[WAY_BITS * way +: WAY_BITS] = changed;
+        merged_set[WAY_BITS * way + TAG_BITS +: WAY_BITS - TAG_BITS] = merge_word[WAY_BITS-1:TAG_BITS];
       end
     end
   end
