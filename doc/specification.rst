@@ -288,11 +288,15 @@ code puts the set into refresh, which sends the L2 a REFRESH command and
 answers RETRY until the L2 has rewritten all eight ways (interface
 specification, sections 6.5 and 6.6).
 
-A read-modify-write encodes afresh only the way it changes. Other ways with a
-single error are written corrected, and ways with an uncorrectable error or an
-unused code are written back exactly as read, so that a bad tag never gains
-good check bits. The INJECT registers flip chosen bits of the next directory
-write, which lets the testbench inject errors through the ports.
+A read-modify-write encodes afresh only the way it changes. That way word is
+encoded before it reaches the bank, by the update queue as it dispatches an
+update and by the bank writer as it takes a combined-response write, so the
+bank only selects it and, for a combined-response write, checks that the way
+still holds the tag. Other ways with a single error are written corrected, and
+ways with an uncorrectable error or an unused code are written back exactly as
+read, so that a bad tag never gains good check bits. The INJECT registers flip
+chosen bits of the next directory write, which lets the testbench inject
+errors through the ports.
 
 4.5 response_unit
 -----------------
@@ -315,12 +319,13 @@ not use. The retry and lookup counters are fed from this unit.
 4.6 Initialization
 ------------------
 
-After ``rst_nest_n`` is released, all sets of the four banks is written
+After ``rst_nest_n`` is released, all sets of the four banks are written
 invalid, with the banks in parallel, which takes 256 cycles. An all-zero way is
 a valid invalid way under the SEC-DED code, and the initialization writes
-zeros. Until it ends, snoops answer RETRY (counted in RETRY_INIT),
-``l2_update_ready`` stays 0 and register accesses answer status 1. The exact
-cycles are given in the interface specification, section 9.1.
+zeros from each bank's set buffer, which is cleared in reset. Until it ends,
+snoops answer RETRY (counted in RETRY_INIT), ``l2_update_ready`` stays 0 and
+register accesses answer status 1. The exact cycles are given in the interface
+specification, section 9.1.
 
 4.7 intervention_unit
 ---------------------
