@@ -27,3 +27,6 @@ trial_core_no_bufx4,2026-12-20,24b324e,measurement,0.0737,0.000,0.0126,,,,,muxes
 clock_order,2026-12-20,70564ca,measurement,0.0568,0.000,0.0134,,,11580,73511,committed clock stage; same figures as trial_mux_core; hold buffers by class: scan links 186, macro inputs 131, other 2416; clk_nest 268.3 to 340.7 ps at SS; directory group -62.0 to -52.8 ps (SS) and -41.1 to -33.3 ps (FF)
 layout_1_6,2026-12-20,34a8ac2,sign-off,0.0457,0.000,0.0130,0,0,11579,73773,1.6:1 die with chains in clock order; whole sign-off run without --record: every check passes but record (figures of the earlier layout); IR 2.40% (16.8 mV VSS); power 102.7 mW; hold buffers 1.87% (scan links 178); SLVT 4.0%; clk_nest insertion 342.5 ps SS; coverage 100% lines 99.3% branches; mutants 29 of 30 and 19 of 20; took 30 min
 release_1_0,2026-12-20,2ff3066,sign-off,0.0457,0.000,0.0130,0,0,11579,73773,release 1.0: make signoff on a clean clone with build/ empty; SIGNOFF PASS (28 passed) with --record; all 7 steps and every project check pass; same layout as layout_1_6; IR 2.40%; power 102.7 mW; hold buffers 1.87%; SLVT 3.99%; coverage 100% lines 99.7% branches; mutants 29 of 30 and 20 of 20; took 31 min
+synth_init_from_buffer,2026-12-20,ad45dde,synthesis,-0.137,-2.343,,,,9467,61704,initialization writes the set buffer cleared in reset; worst path still the update queue's check bits from the L2 port; ideal clocks and no wires at SS
+synth_queue_dispatch_encode,2026-12-20,d33522b,synthesis,0.066,0.000,,,,9372,60527,update queue encodes at dispatch and holds no check bits; 13895 flops; ideal clocks and no wires at SS
+synth_writer_merge_word,2026-12-20,322b787,synthesis,0.027,0.000,,,,9351,60037,bank writer encodes the combined-response way word; bank read path +129.4 ps; make equiv passes; ideal clocks and no wires at SS
