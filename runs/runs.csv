@@ -31,3 +31,6 @@ trial_synth_area,2026-12-20,48a1c67,synthesis,,,,,,9473,63666,release 1.0 RTL sy
 trial_synth_high,2026-12-20,48a1c67,global route,0.0195,0.000,0.0074,,,,,release 1.0 RTL synthesized at high effort (61535 cells; 9396 um2) and laid out on the 1.0 outline (own build folder); routed 0.0514 setup; 72010 placed cells against 73773; taken
 trial_synth_max,2026-12-20,48a1c67,synthesis,,,,,,9383,61325,release 1.0 RTL synthesized at the highest effort (own build folder); 210 fewer cells than high effort for 1.7 times its run time; not taken
 trial_placer_buffers,2026-12-20,806193b,global route,0.0182,0.000,0.0092,,,,,high-effort netlist of the release 1.0 RTL on the 1.0 outline with the placer's timing buffers not kept (own build folder); routed 0.0470 setup; 71057 placed cells against 72010 (repair buffers 4837 against 5927); taken
+synth_init_from_buffer,2026-12-20,ad45dde,synthesis,-0.137,-2.343,,,,9467,61704,initialization writes the set buffer cleared in reset; worst path still the update queue's check bits from the L2 port; ideal clocks and no wires at SS
+synth_queue_dispatch_encode,2026-12-20,d33522b,synthesis,0.066,0.000,,,,9372,60527,update queue encodes at dispatch and holds no check bits; 13895 flops; ideal clocks and no wires at SS
+synth_writer_merge_word,2026-12-20,322b787,synthesis,0.027,0.000,,,,9351,60037,bank writer encodes the combined-response way word; bank read path +129.4 ps; make equiv passes; ideal clocks and no wires at SS
