@@ -11,6 +11,7 @@
   "rtl/directory_ram.sv",
   "rtl/inflight_table.sv",
   "rtl/intervention_unit.sv",
+  "rtl/place_store.sv",
   "rtl/refresh_table.sv",
   "rtl/register_ring_slave.sv",
   "rtl/reset_sync.sv",
@@ -20,7 +21,6 @@
   "rtl/snoop_input.sv",
   "rtl/sync_cell.sv",
   "rtl/update_queue.sv",
-  "rtl/write_buffer.sv",
   "rtl/snoop_agent.sv"
  ],
  "inc": [],

@@ -1,73 +1,38 @@
 // ==============================================================================
-// intervention_unit.sv - L2 command queue and intervention buffer
+// intervention_unit.sv - intervention buffer and data ring sender
 // ==============================================================================
 
 module intervention_unit
   import snoop_agent_pkg::*;
-#(
-  parameter int INFLIGHT_DEPTH = 32
-) (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         scan_en,
-  input  logic [3:0]   core_id,
-  input  logic [7:0]   credit_init,
+(
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  input  logic [3:0]               core_id,
+  input  logic [7:0]               credit_init,
 
-  output logic         slot_free,
-  output logic [4:0]   slot_next,
-  input  logic         slot_take,
-  output logic         place_free,
-  input  logic         place_take,
+  output logic                     slot_free,
+  output logic [SLOT_BITS-1:0]     slot_next,
+  input  logic                     slot_take,
+  input  logic                     slot_release,
+  input  logic [SLOT_BITS-1:0]     slot_release_id,
 
-  input  logic         slot_release,
-  input  logic [4:0]   slot_release_id,
-  input  logic         place_release,
-  input  logic         cmd_push,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]  cmd_word,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [11:0]  cmd_ring_tag,
-  output logic         cmd_pending,
+  input  logic                     supply_push,
+  input  logic [SLOT_BITS-1:0]     supply_slot,
+  input  logic [RING_TAG_BITS-1:0] supply_ring_tag,
+  input  logic                     supply_accept,
+  input  logic [SLOT_BITS-1:0]     supply_accept_slot,
 
-  input  logic [43:0]  probe_line,
-  output logic         probe_hit,
+  input  logic                     l2_data_valid,
+  input  logic [255:0]             l2_data,
 
-  output logic         l2_intervene_valid,
-  output logic [63:0]  l2_intervene,
-  input  logic         l2_intervene_ready,
-  input  logic         l2_data_valid,
-  input  logic [255:0] l2_data,
-
-  output logic         ring_data_valid,
-  output logic [287:0] ring_data_beat,
-  input  logic         ring_data_credit,
-  output logic         line_sent
+  output logic                     ring_data_valid,
+  output logic [287:0]             ring_data_beat,
+  input  logic                     ring_data_credit,
+  output logic                     line_sent
 );
 
-  // ============================================================================
-  // Sizes and command fields
-  // ============================================================================
-
-  localparam int PLACES      = INFLIGHT_DEPTH + 16;
-  localparam int STORE_DEPTH = PLACES - 1;
-  localparam int COUNT_BITS  = $clog2(PLACES + 1);
-  localparam int SLOTS       = 32;
-
-  // L2 command without its reserved bits 63:58
-  typedef struct packed {
-    logic [4:0]  slot;
-    logic [3:0]  state;
-    logic [33:0] tag;
-    logic [2:0]  way;
-    logic [9:0]  set;
-    logic [1:0]  kind;
-  } command_t;
-
-  localparam int WORD_BITS = $bits(command_t);
-
-  command_t pushed_command;
-
-  assign pushed_command = cmd_word[WORD_BITS-1:0];
+  localparam int SLOTS = 32;
 
   // ============================================================================
   // Buffer slots
@@ -109,158 +74,16 @@ module intervention_unit
   end
 
   // ============================================================================
-  // Command-queue places
-  // ============================================================================
-
-  logic [COUNT_BITS-1:0] places_left;
-  logic                  command_accept;
-  logic                  places_left_zero;
-  logic                  places_left_one;
-  logic                  places_balanced;
-  logic                  places_down_one;
-
-  assign places_left_zero = (places_left == COUNT_BITS'(0));
-  assign places_left_one  = (places_left == COUNT_BITS'(1));
-
-  // Returns and takes are decided late in the cycle, so the empty test is
-  // formed from registered compares rather than from the new count
-  assign places_balanced = (place_release || command_accept) == place_take && !(place_release && command_accept);
-  assign places_down_one = place_take && !place_release && !command_accept;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      places_left <= COUNT_BITS'(PLACES);
-      place_free <= 1'b1;
-    end else begin
-      places_left <= places_left + COUNT_BITS'(place_release) + COUNT_BITS'(command_accept) - COUNT_BITS'(place_take);
-      place_free <= !((places_left_zero && places_balanced) || (places_left_one && places_down_one));
-    end
-  end
-
-  // ============================================================================
-  // Command queue
-  // ============================================================================
-
-  // The head register drives the L2 port, with a ring of STORE_DEPTH entries
-  // and one-hot pointers behind it. The head is only empty when the ring is.
-  command_t               store_word [STORE_DEPTH];
-  logic [STORE_DEPTH-1:0] store_valid;
-  logic [STORE_DEPTH-1:0] store_write_pointer;
-  logic [STORE_DEPTH-1:0] store_read_pointer;
-  logic [STORE_DEPTH-1:0] store_clock;
-  command_t               store_head_word;
-  logic                   store_empty;
-  logic                   head_valid;
-  command_t               head_word;
-  logic                   head_open;
-  logic                   head_from_store;
-  logic                   head_from_push;
-  logic                   push_to_store;
-
-  assign command_accept  = head_valid && l2_intervene_ready;
-  assign head_open       = !head_valid || l2_intervene_ready;
-  assign store_empty     = !(|store_valid);
-  assign head_from_store = head_open && !store_empty;
-  assign head_from_push  = head_open && store_empty && cmd_push;
-  assign push_to_store   = cmd_push && !head_from_push;
-
-  always_comb begin
-    store_head_word = '0;
-    for (int index = 0; index < STORE_DEPTH; index++) begin
-      store_head_word = store_head_word | (store_word[index] & {WORD_BITS{store_read_pointer[index]}});
-    end
-  end
-
-  // Every push is written at the write pointer, so the clock enables do not
-  // wait for the L2's ready. The valid bit alone says whether it was kept.
-  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_store
-    clock_gate store_gate (
-      .clk         (clk),
-      .enable      (cmd_push && store_write_pointer[index]),
-      .test_enable (scan_en),
-      .gated_clk   (store_clock[index])
-    );
-
-    command_t word;
-
-    always_ff @(posedge store_clock[index]) begin
-      word <= pushed_command;
-    end
-
-    assign store_word[index] = word;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      store_valid <= '0;
-      store_write_pointer <= STORE_DEPTH'(1);
-      store_read_pointer <= STORE_DEPTH'(1);
-    end else begin
-      store_valid <= (store_valid & ~(head_from_store ? store_read_pointer : '0))
-                   | (push_to_store ? store_write_pointer : '0);
-      if (push_to_store) begin
-        store_write_pointer <= {store_write_pointer[STORE_DEPTH-2:0], store_write_pointer[STORE_DEPTH-1]};
-      end
-      if (head_from_store) begin
-        store_read_pointer <= {store_read_pointer[STORE_DEPTH-2:0], store_read_pointer[STORE_DEPTH-1]};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      head_valid <= 1'b0;
-    end else if (head_open) begin
-      head_valid <= head_from_store || head_from_push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_from_store) begin
-      head_word <= store_head_word;
-    end else if (head_from_push) begin
-      head_word <= pushed_command;
-    end
-  end
-
-  assign l2_intervene_valid = head_valid && !reset;
-  assign l2_intervene = {{(64 - WORD_BITS){1'b0}}, head_word};
-  assign cmd_pending = head_valid;
-
-  // ============================================================================
-  // Probe of unaccepted SUPPLY and STATE commands
-  // ============================================================================
-
-  function automatic logic names_line(logic [1:0] kind);
-    return (kind == COMMAND_SUPPLY) || (kind == COMMAND_STATE);
-  endfunction
-
-  logic [STORE_DEPTH-1:0] store_probe_match;
-  logic                   head_probe_match;
-
-  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_probe
-    assign store_probe_match[index] = store_valid[index]
-                                    && names_line(store_word[index].kind)
-                                    && ({store_word[index].tag, store_word[index].set} == probe_line);
-  end
-
-  assign head_probe_match = head_valid && names_line(head_word.kind) && ({head_word.tag, head_word.set} == probe_line);
-  assign probe_hit = head_probe_match || (|store_probe_match);
-
-  // ============================================================================
   // Ring tags of supplied lines
   // ============================================================================
 
   logic [11:0]      slot_tag [SLOTS];
   logic [SLOTS-1:0] slot_tag_clock;
-  logic             supply_push;
-
-  assign supply_push = cmd_push && (pushed_command.kind == COMMAND_SUPPLY);
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_tag
     clock_gate slot_tag_gate (
       .clk         (clk),
-      .enable      (supply_push && (pushed_command.slot == 5'(slot))),
+      .enable      (supply_push && (supply_slot == 5'(slot))),
       .test_enable (scan_en),
       .gated_clk   (slot_tag_clock[slot])
     );
@@ -268,7 +91,7 @@ module intervention_unit
     logic [11:0] tag;
 
     always_ff @(posedge slot_tag_clock[slot]) begin
-      tag <= cmd_ring_tag;
+      tag <= supply_ring_tag;
     end
 
     assign slot_tag[slot] = tag;
@@ -295,12 +118,12 @@ module intervention_unit
     if (reset) begin
       order_push <= 1'b0;
     end else begin
-      order_push <= command_accept && (head_word.kind == COMMAND_SUPPLY);
+      order_push <= supply_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    order_push_slot <= head_word.slot;
+    order_push_slot <= supply_accept_slot;
   end
 
   assign order_empty = (order_write == order_read);

@@ -34,7 +34,6 @@ module response_unit
   // Resources, as at the start of the cycle
   input  logic                     slot_free,
   input  logic                     place_free,
-  input  logic                     buffer_free,
   input  logic                     cmd_pending,
   input  logic                     own_update_held,
   input  logic                     refresh_can_start,
@@ -50,8 +49,7 @@ module response_unit
 
   // S3 reservations and error handling
   output logic                     slot_take,
-  output logic                     place_take,
-  output logic                     buffer_reserve,
+  output logic                     place_reserve,
   output logic                     scrub_add,
   output logic                     refresh_start,
 
@@ -83,19 +81,22 @@ module response_unit
   input  logic                     cr_has_place,
 
   // Combined-response actions
-  output logic                     cmd_push,
-  output logic [63:0]              cmd_word,
-  output logic [RING_TAG_BITS-1:0] cmd_ring_tag,
+  output logic                     combined_valid,
+  output logic [PLACE_BITS-1:0]    combined_place,
+  output logic                     combined_write,
+  output logic                     combined_command,
   output logic                     slot_release,
   output logic [SLOT_BITS-1:0]     slot_release_id,
-  output logic                     place_release,
-  output logic                     buffer_write,
-  output logic [PLACE_BITS-1:0]    buffer_write_place,
-  output logic [LINE_BITS-1:0]     buffer_write_line,
-  output logic [2:0]               buffer_write_way,
-  output logic [2:0]               buffer_write_state,
-  output logic                     buffer_release,
-  output logic [PLACE_BITS-1:0]    buffer_release_place
+  output logic                     supply_push,
+  output logic [SLOT_BITS-1:0]     supply_slot,
+  output logic [RING_TAG_BITS-1:0] supply_ring_tag,
+
+  // Fields of the place, for a combined response or a REFRESH command
+  output logic [LINE_BITS-1:0]     load_line,
+  output logic [2:0]               load_way,
+  output logic [2:0]               load_state,
+  output logic [SLOT_BITS-1:0]     load_slot,
+  output logic [1:0]               load_kind
 );
 
   // ============================================================================
@@ -169,7 +170,6 @@ module response_unit
   assign cause[CAUSE_BANK] = s3_bank_retry;
   assign cause[CAUSE_ECC] = s3_read && (set_error || s3_in_refresh);
   assign cause[CAUSE_RESOURCE] = !s3_own && ((need_slot && !slot_free)
-                                          || (need_place && !buffer_free)
                                           || (need_command && (!place_free || drain_active)));
   assign cause[CAUSE_OWN] = s3_own && (own_command || ((is_upgrade || is_castout) && !valid_copy));
 
@@ -181,10 +181,10 @@ module response_unit
   // Own-core drain guard
   // ============================================================================
 
-  // Other cores' hits could keep the command queue busy for ever and starve
-  // this core's own requests. An own-core retry for a pending command stops
-  // new command reservations until an own-core snoop gets through, or for
-  // 256 cycles at most.
+  // Other cores' hits could keep L2 commands queued for ever and starve this
+  // core's own requests. An own-core retry for a pending command stops new
+  // place reservations until an own-core snoop gets through, or for 256
+  // cycles at most.
   logic       drain_start;
   logic       drain_end;
 
@@ -252,9 +252,10 @@ module response_unit
 
   assign commit = s3_valid && s3_known && !retry && !s3_own;
 
+  // Every snoop that can write the directory can also send a command, so
+  // one place covers both
   assign slot_take = commit && need_slot;
-  assign buffer_reserve = commit && need_place;
-  assign place_take = (commit && need_command) || refresh_start;
+  assign place_reserve = commit && need_command;
 
   assign entry_confirm = s3_valid && s3_allocated && !retry;
   assign entry_release = s3_valid && s3_allocated && retry;
@@ -275,9 +276,9 @@ module response_unit
   assign scrub_add = read_done && set_error && !set_bad;
   assign want_refresh = read_done && set_bad;
 
-  // The REFRESH command shares the push with the combined response, which
-  // has priority. A set that loses stays out of refresh until a later snoop
-  // finds the error again.
+  // The REFRESH command shares the place fields and the command push with the
+  // combined response, which has priority. A set that loses stays out of
+  // refresh until a later snoop finds the error again.
   assign refresh_start = want_refresh && refresh_can_start && place_free && !cmd_push_combined;
 
   // ============================================================================
@@ -309,7 +310,6 @@ module response_unit
   logic [2:0] new_state;
   logic       command_needed;
   logic [1:0] command_kind;
-  logic [3:0] command_state;
   logic       supply;
 
   assign good = (cr_outcome == OUTCOME_GOOD_MEMORY) || (cr_outcome == OUTCOME_GOOD_CACHE);
@@ -320,7 +320,6 @@ module response_unit
     new_state = 3'(STATE_I);
     command_needed = 1'b0;
     command_kind = COMMAND_STATE;
-    command_state = STATE_I;
     case (cr_type)
       TYPE_READ: begin
         if (chosen && (cr_state == 3'(STATE_SL))) begin
@@ -328,13 +327,11 @@ module response_unit
           new_state = 3'(STATE_S);
           command_needed = 1'b1;
           command_kind = COMMAND_SUPPLY;
-          command_state = STATE_S;
         end else if (chosen && ((cr_state == 3'(STATE_T)) || (cr_state == 3'(STATE_M)))) begin
           write_needed = (cr_state == 3'(STATE_M));
           new_state = 3'(STATE_T);
           command_needed = 1'b1;
           command_kind = COMMAND_SUPPLY;
-          command_state = STATE_T;
         end
       end
       TYPE_RFO, TYPE_UPGRADE: begin
@@ -357,36 +354,29 @@ module response_unit
   assign supply = (command_kind == COMMAND_SUPPLY);
   assign cmd_push_combined = act && command_needed && cr_has_command;
 
-  assign buffer_write = act && write_needed && cr_has_place;
-  assign buffer_write_place = cr_place;
-  assign buffer_write_line = cr_line;
-  assign buffer_write_way = cr_way;
-  assign buffer_write_state = new_state;
-  assign buffer_release = cr_valid && cr_has_place && !buffer_write;
-  assign buffer_release_place = cr_place;
+  // A place that the response leaves without a write or a command is freed
+  assign combined_valid = cr_valid && cr_has_command;
+  assign combined_place = cr_place;
+  assign combined_write = act && write_needed && cr_has_place;
+  assign combined_command = cmd_push_combined;
 
-  assign place_release = cr_valid && cr_has_command && !cmd_push_combined;
   assign slot_release = cr_valid && cr_has_slot && !(cmd_push_combined && supply);
   assign slot_release_id = cr_slot;
 
+  assign supply_push = cmd_push_combined && supply;
+  assign supply_slot = cr_slot;
+  assign supply_ring_tag = cr_ring_tag;
+
   // ============================================================================
-  // L2 commands
+  // Place fields
   // ============================================================================
 
-  logic [63:0] combined_word;
-  logic [63:0] refresh_word;
-
-  assign combined_word = {6'd0,
-                          supply ? cr_slot : 5'd0,
-                          command_state,
-                          cr_line[LINE_BITS-1:SET_BITS],
-                          cr_way,
-                          cr_line[SET_BITS-1:0],
-                          command_kind};
-  assign refresh_word = {52'd0, s3_set, COMMAND_REFRESH};
-
-  assign cmd_push = cmd_push_combined || refresh_start;
-  assign cmd_word = cmd_push_combined ? combined_word : refresh_word;
-  assign cmd_ring_tag = cr_ring_tag;
+  // The new state of the write is also the state that the command gives the
+  // L2. A REFRESH command names only its set.
+  assign load_line = refresh_start ? {TAG_BITS'(0), s3_set} : cr_line;
+  assign load_way = refresh_start ? 3'd0 : cr_way;
+  assign load_state = refresh_start ? 3'(STATE_I) : new_state;
+  assign load_slot = (supply && !refresh_start) ? cr_slot : 5'd0;
+  assign load_kind = refresh_start ? COMMAND_REFRESH : command_kind;
 
 endmodule

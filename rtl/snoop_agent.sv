@@ -300,8 +300,8 @@ module snoop_agent
   logic                     entry_has_place;
   logic                     slot_free;
   logic [SLOT_BITS-1:0]     slot_next;
-  logic                     buffer_free;
-  logic [PLACE_BITS-1:0]    buffer_next;
+  logic                     place_free;
+  logic [PLACE_BITS-1:0]    place_next;
   logic                     cr_valid;
   logic [1:0]               cr_outcome;
   logic [3:0]               cr_supplier;
@@ -344,7 +344,7 @@ module snoop_agent
     .s3_way           (entry_way),
     .s3_state         (entry_state),
     .s3_slot          (slot_next),
-    .s3_place         (buffer_next),
+    .s3_place         (place_next),
     .s3_has_slot      (entry_has_slot),
     .s3_has_command   (entry_has_command),
     .s3_has_place     (entry_has_place),
@@ -432,22 +432,28 @@ module snoop_agent
   );
 
   // ============================================================================
-  // Write buffer, scrub queue and refresh table
+  // Places, scrub queue and refresh table
   // ============================================================================
 
-  logic                     buffer_reserve;
-  logic                     buffer_write;
-  logic [PLACE_BITS-1:0]    buffer_write_place;
-  logic [LINE_BITS-1:0]     buffer_write_line;
-  logic [2:0]               buffer_write_way;
-  logic [2:0]               buffer_write_state;
-  logic                     buffer_release;
-  logic [PLACE_BITS-1:0]    buffer_release_place;
+  logic                     place_reserve;
+  logic                     combined_valid;
+  logic [PLACE_BITS-1:0]    combined_place;
+  logic                     combined_write;
+  logic                     combined_command;
+  logic [LINE_BITS-1:0]     load_line;
+  logic [2:0]               load_way;
+  logic [2:0]               load_state;
+  logic [SLOT_BITS-1:0]     load_slot;
+  logic [1:0]               load_kind;
+  logic                     supply_accept;
+  logic [SLOT_BITS-1:0]     supply_accept_slot;
   logic [REFRESH_DEPTH-1:0] refresh_hold;
   logic [SET_BITS-1:0]      refresh_hold_set [REFRESH_DEPTH];
   logic [REFRESH_DEPTH-1:0] refresh_hold_end;
   logic                     refresh_start;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]               refresh_start_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                     refresh_can_start;
   logic [BANKS-1:0]         bank_room;
   logic                     offer_valid;
@@ -467,45 +473,53 @@ module snoop_agent
   logic [BANKS-1:0]         scrub_complete;
   logic [1:0]               scrub_complete_index [BANKS];
 
-  write_buffer #(
+  place_store #(
     .PLACES (PLACES)
-  ) buffer_unit (
-    .clk                   (clk),
-    .reset                 (reset),
-    .scan_en               (scan_en),
-    .place_free            (buffer_free),
-    .place_next            (buffer_next),
-    .reserve               (buffer_reserve),
-    .write                 (buffer_write),
-    .write_place           (buffer_write_place),
-    .write_line            (buffer_write_line),
-    .write_way             (buffer_write_way),
-    .write_state           (buffer_write_state),
-    .release_place         (buffer_release),
-    .release_index         (buffer_release_place),
-    .s1_line               (s1_line_buffer),
-    .buffer_hit            (buffer_hit),
-    .order_valid           (order_valid),
-    .order_index           (order_index),
-    .dispatch_take         (dispatch_take),
-    .dispatch_index        (dispatch_index),
-    .dispatch_bank         (dispatch_bank),
-    .bank_waiting          (bank_waiting),
-    .refresh_hold          (refresh_hold),
-    .refresh_set           (refresh_hold_set),
-    .refresh_end           (refresh_hold_end),
-    .refresh_start         (refresh_start),
-    .refresh_start_entry   (refresh_start_entry),
-    .refresh_start_set     (s3_set),
-    .bank_room             (bank_room),
-    .offer_valid           (offer_valid),
-    .offer_place           (offer_place),
-    .offer_line            (offer_line),
-    .offer_way             (offer_way),
-    .offer_state           (offer_state),
-    .offer_take            (offer_take),
-    .complete              (buffer_complete),
-    .complete_place        (buffer_complete_place)
+  ) place_unit (
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (scan_en),
+    .place_free         (place_free),
+    .place_next         (place_next),
+    .reserve            (place_reserve),
+    .refresh_start      (refresh_start),
+    .combined_valid     (combined_valid),
+    .combined_place     (combined_place),
+    .combined_write     (combined_write),
+    .combined_command   (combined_command),
+    .load_line          (load_line),
+    .load_way           (load_way),
+    .load_state         (load_state),
+    .load_slot          (load_slot),
+    .load_kind          (load_kind),
+    .s1_line            (s1_line_buffer),
+    .buffer_hit         (buffer_hit),
+    .order_valid        (order_valid),
+    .order_index        (order_index),
+    .dispatch_take      (dispatch_take),
+    .dispatch_index     (dispatch_index),
+    .dispatch_bank      (dispatch_bank),
+    .bank_waiting       (bank_waiting),
+    .refresh_hold       (refresh_hold),
+    .refresh_set        (refresh_hold_set),
+    .refresh_end        (refresh_hold_end),
+    .bank_room          (bank_room),
+    .offer_valid        (offer_valid),
+    .offer_place        (offer_place),
+    .offer_line         (offer_line),
+    .offer_way          (offer_way),
+    .offer_state        (offer_state),
+    .offer_take         (offer_take),
+    .complete           (buffer_complete),
+    .complete_place     (buffer_complete_place),
+    .cmd_pending        (cmd_pending),
+    .probe_line         (update_line),
+    .probe_hit          (probe_hit),
+    .supply_accept      (supply_accept),
+    .supply_accept_slot (supply_accept_slot),
+    .l2_intervene_valid (l2_intervene_valid),
+    .l2_intervene       (l2_intervene),
+    .l2_intervene_ready (l2_intervene_ready)
   );
 
   scrub_queue scrub_unit (
@@ -645,14 +659,11 @@ module snoop_agent
   // ============================================================================
 
   logic                     slot_take;
-  logic                     place_take;
-  logic                     place_free;
-  logic                     cmd_push;
-  logic [63:0]              cmd_word;
-  logic [RING_TAG_BITS-1:0] cmd_ring_tag;
   logic                     slot_release;
   logic [SLOT_BITS-1:0]     slot_release_id;
-  logic                     place_release;
+  logic                     supply_push;
+  logic [SLOT_BITS-1:0]     supply_slot;
+  logic [RING_TAG_BITS-1:0] supply_ring_tag;
 
   response_unit response (
     .clk                     (clk),
@@ -678,7 +689,6 @@ module snoop_agent
     .bank_bad                (bank_bad),
     .slot_free               (slot_free),
     .place_free              (place_free),
-    .buffer_free             (buffer_free),
     .cmd_pending             (cmd_pending),
     .own_update_held         (l2_update_valid && own_update_match_held),
     .refresh_can_start       (refresh_can_start),
@@ -690,8 +700,7 @@ module snoop_agent
     .entry_has_command       (entry_has_command),
     .entry_has_place         (entry_has_place),
     .slot_take               (slot_take),
-    .place_take              (place_take),
-    .buffer_reserve          (buffer_reserve),
+    .place_reserve           (place_reserve),
     .scrub_add               (scrub_add),
     .refresh_start           (refresh_start),
     .ring_presp_valid        (ring_presp_valid),
@@ -715,28 +724,27 @@ module snoop_agent
     .cr_has_slot             (cr_has_slot),
     .cr_has_command          (cr_has_command),
     .cr_has_place            (cr_has_place),
-    .cmd_push                (cmd_push),
-    .cmd_word                (cmd_word),
-    .cmd_ring_tag            (cmd_ring_tag),
+    .combined_valid          (combined_valid),
+    .combined_place          (combined_place),
+    .combined_write          (combined_write),
+    .combined_command        (combined_command),
     .slot_release            (slot_release),
     .slot_release_id         (slot_release_id),
-    .place_release           (place_release),
-    .buffer_write            (buffer_write),
-    .buffer_write_place      (buffer_write_place),
-    .buffer_write_line       (buffer_write_line),
-    .buffer_write_way        (buffer_write_way),
-    .buffer_write_state      (buffer_write_state),
-    .buffer_release          (buffer_release),
-    .buffer_release_place    (buffer_release_place)
+    .supply_push             (supply_push),
+    .supply_slot             (supply_slot),
+    .supply_ring_tag         (supply_ring_tag),
+    .load_line               (load_line),
+    .load_way                (load_way),
+    .load_state              (load_state),
+    .load_slot               (load_slot),
+    .load_kind               (load_kind)
   );
 
   // ============================================================================
   // Intervention unit
   // ============================================================================
 
-  intervention_unit #(
-    .INFLIGHT_DEPTH (INFLIGHT_DEPTH)
-  ) intervention (
+  intervention_unit intervention (
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
@@ -745,20 +753,13 @@ module snoop_agent
     .slot_free          (slot_free),
     .slot_next          (slot_next),
     .slot_take          (slot_take),
-    .place_free         (place_free),
-    .place_take         (place_take),
     .slot_release       (slot_release),
     .slot_release_id    (slot_release_id),
-    .place_release      (place_release),
-    .cmd_push           (cmd_push),
-    .cmd_word           (cmd_word),
-    .cmd_ring_tag       (cmd_ring_tag),
-    .cmd_pending        (cmd_pending),
-    .probe_line         (update_line),
-    .probe_hit          (probe_hit),
-    .l2_intervene_valid (l2_intervene_valid),
-    .l2_intervene       (l2_intervene),
-    .l2_intervene_ready (l2_intervene_ready),
+    .supply_push        (supply_push),
+    .supply_slot        (supply_slot),
+    .supply_ring_tag    (supply_ring_tag),
+    .supply_accept      (supply_accept),
+    .supply_accept_slot (supply_accept_slot),
     .l2_data_valid      (l2_data_valid),
     .l2_data            (l2_data),
     .ring_data_valid    (ring_data_valid),

@@ -1,0 +1,502 @@
+// ==============================================================================
+// place_store.sv - places for directory writes and L2 commands
+// ==============================================================================
+
+module place_store
+  import snoop_agent_pkg::*;
+#(
+  parameter int PLACES = 48
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+
+  // S3 reservation and refresh start
+  output logic                     place_free,
+  output logic [PLACE_BITS-1:0]    place_next,
+  input  logic                     reserve,
+  input  logic                     refresh_start,
+
+  // Combined response of a snoop holding a place
+  input  logic                     combined_valid,
+  input  logic [PLACE_BITS-1:0]    combined_place,
+  input  logic                     combined_write,
+  input  logic                     combined_command,
+
+  // Fields of the write and command, or of a REFRESH command
+  input  logic [LINE_BITS-1:0]     load_line,
+  input  logic [2:0]               load_way,
+  input  logic [2:0]               load_state,
+  input  logic [SLOT_BITS-1:0]     load_slot,
+  input  logic [1:0]               load_kind,
+
+  // S1 collision check
+  input  logic [LINE_BITS-1:0]     s1_line,
+  output logic                     buffer_hit,
+
+  // Arrival order against updates of the same bank
+  input  logic [BANKS-1:0]         order_valid,
+  input  logic [UPDATE_INDEX-1:0]  order_index [BANKS],
+  input  logic                     dispatch_take,
+  input  logic [UPDATE_INDEX-1:0]  dispatch_index,
+  input  logic [1:0]               dispatch_bank,
+  output logic [BANKS-1:0]         bank_waiting,
+
+  // Refresh hold
+  input  logic [REFRESH_DEPTH-1:0] refresh_hold,
+  input  logic [SET_BITS-1:0]      refresh_set [REFRESH_DEPTH],
+  input  logic [REFRESH_DEPTH-1:0] refresh_end,
+
+  // Offer to a bank with room
+  input  logic [BANKS-1:0]         bank_room,
+  output logic                     offer_valid,
+  output logic [PLACE_BITS-1:0]    offer_place,
+  output logic [LINE_BITS-1:0]     offer_line,
+  output logic [2:0]               offer_way,
+  output logic [2:0]               offer_state,
+  input  logic                     offer_take,
+
+  // Writes in the macro
+  input  logic [BANKS-1:0]         complete,
+  input  logic [PLACE_BITS-1:0]    complete_place [BANKS],
+
+  // L2 commands
+  output logic                     cmd_pending,
+  input  logic [LINE_BITS-1:0]     probe_line,
+  output logic                     probe_hit,
+  output logic                     supply_accept,
+  output logic [SLOT_BITS-1:0]     supply_accept_slot,
+  output logic                     l2_intervene_valid,
+  output logic [63:0]              l2_intervene,
+  input  logic                     l2_intervene_ready
+);
+
+  // ============================================================================
+  // Command word
+  // ============================================================================
+
+  // L2 command without its reserved bits 63:58
+  typedef struct packed {
+    logic [4:0]  slot;
+    logic [3:0]  state;
+    logic [33:0] tag;
+    logic [2:0]  way;
+    logic [9:0]  set;
+    logic [1:0]  kind;
+  } command_t;
+
+  localparam int WORD_BITS = $bits(command_t);
+
+  function automatic command_t command_of(logic [LINE_BITS-1:0] line, logic [2:0] way, logic [2:0] state,
+                                          logic [SLOT_BITS-1:0] slot, logic [1:0] kind);
+    command_t word;
+    word.slot = slot;
+    word.state = {1'b0, state};
+    word.tag = line[LINE_BITS-1:SET_BITS];
+    word.way = way;
+    word.set = line[SET_BITS-1:0];
+    word.kind = kind;
+    return word;
+  endfunction
+
+  function automatic logic names_line(logic [1:0] kind);
+    return (kind == COMMAND_SUPPLY) || (kind == COMMAND_STATE);
+  endfunction
+
+  // ============================================================================
+  // Place state
+  // ============================================================================
+
+  logic [PLACES-1:0]       reserved;
+  logic [PLACES-1:0]       pending;
+  logic [PLACES-1:0]       commanded;
+  logic [PLACES-1:0]       in_progress;
+  logic [PLACES-1:0]       after_valid;
+  logic [UPDATE_INDEX-1:0] after_index [PLACES];
+  logic [PLACES-1:0]       held;
+  logic [1:0]              held_entry [PLACES];
+  logic [LINE_BITS-1:0]    place_line [PLACES];
+  logic [2:0]              place_way [PLACES];
+  logic [2:0]              place_state [PLACES];
+  logic [SLOT_BITS-1:0]    place_slot [PLACES];
+  logic [1:0]              place_kind [PLACES];
+
+  logic [PLACES-1:0]       free;
+  logic [PLACES-1:0]       free_prefix;
+  logic [PLACES-1:0]       free_first;
+  logic [PLACES-1:0]       pick;
+
+  logic                    command_push;
+  logic [PLACE_BITS-1:0]   push_place;
+  logic                    command_accept;
+  logic [PLACE_BITS-1:0]   head_place;
+
+  // ============================================================================
+  // Reservation
+  // ============================================================================
+
+  // A place is free once its snoop's combined response has left it with no
+  // write in the bank and no command in the queue
+  assign free = ~reserved & ~pending & ~commanded;
+
+  always_comb begin
+    free_prefix = free;
+    for (int shift = 1; shift < PLACES; shift = shift * 2) begin
+      free_prefix = free_prefix | (free_prefix << shift);
+    end
+  end
+
+  assign free_first = free & ~(free_prefix << 1);
+  assign place_free = |free;
+
+  always_comb begin
+    place_next = '0;
+    for (int index = 0; index < PLACES; index++) begin
+      if (free_first[index]) begin
+        place_next = place_next | PLACE_BITS'(index);
+      end
+    end
+  end
+
+  // ============================================================================
+  // Hold and order of a new write
+  // ============================================================================
+
+  // A write never enters in the cycle of a refresh start, because the refresh
+  // waits for a cycle without a combined-response command and every write
+  // comes with one. The set of a new write is therefore only compared with
+  // refreshes already in the table.
+  logic       write_held;
+  logic [1:0] write_held_entry;
+  logic [1:0] write_bank;
+
+  assign write_bank = load_line[1:0];
+
+  always_comb begin
+    write_held = 1'b0;
+    write_held_entry = '0;
+    for (int entry = 0; entry < REFRESH_DEPTH; entry++) begin
+      if (refresh_hold[entry] && !refresh_end[entry] && (refresh_set[entry] == load_line[SET_BITS-1:0])) begin
+        write_held = 1'b1;
+        write_held_entry = 2'(entry);
+      end
+    end
+  end
+
+  // ============================================================================
+  // Places
+  // ============================================================================
+
+  logic                  combined_load;
+  logic [PLACES-1:0]     write_here;
+  logic [PLACES-1:0]     command_here;
+  logic [PLACES-1:0]     load_here;
+  logic [PLACES-1:0]     complete_here;
+
+  assign combined_load = combined_write || combined_command;
+
+  for (genvar index = 0; index < PLACES; index++) begin : g_place
+    logic [1:0] bank;
+    logic       combined_here;
+    logic       refresh_here;
+    logic       reserve_here;
+    logic       accept_here;
+    logic       order_done;
+    logic       hold_done;
+    logic       place_clock;
+
+    assign combined_here = (combined_place == PLACE_BITS'(index));
+    assign refresh_here = refresh_start && free_first[index];
+    assign reserve_here = reserve && free_first[index];
+    assign accept_here = command_accept && (head_place == PLACE_BITS'(index));
+    assign write_here[index] = combined_write && combined_here;
+    assign command_here[index] = (combined_command && combined_here) || refresh_here;
+    assign load_here[index] = (combined_load && combined_here) || refresh_here;
+
+    always_comb begin
+      complete_here[index] = 1'b0;
+      for (int bank_index = 0; bank_index < BANKS; bank_index++) begin
+        if (complete[bank_index] && (complete_place[bank_index] == PLACE_BITS'(index))) begin
+          complete_here[index] = 1'b1;
+        end
+      end
+    end
+
+    assign bank = place_line[index][1:0];
+    assign order_done = dispatch_take && (dispatch_bank == bank) && (dispatch_index == after_index[index]);
+    assign hold_done = refresh_end[held_entry[index]];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        reserved[index] <= 1'b0;
+        pending[index] <= 1'b0;
+        commanded[index] <= 1'b0;
+        in_progress[index] <= 1'b0;
+        after_valid[index] <= 1'b0;
+        held[index] <= 1'b0;
+      end else begin
+        reserved[index] <= (reserved[index] | reserve_here) & ~(combined_valid && combined_here);
+        pending[index] <= (pending[index] & ~complete_here[index]) | write_here[index];
+        commanded[index] <= (commanded[index] & ~accept_here) | command_here[index];
+        in_progress[index] <= (in_progress[index] | (offer_take && (offer_place == PLACE_BITS'(index)))) & ~complete_here[index];
+        if (write_here[index]) begin
+          after_valid[index] <= order_valid[write_bank];
+          held[index] <= write_held;
+        end else begin
+          after_valid[index] <= after_valid[index] & ~order_done;
+          held[index] <= held[index] & ~hold_done;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_here[index]) begin
+        after_index[index] <= order_index[write_bank];
+        held_entry[index] <= write_held_entry;
+      end
+    end
+
+    clock_gate place_gate (
+      .clk         (clk),
+      .enable      (load_here[index] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (place_clock)
+    );
+
+    logic [LINE_BITS-1:0] line_q;
+    logic [2:0]           way_q;
+    logic [2:0]           state_q;
+    logic [SLOT_BITS-1:0] slot_q;
+    logic [1:0]           kind_q;
+
+    always_ff @(posedge place_clock) begin
+      line_q <= load_line;
+      way_q <= load_way;
+      state_q <= load_state;
+      slot_q <= load_slot;
+      kind_q <= load_kind;
+    end
+
+    assign place_line[index] = line_q;
+    assign place_way[index] = way_q;
+    assign place_state[index] = state_q;
+    assign place_slot[index] = slot_q;
+    assign place_kind[index] = kind_q;
+  end
+
+  // ============================================================================
+  // S1 collision check and update-queue order
+  // ============================================================================
+
+  // A place whose write has not yet gone to its bank and waits for no update
+  // came before the oldest undispatched update of its bank, which must then
+  // wait. Places held for a refresh let updates pass.
+  logic [PLACES-1:0] line_hit;
+  logic [PLACES-1:0] first_in_bank;
+
+  for (genvar index = 0; index < PLACES; index++) begin : g_compare
+    assign line_hit[index] = pending[index] && (place_line[index] == s1_line);
+    assign first_in_bank[index] = pending[index] && !in_progress[index] && !after_valid[index] && !held[index];
+  end
+
+  assign buffer_hit = |line_hit;
+
+  always_comb begin
+    bank_waiting = '0;
+    for (int index = 0; index < PLACES; index++) begin
+      bank_waiting[place_line[index][1:0]] = bank_waiting[place_line[index][1:0]] | first_in_bank[index];
+    end
+  end
+
+  // ============================================================================
+  // Round-robin offer to the banks
+  // ============================================================================
+
+  // The pick is registered as an offer, so that the bank's take only has to
+  // look at one place. The place on offer is left out of the next pick.
+  logic [PLACES-1:0]     eligible;
+  logic [PLACES-1:0]     eligible_upper;
+  logic [PLACES-1:0]     upper_mask;
+  logic [PLACES-1:0]     candidates;
+  logic [PLACES-1:0]     candidate_prefix;
+  logic [PLACE_BITS-1:0] last_pick;
+  logic [PLACE_BITS-1:0] pick_place;
+  logic [LINE_BITS-1:0]  pick_line;
+  logic [2:0]            pick_way;
+  logic [2:0]            pick_state;
+
+  for (genvar index = 0; index < PLACES; index++) begin : g_eligible
+    assign eligible[index] = pending[index] && !in_progress[index] && !after_valid[index] && !held[index]
+                           && bank_room[place_line[index][1:0]]
+                           && !(offer_valid && (offer_place == PLACE_BITS'(index)));
+  end
+
+  assign upper_mask = ~PLACES'(0) << ({1'b0, last_pick} + (PLACE_BITS + 1)'(1));
+
+  assign eligible_upper = eligible & upper_mask;
+  assign candidates = (|eligible_upper) ? eligible_upper : eligible;
+
+  always_comb begin
+    candidate_prefix = candidates;
+    for (int shift = 1; shift < PLACES; shift = shift * 2) begin
+      candidate_prefix = candidate_prefix | (candidate_prefix << shift);
+    end
+  end
+
+  assign pick = candidates & ~(candidate_prefix << 1);
+
+  always_comb begin
+    pick_place = '0;
+    pick_line = '0;
+    pick_way = '0;
+    pick_state = '0;
+    for (int index = 0; index < PLACES; index++) begin
+      if (pick[index]) begin
+        pick_place = pick_place | PLACE_BITS'(index);
+        pick_line = pick_line | place_line[index];
+        pick_way = pick_way | place_way[index];
+        pick_state = pick_state | place_state[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_valid <= 1'b0;
+      last_pick <= '0;
+    end else begin
+      offer_valid <= |eligible;
+      if (|eligible) begin
+        last_pick <= pick_place;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_place <= pick_place;
+    offer_line <= pick_line;
+    offer_way <= pick_way;
+    offer_state <= pick_state;
+  end
+
+  // ============================================================================
+  // Command order
+  // ============================================================================
+
+  // Place numbers wait in a ring with one-hot pointers behind the head
+  // register, which drives the L2 port. The head is only empty when the ring
+  // is, so the ring needs one entry less than there are places.
+  localparam int RING_DEPTH = PLACES - 1;
+
+  logic [PLACE_BITS-1:0] ring_place [RING_DEPTH];
+  logic [RING_DEPTH-1:0] ring_valid;
+  logic [RING_DEPTH-1:0] ring_write_pointer;
+  logic [RING_DEPTH-1:0] ring_read_pointer;
+  logic [PLACE_BITS-1:0] ring_head_place;
+  command_t              ring_head_command;
+  logic                  ring_empty;
+  logic                  head_valid;
+  command_t              head_word;
+  logic                  head_open;
+  logic                  head_from_ring;
+  logic                  head_from_push;
+  logic                  push_to_ring;
+
+  assign command_push   = combined_command || refresh_start;
+  assign push_place     = refresh_start ? place_next : combined_place;
+  assign command_accept = head_valid && l2_intervene_ready;
+  assign head_open      = !head_valid || l2_intervene_ready;
+  assign ring_empty     = !(|ring_valid);
+  assign head_from_ring = head_open && !ring_empty;
+  assign head_from_push = head_open && ring_empty && command_push;
+  assign push_to_ring   = command_push && !head_from_push;
+
+  for (genvar index = 0; index < RING_DEPTH; index++) begin : g_ring
+    logic [PLACE_BITS-1:0] place_q;
+
+    always_ff @(posedge clk) begin
+      if (command_push && ring_write_pointer[index]) begin
+        place_q <= push_place;
+      end
+    end
+
+    assign ring_place[index] = place_q;
+  end
+
+  always_comb begin
+    ring_head_place = '0;
+    for (int index = 0; index < RING_DEPTH; index++) begin
+      ring_head_place = ring_head_place | (ring_place[index] & {PLACE_BITS{ring_read_pointer[index]}});
+    end
+  end
+
+  always_comb begin
+    ring_head_command = '0;
+    for (int index = 0; index < PLACES; index++) begin
+      if (ring_head_place == PLACE_BITS'(index)) begin
+        ring_head_command = ring_head_command
+                          | command_of(place_line[index], place_way[index], place_state[index],
+                                       place_slot[index], place_kind[index]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_valid <= '0;
+      ring_write_pointer <= RING_DEPTH'(1);
+      ring_read_pointer <= RING_DEPTH'(1);
+    end else begin
+      ring_valid <= (ring_valid & ~(head_from_ring ? ring_read_pointer : '0))
+                  | (push_to_ring ? ring_write_pointer : '0);
+      if (push_to_ring) begin
+        ring_write_pointer <= {ring_write_pointer[RING_DEPTH-2:0], ring_write_pointer[RING_DEPTH-1]};
+      end
+      if (head_from_ring) begin
+        ring_read_pointer <= {ring_read_pointer[RING_DEPTH-2:0], ring_read_pointer[RING_DEPTH-1]};
+      end
+    end
+  end
+
+  // ============================================================================
+  // Head of the queue and the L2 port
+  // ============================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (head_open) begin
+      head_valid <= head_from_ring || head_from_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_ring) begin
+      head_word <= ring_head_command;
+      head_place <= ring_head_place;
+    end else if (head_from_push) begin
+      head_word <= command_of(load_line, load_way, load_state, load_slot, load_kind);
+      head_place <= push_place;
+    end
+  end
+
+  assign l2_intervene_valid = head_valid && !reset;
+  assign l2_intervene = {{(64 - WORD_BITS){1'b0}}, head_word};
+  assign cmd_pending = head_valid;
+
+  assign supply_accept = command_accept && (head_word.kind == COMMAND_SUPPLY);
+  assign supply_accept_slot = head_word.slot;
+
+  // ============================================================================
+  // Probe of unaccepted SUPPLY and STATE commands
+  // ============================================================================
+
+  logic [PLACES-1:0] probe_match;
+
+  for (genvar index = 0; index < PLACES; index++) begin : g_probe
+    assign probe_match[index] = commanded[index] && names_line(place_kind[index]) && (place_line[index] == probe_line);
+  end
+
+  assign probe_hit = |probe_match;
+
+endmodule
