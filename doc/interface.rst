@@ -22,23 +22,27 @@ sizes given in the table below.
 
 .. table:: Sizes
 
-   ====================================  ===========  =========
-   Structure                             Size         At D = 32
-   ====================================  ===========  =========
-   In-flight table                       D            32
-   Update queue                          16           16
-   Write buffer                          D + 16       48
-   L2 command queue                      D + 16       48
-   Intervention buffer                   32 lines     32
-   Refresh table                         4 sets       4
-   Scrub queue                           4 sets       4
-   ====================================  ===========  =========
+   ===========================================  ===========  =========
+   Structure                                    Size         At D = 32
+   ===========================================  ===========  =========
+   In-flight table                              D            32
+   Update queue                                 16           16
+   Places for directory writes and L2 commands  D + 16       48
+   Intervention buffer                          32 lines     32
+   Refresh table                                4 sets       4
+   Scrub queue                                  4 sets       4
+   ===========================================  ===========  =========
 
-The write buffer and the command queue are sized for the whole time a place is
-held (section 6.4): about 32 cycles from S3 to the combined response, plus the
-drain of the write buffer into the banks and 16 cycles of L2 stall for the
-command queue. One snoop per cycle that hits and changes state then retries
-for lack of a place only when the L2 stalls longer or more often than that.
+The places are sized for the whole time one is held (section 6.4). A snoop
+reserves its place in S3, in cycle 3 after its flit, and its combined
+response, on the port at most 32 cycles after the flit, is processed one cycle
+later, so the place is held for up to 30 cycles until then. It is then held
+until its write is in the macro and its command has been accepted by the L2,
+whichever comes last. At D = 32 and one snoop per cycle the 48 places leave 18
+cycles for that. A stream of snoops that hit and change state is therefore
+retried for lack of a place only when the drain of writes into the banks or
+the L2's stall of commands lasts longer than about 16 cycles, or comes more
+often.
 
 2. Ports
 ========
@@ -386,12 +390,12 @@ on the port in cycle 4.
 -------------------
 
 In S1 the snoop's line address is compared with every live in-flight entry,
-every update-queue entry and every write-buffer place. A snoop that finds its
-line there, or finds the table full, is answered RETRY and takes no entry. An
-entry allocated by a snoop in S1 in cycle n is seen by a snoop in S1 in cycle
-n + 1. A combined response on the port in cycle c frees its entry at the end of
-cycle c + 1, and a snoop in S1 in cycle c + 1 (on the port in cycle c) can
-take that entry. A snoop to the same line in S1 in cycle c + 1 still
+every update-queue entry and every place that holds a write. A snoop that
+finds its line there, or finds the table full, is answered RETRY and takes no
+entry. An entry allocated by a snoop in S1 in cycle n is seen by a snoop in S1
+in cycle n + 1. A combined response on the port in cycle c frees its entry at
+the end of cycle c + 1, and a snoop in S1 in cycle c + 1 (on the port in
+cycle c) can take that entry. A snoop to the same line in S1 in cycle c + 1 still
 collides. Entries, queue entries and places stay visible to the check
 until their write is in the macro. A snoop that is answered RETRY for any
 cause in S3 frees the entry it took in S1.
@@ -412,13 +416,12 @@ below. The cause is counted in the register given.
    Cause                                                                Counter
    ===================================================================  ===============
    nest reset or directory initialization in progress                   RETRY_INIT
-   line found in the in-flight table, update queue or write buffer      RETRY_COLLIDE
+   line found in the in-flight table, update queue or a place's write   RETRY_COLLIDE
    in-flight table full                                                 RETRY_FULL
    bank reserved for a waiting write (section 6.2)                      RETRY_BANK
    ECC error or unused state in any way of the set, or set in refresh   RETRY_ECC
    supplier claim with no free buffer slot                              RETRY_RESOURCE
-   write needed with no free write-buffer place                         RETRY_RESOURCE
-   L2 command needed with no free command-queue place                   RETRY_RESOURCE
+   write or L2 command needed with no free place                        RETRY_RESOURCE
    own-core snoop while an L2 command is not yet accepted               RETRY_OWN
    own-core UPGRADE or CASTOUT when the directory holds no valid copy   RETRY_OWN
    ===================================================================  ===============
@@ -430,7 +433,7 @@ cycle already retries it. A snoop with a
 reserved type is never retried.
 
 The own-core rules close two hazards. An own-core snoop could otherwise pass
-an invalidation of its line that waits in the command queue, and its L2 would
+an invalidation of its line that waits to be sent to the L2, and its L2 would
 then gain ownership with old data. Queued invalidations of other lines could
 also let the core read new data and then an old copy of another line after a
 barrier. With the rule, every invalidation for the core's L2 is accepted by
@@ -438,11 +441,11 @@ the L2 before any later request of the core can complete (section 7).
 
 An own-core snoop answered RETRY because an L2 command is not yet accepted
 sets a drain flag, and so does an own-core entry's update held back by an
-unaccepted command, so that other cores' hits cannot keep the command queue
-busy for ever. While the flag is set, a snoop from another core that would
-reserve a command-queue place is answered RETRY and counted in
-RETRY_RESOURCE. The flag clears when an own-core snoop is answered other than
-RETRY, or 256 cycles after it was set.
+unaccepted command, so that other cores' hits cannot keep L2 commands queued
+for ever. While the flag is set, a snoop from another core that would reserve
+a place (section 6.4) is answered RETRY and counted in RETRY_RESOURCE. The
+flag clears when an own-core snoop is answered other than RETRY, or 256 cycles
+after it was set.
 
 6. Directory
 ============
@@ -504,11 +507,11 @@ error are written corrected. Ways with an uncorrectable error or an unused
 state code are written back exactly as read, check bits included.
 
 Writes to one set are applied in the order they entered the update queue or
-the write buffer (the design keeps this order for the whole bank, and an
-update accepted in a cycle counts as older than a write entering the write
-buffer in that cycle), except that a combined-response write to a set in refresh
-waits until the refresh ends. Combined-response writes are conditional
-(section 4.3), so their order against updates of other lines does not matter.
+their place (the design keeps this order for the whole bank, and an update
+accepted in a cycle counts as older than a write entering its place in that
+cycle), except that a combined-response write to a set in refresh waits until
+the refresh ends. Combined-response writes are conditional (section 4.3), so
+their order against updates of other lines does not matter.
 
 6.3 Update queue
 ----------------
@@ -536,22 +539,23 @@ the next cycle.
 
 REFRESH updates are compared like any other update.
 
-6.4 Write buffer and command queue
-----------------------------------
+6.4 Places for directory writes and L2 commands
+-----------------------------------------------
 
-A snoop from another core whose combined response can change the directory
-(section 4.3, READ hitting SL or M, RFO or UPGRADE hitting any valid state)
-reserves a write-buffer place in S3. A snoop whose combined response can send
-an L2 command (READ hitting SL, T or M, RFO or UPGRADE hitting any valid
-state) reserves a command-queue place in S3. A supplier claim reserves a buffer
-slot in S3. A snoop that cannot reserve all that it needs reserves nothing and
-is answered RETRY.
+A snoop from another core whose combined response can send an L2 command
+(READ hitting SL, T or M, RFO or UPGRADE hitting any valid state) reserves one
+place in S3. Every snoop whose combined response can change the directory
+(section 4.3, READ hitting SL or M, RFO or UPGRADE hitting any valid state) is
+among them, and its write uses the same place. A supplier claim also reserves
+a buffer slot in S3. A snoop that cannot reserve all that it needs reserves
+nothing and is answered RETRY.
 
-When the combined response is processed, the write moves into its place and
-the command into the queue. Places, commands and slots that the combined
-response does not use are freed then. A write-buffer place is freed when its
-write is in the macro. A command-queue place is freed when the L2 accepts the
-command.
+When the combined response is processed, its write and its command move into
+the place in the same cycle. A place that the combined response uses for
+neither, and a slot that it does not use, are freed then. Otherwise the place
+is freed when its write, if any, is in the macro and its command, if any, has
+been accepted by the L2, whichever comes last. A refresh start also takes a
+place (section 6.6), which is freed when the L2 accepts the REFRESH command.
 
 6.5 ECC errors
 --------------
@@ -571,21 +575,21 @@ set schedules it again.
 
 An uncorrectable error or an unused state code in any way puts the set in
 refresh and queues a REFRESH command for it, if the set is not in refresh, the
-refresh table has a free entry and the command queue has a free place. The L2
+refresh table has a free entry and a place is free (section 6.4). The L2
 answers with eight REFRESH updates, one for each way. Snoops to the set are
 answered RETRY until REFRESH updates for all eight ways have been accepted,
 and combined-response writes to it wait until those updates are all in the
 macro, so that no older write lands after the restated set.
 
-A REFRESH command shares the queue's input with the commands of combined
-responses, which have priority: in a cycle with such a command the refresh is
-not started, the snoop is still answered RETRY, and a later snoop to the set
-starts it. A combined-response write that enters the write buffer while its
-set is in refresh waits until the last REFRESH update of the set is in the
-macro. Writes that entered before the refresh began are not held, since
-they are conditional and the L2's REFRESH updates already include their
-effect. A set does not start a new refresh while the REFRESH updates of its
-last one are still being written.
+A REFRESH command shares the place fields and the command order with the
+commands of combined responses, which have priority: in a cycle with such a
+command the refresh is not started, the snoop is still answered RETRY, and a
+later snoop to the set starts it. A combined-response write that enters its
+place while its set is in refresh waits until the last REFRESH update of the
+set is in the macro. Writes that entered before the refresh began are not
+held, since they are conditional and the L2's REFRESH updates already include
+their effect. A set does not start a new refresh while the REFRESH updates of
+its last one are still being written.
 
 7. Promises of the ring and the L2
 ==================================
@@ -625,8 +629,7 @@ L2:
 6. It does not accept a SUPPLY or STATE command for a line of its own request
    whose data has not yet arrived.
 7. It holds ``l2_intervene_ready`` at 0 for at most 16 cycles in a row. Longer
-   stalls are legal, but snoops may then be retried for lack of command-queue
-   places.
+   stalls are legal, but snoops may then be retried for lack of places.
 
 8. Registers
 ============
@@ -819,7 +822,7 @@ below.
    combined-response write and refresh of one set       the write waits for the refresh to end
    combined response and allocation of one entry        the entry is freed and reallocated in one cycle
    two supplier claims for free slots                   one snoop per cycle, so never together
-   last free slot, write place or command place         taken by the snoop in S3, the next one retries
+   last free slot or place                              taken by the snoop in S3, the next one retries
    data return and slot                                 beats go to the slot of the oldest unanswered SUPPLY
    credit pulse and beat sent, same cycle               the count is unchanged
    credit count zero                                    the line waits, beats already sent stay sent

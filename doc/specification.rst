@@ -42,18 +42,17 @@ The storage of the block is summarized in the table below, with D standing for
 
 .. table:: Storage
 
-   ============================  ===================  =========  ====================
-   Structure                     Size                 At D = 32  Held in
-   ============================  ===================  =========  ====================
-   Shadow directory              4 banks x 256 sets   8,192      12 x 256x128 macros
-                                 x 8 ways             ways
-   Intervention buffer           32 lines of 128 B    32         4 x 128x64 macros
-   In-flight table               D entries            32         flops
-   Update queue                  16 entries           16         flops
-   Write buffer                  D + 16 places        48         flops
-   L2 command queue              D + 16 places        48         flops
-   Refresh table, scrub queue    4 sets each          4          flops
-   ============================  ===================  =========  ====================
+   ===========================================  ===================  =========  ====================
+   Structure                                    Size                 At D = 32  Held in
+   ===========================================  ===================  =========  ====================
+   Shadow directory                             4 banks x 256 sets   8,192      12 x 256x128 macros
+                                                x 8 ways             ways
+   Intervention buffer                          32 lines of 128 B    32         4 x 128x64 macros
+   In-flight table                              D entries            32         flops
+   Update queue                                 16 entries           16         flops
+   Places for directory writes and L2 commands  D + 16 places        48         flops
+   Refresh table, scrub queue                   4 sets each          4          flops
+   ===========================================  ===================  =========  ====================
 
 A directory way is a 34-bit tag, a 4-bit state and 7 SEC-DED check bits, 45
 bits in all. Eight ways make 360 bits, held in three 128-bit macros that are
@@ -62,12 +61,17 @@ lines. The intervention buffer holds 32 x 128 B = 4 KB, which is 128 words of
 256 bits addressed by slot (5 bits) and beat (2 bits), split over four macros
 of 64 bits each.
 
+A place holds the directory write and the L2 command of one snoop, because
+the two carry the same line, way and new state. Its fields are the line (44
+bits), way (3), new state (3), buffer slot (5) and command kind (2), with
+flags for the reservation, the write and the command.
+
 1.3 The parameter INFLIGHT_DEPTH
 --------------------------------
 
 ``INFLIGHT_DEPTH`` (D) is the block's one sizing parameter. Its default is 32
 and it may be set from 16 to 48. It sets the in-flight table to D entries and
-the write buffer and the L2 command queue to D + 16 places each. An in-flight
+the places for directory writes and L2 commands to D + 16. An in-flight
 entry is held from S1 until its combined response is processed and can be
 allocated again in that cycle, and one snoop per cycle is sustained while
 combined responses return within D cycles. The ring allows up to 32 cycles, so
@@ -211,8 +215,8 @@ macro clocks of section 8.
 
 The table holds D entries. An entry records the line address, ring tag, type,
 hit way and state, claimed response and buffer slot. In S1 the snoop's line
-address is compared with all live entries, update-queue entries and
-write-buffer places, and a free entry is allocated if none matches (interface
+address is compared with all live entries, update-queue entries and places
+that hold a write, and a free entry is allocated if none matches (interface
 specification, section 5.2). At D = 32 that is 96 compares of 44 bits.
 
 This compare and allocate is one cycle, a loop from the table's registers back
@@ -224,32 +228,52 @@ result.
 
 The combined response finds its entry by ring tag. The entry is freed when the
 combined response is processed, and can be allocated again in the same cycle.
-Its directory write, if any, moves to the write buffer, which keeps blocking
-the line. An own-core entry with a GOOD combined response stays until the L2's
+Its directory write, if any, moves to its place, which keeps blocking the
+line. An own-core entry with a GOOD combined response stays until the L2's
 update for its line is accepted. The table also keeps the high-water mark read
 in INFLIGHT_PEAK.
 
-4.3 update_queue, write buffer and bank arbitration
----------------------------------------------------
+4.3 update_queue, place_store and bank arbitration
+--------------------------------------------------
 
 The update queue holds sixteen L2 updates (allocate, evict, state change and
 refresh). ``l2_update_ready`` is registered and rises only for an update that
 collides with no live entry, snoop in S1 or unaccepted L2 command, at most in
 every other cycle (interface specification, section 6.3).
 
-The write buffer holds the combined-response writes in D + 16 places. A place
-is reserved in S3 by each snoop whose combined response can change the
-directory, and freed when its write is in the macro (interface specification,
-section 6.4). The size covers a place's whole life at one snoop per cycle.
+The place store holds the combined-response writes and the L2 commands in
+D + 16 places. A place is reserved in S3 by each snoop from another core whose
+combined response can send an L2 command, which includes every snoop whose
+combined response can change the directory, and by each refresh start. At the
+combined response the place takes the write and the command in the same cycle,
+or is freed if the response uses neither. Otherwise it is freed when its write
+is in the macro and its command has been accepted by the L2, whichever comes
+last (interface specification, section 6.4). The size covers a place's whole life
+at one snoop per cycle, as the interface specification, section 1, derives.
 Reserving in S3 rather than S1 keeps places for the snoops that need them.
+
+The line, way, new state, slot and kind of each place are loaded through one
+clock gate per place, at the combined response or the refresh start.
+
+Commands go to the L2 in the order in which their combined responses or
+refresh starts were processed. Their place numbers wait in a ring of D + 15
+entries behind a head register, which holds the whole command and drives the
+L2 port. The head is empty only when the ring is, so the ring needs one entry
+less than there are places, and a command pushed while both are empty goes
+straight to the head. Each place's command flag stays set until the L2 accepts
+the command, and the update presented on the L2 update port is compared with
+the lines of every place whose SUPPLY or STATE command is set (interface
+specification, section 6.3). Every queued command holds a place, so a burst of
+invalidations cannot overflow the order while the L2 is not ready.
 
 Every directory write is a read-modify-write of one set, because the macros
 have no write mask. The set is read in one free cycle of its bank and written
-in a later one. Each bank takes its writes from the update queue and the write
-buffer one at a time, in their order of arrival, and reads the set of its next
+in a later one. Each bank takes its writes from the update queue and the
+places one at a time, in their order of arrival, and reads the set of its next
 write while the current one is being merged, when the two sets differ. Writes
-are not merged into one read-modify-write. Combined-response writes are conditional on the way still holding the
-snoop's tag (interface specification, section 4.3).
+are not merged into one read-modify-write. Combined-response writes are
+conditional on the way still holding the snoop's tag (interface
+specification, section 4.3).
 
 Snoops win the bank. A bank is free in any cycle in which the snoop in S1 does
 not address it, which is decided from the decoded bank bits alone. A write that
@@ -300,17 +324,18 @@ write, which lets the testbench inject errors through the ports.
 In S3 the unit merges the retry causes with the ranked hit, in the priority of
 the interface specification, section 5.3, and encodes the partial response. In
 the same stage it reserves what the combined response may need: a buffer slot
-for a supplier claim, a write-buffer place for a state change and a
-command-queue place for an L2 command. A snoop that cannot reserve all it needs
-reserves nothing and is answered RETRY. Misses and shared hits need no slot and
-are not retried for lack of one. The partial response is registered at the west
-edge for S4.
+for a supplier claim, and one place for an L2 command together with any
+directory write. A snoop that cannot reserve all it needs reserves nothing and
+is answered RETRY. Misses and shared hits need no slot and are not retried for
+lack of one. The partial response is registered at the west edge for S4.
 
 When the combined response arrives, the unit passes shared-last to the
 requester, downgrades, invalidates or starts an intervention, as the interface
-specification, section 4.3, gives. It moves the directory write into its place
-and the command into the queue, and frees whatever the combined response does
-not use. The retry and lookup counters are fed from this unit.
+specification, section 4.3, gives. It moves the directory write and the
+command into the snoop's place in the same cycle, and frees the place and the
+slot if the combined response does not use them. The same place fields carry
+a REFRESH command at a refresh start, in a cycle without a combined-response
+command. The retry and lookup counters are fed from this unit.
 
 4.6 Initialization
 ------------------
@@ -326,11 +351,10 @@ cycles are given in the interface specification, section 9.1.
 ---------------------
 
 The unit holds 32 line slots in four ``buffer_ram`` two-port macros, each
-addressed by slot and beat and holding 64 bits of a beat. It sends the L2 its
-commands (SUPPLY, STATE and REFRESH) from a queue of D + 16 places, in the
-order their combined responses or errors were processed. A place is reserved in
-S3 and freed when the L2 accepts the command. A burst of invalidations
-therefore cannot overflow the queue while the L2 is not ready.
+addressed by slot and beat and holding 64 bits of a beat. The L2 commands
+themselves wait in the place store (section 4.3). The unit records the ring tag
+of each slot when its SUPPLY command is queued, and the slot of each SUPPLY
+command in the cycle after the L2 accepts it.
 
 The unit keeps the order of the SUPPLY commands, steers each returning beat
 into the slot of the oldest unanswered one, and sends each complete line on the
