@@ -249,13 +249,6 @@ module place_store
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_here[index]) begin
-        after_index[index] <= order_index[write_bank];
-        held_entry[index] <= write_held_entry;
-      end
-    end
-
     clock_gate place_gate (
       .clk         (clk),
       .enable      (load_here[index] || reset),
@@ -263,13 +256,19 @@ module place_store
       .gated_clk   (place_clock)
     );
 
-    logic [LINE_BITS-1:0] line_q;
-    logic [2:0]           way_q;
-    logic [2:0]           state_q;
-    logic [SLOT_BITS-1:0] slot_q;
-    logic [1:0]           kind_q;
+    logic [UPDATE_INDEX-1:0] after_index_q;
+    logic [1:0]              held_entry_q;
+    logic [LINE_BITS-1:0]    line_q;
+    logic [2:0]              way_q;
+    logic [2:0]              state_q;
+    logic [SLOT_BITS-1:0]    slot_q;
+    logic [1:0]              kind_q;
 
+    // The order and hold entries are loaded with the fields, and only read
+    // while the write's flags are set
     always_ff @(posedge place_clock) begin
+      after_index_q <= order_index[write_bank];
+      held_entry_q <= write_held_entry;
       line_q <= load_line;
       way_q <= load_way;
       state_q <= load_state;
@@ -277,6 +276,8 @@ module place_store
       kind_q <= load_kind;
     end
 
+    assign after_index[index] = after_index_q;
+    assign held_entry[index] = held_entry_q;
     assign place_line[index] = line_q;
     assign place_way[index] = way_q;
     assign place_state[index] = state_q;
@@ -411,13 +412,21 @@ module place_store
   assign head_from_push = head_open && ring_empty && command_push;
   assign push_to_ring   = command_push && !head_from_push;
 
+  // Every push is written at the write pointer, so the clock enables do not
+  // wait for the head. The valid bit alone says whether it was kept.
   for (genvar index = 0; index < RING_DEPTH; index++) begin : g_ring
+    logic                  ring_clock;
     logic [PLACE_BITS-1:0] place_q;
 
-    always_ff @(posedge clk) begin
-      if (command_push && ring_write_pointer[index]) begin
-        place_q <= push_place;
-      end
+    clock_gate ring_gate (
+      .clk         (clk),
+      .enable      (command_push && ring_write_pointer[index]),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clock)
+    );
+
+    always_ff @(posedge ring_clock) begin
+      place_q <= push_place;
     end
 
     assign ring_place[index] = place_q;
