@@ -10,8 +10,7 @@ package snoop_agent_model;
 
   localparam int DEPTH          = 32;
   localparam int UPDATE_ENTRIES = 16;
-  localparam int WRITE_PLACES   = DEPTH + 16;
-  localparam int COMMAND_PLACES = DEPTH + 16;
+  localparam int PLACES         = DEPTH + 16;
   localparam int BUFFER_SLOTS   = 32;
   localparam int REFRESH_SETS   = 4;
   localparam int SCRUB_SETS     = 4;
@@ -195,14 +194,6 @@ package snoop_agent_model;
     return state == ST_SL || state == ST_T || state == ST_M;
   endfunction
 
-  function automatic bit needs_write(bit [3:0] kind, bit [3:0] state);
-    if (kind == T_READ)
-      return state == ST_SL || state == ST_M;
-    if (kind == T_RFO || kind == T_UPGRADE)
-      return state != ST_I;
-    return 0;
-  endfunction
-
   function automatic bit needs_command(bit [3:0] kind, bit [3:0] state);
     if (kind == T_READ)
       return claims(state);
@@ -285,12 +276,11 @@ package snoop_agent_model;
   localparam int H_WRITE   = 2;
   localparam int H_SCRUB   = 3;
   localparam int H_COMMAND = 4;
-  localparam int H_WB      = 5;
-  localparam int H_CMD     = 6;
-  localparam int H_SLOT    = 7;
-  localparam int H_ECC     = 8;
-  localparam int H_REFRESH = 9;
-  localparam int H_DRAIN   = 10;
+  localparam int H_PLACE   = 5;
+  localparam int H_SLOT    = 6;
+  localparam int H_ECC     = 7;
+  localparam int H_REFRESH = 8;
+  localparam int H_DRAIN   = 9;
 
   localparam int DRAIN_CYCLES = 256;
 
@@ -309,6 +299,7 @@ package snoop_agent_model;
     longint fixed_at = '0;
     longint eligible = '0;
     hold    fixed_by;
+    hold    parts[$];
     bit     deferred = '0;
     int     owner = '0;
 
@@ -363,8 +354,19 @@ package snoop_agent_model;
     return item.start_pos <= t && t <= last;
   endfunction
 
+  // A place stays held while any of its parts, the write and the command of
+  // its combined response, may still be pending.
   function automatic longint last_possible(hold item);
-    return (item.end_pos < item.bound) ? item.end_pos : item.bound;
+    longint last = '0;
+    longint part = '0;
+    last = (item.end_pos < item.bound) ? item.end_pos : item.bound;
+    foreach (item.parts[i]) begin
+      part = (item.parts[i].end_pos < item.parts[i].bound) ? item.parts[i].end_pos
+                                                           : item.parts[i].bound;
+      if (part > last)
+        last = part;
+    end
+    return last;
   endfunction
 
   // An error mark stays open until the write that fixed it is known done.
@@ -408,7 +410,6 @@ package snoop_agent_model;
     bit        set_writes_open = '0;
     bit        scrub_unsure = '0;
     bit [2:0]  predicted = '0;
-    bit        need_write = '0;
     bit        need_command = '0;
     bit        need_slot = '0;
     bit        forced_retry = '0;
@@ -434,7 +435,6 @@ package snoop_agent_model;
 
     hold       entry;
     hold       place;
-    hold       queue_place;
     hold       buffer_slot;
     hold       write;
     hold       command;
@@ -510,7 +510,6 @@ package snoop_agent_model;
     hold_list set_writes  [int];
     hold      bank_writes [4][$];
     hold      scrub_writes  [$];
-    hold      cresp_writes  [$];
     hold      update_writes [$];
     hold places   [$];
     hold queue    [$];
@@ -586,7 +585,6 @@ package snoop_agent_model;
       line_writes.delete();
       set_writes.delete();
       scrub_writes.delete();
-      cresp_writes.delete();
       update_writes.delete();
       for (int b = 0; b < 4; b++) begin
         bank_queue[b].delete();
@@ -738,7 +736,6 @@ package snoop_agent_model;
       set_writes[set].items.push_back(write);
       case (kind)
         H_SCRUB:  scrub_writes.push_back(write);
-        H_WRITE:  cresp_writes.push_back(write);
         H_UPDATE: update_writes.push_back(write);
         default:  ;
       endcase
@@ -805,7 +802,6 @@ package snoop_agent_model;
         txn.predicted = R_NULL;
       else
         txn.predicted = partial_for(txn.kind, txn.state);
-      txn.need_write   = !txn.own && needs_write(txn.kind, txn.state);
       txn.need_command = !txn.own && needs_command(txn.kind, txn.state);
       txn.need_slot    = !txn.own && needs_slot(txn.kind, txn.state);
     endfunction
@@ -943,7 +939,7 @@ package snoop_agent_model;
         if (txn.set_class != 0 && !txn.set_writes_open && !txn.scrub_unsure)
           required[CAUSE_ECC] = 1;
 
-        // buffer slot, write place and command place in S3
+        // buffer slot and place in S3
         if (txn.need_slot) begin
           count_at(slots, t3, sure, maybe);
           if (maybe >= BUFFER_SLOTS)
@@ -951,32 +947,25 @@ package snoop_agent_model;
           if (sure >= BUFFER_SLOTS)
             required[CAUSE_RESOURCE] = 1;
         end
-        if (txn.need_write) begin
+        // One pool of places serves the write and the command, and every
+        // snoop that needs a write also needs a command (interface
+        // specification, section 6.4).
+        if (txn.need_command) begin
           places_at(t3, sure, maybe);
-          if (maybe >= WRITE_PLACES)
+          if (maybe >= PLACES)
             allowed[CAUSE_RESOURCE] = 1;
-          if (sure >= WRITE_PLACES)
+          if (sure >= PLACES)
             required[CAUSE_RESOURCE] = 1;
         end
         if (trace_resources) begin
           int ps = '0;
           int pm = '0;
-          int qs = '0;
-          int qm = '0;
           int ss = '0;
           int sm = '0;
           places_at(t3, ps, pm);
-          count_at(queue, t3, qs, qm);
           count_at(slots, t3, ss, sm);
-          $display("TRACE resources of #%0d in S3 %0d: write places %0d to %0d, command places %0d to %0d, slots %0d to %0d, response %0d",
-                   txn.id, t3, ps, pm, qs, qm, ss, sm, response);
-        end
-        if (txn.need_command) begin
-          count_at(queue, t3, sure, maybe);
-          if (maybe >= COMMAND_PLACES)
-            allowed[CAUSE_RESOURCE] = 1;
-          if (sure >= COMMAND_PLACES)
-            required[CAUSE_RESOURCE] = 1;
+          $display("TRACE resources of #%0d in S3 %0d: places %0d to %0d, slots %0d to %0d, response %0d",
+                   txn.id, t3, ps, pm, ss, sm, response);
         end
 
         // own-core rules, judged in S3
@@ -1022,12 +1011,12 @@ package snoop_agent_model;
           if (trace_resources) begin
             int es = '0;
             int em = '0;
-            int qs = '0;
-            int qm = '0;
+            int ps = '0;
+            int pm = '0;
             live_after(t3, es, em);
-            count_at(queue, t3, qs, qm);
-            $display("TRACE unexplained #%0d: live entries %0d to %0d, command places %0d to %0d, sum %0d to %0d",
-                     txn.id, es, em, qs, qm, es + qs, em + qm);
+            places_at(t3, ps, pm);
+            $display("TRACE unexplained #%0d: live entries %0d to %0d, places %0d to %0d, sum %0d to %0d",
+                     txn.id, es, em, ps, pm, es + ps, em + pm);
           end
           if (trace_resources)
             for (int i = 0; i < bank_writes[txn.bank].size(); i++)
@@ -1058,20 +1047,26 @@ package snoop_agent_model;
       return error;
     endfunction
 
+    // A place is held from its reservation in S3 until the later of its
+    // write in the macro and its command accepted, or by a REFRESH command
+    // until the L2 accepts it.
     function void places_at(longint t, output int sure, output int maybe);
-      int s = '0;
-      int m = '0;
-      count_at(places, t, sure, maybe);
-      s = 0;
-      m = 0;
-      foreach (cresp_writes[i]) begin
-        if (certain(cresp_writes[i], t))
-          s++;
-        if (possible(cresp_writes[i], t))
-          m++;
+      bit s = '0;
+      bit m = '0;
+      sure  = 0;
+      maybe = 0;
+      foreach (places[i]) begin
+        s = certain(places[i], t);
+        m = possible(places[i], t);
+        foreach (places[i].parts[k]) begin
+          if (certain(places[i].parts[k], t))
+            s = 1;
+          if (possible(places[i].parts[k], t))
+            m = 1;
+        end
+        sure  += int'(s);
+        maybe += int'(m);
       end
-      sure  += s;
-      maybe += m;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1110,13 +1105,9 @@ package snoop_agent_model;
         if (live.exists(txn.tag))
           notes.push_back($sformatf("tag %03h reused while live", txn.tag));
         live[txn.tag] = txn;
-        if (txn.need_write) begin
-          txn.place = new(H_WB, txn.line, txn.set, t3 + 1, t3 + 1);
-          places.push_back(txn.place);
-        end
         if (txn.need_command) begin
-          txn.queue_place = new(H_CMD, txn.line, txn.set, t3 + 1, t3 + 1);
-          queue.push_back(txn.queue_place);
+          txn.place = new(H_PLACE, txn.line, txn.set, t3 + 1, t3 + 1);
+          places.push_back(txn.place);
         end
         if (txn.need_slot) begin
           txn.buffer_slot = new(H_SLOT, txn.line, txn.set, t3 + 1, t3 + 1);
@@ -1211,7 +1202,7 @@ package snoop_agent_model;
       foreach (refreshes[i])
         if (refreshes[i].end_pos == NEVER)
           tables++;
-      count_at(queue, t3, s, m);
+      places_at(t3, s, m);
       // a command of a combined response takes the queue's input first, and
       // a set starts no refresh while its last one is still being written
       foreach (commands[i])
@@ -1229,7 +1220,7 @@ package snoop_agent_model;
       foreach (commands[i])
         if (commands[i].kind == C_REFRESH && commands[i].set == txn.set) begin
           // one that a write may have started becomes required
-          if (commands[i].optional && sure && tables < REFRESH_SETS && m < COMMAND_PLACES)
+          if (commands[i].optional && sure && tables < REFRESH_SETS && m < PLACES)
             commands[i].optional = 0;
           return;
         end
@@ -1239,7 +1230,7 @@ package snoop_agent_model;
       wanted.time_processed = t3;
       wanted.window_low     = t1;
       wanted.window_high    = t3 + 2;
-      wanted.optional       = !sure || tables >= REFRESH_SETS || m >= COMMAND_PLACES;
+      wanted.optional       = !sure || tables >= REFRESH_SETS || m >= PLACES;
       wanted.txn            = txn;
       insert_command(wanted);
       if (!wanted.optional) begin
@@ -1443,6 +1434,8 @@ package snoop_agent_model;
           txn.place.finish(cycle - 1, cycle);
         if (write) begin
           txn.write = add_write(H_WRITE, txn.line, txn.set, cycle);
+          if (txn.place != null)
+            txn.place.parts.push_back(txn.write);
           if (in_refresh(txn.set)) begin
             txn.write.deferred = 1;
             void'(bank_queue[txn.set & 3].pop_back());
@@ -1453,11 +1446,11 @@ package snoop_agent_model;
         end
         txn.command_kind = command_kind;
 
-        if (txn.queue_place != null)
-          txn.queue_place.finish(cycle - 1, cycle);
         if (command) begin
           txn.command = new(H_COMMAND, txn.line, txn.set, cycle, cycle);
           queue.push_back(txn.command);
+          if (txn.place != null)
+            txn.place.parts.push_back(txn.command);
           wanted = new();
           wanted.kind           = command_kind;
           wanted.set            = txn.set;
@@ -1659,11 +1652,12 @@ package snoop_agent_model;
       lines.push_back(line);
     endfunction
 
-    // A refresh command takes a command place until the L2 accepts it.
+    // A refresh command takes a place until the L2 accepts it.
     function void refresh_queued(int set, longint cycle);
       hold place;
       place = new(H_COMMAND, -1, set, cycle + 1, cycle);
       queue.push_back(place);
+      places.push_back(place);
     endfunction
 
     function void refresh_accepted(int set, longint cycle);
@@ -1807,7 +1801,6 @@ package snoop_agent_model;
       prune_list(entries, old);
       prune_list(writes, old);
       prune_list(scrub_writes, old);
-      prune_list(cresp_writes, old);
       prune_list(update_writes, old);
       for (int b = 0; b < 4; b++)
         prune_list(bank_writes[b], old);
