@@ -135,8 +135,6 @@ module place_store
   // Reservation
   // ============================================================================
 
-  // A place is free once its snoop's combined response has left it with no
-  // write in the bank and no command in the queue
   assign free = ~reserved & ~pending & ~commanded;
 
   always_comb begin

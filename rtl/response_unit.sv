@@ -253,7 +253,7 @@ module response_unit
   assign commit = s3_valid && s3_known && !retry && !s3_own;
 
   // Every snoop that can write the directory can also send a command, so
-  // one place covers both
+  // one place covers both.
   assign slot_take = commit && need_slot;
   assign place_reserve = commit && need_command;
 
@@ -354,7 +354,7 @@ module response_unit
   assign supply = (command_kind == COMMAND_SUPPLY);
   assign cmd_push_combined = act && command_needed && cr_has_command;
 
-  // A place that the response leaves without a write or a command is freed
+  // A place that the response leaves without a write or a command is freed.
   assign combined_valid = cr_valid && cr_has_command;
   assign combined_place = cr_place;
   assign combined_write = act && write_needed && cr_has_place;
