@@ -81,7 +81,7 @@ const
   CORE_COUNT:     3;
   LINE_COUNT:     2;
   STORE_LIMIT:    1;
-  COMMAND_PLACES: 2;
+  PLACES:         2;
   UPDATE_DEPTH:   4;
   REQUESTS:       REQUEST_LIMIT;
   ERRORS:         ERROR_LIMIT;
@@ -94,8 +94,8 @@ type
   core_t:    scalarset(CORE_COUNT);
   line_t:    0 .. LINE_COUNT - 1;
   version_t: 0 .. STORE_LIMIT;
-  place_t:   0 .. COMMAND_PLACES - 1;
-  places_t:  0 .. COMMAND_PLACES;
+  place_t:   0 .. PLACES - 1;
+  places_t:  0 .. PLACES;
   slot_t:    0 .. UPDATE_DEPTH - 1;
   slots_t:   0 .. UPDATE_DEPTH;
 
@@ -277,6 +277,21 @@ begin
   endexists;
 end;
 
+-- Places in use. A held write always comes with a command, and no snoop to
+-- the line is answered while it waits, so a queued command for the line
+-- belongs to it and the place is counted once.
+function places_used(core: core_t): 0 .. PLACES + LINE_COUNT;
+var count: 0 .. PLACES + LINE_COUNT;
+begin
+  count := agent[core].command_count + agent[core].reserved;
+  for line: line_t do
+    if !isundefined(agent[core].pending_write[line]) & !command_for(core, line) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
 function busy(core: core_t; line: line_t): boolean;
 begin
   return cache[core].waiting_data[line] | cache[core].waiting_update[line]
@@ -297,7 +312,7 @@ end;
 procedure push_command(core: core_t; kind: command_kind_t; line: line_t;
                        state: state_t; requester: core_t);
 begin
-  assert agent[core].command_count < COMMAND_PLACES "command queue overflow";
+  assert agent[core].command_count < PLACES "command queue overflow";
   alias slot: agent[core].commands[agent[core].command_count] do
     slot.kind := kind;
     slot.line := line;
@@ -357,7 +372,7 @@ begin
 
     -- ECC and refresh
     if exists way: line_t do a.damaged[way] endexists then
-      if !a.refreshing & a.command_count + a.reserved < COMMAND_PLACES then
+      if !a.refreshing & places_used(core) < PLACES then
         a.refreshing := true;
         for way: line_t do
           a.refreshed[way] := false;
@@ -399,7 +414,7 @@ begin
       else
         resp := SHARED;
       endif;
-      if needs & a.command_count + a.reserved = COMMAND_PLACES then
+      if needs & places_used(core) >= PLACES then
         resp := RETRY;
       endif;
     endif;

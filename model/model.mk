@@ -36,7 +36,8 @@ MODEL_COUNTEREXAMPLES := \
     pipeline:WITHOUT_RESERVATION \
     pipeline:WITHOUT_REFRESH_WAIT \
     pipeline:WITHOUT_REFRESH_WRITTEN \
-    pipeline:WITHOUT_CAPACITY
+    pipeline:WITHOUT_CAPACITY \
+    pipeline:WITHOUT_PLACE_HELD
 
 .PHONY: model model-counterexamples model-tool
 

@@ -46,6 +46,18 @@ const REFRESH_WRITTEN: false;
 const REFRESH_WRITTEN: true;
 #endif
 
+#ifdef WITHOUT_PLACE_HELD
+const PLACE_HELD: false;
+#else
+const PLACE_HELD: true;
+#endif
+
+#ifdef WITHOUT_REFRESH_PLACE
+const REFRESH_PLACE: false;
+#else
+const REFRESH_PLACE: true;
+#endif
+
 #ifdef WITHOUT_CAPACITY
 #define EXTRA_PLACES 0
 #else
@@ -88,6 +100,7 @@ type
   entry_t:   0 .. DEPTH - 1;
   entries_t: 0 .. DEPTH;
   places_t:  0 .. PLACES;
+  holders_t: 0 .. DEPTH + PLACES + PENDING;
   age_t:     0 .. LATE;
   wait_t:    0 .. WAIT + 3;
   pending_t: 0 .. PENDING;
@@ -127,13 +140,15 @@ type
     age:     age_t;
   end;
 
-  -- Update-queue entries and write-buffer places, in arrival order
+  -- Update-queue entries and combined-response writes, in arrival order
+  -- exposed marks a write whose place was freed before it reached the macro
   write_t: record
     update:  boolean;
     kind:    update_kind_t;
     line:    line_t;
     state:   state_t;
     read:    boolean;
+    exposed: boolean;
   end;
 
   command_t: record
@@ -167,10 +182,9 @@ var
   inflight:       array [entry_t] of inflight_t;
   writes:         array [slot_t] of write_t;
   write_count:    pending_t;
-  write_reserved: places_t;
   commands:       array [0 .. PLACES - 1] of command_t;
   command_count:  places_t;
-  command_reserved: places_t;
+  reserved:       places_t;
   reserved_for:   array [bank_t] of 0 .. 2;
   bank_wait:      array [bank_t] of wait_t;
   update_ready:   boolean;
@@ -327,9 +341,48 @@ begin
   return count;
 end;
 
-function buffer_count(): pending_t;
+-- Combined-response writes whose command has been accepted. A write always
+-- comes with a command, and no snoop to the line can take a place while the
+-- write waits, so a queued command for the line belongs to that write.
+function lone_writes(): pending_t;
+var count: pending_t;
 begin
-  return write_count - queue_count();
+  count := 0;
+  for slot: slot_t do
+    if slot < write_count then
+      if !writes[slot].update & !line_commanded(writes[slot].line) then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- Places in use: reserved in S3, holding a command, or holding a write
+function places_used(): holders_t;
+begin
+  return reserved + command_count + lone_writes();
+end;
+
+-- Places that the reservation counts as taken
+function places_taken(): holders_t;
+begin
+  if PLACE_HELD then
+    return places_used();
+  endif;
+  return reserved + command_count;
+end;
+
+function exposed_write(): pending_t;
+begin
+  for slot: slot_t do
+    if slot < write_count then
+      if writes[slot].exposed then
+        return slot;
+      endif;
+    endif;
+  endfor;
+  return PENDING;
 end;
 
 -- A combined-response write to the refreshing set is held back
@@ -399,6 +452,7 @@ begin
   writes[write_count].line := line;
   writes[write_count].state := state;
   writes[write_count].read := false;
+  writes[write_count].exposed := false;
   write_count := write_count + 1;
 end;
 
@@ -468,11 +522,11 @@ end;
 -- S3: retry merge, reservations, entry update
 -- -----------------------------------------------------------------------------
 
-procedure stage_three(queued: places_t; held_commands: places_t;
-                      held_writes: places_t);
+procedure stage_three(queued: places_t; taken: holders_t);
 var retry: boolean;
     write: boolean;
     command: boolean;
+    slot: pending_t;
 begin
   alias s: stage[3] do
     if !s.valid then
@@ -487,7 +541,7 @@ begin
     if !s.bank_out & tracked(s.line) then
       if s.damaged then
         retry := true;
-        if !refreshing & held_commands < PLACES then
+        if !refreshing & (taken < PLACES | !REFRESH_PLACE) then
           refreshing := true;
           refreshed[0] := false;
           refreshed[1] := false;
@@ -508,8 +562,7 @@ begin
       else
         write := changes(s.kind, s.found);
         command := commands_needed(s.kind, s.found);
-        if (write & held_writes = PLACES)
-           | (command & held_commands = PLACES) then
+        if command & taken >= PLACES then
           assert stalled > STALL | refreshing
                  "place missing although the L2 stalled no longer than allowed";
           retry := true;
@@ -533,11 +586,13 @@ begin
         e.found := s.found;
         e.write := write;
         e.command := command;
-        if write then
-          write_reserved := write_reserved + 1;
-        endif;
         if command then
-          command_reserved := command_reserved + 1;
+          reserved := reserved + 1;
+          -- A place freed early may be the one taken, and its write is lost.
+          slot := exposed_write();
+          if slot < PENDING then
+            remove_write(slot);
+          endif;
         endif;
       endalias;
     endif;
@@ -553,11 +608,8 @@ procedure combined(entry: entry_t; good: boolean);
 var state: state_t;
 begin
   alias e: inflight[entry] do
-    if e.write then
-      write_reserved := write_reserved - 1;
-    endif;
     if e.command then
-      command_reserved := command_reserved - 1;
+      reserved := reserved - 1;
     endif;
 
     if !good then
@@ -636,6 +688,18 @@ begin
       inflight[entry].ahead := inflight[entry].ahead - 1;
     endif;
   endfor;
+
+  -- Freed with its command accepted, a place can be taken again while its
+  -- write still waits for the bank.
+  if !PLACE_HELD & command.kind != REFRESH_COMMAND then
+    for slot: slot_t do
+      if slot < write_count then
+        if !writes[slot].update & writes[slot].line = command.line then
+          writes[slot].exposed := true;
+        endif;
+      endif;
+    endfor;
+  endif;
 
   if !tracked(command.line) & command.kind != REFRESH_COMMAND then
     return;
@@ -733,9 +797,8 @@ begin
     inflight[entry].live := false;
   endfor;
   write_count := 0;
-  write_reserved := 0;
   command_count := 0;
-  command_reserved := 0;
+  reserved := 0;
   for which: bank_t do
     reserved_for[which] := 0;
     bank_wait[which] := 0;
@@ -835,8 +898,7 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
   ==>
   var port: snoop_t;
       queued: places_t;
-      held_commands: places_t;
-      held_writes: places_t;
+      taken: holders_t;
       accepted: boolean;
       queue_free: boolean;
       freed: array [entry_t] of boolean;
@@ -869,8 +931,7 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
     endif;
     queue_free := queue_count() < QUEUE;
     queued := command_count;
-    held_commands := command_count + command_reserved;
-    held_writes := buffer_count() + write_reserved;
+    taken := places_taken();
 
     -- S1 against the tables as they stand at the start of the cycle; an
     -- entry that the combined response frees in this cycle can be taken
@@ -941,7 +1002,7 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
       endif;
     endif;
 
-    stage_three(queued, held_commands, held_writes);
+    stage_three(queued, taken);
 
     if cresp < DEPTH then
       combined(cresp, good);
@@ -1009,6 +1070,10 @@ endruleset;
 -- The oldest write of a bank is in the macro within its reserved cycles
 invariant "every write reaches its bank in time"
   forall which: bank_t do bank_wait[which] <= WAIT + 2 endforall;
+
+-- A place is taken again only after its write and its command are both done
+invariant "places in use fit the store"
+  places_used() <= PLACES;
 
 function quiescent(): boolean;
 begin
