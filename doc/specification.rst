@@ -252,10 +252,8 @@ last (interface specification, section 6.4). The size covers a place's whole lif
 at one snoop per cycle, as the interface specification, section 1, derives.
 Reserving in S3 rather than S1 keeps places for the snoops that need them.
 
-The line, way, new state, slot and kind of each place are held as their
-complement and loaded through one clock gate per place, at the combined
-response or the refresh start. The kit's scan flop has only an inverted
-output, which then gives the fields themselves.
+The line, way, new state, slot and kind of each place are loaded through one
+clock gate per place, at the combined response or the refresh start.
 
 Commands go to the L2 in the order in which their combined responses or
 refresh starts were processed. Their place numbers wait in a ring of D + 15

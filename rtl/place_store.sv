@@ -256,33 +256,31 @@ module place_store
 
     logic [UPDATE_INDEX-1:0] after_index_q;
     logic [1:0]              held_entry_q;
-    logic [LINE_BITS-1:0]    line_n;
-    logic [2:0]              way_n;
-    logic [2:0]              state_n;
-    logic [SLOT_BITS-1:0]    slot_n;
-    logic [1:0]              kind_n;
+    logic [LINE_BITS-1:0]    line_q;
+    logic [2:0]              way_q;
+    logic [2:0]              state_q;
+    logic [SLOT_BITS-1:0]    slot_q;
+    logic [1:0]              kind_q;
 
-    // The fields are stored as their complement. The kit's scan flop has only
-    // an inverted output and synthesis keeps each register's polarity, so the
-    // flop's output is the field itself. The order and hold entries are
-    // loaded with the fields and read only while the write's flags are set.
+    // The order and hold entries are loaded with the fields, and only read
+    // while the write's flags are set
     always_ff @(posedge place_clock) begin
       after_index_q <= order_index[write_bank];
       held_entry_q <= write_held_entry;
-      line_n <= ~load_line;
-      way_n <= ~load_way;
-      state_n <= ~load_state;
-      slot_n <= ~load_slot;
-      kind_n <= ~load_kind;
+      line_q <= load_line;
+      way_q <= load_way;
+      state_q <= load_state;
+      slot_q <= load_slot;
+      kind_q <= load_kind;
     end
 
     assign after_index[index] = after_index_q;
     assign held_entry[index] = held_entry_q;
-    assign place_line[index] = ~line_n;
-    assign place_way[index] = ~way_n;
-    assign place_state[index] = ~state_n;
-    assign place_slot[index] = ~slot_n;
-    assign place_kind[index] = ~kind_n;
+    assign place_line[index] = line_q;
+    assign place_way[index] = way_q;
+    assign place_state[index] = state_q;
+    assign place_slot[index] = slot_q;
+    assign place_kind[index] = kind_q;
   end
 
   // ============================================================================
