@@ -284,3 +284,77 @@ timing, the crossing rule). The delay line was then dropped for the fix of C1.
        after A0 that samples the pin high (interface specification, sections
        9.1 and 9.2).
      - +test=reset_nest
+
+3. Review of the merged places
+==============================
+
+For release 1.1 the write buffer and the L2 command queue became one store of
+D + 16 places, each holding a snoop's directory write and L2 command, freed at
+the later of the two (specification, section 4.3). The changed plan was
+reviewed from the requirements and the two specifications alone, with the
+cases of a full store under a 16-cycle L2 stall, a write and a command for one
+snoop and a command alone, a retry under each new condition, the order of
+writes to one set and of commands to the L2, the S1 loop, and deadlock. The
+review found the five faults below. It found no fault in 21 other cases,
+among them the sustained workload with the L2 always ready, out-of-order
+freeing against the command order, the own-core rule and the update probe,
+and places full of writes held for a refresh, which cannot block that
+refresh's own REFRESH command because the refresh takes its place when it
+starts.
+
+.. list-table:: Findings of the review of the merged places and their cover
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Every snoop an RFO hitting S, one a cycle, combined responses at 32
+       cycles, and ``l2_intervene_ready`` low for 16 cycles. A place is out of
+       use for 47 cycles and the snoop in S3 takes the 48th, so the store has
+       no spare, where the plan's sizing showed three. A command that reached
+       the L2 port one cycle later through the place numbers would need 49.
+     - medium
+     - The head register is loaded in the processing cycle when no command
+       waits, as in release 1.0, and a freed place can be reserved in the next
+       cycle. The sizing paragraph gives the exact count (interface
+       specification, section 1).
+     - tests/cases/places_l2_stall.txt
+   * - P2
+     - Three sets in refresh hold 24 combined-response writes while READ hits
+       on T lines, which need a command but no write, arrive one a cycle. They
+       need 32 places and find 24, so they are retried, where release 1.0 held
+       them in its command queue.
+     - low
+     - Accepted and stated in the sizing paragraph (interface specification,
+       section 1). The workload does not meet it.
+     - tests/cases/places_held_writes.txt
+   * - P3
+     - Combined responses push a command in every cycle, and a requester's
+       snoops to a set with an uncorrectable error always reach S3 in such a
+       cycle. The refresh never starts and the requester is retried for ever.
+     - low
+     - Not fixed in this change. The rule, that a combined-response command
+       has priority over a refresh start, is kept from release 1.0, and a fix
+       needs a second write port on the command order.
+     - open
+   * - P4
+     - The plan did not say whether the own-core drain flag holds back a
+       refresh start, and the L2 command stream differs between the two
+       readings.
+     - low
+     - It does not (interface specification, sections 5.3 and 6.6). There are
+       at most four refresh starts at a time.
+     - tests/cases/places_drain_refresh.txt
+   * - P5
+     - The plan's list of changed sections left passages that still describe
+       two stores, and it did not change the cycle model, whose deadlock check
+       covers the new freeing rule.
+     - medium
+     - Every passage was changed, and both protocol models hold one store. The
+       cycle model's new switch WITHOUT_PLACE_HELD, which frees a place at its
+       command's acceptance, fails with a counterexample.
+     - make model, tests/cases/model_place_held.txt

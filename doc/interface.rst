@@ -34,15 +34,20 @@ sizes given in the table below.
    ===========================================  ===========  =========
 
 The places are sized for the whole time one is held (section 6.4). A snoop
-reserves its place in S3, in cycle 3 after its flit, and its combined
-response, on the port at most 32 cycles after the flit, is processed one cycle
-later, so the place is held for up to 30 cycles until then. It is then held
-until its write is in the macro and its command has been accepted by the L2,
-whichever comes last. At D = 32 and one snoop per cycle the 48 places leave 18
-cycles for that. A stream of snoops that hit and change state is therefore
-retried for lack of a place only when the drain of writes into the banks or
-the L2's stall of commands lasts longer than about 16 cycles, or comes more
-often.
+reserves its place in S3, cycle 3 after its flit, and a place freed at the end
+of a cycle can be reserved in the next. With the combined response on the port
+in cycle 32 after the flit, it is processed in cycle 33, and a command pushed
+then is on the L2 port from cycle 34, since the head register is loaded in the
+processing cycle when no command waits. The place is out of use from cycle 4
+until the later of cycle 34 and cycle 35, plus one cycle for each cycle that the
+L2 stalls its command or that its write waits for its bank. At one snoop per
+cycle the 48 places, one of them taken by the snoop in S3, therefore cover 16
+cycles of L2 stall or 15 cycles of bank wait, with none to spare. A stream of
+snoops that hit and change state is retried for lack of a place only when the
+stall or the wait is longer, or comes more often. Writes held behind a refresh
+(section 6.6) keep their places until the refresh ends, so while a refresh
+waits for its REFRESH updates, other snoops that need a place can be retried
+for lack of one, command-only READ hits on T lines included.
 
 2. Ports
 ========
@@ -444,8 +449,9 @@ sets a drain flag, and so does an own-core entry's update held back by an
 unaccepted command, so that other cores' hits cannot keep L2 commands queued
 for ever. While the flag is set, a snoop from another core that would reserve
 a place (section 6.4) is answered RETRY and counted in RETRY_RESOURCE. The
-flag clears when an own-core snoop is answered other than RETRY, or 256 cycles
-after it was set.
+flag does not hold back a refresh start (section 6.6), of which there are at
+most four at a time. The flag clears when an own-core snoop is answered other
+than RETRY, or 256 cycles after it was set.
 
 6. Directory
 ============
@@ -575,7 +581,8 @@ set schedules it again.
 
 An uncorrectable error or an unused state code in any way puts the set in
 refresh and queues a REFRESH command for it, if the set is not in refresh, the
-refresh table has a free entry and a place is free (section 6.4). The L2
+refresh table has a free entry and a place is free (section 6.4), whether or
+not the drain flag of section 5.3 is set. The L2
 answers with eight REFRESH updates, one for each way. Snoops to the set are
 answered RETRY until REFRESH updates for all eight ways have been accepted,
 and combined-response writes to it wait until those updates are all in the

@@ -134,7 +134,7 @@ module bank_writer
   assign scrub_descriptor.way = '0;
   assign scrub_descriptor.word = '0;
 
-  // Updates first, then the write buffer, then scrubs
+  // Updates first, then the places' writes, then scrubs
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_route
     assign update_here[bank] = update_valid && (update_bank == 2'(bank)) && bank_room[bank];
     assign buffer_here[bank] = buffer_valid && (buffer_line[1:0] == 2'(bank)) && bank_room[bank]
@@ -174,7 +174,7 @@ module bank_writer
     logic        load;
     descriptor_t load_descriptor;
 
-    // The write buffer's offer arrives a cycle after it is picked, so it is
+    // The place store's offer arrives a cycle after it is picked, so it is
     // picked for a bank that has room or is about to write
     assign bank_room[bank] = !following_valid;
     assign offer_room[bank] = !following_valid || (current_valid && (phase == PHASE_WRITE));

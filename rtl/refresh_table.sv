@@ -16,7 +16,6 @@ module refresh_table
   input  logic [SET_BITS-1:0]      s3_set,
   output logic                     can_start,
   input  logic                     start,
-  output logic [1:0]               start_entry,
 
   // Accepted updates and updates in the macro
   input  logic                     accept,
@@ -69,15 +68,6 @@ module refresh_table
 
   assign free_first = ~busy & (busy + REFRESH_DEPTH'(1));
   assign can_start = !(|s3_match) && !(&busy);
-
-  always_comb begin
-    start_entry = '0;
-    for (int entry = 0; entry < REFRESH_DEPTH; entry++) begin
-      if (free_first[entry]) begin
-        start_entry = start_entry | 2'(entry);
-      end
-    end
-  end
 
   // ============================================================================
   // Progress

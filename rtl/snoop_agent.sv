@@ -451,9 +451,6 @@ module snoop_agent
   logic [SET_BITS-1:0]      refresh_hold_set [REFRESH_DEPTH];
   logic [REFRESH_DEPTH-1:0] refresh_hold_end;
   logic                     refresh_start;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0]               refresh_start_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                     refresh_can_start;
   logic [BANKS-1:0]         bank_room;
   logic                     offer_valid;
@@ -544,7 +541,6 @@ module snoop_agent
     .s3_set                (s3_set),
     .can_start             (refresh_can_start),
     .start                 (refresh_start),
-    .start_entry           (refresh_start_entry),
     .accept                (update_accept),
     .accept_kind           (accept_kind),
     .accept_set            (accept_set),

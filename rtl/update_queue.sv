@@ -37,7 +37,7 @@ module update_queue
   output logic [2:0]                  accept_way,
   output logic [UPDATE_INDEX-1:0]     accept_index,
 
-  // Youngest undispatched update of each bank, for the write buffer's order
+  // Youngest undispatched update of each bank, for the order of the places' writes
   output logic [BANKS-1:0]            order_valid,
   output logic [UPDATE_INDEX-1:0]     order_index [BANKS],
 
@@ -265,7 +265,7 @@ module update_queue
     end
 
     // An update accepted in the same cycle counts as older than a write
-    // entering the write buffer
+    // entering its place
     assign order_valid[bank] = accept_here || (last_valid[bank] && !last_done);
     assign order_index[bank] = accept_here ? slot : last_index[bank];
   end
@@ -275,7 +275,7 @@ module update_queue
   // ============================================================================
 
   // The bank of the oldest waiting update is kept beside its entry number,
-  // so the write buffer's verdict on it comes early in the cycle
+  // so the place store's verdict on it comes early in the cycle
   assign dispatch_valid = waiting && !bank_waiting[dispatch_bank];
   assign dispatch_index = dispatch;
   assign dispatch_set = entry_set[dispatch][SET_BITS-1:2];
