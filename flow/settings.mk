@@ -58,9 +58,9 @@ CORE_MARGIN           ?= 2.16
 # Die width over height, long east-west
 DIE_ASPECT_RATIO      ?= 1.6
 
-# Core of the RTL freeze (commit f4c56c2), from the die of 298.944 x 186.840 um
-# (1.6:1 and 55,854.7 um2) less CORE_MARGIN on each side
-FROZEN_CORE           ?= 294.624 182.520
+# Core of the release 1.1 RTL freeze (commit bcdeafb), from the die of
+# 294.192 x 183.870 um (1.6:1 and 54,093.1 um2) less CORE_MARGIN on each side
+FROZEN_CORE           ?= 289.872 179.550
 
 DIR_MACRO             ?= fakeram_256x128
 DIR_MACRO_COUNT       ?= 12
