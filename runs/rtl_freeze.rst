@@ -111,3 +111,60 @@ pairs and the pin slots are placed by query from the core, as before: the
 pair pitch is 49.104 um and the logic band under the directory row 98.472 um.
 With tap cells the starting utilization is 53.37%, as the project's
 utilization script measured on the new floorplan database.
+
+5. Release 1.1 freeze of 2026-12-20
+===================================
+
+The RTL of release 1.1 is frozen at commit ``bcdeafb``. It differs from
+release 1.0 by the area recovery of the specification, section 6: one store of
+places for directory writes and L2 commands, the way word encoded once before
+it reaches a bank, the set buffer cleared in reset for the initialization, and
+synthesis at high effort. Synthesis of the frozen RTL at ``INFLIGHT_DEPTH`` 32
+gives 58,683 standard cells and 11,834 flops in 8,673.4 um2, against 63,744,
+14,007 and 9,486.9 um2 in release 1.0.
+
+The outline is sized by the floorplan script from this netlist at 53%
+starting utilization with the die at 1.6:1, long east-west, as the table below
+gives.
+
+.. table:: Outline arithmetic of release 1.1
+
+   =====================================  ================================
+   Quantity                               Value
+   =====================================  ================================
+   Standard-cell area, synthesized        8,673.4 um2
+   Scan flop increase (11,831 flops)      862.5 um2
+   Macro area (12 x 16.72 x 84.0 +        17,977.3 um2
+   4 x 8.36 x 33.6)
+   Sum                                    27,513.2 um2
+   Core area at 53%                       27,513.2 / 0.53 = 51,911.7 um2
+   Die height, first row multiple whose   183.870 um, 681 rows of 0.27 um
+   core holds 51,911.7 um2
+   Die width, 1.6 x 183.870               294.192 um, exactly 5,448 sites
+                                          of 0.054 um
+   Die                                    294.192 x 183.870 um (1.6000:1)
+   Die area                               54,093.1 um2
+   Margin on each side                    2.16 um
+   Core                                   289.872 x 179.550 um
+   Core area                              52,046.5 um2
+   Utilization at the core, no taps       27,513.2 / 52,046.5 = 52.86%
+   =====================================  ================================
+
+The next lower die height, 183.600 um, would give a core of 289.440 x
+179.280 um (51,890.8 um2), short of the 51,911.7 um2 needed. The die is 1,761.6
+um2 (3.2%) smaller than release 1.0's 55,854.7 um2. ``FROZEN_CORE`` in the
+flow's settings now reads 289.872 x 179.550 um, and release 1.0 keeps its own
+outline at its own commit.
+
+The floorplan script places the directory row, its channels, the buffer macro
+pairs and the pin slots by query from the new core. The directory pairs stand
+48.312 um apart, against 49.104 um, with channels of 10 um, and the logic band
+under the directory row is 95.502 um high, against 98.472 um. The west edge
+must hold the ring stop's 485 pins in that band on M4 and M6, which is one pin
+every 95.502 / 243 = 0.39 um on each layer, against the 0.34 um that the
+specification, section 7.3, allows at its smallest outline. The east edge's
+389 pins need one every 0.49 um. Neither pin edge sets the outline, which
+follows from the cell and macro area alone. With 7,254 tap cells the starting
+utilization is 53.27%, as the project's utilization script measured on the
+floorplan database, and the IR-drop feed points of the sign-off configuration
+were written again from that floorplan.
