@@ -21,7 +21,7 @@ sixteen instances, one for each core.
 
 The block is one flat level, ``snoop_agent``, in ASAP7 at 850 MHz on
 ``clk_nest`` (1.176 ns), with sixteen SRAM macros. The requirement estimates
-about 50,000 placed standard cells, and the block places 81,418 (section 6).
+about 50,000 placed standard cells, and the block places 67,952 (section 6).
 The ports, encodings and ordering rules are fixed in the interface
 specification, which this document cites rather than repeats.
 
@@ -468,16 +468,25 @@ macros takes about 22 ps more from S2 at sign-off.
 6. Size
 =======
 
-At D = 32 the block synthesizes to 63,744 standard cells, of which 14,007 are
-flops, in 9,486.9 um2 beside the 16 macros. The first routed layout held
+At D = 32 the release 1.1 RTL synthesizes to 58,683 standard cells, of which
+11,834 are flops, in 8,673.4 um2 beside the 16 macros (synthesis of commit
+``bcdeafb``). Its first layout on the release 1.1 outline places 67,952
+standard cells (run record outline_1_1_first). Release 1.0 synthesized to 63,744 and placed
+73,773. Both stay above the requirement's estimate of about 50,000 cells,
+because synthesis alone gives more.
+
+6.1 Release 1.0
+---------------
+
+At D = 32 release 1.0 synthesized to 63,744 standard cells, of which 14,007
+were flops, in 9,486.9 um2 beside the 16 macros. Its first routed layout held
 81,418 standard cells without fill and taps in 12,193 um2 (layout of commit
 ``a65f8ec``), so placement added 17,674 cells, 28% of the synthesized count,
 of which 10,678 were hold buffers and the rest clock tree and repair buffers.
 Most of those hold buffers sat on scan links. With the chains stitched in
 clock order after the tree (section 10) the release layout of the 1.6:1 die
-holds 73,773 standard cells in 11,579 um2, of which 2,614 are hold buffers
-(section 8.7; release run of commit ``2ff3066``). The count stays above the
-requirement's estimate of about 50,000, because synthesis alone gives 63,744.
+held 73,773 standard cells in 11,579 um2, of which 2,614 were hold buffers
+(release run of commit ``2ff3066``).
 
 The synthesized cells of that layout are broken down by top-level unit in the
 table below, which ``make unit-cells`` generates (scripts/unit_cells.py) from
@@ -534,11 +543,11 @@ logic in front of the output ports and the wrappers.
    Total                                               37,500       63,744  26,244
    =================================================  =======  ===========  ======
 
-The largest part of the growth, about 11,300 cells, lies in the units that
-hold the write buffer, the update queue and the L2 command queue. The write
-buffer and the command queue hold D + 16 places each, 48 at D = 32, since
-finding R5 of the design review, and the write buffer alone synthesizes to
-8,625 cells. The directory banks add about 9,400 more. Each bank holds eight
+The largest part of the growth, about 11,300 cells, lay in the units that
+held the write buffer, the update queue and the L2 command queue. The write
+buffer and the command queue held D + 16 places each, 48 at D = 32, since
+finding R5 of the design review, and the write buffer alone synthesized to
+8,625 cells. The directory banks added about 9,400 more. Each bank held eight
 SEC-DED decoders, the raw 8-way compare and the merge of a whole set, which
 the plan costed at 3,000 cells a bank against about 5,360 synthesized.
 
@@ -549,13 +558,13 @@ nearer the requirement's estimate of about 50,000, but a depth of 16 halves
 the sustained rate at the ring's 32-cycle combined response (section 1.3),
 which would cut function.
 
-6.1 Area recovery for release 1.1
----------------------------------
+6.2 Area-recovery candidates
+----------------------------
 
 Release 1.0 places 73,773 standard cells. The candidates for a smaller block
 with the same function were judged on its synthesized netlist (the table
 above) before any RTL was changed, and are listed in the table below with the
-saving estimated then. The measured figures follow in section 6.2.
+saving estimated then. The measured figures follow in section 6.3.
 
 .. table:: Area-recovery candidates, estimated before the change
 
@@ -622,6 +631,80 @@ placement added, the clock tree and the repair buffers (7,166) follow wire
 length and the size of the die, so a smaller outline removes some of them. The hold buffers follow the clock schedule and the port
 and macro budgets, and the port buffers follow the port count.
 
+6.3 Release 1.1 against the estimates
+-------------------------------------
+
+Each candidate's measured saving is given in the table below, from the
+synthesis of its own commit at high effort, and for the layout candidates
+from routed layouts before the ECO stage (run records area_recovery and
+outline_1_1_first).
+
+.. table:: Area-recovery candidates, estimated and measured
+
+   ================================  =========  =================================
+   Candidate                         Estimate   Measured
+   ================================  =========  =================================
+   Registers held as complement      -6,000     not taken, it removed no inverter
+                                                and cost 658 cells in the place
+                                                store
+   One set of places for directory   -2,000     -251 cells, -2,061 flops and
+   writes and L2 commands                       -561.6 um2 (58,934 to 58,683)
+   Directory bank logic, with the    -1,500     -2,601 (61,535 to 58,934)
+   way word encoded once
+   Compare arrays in S1              0          not changed
+   Synthesis at high effort          -1,000     -2,209 (63,744 to 61,535)
+   Placer's timing buffers not kept  none       -953 placed cells on the 1.0
+                                                outline
+   Smaller outline                   -900       -135 placed cells before the ECO
+                                                stage (67,551 to 67,416)
+   ================================  =========  =================================
+
+The complement estimate assumed that the inverter behind each flop of a wide
+register could be shared on its input bus. The compares and selects behind
+those registers read both polarities, so every flop keeps one inverter
+whichever it holds. The merged places removed the 47 stored commands, but each
+place's line now has four readers (the S1 compare, the L2 update probe and the
+two selects of the bank offer and the command head), and its logic grew by
+about as much as the flops fell. The bank logic saved more than estimated,
+because the set buffer cleared in reset also removed the selection of zeros on
+the 360 write-data bits of each bank, and the way word is encoded once in the
+update queue and the bank writer instead of in every bank.
+
+The synthesized cells by unit are compared with the estimates in the table
+below. The release 1.1 column is generated by ``make unit-cells`` from the
+synthesis of commit ``bcdeafb``, and the estimates spread the complement
+saving over the units by their inverters behind flops and the synthesis
+saving by their cells. The place store replaced the write buffer and the
+command queue of the intervention unit, so the two units are counted
+together.
+
+.. table:: Synthesized cells by unit, estimated and measured
+
+   ==========================================  ===========  ========  ===========  =======
+   Unit                                        Release 1.0  Estimate  Release 1.1  Change
+   ==========================================  ===========  ========  ===========  =======
+   directory_bank, four                             21,437    18,439       17,343   -4,094
+   place_store and intervention_unit                16,937    12,460       16,468     -469
+   (write_buffer and intervention_unit)
+   inflight_table                                    8,499     6,897        8,343     -156
+   update_queue                                      6,365     5,991        6,438      +73
+   snoop_input                                       3,918     3,647        3,890      -28
+   bank_writer                                       2,684     2,263        2,506     -178
+   response_unit                                     1,206     1,151        1,121      -85
+   control_registers                                 1,171     1,007        1,014     -157
+   refresh_table                                       584       527          641      +57
+   logic in front of the output ports                  386       380          392       +6
+   scrub_queue                                         311       286          279      -32
+   register_ring_slave                                 223       178          226       +3
+   top level, reset synchronizers, clock muxes          22        17           22        0
+   Total                                            63,744    53,244       58,683   -5,061
+   ==========================================  ===========  ========  ===========  =======
+
+Logic shared by several units is split between them, so a unit whose RTL did
+not change can move by a few hundred cells between two netlists. The update
+queue lost its check bits (112 flops) but gained the encoder at its dispatch,
+which the bank writer also gained for combined-response writes.
+
 SLVT cells may be at most 32% of the cells, and LVT is unrestricted.
 
 7. Floorplan
@@ -633,9 +716,9 @@ SLVT cells may be at most 32% of the cells, and LVT is unrestricted.
 The die has a ratio of 1.6:1, long east-west, and the core inside it a
 margin of 2.16 um on each side. The core is sized from the cell area at 53%
 starting utilization (cells and macros over the core). The outline is set
-from the first synthesis and frozen at RTL freeze: die 298.944 x 186.840 um
-(55,854.7 um2), core 294.624 x 182.520 um (run record of the RTL freeze, with
-its correction). The macro area is
+from the synthesis of the frozen RTL: die 294.192 x 183.870 um (54,093.1 um2),
+core 289.872 x 179.550 um for release 1.1 (run record of the RTL freeze,
+section 5). Release 1.0 has die 298.944 x 186.840 um (55,854.7 um2). The macro area is
 
    12 x 16.72 x 84.0 + 4 x 8.36 x 33.6 = 16,853.8 + 1,123.6 = 17,977.3 um2.
 
