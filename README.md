@@ -21,8 +21,27 @@ data ring outputs, and the standard cells fill the band below the directory.
 Release 1.0 is commit `2ff3066` (tag `v1.0`). `make signoff` on a clean clone
 of that commit, with `build/` empty, rebuilt the design from synthesis to GDS
 and the hand-off views in 31 minutes, gave SIGNOFF PASS (28 checks passed),
-recorded its figures in `runs/signoff.csv`, and passed every project check
-(`runs/release_1_0.rst`). Later commits add only records and documents.
+recorded its figures in `runs/signoff.csv` of that commit, and passed every
+project check (`runs/release_1_0.rst`). The figures and the picture in this
+file are release 1.0's, and it stays reproducible from its commit.
+
+## Release 1.1 in progress
+
+Release 1.1 is a smaller derivative with the same function. Its RTL is frozen
+at commit `bcdeafb` (`runs/rtl_freeze.rst`, section 5): one store of places for
+directory writes and L2 commands in place of the write buffer and the L2
+command queue, the directory way word encoded once before it reaches a bank,
+and synthesis at high effort. It synthesizes to 58,683 cells (release 1.0:
+63,744), and its outline at 53% and 1.6:1 is 294.192 x 183.870 um (release
+1.0: 298.944 x 186.840 um). The first whole `make signoff` on that outline
+(commit `90a5887`, `runs/outline_1_1_first.rst`) gave SIGNOFF PASS with 67,952
+placed cells, setup +60.4 ps at SS, hold +11.9 ps at FF and insertion delay
+329.2 ps, and failed one project check: the directory group at FF lies 15.7 ps
+from its target, against a tolerance of 15 ps. The candidates for a smaller
+block and their measured savings are in the specification, section 6, and the
+review of the changed architecture in `doc/design_review.rst`, section 3. No
+release 1.1 is declared, and the outline is not yet in the specification's
+limits.
 
 ## Targets and results
 
@@ -75,28 +94,50 @@ models against the port budgets.
 
 ## Status
 
-The RTL is frozen at commit `f4c56c2` (`runs/rtl_freeze.rst`, with the dated
-correction of the outline to a 1.6:1 die). Since the first signed-off layout
+Release 1.0's RTL was frozen at commit `f4c56c2`, and release 1.1's is frozen
+at commit `bcdeafb` (`runs/rtl_freeze.rst`). Since the first signed-off layout
 (commit `a65f8ec`) the scan chains are stitched again in clock order after the
 tree, which took the hold buffers on scan links from 8,602 to 178 and the
-placed cells from 81,418 to 73,773 (`runs/scan_clock_order.rst`).
+placed cells from 81,418 to 73,773 (`runs/scan_clock_order.rst`). The area
+recovery then took the placed cells to 67,952 on the smaller outline
+(`runs/area_recovery.rst`, `runs/outline_1_1_first.rst`).
 
 Closed: the interface specification and block specification with the written
 skew schedule, its implemented arrivals and the hold-buffer share by class,
-the review tables, the RTL, the self-checking testbench and reference model
-with directed runs for test mode, the ring slave's cut frames and the nest
-reset at the ring side's capture edge, the protocol models, the constraints of
-both modes, the flow from synthesis to GDS, and the hand-off views with the
-integration notes.
+the review tables, including the review of the merged places, the RTL, the
+self-checking testbench and reference model with directed runs for test mode,
+the ring slave's cut frames, the nest reset at the ring side's capture edge
+and the places, the protocol models, the constraints of both modes, the flow
+from synthesis to GDS, and the hand-off views with the integration notes.
 
 Open:
 
-- Size: 73,773 placed standard cells against the requirement's estimate of
-  about 50,000 (63,744 synthesized, against the plan's 37,500; specification,
+- Size: 67,952 placed standard cells on the release 1.1 outline against the
+  requirement's estimate of about 50,000 (58,683 synthesized; specification,
   section 6). Depth 32 is kept, because depth 16 halves the sustained rate at
-  the ring's 32-cycle combined response. Merging the write buffer and the L2
-  command queue is the next candidate, after the release. Listed in
-  `signoff/pending` with its best figure.
+  the ring's 32-cycle combined response. Of the candidates judged, the merged
+  places removed 2,061 flops but only 251 cells, and registers held as their
+  complement removed no inverter. Listed in `signoff/pending` with its best
+  figure.
+- Release 1.1 closure: the directory group at FF is 15.7 ps from its target
+  of -33 ps against a tolerance of 15 ps, on the first layout of the new
+  outline. Listed in `signoff/pending`. The new outline is not yet in the
+  specification's limits.
+- With the merged places, READ hits on T lines, which need a command but no
+  write, compete with writes held behind a refresh for places, and can be
+  retried where release 1.0 held them (design review P2, interface
+  specification, section 1). A refresh start can be kept back for ever by a
+  combined-response command in every cycle in which the requester's snoop is
+  in S3, a rule kept from release 1.0 (design review P3).
+- The reference model can only allow, never require, a retry for want of a
+  place caused by waiting writes, so the bench sees an over-admission only
+  through the wrong states that follow, which the scenario
+  `model_place_held` reads back. A refresh started by a read-modify-write
+  takes a place that the model does not count.
+- Mutants on the release 1.1 RTL (`runs/mutants_merged_places.rst`): the
+  control draw's mutant on the in-flight table's place flag survives and is
+  equivalent by reasoning, since every snoop that needs a write already
+  stored the flag; the sign-off command's own proof did not decide it.
 - One mutant of the all draw survives: the fourth scrub entry's taken bit
   inverted, which only has that entry's scrub picked a second time, a rewrite
   that changes no way. A run with four scrubs queued at once reaches the entry
@@ -129,8 +170,8 @@ placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the synthesized netlist, the early sign-off run on the placed design, the
 floorplan and scan check, then the routed layout with the same check and the
-sign-off command's goals (throughput and die area) on it, and ends with a
-count of passed and failed steps.
+sign-off command's goals on it, and ends with a count of passed and failed
+steps.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command (recording its figures in `runs/signoff.csv`), and
