@@ -895,6 +895,17 @@ clk_scan drives both trees through the muxes, so hold is repaired in the shift
 mode's scenes at SS and FF beside the functional ones, and the register
 crossing's paths are timed there as paths of one clock.
 
+The tree builder hangs the directory macros on leaves of their own, two
+macros a leaf, and a leaf on a shorter branch can arrive about 9 ps before the
+rest of the group at both corners. On the routed database, before the ECO
+repair, a leaf buffer whose macros arrive more than a third of the tolerance
+(5 ps) before the group's median at FF takes a slower twin of the same
+footprint, SLVT to LVT and then RVT, with the wires extracted again after each
+step. On the first layout of the release 1.1 outline the two leaves that
+clock bank 3 and the third macro of bank 2 went to RVT, which moved those four
+macros from about -72 ps to about -53 ps at SS and from about -48.6 ps to
+about -41.5 ps at FF.
+
 8.5 Implemented arrivals
 ------------------------
 
