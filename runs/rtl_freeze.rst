@@ -159,7 +159,11 @@ outline at its own commit.
 The floorplan script places the directory row, its channels, the buffer macro
 pairs and the pin slots by query from the new core. The directory pairs stand
 48.312 um apart, against 49.104 um, with channels of 10 um, and the logic band
-under the directory row is 95.502 um high, against 98.472 um. The west edge
+under the directory row is 95.502 um high, against 98.472 um. The buffer macro
+pairs keep their 24 um channels and stand 43.2 um apart, eight M5 strap
+pitches, as before, so both pairs' pin edges meet the straps alike. The
+project's floorplan check passed on the placed and the routed layout of the
+new outline, every pin on its edge. The west edge
 must hold the ring stop's 485 pins in that band on M4 and M6, which is one pin
 every 95.502 / 243 = 0.39 um on each layer, against the 0.34 um that the
 specification, section 7.3, allows at its smallest outline. The east edge's
