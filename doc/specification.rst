@@ -915,13 +915,18 @@ clock order, are given below, as the project's clock report
 routing. An arrival is taken midway between the early and late derates, and
 the group is given against nominal, the mean arrival of the clk_nest flops
 outside the schedule. The first routed layout (commit ``a65f8ec``) is given
-beside it.
+beside it, and so is the layout of the release 1.1 outline with the trim of
+section 8.4 (commit ``c44a49b``, run record schedule_trim), whose 11,738
+clk_nest flops outside the schedule reach 329.2 ps at SS, 20.8 ps inside the
+limit.
 
 .. table:: Implemented arrivals on clk_nest
 
    ======  =========  =========  ========  ===========  ======  ==========================  ======
    Corner  Layout     Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
    ======  =========  =========  ========  ===========  ======  ==========================  ======
+   SS      c44a49b    318.6 ps   28.1 ps   329.2 ps     -60 ps  -64.9 / -58.8 / -52.2 ps    pass
+   FF      c44a49b    211.9 ps   23.8 ps   222.7 ps     -33 ps  -41.7 / -39.3 / -35.6 ps    pass
    SS      2ff3066    331.2 ps   24.4 ps   342.5 ps     -60 ps  -61.5 / -56.4 / -51.5 ps    pass
    FF      2ff3066    218.1 ps   19.9 ps   226.4 ps     -33 ps  -41.3 / -36.7 / -33.1 ps    pass
    SS      a65f8ec    317.1 ps   22.6 ps   328.7 ps     -60 ps  -65.4 / -61.2 / -56.2 ps    pass
