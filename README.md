@@ -34,14 +34,17 @@ command queue, the directory way word encoded once before it reaches a bank,
 and synthesis at high effort. It synthesizes to 58,683 cells (release 1.0:
 63,744), and its outline at 53% and 1.6:1 is 294.192 x 183.870 um (release
 1.0: 298.944 x 186.840 um). The first whole `make signoff` on that outline
-(commit `90a5887`, `runs/outline_1_1_first.rst`) gave SIGNOFF PASS with 67,952
-placed cells, setup +60.4 ps at SS, hold +11.9 ps at FF and insertion delay
-329.2 ps, and failed one project check: the directory group at FF lies 15.7 ps
-from its target, against a tolerance of 15 ps. The candidates for a smaller
+(commit `90a5887`, `runs/outline_1_1_first.rst`) gave SIGNOFF PASS and failed
+one project check, the directory group at FF 15.7 ps from its target against a
+tolerance of 15 ps. The ECO stage now trims the group's early leaves, and the
+second whole `make signoff` (commit `c44a49b`, `runs/schedule_trim.rst`)
+passed all seven steps with SIGNOFF PASS: 67,954 placed cells, setup +59.0 ps
+at SS, hold +11.9 ps at FF, insertion delay 329.2 ps, hold buffers 2.03%,
+IR drop 2.38%, mutants 29 of 30 and 19 of 20. The candidates for a smaller
 block and their measured savings are in the specification, section 6, and the
 review of the changed architecture in `doc/design_review.rst`, section 3. No
-release 1.1 is declared, and the outline is not yet in the specification's
-limits.
+release 1.1 is declared: the new outline is not yet in the specification's
+limits, and that run was not made on a clean clone.
 
 ## Targets and results
 
@@ -119,10 +122,9 @@ Open:
   places removed 2,061 flops but only 251 cells, and registers held as their
   complement removed no inverter. Listed in `signoff/pending` with its best
   figure.
-- Release 1.1 closure: the directory group at FF is 15.7 ps from its target
-  of -33 ps against a tolerance of 15 ps, on the first layout of the new
-  outline. Listed in `signoff/pending`. The new outline is not yet in the
-  specification's limits.
+- Release 1.1: the outline of 294.192 x 183.870 um is not yet in the
+  specification's limits, and no clean-clone `make signoff` of release 1.1
+  has been made, so release 1.1 is not declared.
 - With the merged places, READ hits on T lines, which need a command but no
   write, compete with writes held behind a refresh for places, and can be
   retried where release 1.0 held them (design review P2, interface
