@@ -99,3 +99,12 @@ load_ff   = 10
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min    = 1.0
+
+# Outline of the release 1.1 RTL freeze: 53% starting utilization at 1.6:1,
+# long east-west, 294.192 x 183.870 um of die (54,093.1 um2). The band holds
+# that die and excludes the next row count either way at 1.6:1 (53,934 and
+# 54,252 um2).
+[[goal]]
+figure = "die_area_um2"
+min    = 54030
+max    = 54150
