@@ -9,7 +9,7 @@ Release 1.0
 1. Release
 ==========
 
-Release 1.0 of ``snoop_agent`` is commit ``2ff3066`` (tag ``v1.0``). It holds
+Release 1.0 of ``snoop_agent`` is commit ``2ff3066``. It holds
 the RTL frozen at commit ``f4c56c2``, the outline corrected to a 1.6:1 die of
 298.944 x 186.840 um, the scan chains stitched in clock order after the tree,
 the bench with its directed runs for test mode, the ring slave's cut frames

@@ -18,7 +18,7 @@ data ring outputs, and the standard cells fill the band below the directory.
 
 ## Release 1.0
 
-Release 1.0 is commit `2ff3066` (tag `v1.0`). `make signoff` on a clean clone
+Release 1.0 is commit `2ff3066`. `make signoff` on a clean clone
 of that commit, with `build/` empty, rebuilt the design from synthesis to GDS
 and the hand-off views in 31 minutes, gave SIGNOFF PASS (28 checks passed),
 recorded its figures in `runs/signoff.csv` of that commit, and passed every
