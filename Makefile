@@ -24,9 +24,12 @@ include tb/netlist.mk
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci_steps.sh
 
-# Layout to GDS, the whole sign-off run and the project's own checks
+# Layout to GDS, the whole sign-off run and the project's own checks. The
+# run is compared with runs/signoff.csv; RECORD=1 writes the file instead.
+RECORD ?= 0
+
 signoff:
-	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff_steps.sh
+	BUILD=$(BUILD) THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff_steps.sh
 
 clean:
 	rm -rf $(BUILD)/*

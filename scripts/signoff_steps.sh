@@ -6,6 +6,7 @@ set -uo pipefail
 
 build=${BUILD:-build}
 threads=${THREADS:-8}
+record=${RECORD:-0}
 logs=$build/signoff_steps
 mkdir -p "$logs"
 
@@ -36,9 +37,15 @@ if [ "$failed" -ne 0 ]; then
     exit 1
 fi
 
-# The sign-off command on the whole design, then the checks it does not make
+# The sign-off command on the whole design, then the checks it does not make.
+# Without recording, its record check compares the run with the committed
+# runs/signoff.csv; a run that records writes the file and compares nothing.
+record_flag=()
+if [ "$record" = 1 ]; then
+    record_flag=(--record)
+fi
 step ir-sources  make ir-sources-check THREADS="$threads"
-step command     signoff run signoff/snoop_agent.toml --record --out "$build/signoff/snoop_agent"
+step command     signoff run signoff/snoop_agent.toml "${record_flag[@]}" --out "$build/signoff/snoop_agent"
 step measure     make measure THREADS="$threads"
 step floorplan   make check-layout check-layout-final THREADS="$threads"
 step netlist-sim make netlist-sim THREADS="$threads"
