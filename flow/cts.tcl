@@ -116,6 +116,24 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Scheduled groups on the built tree
+# ------------------------------------------------------------------------------
+
+# Each member's offset from its group's median on estimated wires, for
+# comparison with the routed offsets that the ECO stage reports
+source [file join [file dirname [info script]] skew_groups.tcl]
+set group_report [open $reports/cts_groups.rpt w]
+dict for {group spec} $skew_schedule {
+    set pins [group_pins $spec]
+    foreach scene {FF SS} {
+        set reference [median_arrival $pins $scene]
+        puts $group_report [format "%s on estimated wires, median at %s %.1f ps" $group $scene $reference]
+        puts $group_report [join [group_offsets $pins $reference $scene] \n]
+    }
+}
+close $group_report
+
+# ------------------------------------------------------------------------------
 # Timing repair on the built tree
 # ------------------------------------------------------------------------------
 

@@ -37,52 +37,43 @@ set reports $::env(LAYOUT_DIR)/reports
 # Scheduled group trim
 # ------------------------------------------------------------------------------
 
-# The tree builder hangs a group's members on leaves of their own, and a leaf
-# on a shorter branch came out about 9 ps before the rest of its group at both
-# corners. Such a leaf buffer takes a slower twin on the same footprint and
-# wires, SLVT to LVT and then RVT, until its members are within a third of
-# the group's tolerance of its median at FF. Each step adds about 8 and then
-# 12 ps at SS, and 3 and then 4 ps at FF.
-source [file join [file dirname [info script]] skew_schedule.tcl]
+# Routing moves a group's members against each other by more than the tree
+# stage's estimates show. On the release 1.1 outline the router joins the root
+# trunk's two west branches, which takes the nearer one about 30 um out of its
+# way, and the leaves of the four east macros come out about 9 ps early of
+# the group at both corners. A leaf whose members arrive more than a third of the group's
+# tolerance (5 ps) before its median at FF takes a slower twin of the same
+# footprint and wires, SLVT to LVT and then RVT, each step adding about 3 and
+# then 4 ps at FF and 8 and then 12 ps at SS. Every offset and swap is reported.
+source [file join [file dirname [info script]] skew_groups.tcl]
 set trim_limit [expr {$skew_group_tolerance / 3.0}]
 set trim_flavours {SL L R}
+set guard_report [open $reports/eco_groups.rpt w]
 
-proc rise_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene $pin }
-    if {![regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-        error "eco.tcl: no rising arrival at [get_full_name $pin] in scene $scene"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-# Leaf buffers of the members that arrive early of the group's median at FF
-proc early_leaves {spec limit} {
-    set members {}
-    foreach macro [get_cells -hierarchical -filter "ref_name == [dict get $spec cells]"] {
-        set pin [get_pins -of_objects $macro -filter "direction == input && name == clk"]
-        lappend members [list $pin [rise_arrival $pin FF]]
-    }
-    if {[llength $members] != [dict get $spec count]} {
-        error "eco.tcl: [llength $members] members of [dict get $spec cells], expected [dict get $spec count]"
-    }
-    set sorted [lsort -real [lmap member $members { lindex $member 1 }]]
-    set count [llength $sorted]
-    set median [expr {([lindex $sorted [expr {($count - 1) / 2}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+proc early_leaves {pins limit} {
+    set median [median_arrival $pins FF]
     set leaves {}
-    foreach member $members {
-        lassign $member pin arrival
-        if {$arrival >= $median - $limit} continue
-        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-        lappend leaves [get_full_name $driver]
+    dict for {leaf members} [group_leaves $pins] {
+        foreach pin $members {
+            if {[rise_arrival $pin FF] < $median - $limit} {
+                lappend leaves $leaf
+                break
+            }
+        }
     }
-    return [lsort -unique $leaves]
+    return $leaves
 }
 
 set trimmed 0
 dict for {group spec} $skew_schedule {
+    set pins [group_pins $spec]
+    puts $guard_report [format "%s on routed wires, offsets from the median at FF and SS, limit %.1f ps early at FF" \
+        $group $trim_limit]
+    puts $guard_report [join [group_offsets $pins [median_arrival $pins FF] FF] \n]
+    puts $guard_report [join [group_offsets $pins [median_arrival $pins SS] SS] \n]
     for {set step 1} {$step < [llength $trim_flavours]} {incr step} {
         set swapped 0
-        foreach leaf [early_leaves $spec $trim_limit] {
+        foreach leaf [early_leaves $pins $trim_limit] {
             set inst [[ord::get_db_block] findInst $leaf]
             set name [[$inst getMaster] getName]
             if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} continue
@@ -93,12 +84,19 @@ dict for {group spec} $skew_schedule {
             $inst swapMaster $slow
             incr swapped
             puts "eco.tcl: $group leaf $leaf to [$slow getName]"
+            puts $guard_report "$leaf to [$slow getName]"
         }
         if {$swapped == 0} break
         incr trimmed $swapped
         hook_extract_for_timing $::env(EXTRACTION_RULES)
     }
+    if {$trimmed > 0} {
+        puts $guard_report "$group after the swaps"
+        puts $guard_report [join [group_offsets $pins [median_arrival $pins FF] FF] \n]
+    }
 }
+puts $guard_report "$trimmed leaf buffer swaps"
+close $guard_report
 puts "eco.tcl: $trimmed leaf buffer swaps in scheduled groups"
 
 # ------------------------------------------------------------------------------

@@ -110,7 +110,7 @@ doc-picture: $(LAYOUT_DIR)/final.png flow/scale_picture.py
 # Clock tree
 # ------------------------------------------------------------------------------
 
-CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl \
+CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(IDEAL_SKEW_TCL) flow/skew_schedule.tcl flow/skew_groups.tcl \
              flow/cts.tcl flow/shift_mode.tcl flow/scan.tcl $(wildcard $(dir $(SHIFT_SDC))*.sdc) $(PNR_HOOKS)
 CTS_VALUES = LAYOUT_SDC SHIFT_SDC MAX_FANOUT SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL REPORT_PATHS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
              MIN_CLK_ROUTING_LAYER CLOCK_MUX_PATTERN CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF CTS_MAX_SKEW CTS_MAX_SLEW \
@@ -156,7 +156,7 @@ $(LAYOUT_DIR)/routed.odb: $(LAYOUT_STAMP)/route
 # ------------------------------------------------------------------------------
 
 ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(wildcard $(dir $(SHIFT_SDC))*.sdc) \
-             flow/eco.tcl flow/shift_mode.tcl $(PNR_HOOKS)
+             flow/eco.tcl flow/shift_mode.tcl flow/skew_schedule.tcl flow/skew_groups.tcl $(PNR_HOOKS)
 ECO_VALUES = LAYOUT_SDC SHIFT_SDC SLOW_LIB_FILES FAST_LIB_FILES SET_RC_TCL EXTRACTION_RULES MAX_FANOUT SLEW_MARGIN \
              CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN PORT_BUFFER FILL_CELLS DONT_USE_CELLS SCAN_ENABLE \
              MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER REPORT_PATHS
