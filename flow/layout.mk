@@ -275,12 +275,22 @@ views-check: $(VIEW_SDCS) $(VIEW_DIR)/snoop_agent.v flow/check_sdc.tcl
 # Integration tables
 # ------------------------------------------------------------------------------
 
-# The outline and port timing tables of the integration notes, from the views
-# of the layout that VIEW_SOURCE names (a run or commit)
-integration-tables: $(VIEW_LIBERTY) $(VIEW_DIR)/snoop_agent.lef scripts/port_timing_table.py
+# The generated tables of the integration notes, from the views of the layout
+# that VIEW_SOURCE names (a run or commit). TABLE_VIEWS may name the views
+# folder of another layout, with its final.def one level up, and that folder is
+# then only read, never rebuilt.
+TABLE_VIEWS ?= $(VIEW_DIR)
+TABLE_DEF   ?= $(dir $(patsubst %/,%,$(TABLE_VIEWS)))final.def
+
+ifeq ($(TABLE_VIEWS),$(VIEW_DIR))
+TABLE_INPUTS := $(VIEW_LIBERTY) $(VIEW_DIR)/snoop_agent.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/snoop_agent_func_$(corner).sdc)
+endif
+
+integration-tables: $(TABLE_INPUTS) scripts/port_timing_table.py
 	@test -n "$(VIEW_SOURCE)" || { echo "integration-tables: name the layout in VIEW_SOURCE"; exit 1; }
-	$(PYTHON) scripts/port_timing_table.py --lib $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEW_DIR)/snoop_agent_$(corner).lib) \
-	    --constraints $(wildcard $(dir $(LAYOUT_SDC))*.sdc) --lef $(VIEW_DIR)/snoop_agent.lef --def $(LAYOUT_DIR)/final.def \
+	$(PYTHON) scripts/port_timing_table.py --lib $(foreach corner,$(VIEW_CORNERS),$(corner)=$(TABLE_VIEWS)/snoop_agent_$(corner).lib) \
+	    --schedule $(foreach corner,$(VIEW_CORNERS),$(corner)=$(TABLE_VIEWS)/snoop_agent_func_$(corner).sdc) \
+	    --constraints $(wildcard $(dir $(LAYOUT_SDC))*.sdc) --lef $(TABLE_VIEWS)/snoop_agent.lef --def $(TABLE_DEF) \
 	    --document doc/integration.rst --source "$(VIEW_SOURCE)"
 
 # ------------------------------------------------------------------------------

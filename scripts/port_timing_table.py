@@ -2,12 +2,13 @@
 # ==============================================================================
 # port_timing_table.py - integration tables from the hand-off views
 # ==============================================================================
-"""Write the outline and port timing tables of the integration notes.
+"""Write the generated tables of the integration notes.
 
-The outline comes from the LEF and the DEF of the routed block, the port
-timing from its Liberty models, and the port budgets from the functional
-constraints. Each table replaces the text between its two markers in the
-document.
+The outline comes from the LEF and the DEF of the routed block, the pins from
+its LEF, the port timing from its Liberty models, the port budgets from the
+functional constraints, and the skew schedule's arrivals from the hand-off
+constraints of the functional mode. Each table replaces the text between its
+two markers in the document.
 """
 
 import argparse
@@ -272,6 +273,71 @@ def read_outline(lef_path, def_path):
 
 
 # ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+EDGES = ["west", "east", "north", "south"]
+LEF_PIN = re.compile(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", re.M | re.S)
+LEF_RECT = re.compile(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;")
+
+
+def read_pins(lef_path):
+    """{(edge, layer): [centre along the edge]} of the signal pins"""
+    with open(lef_path) as handle:
+        text = handle.read()
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        fail(f"{lef_path} has no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+
+    found = {}
+    for name, body in LEF_PIN.findall(text):
+        use = re.search(r"USE (\w+)", body)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        shapes = LEF_RECT.findall(body)
+        if len(shapes) != 1:
+            fail(f"{lef_path}: pin {name} has {len(shapes)} shapes, not one")
+        layer, *corners = shapes[0]
+        left, bottom, right, top = (float(value) for value in corners)
+        edges = [edge for edge, touches in zip(EDGES, [
+            left <= 0, right >= width, top >= height, bottom <= 0]) if touches]
+        if len(edges) != 1:
+            fail(f"{lef_path}: pin {name} touches {len(edges)} edges of the die")
+        along = (bottom + top) / 2 if edges[0] in ("west", "east") else (left + right) / 2
+        found.setdefault((edges[0], layer), []).append(along)
+    if not found:
+        fail(f"{lef_path} has no signal pins")
+    return found
+
+
+# ------------------------------------------------------------------------------
+# Skew schedule of the hand-off constraints
+# ------------------------------------------------------------------------------
+
+SCHEDULE_ROW = re.compile(r"^#\s+(\w+)\s+(\w+)\s+(\d+)\s+(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$", re.M)
+
+
+def read_schedule(path):
+    """Group rows, nominal by clock and tolerance of the skew schedule section"""
+    with open(path) as handle:
+        text = handle.read()
+    section = re.search(r"^# Skew schedule$(.*)", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no skew schedule section")
+    text = section.group(1)
+    rows = SCHEDULE_ROW.findall(text)
+    nominal = {clock: float(value) for value, clock in re.findall(r"(-?[\d.]+) ps on (\w+)", text)}
+    tolerance = re.search(r"within ([\d.]+) ps of its target", text)
+    if not rows or not nominal or not tolerance:
+        fail(f"{path}: the skew schedule section lacks its groups, nominal or tolerance")
+    for group, clock, *rest in rows:
+        if clock not in nominal:
+            fail(f"{path}: no nominal arrival of {clock} for group {group}")
+    return rows, nominal, float(tolerance.group(1))
+
+
+# ------------------------------------------------------------------------------
 # Tables
 # ------------------------------------------------------------------------------
 
@@ -389,6 +455,33 @@ def outline_table(die, core, origin):
     return table + ["", f"The core's lower left corner stands at ({origin[0]:.3f}, {origin[1]:.3f}) um."]
 
 
+def pin_table(pins):
+    rows = []
+    for edge in EDGES:
+        for layer in sorted(layer for side, layer in pins if side == edge):
+            centres = sorted(pins[(edge, layer)])
+            gaps = [upper - lower for lower, upper in zip(centres, centres[1:])]
+            rows.append([edge, layer, str(len(centres)), f"{min(gaps):.3f}" if gaps else "none",
+                         f"{centres[0]:.3f}", f"{centres[-1]:.3f}"])
+    return rst_table("Signal pins by edge and layer",
+                     ["Edge", "Layer", "Pins", "Pitch (um)", "First (um)", "Last (um)"], rows)
+
+
+def schedule_table(schedules):
+    rows = []
+    for corner, (groups, nominal, tolerance) in schedules.items():
+        for group, clock, count, target, low, mean, high in groups:
+            if target == "none":
+                window = "no target"
+            else:
+                inside = float(target) - tolerance <= float(low) and float(high) <= float(target) + tolerance
+                window = "within" if inside else "outside"
+            rows.append([group, corner, clock, count, f"{nominal[clock]:.1f}", target, low, mean, high, window])
+    return rst_table("Skew schedule, arrivals against nominal (ps)",
+                     ["Group", "Corner", "Clock", "Pins", "Nominal", "Target", "Min", "Mean", "Max",
+                      "Window"], rows)
+
+
 def replace_between(text, marker, lines, source_note):
     begin = f".. {marker} begins"
     end = f".. {marker} ends"
@@ -402,6 +495,8 @@ def replace_between(text, marker, lines, source_note):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lib", nargs="+", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--schedule", nargs="+", required=True, metavar="CORNER=FILE",
+                        help="hand-off SDC of the functional mode")
     parser.add_argument("--constraints", nargs="+", required=True, help="functional SDC files with the port delays")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -412,24 +507,30 @@ def main():
     parser.add_argument("--load", type=float, default=10.0, help="fF")
     args = parser.parse_args()
 
-    models = {}
-    for item in args.lib:
-        corner, _, path = item.partition("=")
-        if not path:
-            fail(f"--lib {item} is not CORNER=FILE")
-        models[corner] = Model(path)
+    def by_corner(option, items):
+        pairs = [item.partition("=")[::2] for item in items]
+        for item, (corner, path) in zip(items, pairs):
+            if not path:
+                fail(f"{option} {item} is not CORNER=FILE")
+        return dict(pairs)
+
+    models = {corner: Model(path) for corner, path in by_corner("--lib", args.lib).items()}
+    schedules = {corner: read_schedule(path) for corner, path in by_corner("--schedule", args.schedule).items()}
     port_sets = [set(model.pins) for model in models.values()]
     if any(ports != port_sets[0] for ports in port_sets):
         fail("the models differ in their ports")
 
     budgets = read_budgets(args.constraints)
     die, core, origin = read_outline(args.lef, args.def_file)
+    pins = read_pins(args.lef)
 
     note = (f"Generated by scripts/port_timing_table.py from the views of {args.source}; "
             "do not edit by hand.")
     with open(args.document) as handle:
         text = handle.read()
     text = replace_between(text, "outline table", outline_table(die, core, origin), note)
+    text = replace_between(text, "pin table", pin_table(pins), note)
+    text = replace_between(text, "schedule table", schedule_table(schedules), note)
     text = replace_between(text, "port timing table",
                            port_table(models, budgets, args.clock_transition, args.data_transition, args.load), note)
     text = replace_between(text, "clock latency table", latency_table(models, args.clock_transition), note)
