@@ -191,8 +191,9 @@ Other targets: `make sim` (every bench run in Verilator and in the simulator),
 and fill), `make gds`, `make views` (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF and stand-alone SDC of both modes at each corner under
 `build/layout/views`, each SDC read back with the netlist),
-`make integration-tables` (outline and port timing tables of the integration
-notes from the views), `make equiv`,
+`make integration-tables` (outline, pin, skew schedule, port timing and clock
+latency tables of the integration notes from the views, or from another
+layout's views folder named by `TABLE_VIEWS`), `make equiv`,
 `make check-layout`, `make check-layout-final`, `make early-layout`,
 `make doc-picture`. `make` alone builds the layout through every hand-off
 view.
