@@ -2,7 +2,7 @@
 # measure.mk - layout measurements beside sign-off
 # ==============================================================================
 
-.PHONY: measure measure-clock measure-read-path measure-hold measure-slvt measure-utilization measure-selftest
+.PHONY: measure measure-clock measure-read-path measure-hold measure-slvt measure-utilization measure-paths measure-selftest
 
 # ------------------------------------------------------------------------------
 # Inputs and limits
@@ -17,7 +17,8 @@ SKEW_SCHEDULE         ?= flow/skew_schedule.tcl
 
 # Parasitics are extracted from the routing unless a SPEF is given. The kit
 # has one extraction corner, so SS and FF see the same wires. The placement
-# estimate is for a database without routing.
+# estimate is for a database without routing. A % in MEASURE_SPEF stands for
+# the corner (SS, TT, FF), so that each corner reads its own SPEF.
 MEASURE_SPEF          ?=
 MEASURE_PARASITICS    ?= $(if $(MEASURE_SPEF),spef,extract)
 MEASURE_RC_RULES      ?= $(PLATFORM_DIR)/rcx_patterns.rules
@@ -47,11 +48,19 @@ SLVT_LIMIT            ?= 32
 UTILIZATION_TARGET    ?= 53
 UTILIZATION_TOLERANCE ?= 0.5
 
+# Worst paths: how many of each kind, and the shares that set a path's class
+PATHS_COUNT           ?= 10
+PATHS_SHIFT_COUNT     ?= 1
+PATHS_MACRO_SHARE     ?= 50
+PATHS_CLOCK_SHARE     ?= 50
+PATHS_WIRE_SHARE      ?= 20
+
 export MEASURE_DB FLOORPLAN_DB MEASURE_SDC MEASURE_CLOCKS SKEW_SCHEDULE
 export MEASURE_SPEF MEASURE_PARASITICS MEASURE_RC_RULES CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 export HOLD_BUFFER_NAMES HOLD_BUFFER_LIMIT HOLD_THROUGH_CELLS HOLD_MACRO_PINS HOLD_SCAN_PINS
 export VT_FLAVOURS SLVT_FLAVOUR SLVT_LIMIT
 export UTILIZATION_TARGET UTILIZATION_TOLERANCE
+export PATHS_MACRO_SHARE PATHS_CLOCK_SHARE PATHS_WIRE_SHARE
 
 # Runs one script in the router, with the variables given, and shows its
 # report. A run that writes no report has failed to measure.
@@ -73,8 +82,9 @@ measure_run = { mkdir -p $(MEASURE_REPORTS); rm -f $(MEASURE_REPORTS)/$(2).rpt; 
     fi; \
     [ $$run_status -eq 0 ]; }
 
-SLOW_CORNER = MEASURE_CORNER=SS MEASURE_LIB_FILES='$(strip $(SLOW_LIB_FILES))'
-FAST_CORNER = MEASURE_CORNER=FF MEASURE_LIB_FILES='$(strip $(FAST_LIB_FILES))'
+SLOW_CORNER = MEASURE_CORNER=SS MEASURE_LIB_FILES='$(strip $(SLOW_LIB_FILES))' MEASURE_SPEF='$(subst %,SS,$(MEASURE_SPEF))'
+TYP_CORNER  = MEASURE_CORNER=TT MEASURE_LIB_FILES='$(strip $(TYP_LIB_FILES))' MEASURE_SPEF='$(subst %,TT,$(MEASURE_SPEF))'
+FAST_CORNER = MEASURE_CORNER=FF MEASURE_LIB_FILES='$(strip $(FAST_LIB_FILES))' MEASURE_SPEF='$(subst %,FF,$(MEASURE_SPEF))'
 
 # ------------------------------------------------------------------------------
 # Measurements
@@ -99,6 +109,30 @@ measure-slvt:
 
 measure-utilization:
 	@$(call measure_run,utilization,utilization,)
+
+# Setup paths of the functional mode at SS and hold paths at FF, then the
+# shift mode at every corner. One session each, since a session reads one
+# mode's constraints at one corner.
+PATHS_RUN = PATHS_RTL_FILES='$(RTL_FILES)'
+PATHS_SECTIONS = paths_func_ss paths_func_ff paths_shift_ss paths_shift_tt paths_shift_ff
+
+measure-paths:
+	@status=0; \
+	$(call measure_run,worst_paths,paths_func_ss,$(SLOW_CORNER) $(PATHS_RUN) PATHS_MODE=func MEASURE_SDC=$(MEASURE_SDC) \
+	    PATHS_SETUP=$(PATHS_COUNT) PATHS_HOLD=0 PATHS_LEGEND=yes) || status=1; \
+	$(call measure_run,worst_paths,paths_func_ff,$(FAST_CORNER) $(PATHS_RUN) PATHS_MODE=func MEASURE_SDC=$(MEASURE_SDC) \
+	    PATHS_SETUP=0 PATHS_HOLD=$(PATHS_COUNT) PATHS_LEGEND=no) || status=1; \
+	$(call measure_run,worst_paths,paths_shift_ss,$(SLOW_CORNER) $(PATHS_RUN) PATHS_MODE=shift MEASURE_SDC=$(SHIFT_SDC) \
+	    PATHS_SETUP=$(PATHS_SHIFT_COUNT) PATHS_HOLD=$(PATHS_SHIFT_COUNT) PATHS_LEGEND=no) || status=1; \
+	$(call measure_run,worst_paths,paths_shift_tt,$(TYP_CORNER) $(PATHS_RUN) PATHS_MODE=shift MEASURE_SDC=$(SHIFT_SDC) \
+	    PATHS_SETUP=$(PATHS_SHIFT_COUNT) PATHS_HOLD=$(PATHS_SHIFT_COUNT) PATHS_LEGEND=no) || status=1; \
+	$(call measure_run,worst_paths,paths_shift_ff,$(FAST_CORNER) $(PATHS_RUN) PATHS_MODE=shift MEASURE_SDC=$(SHIFT_SDC) \
+	    PATHS_SETUP=$(PATHS_SHIFT_COUNT) PATHS_HOLD=$(PATHS_SHIFT_COUNT) PATHS_LEGEND=no) || status=1; \
+	for section in $(PATHS_SECTIONS); do \
+	    if [ -s $(MEASURE_REPORTS)/$$section.rpt ]; then cat $(MEASURE_REPORTS)/$$section.rpt; fi; \
+	done > $(MEASURE_REPORTS)/worst_paths.rpt; \
+	if [ $$status -ne 0 ]; then echo "measure-paths: FAIL" | tee -a $(MEASURE_REPORTS)/worst_paths.rpt; exit 1; fi; \
+	echo "measure-paths: PASS" | tee -a $(MEASURE_REPORTS)/worst_paths.rpt
 
 measure:
 	@failed=""; \
