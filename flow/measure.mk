@@ -149,6 +149,7 @@ measure:
 # Each case spoils one input. It passes only if its script fails and, where a
 # miss is expected, names that miss on its verdict line.
 SELFTEST_DIR = $(MEASURE_REPORTS)/selftest
+PATHS_SELFTEST = $(PATHS_RUN) PATHS_MODE=func MEASURE_SDC=$(MEASURE_SDC) PATHS_SETUP=$(PATHS_COUNT) PATHS_HOLD=0 PATHS_LEGEND=no
 
 measure_spoiled = { if $(call measure_run,$(1),selftest/$(2),$(3)) > $(SELFTEST_DIR)/$(2).out 2>&1; then \
         echo "selftest $(2): FAIL, the spoiled run passed"; false; \
@@ -178,5 +179,7 @@ measure-selftest:
 	$(call measure_spoiled,cell_share,slvt_limit,SLVT_LIMIT=0,SLVT share) || status=1; \
 	$(call measure_spoiled,cell_share,flavour_unmatched,VT_FLAVOURS='RVT *_ASAP7_75t_R LVT *_ASAP7_75t_L SLVT *_SLVT',) || status=1; \
 	$(call measure_spoiled,utilization,utilization_target,UTILIZATION_TARGET=60,utilization off its target) || status=1; \
+	$(call measure_spoiled,worst_paths,paths_no_spef,$(SLOW_CORNER) $(PATHS_SELFTEST) MEASURE_SPEF=$(SELFTEST_DIR)/missing.spef MEASURE_PARASITICS=spef,) || status=1; \
+	$(call measure_spoiled,worst_paths,paths_unrouted,$(SLOW_CORNER) $(PATHS_SELFTEST) MEASURE_DB=$(FLOORPLAN_DB),) || status=1; \
 	if [ $$status -ne 0 ]; then echo "measure-selftest: FAIL"; exit 1; fi; \
 	echo "measure-selftest: PASS"
