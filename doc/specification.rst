@@ -1043,6 +1043,83 @@ nominal (write data 62, write address 30, read address 21). The other 20 feed
 the directory macros' write data, which still need 50 ps of hold less the
 advance (section 8.3); none lies on a directory macro address or enable.
 
+8.8 Worst paths
+---------------
+
+The project's path report (``make measure-paths``) lists the ten worst setup
+paths of the functional mode at SS and its ten worst hold paths at FF, one path
+for each endpoint pin, and the worst setup and hold path of the shift mode at
+SS, TT and FF. Each mode and corner is timed in a session of its own, with the
+mode's constraints, the corner's libraries and the sign-off command's SPEF of
+that corner where one is given, or else with parasitics extracted from the
+routing. The parasitics are loaded before the constraints, so that the port
+budgets count from the register nearest the mean clock arrival of the routed
+tree, as in sign-off. Recovery and removal at the reset pins are not listed.
+
+Each path is split into the parts in the table below, all in ps.
+
+.. table:: Parts of a path
+
+   =======  ===================================================================
+   Part     Content
+   =======  ===================================================================
+   Launch   clock arrival at the launching register or macro, and for an input
+            port at the register that its budget counts from
+   Capture  clock arrival at the capturing register, and for an output port at
+            the register that its budget counts from
+   CRPR     pessimism removed on the clock path that launch and capture share
+   Clock    Launch - Capture - CRPR for setup, Capture - Launch - CRPR for
+            hold, which takes time from the path where it is positive
+   Port     input delay with the external driver, and output delay
+   Macro    clock-to-output of a launching SRAM macro
+   Cell     standard-cell arcs, the launching register's clock-to-output
+            included
+   Wire     net arcs from driver pin to load pin
+   Levels   logic cells on the data path, with the buffers and inverters among
+            them
+   Check    setup or hold time at the endpoint
+   Unc.     clock uncertainty
+   =======  ===================================================================
+
+The setup slack is the time from the launch edge to the capture edge (or a max
+delay bound) less Unc., Check, Clock, Port, Macro, Cell and Wire, and the hold
+slack is Port + Macro + Cell + Wire less Clock, Check and Unc. The report stops
+where the parts miss the timer's slack by more than 0.05 ps. A net's load
+counts in the delay of the cell that drives it, so Wire holds only the net's
+own delay.
+
+A path takes the first class of the table below that applies. The data path is
+Macro + Cell + Wire.
+
+.. table:: Path classes
+
+   ============  ===============================================================
+   Class         Rule
+   ============  ===============================================================
+   macro access  a macro launches, and Macro is at least 50% of the data path
+   clock         Clock is at least 50% of the data path for setup, or of
+                 Clock + Check + Unc. for hold
+   wire          Wire is at least 20% of the data path
+   logic depth   every other path, given with its logic levels
+   ============  ===============================================================
+
+A macro path counts as limited by its access only where the access takes most
+of it. The wire share of 20% is high for this kit, in which the net arcs took
+1.0% to 8.1% of the data path on the 400 worst functional setup paths at SS on
+the layout of commit ``c44a49b``. Each start and end point is given with its
+unit, the module of the top module's instance that holds it (section 4), with
+the index of its generate scope (``g_bank[1].bank_unit`` is
+``directory_bank[1]``). Registers of the top module itself count for
+snoop_agent.
+
+The router's timer captures an output budget at its register's early clock
+arrival for setup, where the sign-off command's timer took the launch arrival
+on the layout of commit ``c44a49b``. Output setup paths therefore read lower in
+the report by their Clock figure, 46 ps for the worst shift setup path at SS on
+that layout. The report fails on a database without routing, a SPEF that
+cannot be read, a loaded driver without parasitics, or fewer paths than asked
+for, and ``make measure-selftest`` shows the first two.
+
 9. Power
 ========
 
@@ -1201,7 +1278,8 @@ rebuilds the block to GDS and runs all checks at the slow and fast corners in
 both modes. The project's own scripts measure what the command does not:
 insertion delay, skew, the schedule of section 8 with the read paths with
 and without the advance, the hold-buffer share by class, the SLVT share and
-the utilization. They also run a scan shift simulation through
+the utilization. The worst paths of section 8.8 are listed for the release
+record. They also run a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. Each miss stands in signoff/pending with its figure until it is
 met.

@@ -185,7 +185,10 @@ every chain and the four-state run on the routed netlist), the floorplan and
 scan check on the placed and the routed layout, and the spoiled inputs that
 each of these must fail on. It took about 40 minutes on 8 threads.
 
-Other targets: `make sim` (every bench run in Verilator and in the simulator),
+Other targets: `make measure-paths` (the worst setup and hold paths of both
+modes, each split into clock, port, macro, cell and wire delay and classed as
+the specification, section 8.8, gives; `MEASURE_SPEF=DIR/%.spef` reads one SPEF
+for each corner), `make sim` (every bench run in Verilator and in the simulator),
 `make model` (the Murphi models, outside CI), `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make eco` (repair on extracted wires
 and fill), `make gds`, `make views` (GDS, LEF, Liberty at SS, TT and FF,
