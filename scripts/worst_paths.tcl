@@ -207,12 +207,13 @@ proc split_path {end} {
     set wire 0.0
     set levels 0
     set buffers 0
-    set previous_arrival [expr {$launch_edge + $launch}]
-    set previous [expr {[$first is_top_level_port] ? "" : [get_pins $launch_pin]}]
     if {[$first is_top_level_port]} {
         set previous $first
         set previous_arrival $start_arrival
         set points [lrange $points 1 end]
+    } else {
+        set previous [get_pins $launch_pin]
+        set previous_arrival [expr {$launch_edge + $launch}]
     }
     foreach point $points {
         set pin [$point pin]
