@@ -47,6 +47,7 @@ fi
 step ir-sources  make ir-sources-check THREADS="$threads"
 step command     signoff run signoff/snoop_agent.toml "${record_flag[@]}" --out "$build/signoff/snoop_agent"
 step measure     make measure THREADS="$threads"
+step paths       make measure-paths THREADS="$threads" MEASURE_SPEF="$build/signoff/snoop_agent/parasitics/%.spef"
 step floorplan   make check-layout check-layout-final THREADS="$threads"
 step netlist-sim make netlist-sim THREADS="$threads"
 step selftests   make measure-selftest netlist-sim-selftest THREADS="$threads"
