@@ -895,16 +895,51 @@ clk_scan drives both trees through the muxes, so hold is repaired in the shift
 mode's scenes at SS and FF beside the functional ones, and the register
 crossing's paths are timed there as paths of one clock.
 
-The tree builder hangs the directory macros on leaves of their own, two
-macros a leaf, and a leaf on a shorter branch can arrive about 9 ps before the
-rest of the group at both corners. On the routed database, before the ECO
-repair, a leaf buffer whose macros arrive more than a third of the tolerance
-(5 ps) before the group's median at FF takes a slower twin of the same
-footprint, SLVT to LVT and then RVT, with the wires extracted again after each
-step. On the first layout of the release 1.1 outline the two leaves that
-clock bank 3 and the third macro of bank 2 went to RVT, which moved those four
-macros from about -72 ps to about -53 ps at SS and from about -48.6 ps to
-about -41.5 ps at FF.
+The tree builder hangs the directory macros on leaves of their own, two macros
+a leaf, under three branches of the tree. On the release 1.1 outline the router
+joins the root trunk's two west branches, which takes the nearer one about 30
+um out of its way, and the two leaves that clock bank 3 and the third macro of
+bank 2 come out about 9 ps before the rest of the group at both corners. The
+tree stage's own estimate shows them only about 5 ps early at FF
+(``cts_groups.rpt`` against ``eco_groups.rpt``). Two ways of balancing the
+group where the tree is built were tried and are described in the run record
+group_balance. Resizing the two leaves in SLVT on estimated wires moved their
+macros from 5 ps early to 3 ps late at FF but 10 ps late at SS, since a
+buffer's delay moves about twice as much at SS while the routing error is wire
+delay, which is the same at both corners. That attempt was not routed. Resizing
+them on a global route made at the tree stage left the four macros 10 ps early
+at FF once routed, the trim below still swapped both leaves, and the group then
+missed its window at SS by 3.8 ps. The trim on the routed database is therefore
+kept.
+
+On the routed database, before the ECO repair, a leaf buffer whose macros
+arrive more than a third of the tolerance (5 ps) before the group's median at
+FF takes a slower twin of the same footprint, SLVT to LVT and then RVT, with
+the wires extracted again after each step. No cell or wire is added. On the
+release 1.1 outline both leaves go to RVT, and their four macros move as the
+table below gives, in ps against nominal. TT has no target and is given for
+reference.
+
+.. table:: Trimmed members against nominal
+
+   ======  ================  ===============  ======  ===================
+   Corner  Before the trim   After the trim   Target  Whole group after
+   ======  ================  ===============  ======  ===================
+   SS      -72.0 to -71.3    -52.9 to -52.2   -60     -64.9 to -52.2
+   TT      -56.8 to -56.3    -45.3 to -44.7           -48.8 to -43.6
+   FF      -48.7 to -48.2    -41.7 to -41.2   -33     -41.7 to -35.6
+   ======  ================  ===============  ======  ===================
+
+The two RVT leaves slow down more from FF to SS than the SLVT tree does
+(7.0 ps at FF, 11.5 ps at TT, 19.1 ps at SS), so the trimmed macros move
+from the early edge of the group at FF to its late edge at SS. This is
+accepted for three reasons. The leaves drive only the four macros' clock pins,
+so no path between flops has a clock of mixed flavour. The group is measured
+at both target corners against its own target at each, and every member keeps
+at least 6.3 ps of its 15 ps window at both. Setup and hold of every path into
+and out of these macros are timed with the trimmed clock at SS, TT and FF by
+the sign-off command. A die on which the RVT and SLVT devices sit at opposite
+corners is not among the corners timed.
 
 8.5 Implemented arrivals
 ------------------------
@@ -934,7 +969,8 @@ limit.
    ======  =========  =========  ========  ===========  ======  ==========================  ======
 
 Nominal is the insertion delay of the balanced tree, and the skew is that of
-the 13,911 clk_nest flops outside the schedule, against the limit of 80 ps.
+the clk_nest flops outside the schedule (13,911 in release 1.0 and 11,738 in
+release 1.1), against the limit of 80 ps.
 Every member lies within 15 ps of its target, and both targets lie within
 100 ps of nominal (60 ps at SS and 33 ps at FF). On the release layout (commit ``2ff3066``)
 the latest sink is reached in 342.5 ps at SS against the limit of 350 ps,
