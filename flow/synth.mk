@@ -82,15 +82,19 @@ $(SYNTH_DIR)/units/snoop_agent.v: $(STAMP_DIR)/synth-units
 	$(SYNTH_RUN) rtl $(SYNTH_DIR)/units/rtl.list depth $(INFLIGHT_DEPTH) out $(SYNTH_DIR)/units units 1 \
 	    > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
 
-# Cells of the flat netlist by top-level unit, the size table of the
-# specification. The run named under the table is given by UNIT_CELLS_RUN.
-UNIT_CELLS_NETLIST ?= $(SYNTH_DIR)/snoop_agent.v
+# Cells by top-level unit, the size table of the specification, from the
+# netlist that keeps the units as modules. A flat netlist can be given too.
+# The counts must match the synthesis summary beside the netlist, and the run
+# named under the table is given by UNIT_CELLS_RUN.
+UNIT_CELLS_NETLIST ?= $(SYNTH_DIR)/units/snoop_agent.v
+UNIT_CELLS_SUMMARY ?= $(dir $(UNIT_CELLS_NETLIST))reports/summary.rpt
 UNIT_CELLS_RUN     ?=
 
 unit-cells: $(UNIT_CELLS_NETLIST)
 	@mkdir -p $(SYNTH_DIR)/reports
 	$(PYTHON) scripts/unit_cells.py --netlist $(UNIT_CELLS_NETLIST) --lef $(SC_LEF) $(MACRO_LEFS) \
-	    --rtl $(RTL_FILES) --run "$(UNIT_CELLS_RUN)" > $(SYNTH_DIR)/reports/unit_cells.rst
+	    --rtl $(RTL_FILES) --summary $(UNIT_CELLS_SUMMARY) --run "$(UNIT_CELLS_RUN)" \
+	    > $(SYNTH_DIR)/reports/unit_cells.rst
 	@cat $(SYNTH_DIR)/reports/unit_cells.rst
 
 # ------------------------------------------------------------------------------

@@ -2,11 +2,14 @@
 # ==============================================================================
 # unit_cells.py - synthesized standard cells by top-level unit
 # ==============================================================================
-"""Count the standard cells of a flat synthesized netlist by top-level unit.
+"""Count the standard cells of a synthesized netlist by top-level unit.
 
-Registers, clock gates and macros keep their instance path, so they count for
-the unit that the path starts with. Logic cells have no path. Each counts for
-the units whose named cells or output ports it reaches forward through other
+A netlist that keeps the units as modules counts each module's cells, its
+submodules' included, for the unit that instantiates it. Cells of the top
+module, and every cell of a flat netlist, count by name: registers, clock
+gates and macros keep their instance path and count for the unit that the
+path starts with. Logic cells have no path. Each counts for the units whose
+named cells, unit modules or output ports it reaches forward through other
 unnamed cells, in equal parts where it reaches several.
 """
 
@@ -15,11 +18,14 @@ import re
 import sys
 from collections import defaultdict
 
+MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)\s*(?:\(.*?\))?\s*;(.*?)^\s*endmodule\b", re.M | re.S)
 CELL = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
-PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;", re.M)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+RANGE = re.compile(r"^(\\?\S+?)\s*\[(\d+):(\d+)\]$")
 UNNAMED = re.compile(r"^_\d+_$|^clockgate\$_\d+$")
+KEYWORDS = ("module", "input", "output", "inout", "wire", "assign", "endmodule")
 
 
 def fail(message):
@@ -71,40 +77,52 @@ def top_instances(rtl_files, top):
     return found
 
 
+def bit_range(high, low):
+    step = 1 if high >= low else -1
+    return range(low, high + step, step)
+
+
+def parse_module(name, body):
+    """Ports, vector widths, aliases and cells of one module body"""
+    ports = {}
+    vectors = {}
+    for kind, high, low, net in DECLARATION.findall(body):
+        net = net.lstrip("\\")
+        bits = [f"{net}[{bit}]" for bit in bit_range(int(high), int(low))] if high else [net]
+        if high:
+            vectors[net] = bits
+        if kind != "wire":
+            ports[net] = (kind, bits)
+
+    aliases = dict(ASSIGN.findall(body))
+
+    cells = []
+    for match in CELL.finditer(body):
+        master, instance = match.groups()
+        if master in KEYWORDS:
+            continue
+        end = body.find(");", match.end())
+        if end < 0:
+            fail(f"cell {instance} of module {name} is not closed")
+        connections = CONNECTION.findall(body[match.end():end])
+        if not connections and body[match.end():end].strip():
+            fail(f"cannot read the connections of {instance} in module {name}")
+        cells.append((master, instance.lstrip("\\"), connections))
+    return {"ports": ports, "vectors": vectors, "aliases": aliases, "cells": cells}
+
+
 def parse_netlist(path):
     with open(path) as netlist:
         text = re.sub(r"/\*.*?\*/|//[^\n]*", "", netlist.read(), flags=re.S)
-
-    outputs = set()
-    for direction, high, low, name in PORT.findall(text):
-        if direction != "output":
-            continue
-        if high:
-            step = 1 if int(high) >= int(low) else -1
-            outputs.update(f"{name}[{bit}]" for bit in range(int(low), int(high) + step, step))
-        else:
-            outputs.add(name)
-
-    aliases = {}
-    for target, source in ASSIGN.findall(text):
-        aliases[target] = source
-
-    cells = []
-    for match in CELL.finditer(text):
-        master, name = match.groups()
-        if master in ("module", "input", "output", "inout", "wire", "assign", "endmodule"):
-            continue
-        end = text.find(");", match.end())
-        if end < 0:
-            fail(f"cell {name} is not closed")
-        body = text[match.end():end]
-        connections = CONNECTION.findall(body)
-        if not connections and body.strip():
-            fail(f"cannot read the connections of {name}")
-        cells.append((master, name.lstrip("\\"), connections))
-    if not cells:
-        fail(f"no cells in {path}")
-    return cells, outputs, aliases
+    modules = {}
+    for match in MODULE.finditer(text):
+        name = match.group(1).lstrip("\\")
+        if name in modules:
+            fail(f"module {name} is defined twice in {path}")
+        modules[name] = parse_module(name, match.group(2))
+    if not modules:
+        fail(f"no modules in {path}")
+    return modules
 
 
 def main():
@@ -113,19 +131,88 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--top", default="snoop_agent")
+    parser.add_argument("--summary", help="synthesis summary whose cell and macro counts the table must match")
     parser.add_argument("--flops", default=r"^(DFF|SDF)", help="masters counted as flops")
     parser.add_argument("--run", default="", help="run named in the note under the table")
     args = parser.parse_args()
 
     directions = lef_pins(args.lef)
     units = top_instances(args.rtl, args.top)
-    cells, outputs, aliases = parse_netlist(args.netlist)
+    modules = parse_netlist(args.netlist)
+    if args.top not in modules:
+        fail(f"no module {args.top} in {args.netlist}")
+    flop_pattern = re.compile(args.flops)
+
+    def pin_direction(master, pin):
+        if master in modules:
+            port = modules[master]["ports"].get(pin)
+            return port[0].upper() if port else None
+        return directions[master].get(pin, directions[master].get(f"{pin}[0]"))
+
+    # Cells of each module, submodules included
+    totals = {}
+
+    def module_totals(name, path):
+        if name in path:
+            fail(f"module {name} instantiates itself through {' > '.join(path[path.index(name):])}")
+        if name in totals:
+            return totals[name]
+        found = {"cells": 0, "flops": 0, "macros": 0}
+        for master, instance, connections in modules[name]["cells"]:
+            if master in modules:
+                inner = module_totals(master, path + [name])
+                for key in found:
+                    found[key] += inner[key]
+                continue
+            if master not in directions:
+                fail(f"{master} of {instance} in module {name} is in no LEF file and no module of the netlist")
+            for pin, _ in connections:
+                if pin_direction(master, pin) is None:
+                    fail(f"{master} has no pin {pin} ({instance} in module {name})")
+            if master.startswith("fake"):
+                found["macros"] += 1
+            else:
+                found["cells"] += 1
+                if flop_pattern.search(master):
+                    found["flops"] += 1
+        totals[name] = found
+        return found
+
+    top = modules[args.top]
+    cells = top["cells"]
+    for master, instance, connections in cells:
+        if master in modules:
+            module_totals(master, [args.top])
+            for pin, _ in connections:
+                if pin_direction(master, pin) is None:
+                    fail(f"module {master} has no port {pin} ({instance})")
+        elif master not in directions:
+            fail(f"{master} of {instance} is in no LEF file and no module of the netlist")
+    outputs = {bit for kind, bits in top["ports"].values() if kind == "output" for bit in bits}
 
     def net_name(net):
         net = net.strip().lstrip("\\").strip()
-        while net in aliases:
-            net = aliases[net].lstrip("\\")
+        while net in top["aliases"]:
+            net = top["aliases"][net].strip().lstrip("\\")
         return net
+
+    def bits(net):
+        """Nets of a connection, with concatenations, ranges and vectors split into bits"""
+        parts = net[1:-1].split(",") if net.startswith("{") and net.endswith("}") else [net]
+        found = []
+        for part in parts:
+            part = part.strip()
+            if not part or re.match(r"^\d+'[bh]", part):
+                continue
+            selected = RANGE.match(part)
+            if selected:
+                base, high, low = selected.groups()
+                found.extend(net_name(f"{base.lstrip(chr(92))}[{bit}]") for bit in bit_range(int(high), int(low)))
+            elif part.lstrip("\\") in top["vectors"]:
+                found.extend(top["vectors"][part.lstrip("\\")])
+            else:
+                found.append(net_name(part))
+        return found
 
     instances = defaultdict(set)
 
@@ -138,39 +225,31 @@ def main():
                 return unit
         return args.top
 
-    def bits(net):
-        """Nets of a connection, a concatenation split into its bits"""
-        parts = net[1:-1].split(",") if net.startswith("{") and net.endswith("}") else [net]
-        return [net_name(part) for part in parts if part.strip() and not re.match(r"^\s*\d+'[bh]", part)]
-
-    # Connectivity
+    # Connectivity of the top module
     sinks = defaultdict(list)
-    driven = {}
     macros = set()
     for index, (master, name, connections) in enumerate(cells):
-        if master not in directions:
-            fail(f"{master} of {name} is in no LEF file")
-        for pin, _ in connections:
-            if pin not in directions[master] and f"{pin}[0]" not in directions[master]:
-                fail(f"{master} has no pin {pin} ({name})")
+        if master not in modules:
+            for pin, _ in connections:
+                if pin_direction(master, pin) is None:
+                    fail(f"{master} has no pin {pin} ({name})")
         for pin, net in connections:
-            for bit_net in bits(net):
-                if directions[master].get(pin, directions[master].get(f"{pin}[0]")) == "OUTPUT":
-                    driven[bit_net] = index
-                else:
+            if pin_direction(master, pin) != "OUTPUT":
+                for bit_net in bits(net):
                     sinks[bit_net].append(index)
         if master.startswith("fake"):
             macros.add(index)
 
-    # Units reached forward, as a set of unit names per unnamed cell
-    named = {index: unit_of(name) for index, (_, name, _) in enumerate(cells) if not UNNAMED.match(name)}
+    # Units reached forward, as a set of unit names per unnamed cell. A unit
+    # module counts as a named cell of its instance's unit.
+    named = {index: unit_of(name) for index, (master, name, _) in enumerate(cells)
+             if master in modules or not UNNAMED.match(name)}
     reached = {}
     opened = set()
 
     def output_nets(index):
         master, _, connections = cells[index]
-        return [bit_net for pin, net in connections
-                if directions[master].get(pin, directions[master].get(f"{pin}[0]")) == "OUTPUT"
+        return [bit_net for pin, net in connections if pin_direction(master, pin) == "OUTPUT"
                 for bit_net in bits(net)]
 
     # Depth first, each cell closed after the cells it drives
@@ -209,10 +288,18 @@ def main():
     flops = defaultdict(int)
     named_cells = defaultdict(int)
     logic = defaultdict(float)
+    module_cells = 0
+    module_macros = 0
     shared = 0
-    flop_pattern = re.compile(args.flops)
     for index, (master, name, _) in enumerate(cells):
         if index in macros:
+            continue
+        if master in modules:
+            inner = totals[master]
+            named_cells[named[index]] += inner["cells"]
+            flops[named[index]] += inner["flops"]
+            module_cells += inner["cells"]
+            module_macros += inner["macros"]
             continue
         if index in named:
             named_cells[named[index]] += 1
@@ -226,11 +313,23 @@ def main():
         for unit in reached[index]:
             logic[unit] += 1.0 / len(reached[index])
 
-    total = sum(1 for index in range(len(cells)) if index not in macros)
+    total = module_cells + sum(1 for index, (master, _, _) in enumerate(cells)
+                               if index not in macros and master not in modules)
+    macro_count = len(macros) + module_macros
     keys = set(named_cells) | set(logic)
     counted = sum(named_cells[key] + logic[key] for key in keys)
     if abs(counted - total) > 0.01:
         fail(f"the units add up to {counted:.1f}, not {total}")
+
+    # The synthesis tool's own counts
+    if args.summary:
+        with open(args.summary) as summary:
+            figures = dict(line.split()[:2] for line in summary if len(line.split()) >= 2)
+        for key, value in (("cells", total), ("macros", macro_count)):
+            if key not in figures:
+                fail(f"no {key} line in {args.summary}")
+            if int(figures[key]) != value:
+                fail(f"{value:,} {key} counted in {args.netlist}, but {args.summary} gives {int(figures[key]):,}")
 
     def module_of(key):
         return units.get(key, "top level" if key == args.top else "")
@@ -261,10 +360,17 @@ def main():
         print(line(row))
     print(rule)
     print()
-    named_cells_total = sum(named_cells.values())
-    print(f"{total:,} standard cells and {len(macros)} macros in {args.netlist}. {named_cells_total:,} named cells "
-          f"count for the unit of their path and {total - named_cells_total:,} logic cells for the units they reach, "
-          f"{shared:,} of them in parts for several units.")
+    top_named = sum(named_cells.values()) - module_cells
+    logic_total = total - module_cells - top_named
+    text = f"{total:,} standard cells and {macro_count} macros in {args.netlist}."
+    if module_cells:
+        text += f" {module_cells:,} cells lie in the units' modules and count for their unit."
+    text += (f" {top_named:,} named cells{' of the top module' if module_cells else ''} count for the unit of "
+             f"their path and {logic_total:,} logic cells for the units they reach, {shared:,} of them in parts "
+             f"for several units.")
+    if args.summary:
+        text += f" The cell and macro counts match {args.summary}."
+    print(text)
 
 
 if __name__ == "__main__":
