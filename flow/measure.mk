@@ -146,3 +146,52 @@ measure-selftest:
 	$(call measure_spoiled,utilization,utilization_target,UTILIZATION_TARGET=60,utilization off its target) || status=1; \
 	if [ $$status -ne 0 ]; then echo "measure-selftest: FAIL"; exit 1; fi; \
 	echo "measure-selftest: PASS"
+
+# ------------------------------------------------------------------------------
+# Accounting of a layout folder
+# ------------------------------------------------------------------------------
+
+# Cells by origin and stage, and the leakage of the SLVT cells at TT against
+# their LVT twins, read from the stage databases of ACCOUNT_LAYOUT, which can
+# be another build's layout folder. ACCOUNT_RUN names that layout in the
+# generated tables.
+ACCOUNT_LAYOUT        ?= $(LAYOUT_DIR)
+ACCOUNT_REPORTS       ?= $(BUILD)/accounting
+ACCOUNT_STAGES        ?= floorplan placed cts routed final
+ACCOUNT_RUN           ?=
+TWIN_FLAVOUR          ?= LVT
+CLOCK_GATE_MASTERS    ?= ICG*
+
+export TWIN_FLAVOUR
+
+# Lists the cells of one stage database
+account_list = MEASURE_DB=$(ACCOUNT_LAYOUT)/$(1).odb CELL_LIST=$(ACCOUNT_REPORTS)/cells_$(1).tsv \
+    $(PNR_RUN) scripts/cell_list.tcl > $(ACCOUNT_REPORTS)/cells_$(1).log 2>&1 \
+    || { tail -5 $(ACCOUNT_REPORTS)/cells_$(1).log; echo "$(ACCOUNT_LAYOUT)/$(1).odb: cannot list its cells"; exit 1; }
+
+.PHONY: slvt-leakage cell-accounting
+
+slvt-leakage:
+	@mkdir -p $(ACCOUNT_REPORTS)
+	@rm -f $(ACCOUNT_REPORTS)/cells_final.tsv $(ACCOUNT_REPORTS)/slvt_leakage.rpt
+	@$(call account_list,final)
+	@$(PYTHON) scripts/slvt_leakage.py --cells $(ACCOUNT_REPORTS)/cells_final.tsv --corner TT \
+	    --liberty $(filter-out %/fakeram_256x128.lib %/fakeregfile_128x64.lib,$(TYP_LIB_FILES)) \
+	    --flavours '$(VT_FLAVOURS)' --limited $(SLVT_FLAVOUR) --twin $(TWIN_FLAVOUR) \
+	    --listing $(ACCOUNT_REPORTS)/slvt_leakage.tsv --run "$(ACCOUNT_RUN)" \
+	    > $(ACCOUNT_REPORTS)/slvt_leakage.rpt || { rm -f $(ACCOUNT_REPORTS)/slvt_leakage.rpt; exit 1; }
+	@cat $(ACCOUNT_REPORTS)/slvt_leakage.rpt
+
+# The final database is listed by slvt-leakage.
+cell-accounting: slvt-leakage
+	@for stage in $(filter-out final,$(ACCOUNT_STAGES)); do \
+	    rm -f $(ACCOUNT_REPORTS)/cells_$$stage.tsv; \
+	    $(call account_list,$$stage); \
+	done
+	@$(PYTHON) scripts/cell_accounting.py \
+	    $(foreach stage,$(ACCOUNT_STAGES),--stage $(stage)=$(ACCOUNT_REPORTS)/cells_$(stage).tsv) \
+	    --flavours '$(VT_FLAVOURS)' --limited $(SLVT_FLAVOUR) --twin $(TWIN_FLAVOUR) \
+	    --clock-gates '$(CLOCK_GATE_MASTERS)' --clock-muxes '$(CLOCK_MUX_PATTERN)' \
+	    --leakage $(ACCOUNT_REPORTS)/slvt_leakage.tsv --run "$(ACCOUNT_RUN)" \
+	    > $(ACCOUNT_REPORTS)/cell_accounting.rst || { rm -f $(ACCOUNT_REPORTS)/cell_accounting.rst; exit 1; }
+	@cat $(ACCOUNT_REPORTS)/cell_accounting.rst
