@@ -25,6 +25,9 @@ TIES = "Tie cells"
 ORIGINS = [SYNTHESIZED] + [name for name, _ in ADDED] + [TIES]
 TIE_TYPES = ("CORE_TIEHIGH", "CORE_TIELOW")
 
+# Column titles of the flow's stage databases
+TITLES = {"floorplan": "Netlist", "placed": "Placement", "cts": "Clock tree", "routed": "Routing", "final": "ECO"}
+
 
 def fail(message):
     sys.exit(f"cell_accounting.py: {message}")
@@ -174,6 +177,7 @@ def main():
         previous = cells
 
     names = [stage for stage, _ in stages]
+    titles = [TITLES.get(stage, stage) for stage in names]
     last_name, last = stages[-1]
     total = len(last)
 
@@ -182,7 +186,7 @@ def main():
     print()
 
     # Cells by origin and stage
-    header = ["Cells"] + [names[0]] + [f"+ {name}" for name in names[1:]] + [last_name + " count"]
+    header = ["Cells"] + titles + ["Placed"]
     rows = []
     for kind in ORIGINS:
         row = [kind, f"{counts[0][kind]:,}"]
@@ -196,7 +200,7 @@ def main():
     print()
 
     # Added and removed in each stage
-    header = ["Cells"] + [f"{name} added / removed" for name in names[1:]]
+    header = ["Added / removed"] + titles[1:]
     rows = []
     for kind in ORIGINS:
         if not any(added[kind] or removed[kind] for added, removed in changes):
@@ -211,7 +215,7 @@ def main():
     rows = []
     for index, (stage, cells) in enumerate(stages):
         flip = flips[index]
-        rows.append([stage, f"{len(cells):,}", f"{limited[index]:,}", f"{100.0 * limited[index] / len(cells):.2f}%",
+        rows.append([titles[index], f"{len(cells):,}", f"{limited[index]:,}", f"{100.0 * limited[index] / len(cells):.2f}%",
                      f"{flip['new']:,}", f"{flip['swapped in']:,}", f"{flip['swapped out']:,}", f"{flip['removed']:,}"])
     print(table(header, rows))
     print()
@@ -249,7 +253,7 @@ def main():
             leakage[kind][1] += twin_power * 1e6
     order = ["Synthesized logic, as synthesized", "Synthesized logic, resized", "Clock gates", "Clock muxes"] \
         + ORIGINS[1:]
-    header = [f"{args.limited} cells of {last_name}"] + names + ["Cells", "Share"]
+    header = [f"{args.limited} cells, placed"] + titles + ["Cells", "Share"]
     if args.leakage:
         header += ["Leakage (uW)", f"As {args.twin} (uW)"]
 
@@ -270,9 +274,10 @@ def main():
                 + [f"{all_limited:,}", f"{100.0 * all_limited / total:.2f}%"] + powers(list(grid)))
     print(table(header, rows))
     print()
-    print(f"{total:,} standard cells in {last_name} (LEF classes CORE and tie, without macros, fill, decap and "
-          f"taps). A stage column of the last table counts the {args.limited} cells that took that flavour in "
-          f"that stage, new or swapped in, and kept it to {last_name}.")
+    print(f"{total:,} standard cells placed in {last_name} (LEF classes CORE and tie, without macros, fill, decap "
+          f"and taps). The first table gives the change in each stage and the second what it added and removed. "
+          f"A stage column of the last table counts the {args.limited} cells that took that flavour in that stage, "
+          f"new or swapped in, and kept it to {last_name}.")
 
 
 if __name__ == "__main__":
