@@ -40,64 +40,56 @@ set reports $::env(LAYOUT_DIR)/reports
 # Routing moves a group's members against each other by more than the tree
 # stage's estimates show. On the release 1.1 outline the router joins the root
 # trunk's two west branches, which takes the nearer one about 30 um out of its
-# way, and the leaves of the four east macros come out about 9 ps early of
-# the group at both corners. A leaf whose members arrive more than a third of the group's
-# tolerance (5 ps) before its median at FF takes a slower twin of the same
-# footprint and wires, SLVT to LVT and then RVT, each step adding about 3 and
-# then 4 ps at FF and 8 and then 12 ps at SS. Every offset and swap is reported.
+# way, and the leaves of the four east macros come out about 9 ps early of the
+# group at both corners. A leaf whose members lie more than a third of the
+# group's tolerance (5 ps) from its median at SS or FF takes a smaller size of
+# its own flavour, judged on extracted wires. Wire delay is the same at both
+# corners while a buffer's moves about twice as much at SS, so the size that
+# minimizes the larger of the two offsets is kept. The leaf's two nets are
+# then routed again.
 source [file join [file dirname [info script]] skew_groups.tcl]
 set trim_limit [expr {$skew_group_tolerance / 3.0}]
-set trim_flavours {SL L R}
-set guard_report [open $reports/eco_groups.rpt w]
-
-proc early_leaves {pins limit} {
-    set median [median_arrival $pins FF]
-    set leaves {}
-    dict for {leaf members} [group_leaves $pins] {
-        foreach pin $members {
-            if {[rise_arrival $pin FF] < $median - $limit} {
-                lappend leaves $leaf
-                break
-            }
-        }
-    }
-    return $leaves
-}
-
-set trimmed 0
+set trim_report [open $reports/eco_groups.rpt w]
+set trimmed {}
+global_route -start_incremental
 dict for {group spec} $skew_schedule {
     set pins [group_pins $spec]
-    puts $guard_report [format "%s on routed wires, offsets from the median at FF and SS, limit %.1f ps early at FF" \
-        $group $trim_limit]
-    puts $guard_report [join [group_offsets $pins [median_arrival $pins FF] FF] \n]
-    puts $guard_report [join [group_offsets $pins [median_arrival $pins SS] SS] \n]
-    for {set step 1} {$step < [llength $trim_flavours]} {incr step} {
-        set swapped 0
-        foreach leaf [early_leaves $pins $trim_limit] {
-            set inst [[ord::get_db_block] findInst $leaf]
-            set name [[$inst getMaster] getName]
-            if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} continue
-            set next [lsearch $trim_flavours $flavour]
-            if {$next < 0 || $next + 1 >= [llength $trim_flavours]} continue
-            set slow [[ord::get_db] findMaster $stem[lindex $trim_flavours [expr {$next + 1}]]]
-            if {$slow eq "NULL"} continue
-            $inst swapMaster $slow
-            incr swapped
-            puts "eco.tcl: $group leaf $leaf to [$slow getName]"
-            puts $guard_report "$leaf to [$slow getName]"
-        }
-        if {$swapped == 0} break
-        incr trimmed $swapped
-        hook_extract_for_timing $::env(EXTRACTION_RULES)
+    foreach scene {FF SS} {
+        set reference [median_arrival $pins $scene]
+        puts $trim_report [format "%s on routed wires, median at %s %.1f ps" $group $scene $reference]
+        puts $trim_report [join [group_offsets $pins $reference $scene] \n]
     }
-    if {$trimmed > 0} {
-        puts $guard_report "$group after the swaps"
-        puts $guard_report [join [group_offsets $pins [median_arrival $pins FF] FF] \n]
+    lappend trimmed {*}[balance_group_leaves $pins $::env(SKEW_BALANCE_BUFFERS) \
+        [list hook_extract_for_timing $::env(EXTRACTION_RULES)] $trim_limit $trim_report]
+}
+foreach leaf $trimmed {
+    foreach iterm [[[ord::get_db_block] findInst $leaf] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
-puts $guard_report "$trimmed leaf buffer swaps"
-close $guard_report
-puts "eco.tcl: $trimmed leaf buffer swaps in scheduled groups"
+global_route -end_incremental
+if {[llength $trimmed] > 0} {
+    detailed_route \
+        -output_drc $reports/eco_trim_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+    hook_extract_for_timing $::env(EXTRACTION_RULES)
+    dict for {group spec} $skew_schedule {
+        set pins [group_pins $spec]
+        foreach scene {FF SS} {
+            set reference [median_arrival $pins $scene]
+            puts $trim_report [format "%s routed again, median at %s %.1f ps" $group $scene $reference]
+            puts $trim_report [join [group_offsets $pins $reference $scene] \n]
+        }
+    }
+}
+puts $trim_report "[llength $trimmed] leaf buffers resized"
+close $trim_report
+puts "eco.tcl: [llength $trimmed] leaf buffers resized in scheduled groups"
 
 # ------------------------------------------------------------------------------
 # Port buffers

@@ -2,9 +2,9 @@
 .. group_balance.rst - directory group balanced at the tree stage
 .. ============================================================================
 
-==========================================
+===========================================
 Run record: group balance at the tree stage
-==========================================
+===========================================
 
 On the release 1.1 outline the ECO stage trims two leaf buffers of the
 directory group from SLVT to RVT (specification, section 8.4). These runs
