@@ -1054,45 +1054,42 @@ joins the root trunk's two west branches, which takes the nearer one about 30
 um out of its way, and the two leaves that clock bank 3 and the third macro of
 bank 2 come out about 9 ps before the rest of the group at both corners. The
 tree stage's own estimate shows them only about 5 ps early at FF
-(``cts_groups.rpt`` against ``eco_groups.rpt``). Two ways of balancing the
-group where the tree is built were tried and are described in the run record
-group_balance. Resizing the two leaves in SLVT on estimated wires moved their
-macros from 5 ps early to 3 ps late at FF but 10 ps late at SS, since a
-buffer's delay moves about twice as much at SS while the routing error is wire
-delay, which is the same at both corners. That attempt was not routed. Resizing
-them on a global route made at the tree stage left the four macros 10 ps early
-at FF once routed, the trim below still swapped both leaves, and the group then
-missed its window at SS by 3.8 ps. The trim on the routed database is therefore
-kept.
+(``cts_groups.rpt`` against ``eco_groups.rpt``). Balancing the group before
+detailed routing was tried three ways, described in the run record
+group_balance: leaf sizes chosen on the tree stage's estimated wires, on a
+global route made at the tree stage, and on the final global route before
+detailed routing. None foresaw the routed offsets closely enough, and the last
+two still left a leaf more than 5 ps early once routed.
 
-On the routed database, before the ECO repair, a leaf buffer whose macros
-arrive more than a third of the tolerance (5 ps) before the group's median at
-FF takes a slower twin of the same footprint, SLVT to LVT and then RVT, with
-the wires extracted again after each step. No cell or wire is added. On the
-release 1.1 outline both leaves go to RVT, and their four macros move as the
-table below gives, in ps against nominal. TT has no target and is given for
-reference.
+The group is therefore trimmed on the routed database, before the ECO repair. A
+leaf that drives only members, and whose members lie more than a third of the
+tolerance (5 ps) from the group's median at SS or FF, takes a smaller SLVT
+buffer (BUFx4 to BUFx16f), judged on extracted wires. The routing error is wire
+delay, which is the same at both corners, while a buffer's delay moves about
+twice as much at SS, so the size that minimizes the larger of the two offsets
+is kept. The smaller cell keeps the larger one's place, and the leaf's two nets
+are routed again. Every clock cell stays in SLVT, so the trimmed leaves track
+the rest of the tree across corners. On the release 1.1 outline both east
+leaves go from BUFx16f to BUFx8, and their four macros move as the table below
+gives, in ps against nominal. TT has no target and is given for reference.
 
 .. table:: Trimmed members against nominal
 
    ======  ================  ===============  ======  ===================
    Corner  Before the trim   After the trim   Target  Whole group after
    ======  ================  ===============  ======  ===================
-   SS      -72.0 to -71.3    -52.9 to -52.2   -60     -64.9 to -52.2
-   TT      -56.8 to -56.3    -45.3 to -44.7           -48.8 to -43.6
-   FF      -48.7 to -48.2    -41.7 to -41.2   -33     -41.7 to -35.6
+   SS      -72.0 to -71.3    -57.0 to -54.6   -60     -64.8 to -54.6
+   TT      -56.8 to -56.3    -47.1 to -44.9           -48.7 to -43.5
+   FF      -48.7 to -48.2    -42.3 to -40.3   -33     -42.3 to -35.6
    ======  ================  ===============  ======  ===================
 
-The two RVT leaves slow down more from FF to SS than the SLVT tree does
-(7.0 ps at FF, 11.5 ps at TT, 19.1 ps at SS), so the trimmed macros move
-from the early edge of the group at FF to its late edge at SS. This is
-accepted for three reasons. The leaves drive only the four macros' clock pins,
-so no path between flops has a clock of mixed flavour. The group is measured
-at both target corners against its own target at each, and every member keeps
-at least 6.3 ps of its 15 ps window at both. Setup and hold of every path into
-and out of these macros are timed with the trimmed clock at SS, TT and FF by
-the sign-off command. A die on which the RVT and SLVT devices sit at opposite
-corners is not among the corners timed.
+Every member keeps at least 9.6 ps of its 15 ps window at SS and 5.7 ps at FF.
+An earlier trim gave the same leaves slower threshold flavours of the same
+footprint (LVT, then RVT), which needs no new routing. It left every member at
+least 6.3 ps inside its window, but the RVT leaves slowed 7.0 ps at FF and 19.1
+ps at SS, so the four macros moved from the early edge of the group at FF to
+its late edge at SS, and the tree mixed flavours on its leaves (layout of
+commit ``c44a49b``).
 
 8.5 Implemented arrivals
 ------------------------

@@ -1,17 +1,19 @@
 .. ============================================================================
-.. group_balance.rst - directory group balanced at the tree stage
+.. group_balance.rst - directory group balanced before and after routing
 .. ============================================================================
 
-===========================================
-Run record: group balance at the tree stage
-===========================================
+==========================================
+Run record: balance of the directory group
+==========================================
 
-On the release 1.1 outline the ECO stage trims two leaf buffers of the
-directory group from SLVT to RVT (specification, section 8.4). These runs
-tried to balance the group where the tree is built instead, so that the trim
-would have nothing left to do. Both were made on commit ``b580bd6`` with the
-change to the tree stage uncommitted, in the project's own build folder, with
-8 threads. Neither was taken.
+On the first layouts of the release 1.1 outline the ECO stage trimmed two leaf
+buffers of the directory group from SLVT to RVT. The first three runs below
+tried to balance the group before detailed routing instead, so that the trim
+would have nothing left to do, and none was taken. The fourth keeps the trim on
+the routed database but resizes the leaves within SLVT, and was taken as
+commit ``d44db3a`` (specification, section 8.4). Every run was made in the
+project's own build folder with 8 threads, the first two on commit ``b580bd6``
+and the third on commit ``d422edc``, each with its change uncommitted.
 
 Cause
 =====
@@ -64,29 +66,59 @@ The whole tree came out different from the run without the global route, with
 the latest sink 10 ps later and the skew among flops 13 ps larger at SS, and
 the cause of that was not traced.
 
+Third attempt, on the final global route
+========================================
+
+The route stage resized the member leaves on its last global route, just
+before detailed routing, by the same rule. The global route put the east
+leaves 6.5 and 5.8 ps off, and only the first took a smaller size (BUFx12).
+Once routed its macros were 4.7 to 4.9 ps early at FF and the other leaf's
+8.3 to 8.6 ps, so the trim still swapped that leaf to RVT. Even the final
+global route misjudges the routed offsets by about 3 ps here.
+
+Fourth run, resized on routed wires
+===================================
+
+The ECO stage takes the rule of the second attempt to the routed database.
+A member leaf whose members lie more than 5 ps from the group's median at SS
+or FF tries each smaller SLVT size on extracted wires, keeps the one that
+minimizes the larger offset of the two corners, and its two nets are routed
+again. Both east leaves went from BUFx16f to BUFx8:
+
+.. code-block:: text
+
+   clkbuf_leaf_40__013660_ BUFx16f_ASAP7_75t_SL to BUFx8_ASAP7_75t_SL, members' larger offset 8.7 to 5.5 ps
+   clkbuf_leaf_41__013660_ BUFx16f_ASAP7_75t_SL to BUFx8_ASAP7_75t_SL, members' larger offset 8.8 to 5.2 ps
+   directory_macros  SS         -60   -64.8   -59.8   -54.6  pass
+   directory_macros  FF         -33   -42.3   -39.2   -35.6  pass
+
 Results
 =======
 
-The table gives the routed results of the second attempt against the layout
-that keeps the trim, which commit ``990f123`` and later rebuild exactly as
-commit ``c44a49b`` did.
+The table gives the routed results against the layout of commit ``c44a49b``,
+whose trim swapped the same leaves to RVT.
 
-.. table:: Balance at the tree stage against the trim alone
+.. table:: Ways of balancing the directory group
 
-   ===============================  ================  ===================
-   Figure                           Trim alone        Tree-stage balance
-   ===============================  ================  ===================
-   Group at SS, min / max           -64.9 / -52.2     -62.6 / -41.2
-   Group at FF, min / max           -41.7 / -35.6     -39.7 / -33.8
-   Latest sink at SS                329.2 ps          339.5 ps
-   Skew among flops, SS / FF        28.1 / 23.8 ps    40.9 / 33.0 ps
-   Setup slack at SS after ECO      59.4 ps           52.6 ps
-   Hold slack at FF after ECO       12.3 ps           12.4 ps
-   Leaf swaps by the trim           4                 4
-   ===============================  ================  ===================
+   ===========================  ===============  ==============  ===============
+   Figure                       RVT trim         Second attempt  SLVT resize
+                                (``c44a49b``)                    (``d44db3a``)
+   ===========================  ===============  ==============  ===============
+   Group at SS, min / max       -64.9 / -52.2    -62.6 / -41.2   -64.8 / -54.6
+   Group at FF, min / max       -41.7 / -35.6    -39.7 / -33.8   -42.3 / -35.6
+   Latest sink at SS            329.2 ps         339.5 ps        329.1 ps
+   Skew among flops, SS / FF    28.1 / 23.8 ps   40.9 / 33.0 ps  29.7 / 24.9 ps
+   Setup slack at SS after ECO  59.4 ps          52.6 ps         59.6 ps
+   Hold slack at FF after ECO   12.3 ps          12.4 ps         12.3 ps
+   Leaves of another flavour    2 (RVT)          2 (RVT)         none
+   ===========================  ===============  ==============  ===============
 
-The trim stays, and both stages now report every member's offset from the
-group's median (``cts_groups.rpt`` on estimated wires and ``eco_groups.rpt``
-on routed ones). Left untried: building the six leaves under one branch of
-their own, and setting the east leaves' latency at the tree stage from a
-routed result, which would tune the tree to one route.
+The resize keeps every clock cell in SLVT and puts the group's mean at SS
+within 0.2 ps of its target, at the cost of one more detailed route of two
+nets in the ECO stage (the ECO stage took 68 s against 24 s). The skew among
+flops grew by about 1.5 ps, since the router moves neighbouring wires when it
+routes the two nets again. Both stages report every member's offset from the
+group's median (``cts_groups.rpt`` on estimated wires, ``eco_groups.rpt`` on
+routed ones). Left untried: building the six leaves under one branch of their
+own, and setting the east leaves' latency at the tree stage from a routed
+result, which would tune the tree to one route.

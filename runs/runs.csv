@@ -37,5 +37,7 @@ synth_writer_merge_word,2026-12-20,322b787,synthesis,0.027,0.000,,,,9351,60037,b
 netlist_1_1_outline_1_0,2026-12-20,bcdeafb,detailed route,0.0523,0.000,-0.0004,0,,,67551,release 1.1 netlist (58683 synthesized cells) on the 1.0 outline before the ECO stage (own build folder); global route setup 0.0147 and hold 0.0062; clk_nest latency 164.5 to 381.1 ps at the tree stage (release 1.0: 161.7 to 363.7); hold buffers 2197; record area_recovery
 outline_1_1_first,2026-12-20,90a5887,sign-off,0.0604,0.000,0.0119,0,0,10534,67952,first whole make signoff on the release 1.1 outline (294.192 x 183.870 um); SIGNOFF PASS (28 passed); project clock report fails at FF (directory_macros -48.7 to -35.6 ps for -33); insertion 329.2 ps SS; hold buffers 2.03%; SLVT 8.62%; IR 2.38%; power 101.8 mW; took 29 min; record outline_1_1_first
 schedule_trim,2026-12-20,c44a49b,sign-off,0.0590,0.000,0.0119,0,0,10534,67954,release 1.1 outline with the directory group's two early leaves trimmed to RVT in the ECO stage; make signoff passes all 7 steps; SIGNOFF PASS (28 passed); directory_macros -64.9 to -52.2 ps SS and -41.7 to -35.6 ps FF; insertion 329.2 ps SS; hold buffers 2.03%; mutants 29 of 30 and 19 of 20; took 26 min; record schedule_trim
-group_balance_estimated,2026-12-20,b580bd6,clock tree,0.0576,0.000,0.0055,,,,74313,uncommitted tree stage resizing the directory group's member leaves in SLVT on estimated wires (FF only); east leaves BUFx16f to BUFx8; east macros from 5.3 to 4.4 ps early to 2.0 to 3.3 ps late at FF and 8.8 to 10.3 ps late at SS; not routed; record group_balance
-group_balance_global_route,2026-12-20,b580bd6,repair on extracted wires,0.0526,0.000,0.0124,,,,194803,uncommitted tree stage resizing the member leaves on a global route at both corners; east leaves to BUFx10; routed still 9.0 to 10.1 ps early at FF; trim swapped both; directory_macros SS -62.6 to -41.2 for -60 (miss); latest sink 339.5 ps SS; flop skew 40.9 ps SS; not taken; record group_balance
+group_balance_estimated,2026-12-20,b580bd6,clock tree,0.0576,0.000,0.0055,,,,,uncommitted tree stage resizing the directory group's member leaves in SLVT on estimated wires (FF only); east leaves BUFx16f to BUFx8; east macros from 5.3 to 4.4 ps early to 2.0 to 3.3 ps late at FF and 8.8 to 10.3 ps late at SS; not routed; record group_balance
+group_balance_global_route,2026-12-20,b580bd6,repair on extracted wires,0.0526,0.000,0.0124,,,,,uncommitted tree stage resizing the member leaves on a global route at both corners; east leaves to BUFx10; routed still 9.0 to 10.1 ps early at FF; trim swapped both; directory_macros SS -62.6 to -41.2 for -60 (miss); latest sink 339.5 ps SS; flop skew 40.9 ps SS; not taken; record group_balance
+group_balance_final_route,2026-12-20,d422edc,repair on extracted wires,0.0568,0.000,0.0123,,,,,uncommitted route stage resizing the member leaves on the final global route before detailed routing; leaf 40 to BUFx12 and leaf 41 kept; routed leaf 41 members 8.3 to 8.6 ps early at FF and swapped to RVT by the trim; not taken; record group_balance
+group_trim_slvt,2026-12-20,d44db3a,repair on extracted wires,0.0596,0.000,0.0123,,,,,ECO stage resizes the directory group's early leaves within SLVT on extracted wires and routes their nets again; both east leaves BUFx16f to BUFx8; directory_macros SS -64.8 to -54.6 ps for -60 and FF -42.3 to -35.6 ps for -33; latest sink 329.1 ps SS; flop skew 29.7 ps SS and 24.9 ps FF; taken; record group_balance
