@@ -172,9 +172,11 @@ HOLD_MARGIN           ?= 5
 ROUTE_SETUP_MARGIN    ?= 5
 
 # Repair on extracted wires. The hold margin covers the gap between this
-# extraction and sign-off's, seen at about 6 ps on input ports at FF.
+# extraction and sign-off's, seen at about 6 ps on input ports at FF. At 10 it
+# left 11.9 ps of hold in sign-off on the release 1.1 outline, under release
+# 1.0's 13.0 ps, and 12 costs about 190 more hold buffers.
 ECO_SETUP_MARGIN      ?= 0
-ECO_HOLD_MARGIN       ?= 10
+ECO_HOLD_MARGIN       ?= 12
 PORT_BUFFER           ?= BUFx3_ASAP7_75t_L
 # Fill of every threshold voltage, since each implant row must be continued
 FILL_CELLS            ?= $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
