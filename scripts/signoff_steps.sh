@@ -47,7 +47,10 @@ fi
 step ir-sources  make ir-sources-check THREADS="$threads"
 step command     signoff run signoff/snoop_agent.toml "${record_flag[@]}" --out "$build/signoff/snoop_agent"
 step measure     make measure THREADS="$threads"
-step paths       make measure-paths THREADS="$threads" MEASURE_SPEF="$build/signoff/snoop_agent/parasitics/%.spef"
+# The measurement's parasitics setting is passed too, since make signoff
+# exports the one it derived without a SPEF.
+step paths       make measure-paths THREADS="$threads" MEASURE_PARASITICS=spef \
+                     MEASURE_SPEF="$build/signoff/snoop_agent/parasitics/%.spef"
 step floorplan   make check-layout check-layout-final THREADS="$threads"
 step netlist-sim make netlist-sim THREADS="$threads"
 step selftests   make measure-selftest netlist-sim-selftest THREADS="$threads"
