@@ -11,45 +11,35 @@ that exactly one cache supplies a shared line. The block is flat, in ASAP7, at
 
 <img src="doc/layout.png" width="560" alt="routed layout">
 
-The picture is the routed design (`make doc-picture`): the twelve directory
-macros stand along the north edge as six mirrored pairs around 10 um channels,
-the four buffer macros stand in two mirrored pairs on the south edge near the
-data ring outputs, and the standard cells fill the band below the directory.
+The picture is the routed layout of release 1.1 (`make doc-picture`), 294.192
+x 183.870 um. The twelve directory macros stand along the north edge as six
+mirrored pairs, with a 10 um channel inside each pair through which the banks'
+read data drops to the logic. The four buffer macros stand in two mirrored
+pairs on the south edge in the west half, near the data ring's pins. The
+standard cells fill the band between, and the wiring is densest in its middle,
+below the four central channels, where the banks' read data meets the pipeline.
+The band thins toward the east edge, and the pins of the ring and the L2 line
+the west and east edges.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `2ff3066`. `make signoff` on a clean clone
-of that commit, with `build/` empty, rebuilt the design from synthesis to GDS
-and the hand-off views in 31 minutes, gave SIGNOFF PASS (28 checks passed),
-recorded its figures in `runs/signoff.csv` of that commit, and passed every
-project check (`runs/release_1_0.rst`). The figures and the picture in this
-file are release 1.0's, and it stays reproducible from its commit.
-
-## Release 1.1 in progress
-
-Release 1.1 is a smaller derivative with the same function. Its RTL is frozen
-at commit `bcdeafb` (`runs/rtl_freeze.rst`, section 5): one store of places for
-directory writes and L2 commands in place of the write buffer and the L2
-command queue, the directory way word encoded once before it reaches a bank,
-and synthesis at high effort. It synthesizes to 58,683 cells (release 1.0:
-63,744), and its outline at 53% and 1.6:1 is 294.192 x 183.870 um (release
-1.0: 298.944 x 186.840 um). The first whole `make signoff` on that outline
-(commit `90a5887`, `runs/outline_1_1_first.rst`) gave SIGNOFF PASS and failed
-one project check, the directory group at FF 15.7 ps from its target against a
-tolerance of 15 ps. The ECO stage now trims the group's early leaves, and the
-second whole `make signoff` (commit `c44a49b`, `runs/schedule_trim.rst`)
-passed all seven steps with SIGNOFF PASS: 67,954 placed cells, setup +59.0 ps
-at SS, hold +11.9 ps at FF, insertion delay 329.2 ps, hold buffers 2.03%,
-IR drop 2.38%, mutants 29 of 30 and 19 of 20. The candidates for a smaller
-block and their measured savings are in the specification, section 6, and the
-review of the changed architecture in `doc/design_review.rst`, section 3. No
-release 1.1 is declared: the new outline is not yet in the specification's
-limits, and that run was not made on a clean clone.
+Release 1.1 is commit `7090e6b`. `make signoff` on a clean clone of that
+commit, beside the locked limits and with `build/` empty, rebuilt the design
+from synthesis to GDS and the hand-off views in 33.5 minutes, gave SIGNOFF
+PASS (29 checks passed, the outline judged by the limits' die-area goal and
+the run compared with the recorded figures of commit `c44a49b`), and passed
+every project check (`runs/release_1_1.rst`). Its figures were then recorded
+in `runs/signoff.csv`. Release 1.1 is a smaller derivative of release 1.0 with
+the same function: its RTL, frozen at commit `bcdeafb`, keeps one store of
+places for directory writes and L2 commands, and encodes the directory way
+word once (`runs/rtl_freeze.rst`, section 5). It synthesizes at high effort to
+58,683 cells and places 68,139 on a die of 54,093 um2, against 63,744, 73,773
+and 55,855 um2 in release 1.0.
 
 ## Targets and results
 
-Each figure below comes from that release run (`release_1_0` in
-`runs/runs.csv`, commit `2ff3066`): the sign-off command's checks and the
+Each figure below comes from the release run (`release_1_1` in
+`runs/runs.csv`, commit `7090e6b`): the sign-off command's checks and the
 project's own checks that `make signoff` runs after it. The runs that decided
 something have a record in `runs/`.
 
@@ -57,31 +47,42 @@ something have a record in `runs/`.
 |---|---|---|---|
 | Snoop lookups per cycle, sustained workload | at least 1.0 | 1.000 | bench `+test=workload` |
 | Partial response latency | within 5 cycles | 4, checked on every snoop | every bench run |
-| Setup, func and shift, SS, TT and FF, 5% OCV | no violation | +45.7 ps (func, SS) | sign-off slack |
-| Hold, func and shift, SS, TT and FF | no violation | +13.0 ps (func, FF) | sign-off slack |
-| Insertion delay to any sink | at most 350 ps | 342.5 ps at SS, 226.4 ps at FF | clock report |
-| Skew among flops outside the schedule | at most 80 ps | 24.4 ps at SS, 19.9 ps at FF | clock report |
-| `directory_macros` against its target | within 15 ps | SS -61.5 to -51.5 ps for -60; FF -41.3 to -33.1 ps for -33 | clock report |
+| Setup, func and shift, SS, TT and FF, 5% OCV | no violation | +61.1 ps (func, SS) | sign-off slack |
+| Hold, func and shift, SS, TT and FF | no violation | +14.0 ps (func and shift, FF) | sign-off slack |
+| Insertion delay to any sink | at most 350 ps | 329.1 ps at SS, 222.7 ps at FF | clock report |
+| Skew among flops outside the schedule | at most 80 ps | 29.7 ps at SS, 24.9 ps at FF | clock report |
+| `directory_macros` against its target | within 15 ps | SS -64.8 to -54.6 ps for -60; FF -42.3 to -35.6 ps for -33 | clock report |
 | Targets against nominal | at most 100 ps | 60 ps (SS), 33 ps (FF) | clock report |
-| Hold buffers at FF, share of cell area | under 10% | 1.87% (scan links 0.12%) | hold-buffer report |
-| SLVT share of cells | at most 32% | 4.0% | cell-share report |
-| Starting utilization | 53% | 53.0% (cells and macros), 53.4% with taps | utilization report |
-| Outline, die | 1.6:1, long east-west, 55,780 to 55,900 um2 | 298.944 x 186.840 um, 1.6000:1, 55,854.7 um2; core 294.624 x 182.520 um | sign-off goals, floorplan check |
+| Hold buffers at FF, share of cell area | under 10% | 2.16% (macro inputs 0.08%, scan links 0.24%, other 1.84%) | hold-buffer report |
+| SLVT share of cells | at most 32% | 8.59% | cell-share report |
+| Starting utilization | 53% | 53.27% with taps | utilization report |
+| Outline, die | 1.6:1, long east-west, 54,030 to 54,150 um2 | 294.192 x 183.870 um, 1.6000:1, 54,093.1 um2; core 289.872 x 179.550 um | sign-off goals, floorplan check |
 | Signal routing layers | M1 to M7 | M2 to M7, no router violation | sign-off routing |
-| Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.40% (16.8 mV, VSS), estimated macro power | sign-off ir |
+| Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.38% (16.7 mV, VSS), estimated macro power | sign-off ir |
 | DRC and LVS | no marker beyond a stock block's | pass | sign-off drc, lvs |
-| Synthesized cells | at most 150,000 | 63,744 | sign-off size |
-| Placed standard cells | about 50,000 | 73,773, open | sign-off placement |
-| Coverage, lines and branches | 90% | 100% and 99.7% (306 of 307) | sign-off coverage |
-| Mutants caught, all draw and control draw | 85% and 70% | 29 of 30 (96.7%) and 20 of 20 (100%) | sign-off mutants |
+| Synthesized cells | at most 100,000 | 58,683 | sign-off size |
+| Placed standard cells | about 50,000 | 68,139, open | sign-off placement |
+| Coverage, lines and branches | 90% | 100% and 99.7% (310 of 311) | sign-off coverage |
+| Mutants caught, all draw and control draw | 85% and 70% | 29 of 30 (96.7%) and 19 of 20 (95%) | sign-off mutants |
 | Equivalence | proved | synthesized netlist with the RTL, routed with the synthesized | `make equiv`, sign-off equiv, rtl |
-| Scan shift through every chain | all 16 | 16 of 16 (lengths 94, 927 and 928) | `make netlist-sim` |
+| Scan shift through every chain | all 16 | 16 of 16 (lengths 94, 782 and 783) | `make netlist-sim` |
 | Control outputs known after reset, four states | none unknown | none of 5 | `make netlist-sim` |
 
-Power is 102.7 mW at TT in the sustained workload, of which 89.1 mW is the
-macros' estimate. Figures that touch the SRAMs rest on their typical-only
-views and estimated power. The clock figures come from `make measure`, the
-project's own clock report.
+Power is 101.8 mW at TT in the sustained workload, of which 89.2 mW is the
+macros'. Figures that touch the SRAMs rest on their typical-only views and
+estimated power. The clock figures come from `make measure`, the project's
+own clock report, and the worst paths of the layout are listed in the release
+record, section 7.
+
+## Release 1.0
+
+Release 1.0 is commit `2ff3066`, the earlier release, with the RTL frozen at
+commit `f4c56c2` on a die of 298.944 x 186.840 um. `make signoff` on a clean
+clone of that commit gave SIGNOFF PASS with 73,773 placed cells, setup +45.7 ps
+at SS, hold +13.0 ps at FF, insertion delay 342.5 ps at SS, hold buffers
+1.87%, SLVT 3.99%, IR drop 2.40% and 102.7 mW, and passed every project check
+(`runs/release_1_0.rst`; its recorded figures are in `runs/signoff.csv` of
+that commit). It stays reproducible from its commit.
 
 ## Hand-off views
 
@@ -97,34 +98,41 @@ models against the port budgets.
 
 ## Status
 
-Release 1.0's RTL was frozen at commit `f4c56c2`, and release 1.1's is frozen
-at commit `bcdeafb` (`runs/rtl_freeze.rst`). Since the first signed-off layout
-(commit `a65f8ec`) the scan chains are stitched again in clock order after the
-tree, which took the hold buffers on scan links from 8,602 to 178 and the
-placed cells from 81,418 to 73,773 (`runs/scan_clock_order.rst`). The area
-recovery then took the placed cells to 67,952 on the smaller outline
-(`runs/area_recovery.rst`, `runs/outline_1_1_first.rst`).
+The figures of this file come from the release run of commit `7090e6b`, and
+release 1.0's from that of commit `2ff3066`. Release 1.0's RTL was frozen at
+commit `f4c56c2` and release 1.1's at commit `bcdeafb` (`runs/rtl_freeze.rst`).
+Since the first signed-off layout (commit `a65f8ec`) the scan chains are
+stitched again in clock order after the tree, which took the placed cells from
+81,418 to 73,773 (`runs/scan_clock_order.rst`), and the area recovery took
+them to 68,139 on the smaller outline (`runs/area_recovery.rst`). On that
+outline the ECO stage trims the directory group's two early leaves to smaller
+SLVT buffers (`runs/group_balance.rst`).
 
-Closed: the interface specification and block specification with the written
-skew schedule, its implemented arrivals and the hold-buffer share by class,
-the review tables, including the review of the merged places, the RTL, the
-self-checking testbench and reference model with directed runs for test mode,
-the ring slave's cut frames, the nest reset at the ring side's capture edge
-and the places, the protocol models, the constraints of both modes, the flow
-from synthesis to GDS, and the hand-off views with the integration notes.
+Closed: release 1.1 with its outline in the specification's limits, the
+interface specification and block specification with the written skew
+schedule, its implemented arrivals at SS, TT and FF and the hold-buffer share
+by class, the size by unit and by layout stage, the review tables, including
+the review of the merged places, the RTL, the self-checking testbench and
+reference model with directed runs for test mode, the ring slave's cut frames,
+the nest reset at the ring side's capture edge and the places, the protocol
+models, the constraints of both modes, the flow from synthesis to GDS, the
+worst-path report, and the hand-off views with the integration notes.
 
 Open:
 
-- Size: 67,952 placed standard cells on the release 1.1 outline against the
-  requirement's estimate of about 50,000 (58,683 synthesized; specification,
-  section 6). Depth 32 is kept, because depth 16 halves the sustained rate at
-  the ring's 32-cycle combined response. Of the candidates judged, the merged
-  places removed 2,061 flops but only 251 cells, and registers held as their
-  complement removed no inverter. Listed in `signoff/pending` with its best
-  figure.
-- Release 1.1: the outline of 294.192 x 183.870 um is not yet in the
-  specification's limits, and no clean-clone `make signoff` of release 1.1
-  has been made, so release 1.1 is not declared.
+- Size: 68,139 placed standard cells on the release 1.1 outline against the
+  requirement's estimate of about 50,000 (58,683 synthesized). Three attempts
+  (synthesis reduction, scan chains in clock order, area recovery) took it
+  from 81,418; the directory banks' decoders and compares, the D + 16 places,
+  D entries and 16 updates that S1 compares on the whole line, and the cells
+  the layout adds are what remains (specification, sections 6.4 and 6.5).
+  Depth 32 is kept, because depth 16 halves the sustained rate at the ring's
+  32-cycle combined response. Listed in `signoff/pending` with this figure.
+- The directory group is balanced after routing, not where the tree is built:
+  three balances before detailed routing misjudged the routed offsets of the
+  east leaves by 3 to 5 ps (`runs/group_balance.rst`).
+- The control draw of the mutants holds 19 of 20 (release 1.0: 20 of 20),
+  since the draw of the release 1.1 RTL includes mutant 93 below.
 - With the merged places, READ hits on T lines, which need a command but no
   write, compete with writes held behind a refresh for places, and can be
   retried where release 1.0 held them (design review P2, interface
@@ -136,11 +144,11 @@ Open:
   through the wrong states that follow, which the scenario
   `model_place_held` reads back. A refresh started by a read-modify-write
   takes a place that the model does not count.
-- Mutants on the release 1.1 RTL (`runs/mutants_merged_places.rst`): the
-  control draw's mutant on the in-flight table's place flag survives and is
-  equivalent by reasoning, since every snoop that needs a write already
-  stored the flag; the sign-off command's own proof did not decide it.
-- One mutant of the all draw survives: the fourth scrub entry's taken bit
+- Mutant 93 of the control draw, on the in-flight table's place flag, survives
+  and is equivalent by reasoning, since every snoop that needs a write already
+  stored the flag; the sign-off command's own proof did not decide it
+  (`runs/mutants_merged_places.rst`).
+- Mutant 12 of the all draw survives: the fourth scrub entry's taken bit
   inverted, which only has that entry's scrub picked a second time, a rewrite
   that changes no way. A run with four scrubs queued at once reaches the entry
   and still passes.
@@ -176,14 +184,16 @@ sign-off command's goals on it, and ends with a count of passed and failed
 steps.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
-whole sign-off command (recording its figures in `runs/signoff.csv`), and
+whole sign-off command, whose record check compares the run's figures with
+`runs/signoff.csv` (`make signoff RECORD=1` writes them there instead), and
 then the project's own checks: `make measure`
 (insertion delay, skew and the scheduled group at SS and FF, the scheduled
 macros' paths at SS with and without their advance, hold-buffer share by path
-class, SLVT share, starting utilization), `make netlist-sim` (scan shift through
+class, SLVT share, starting utilization), the worst paths on the sign-off
+command's SPEF, `make netlist-sim` (scan shift through
 every chain and the four-state run on the routed netlist), the floorplan and
 scan check on the placed and the routed layout, and the spoiled inputs that
-each of these must fail on. It took about 40 minutes on 8 threads.
+each of these must fail on. It took 34 minutes on 8 threads for release 1.1.
 
 Other targets: `make measure-paths` (the worst setup and hold paths of both
 modes, each split into clock, port, macro, cell and wire delay and classed as
