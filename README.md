@@ -208,7 +208,10 @@ netlist, SPEF and stand-alone SDC of both modes at each corner under
 latency tables of the integration notes from the views, or from another
 layout's views folder named by `TABLE_VIEWS`), `make equiv`,
 `make check-layout`, `make check-layout-final`, `make early-layout`,
-`make doc-picture`. `make` alone builds the layout through every hand-off
+`make doc-picture`, `make synth-units` and `make unit-cells` (synthesized cells
+by unit), `make cell-accounting` and `make slvt-leakage` (placed cells by
+origin and stage and the SLVT cells' leakage at TT, of the layout folder named
+by `ACCOUNT_LAYOUT`). `make` alone builds the layout through every hand-off
 view.
 
 The project needs the `signoff` command, which is its sign-off (only SIGNOFF
