@@ -12,8 +12,8 @@ Area recovery and the 1.0 outline
 Release 1.0 synthesized to 63,744 standard cells. Three changes, each
 measured by the flat synthesis of its own commit at ``INFLIGHT_DEPTH`` 32 and
 the slow corner, brought that to 58,683, as the table below gives. The
-candidates and their estimates are in the specification, section 6.1, and the
-cells by unit in section 6.2.
+candidates and their estimates are in the specification, section 6.2, and the
+cells by unit and the measured savings in section 6.3.
 
 .. table:: Synthesized cells by step
 
