@@ -358,3 +358,68 @@ starts.
        cycle model's new switch WITHOUT_PLACE_HELD, which frees a place at its
        command's acceptance, fails with a counterexample.
      - make model, tests/cases/model_place_held.txt
+
+4. Review of the release 1.1 candidate
+======================================
+
+The layout of commit ``1d014ee``, the candidate for release 1.1 on its new
+outline, was reviewed before the release. The review found the eight points
+below (C1 to C8), and each was fixed or answered before the release run of
+commit ``7090e6b`` (run record release_1_1).
+
+.. list-table:: Findings of the review of the release 1.1 candidate
+   :header-rows: 1
+   :widths: 6 40 40 14
+
+   * - Finding
+     - Point
+     - Fix, or reason for none
+     - Where
+   * - C1
+     - The README's picture and its text showed the release 1.0 outline.
+     - Made again from the release 1.1 routed database, and the text describes
+       the 1.1 outline.
+     - README
+   * - C2
+     - No record gave the worst paths of the 1.1 layout, their units and what
+       limits each.
+     - ``make measure-paths`` lists them, split and classed, and ``make
+       signoff`` runs it on the sign-off command's SPEF. The release record
+       lists them with an excerpt of the sign-off timing report and what would
+       change at a higher clock.
+     - specification, section 8.8; run record release_1_1, section 7
+   * - C3
+     - The ECO stage swapped two early clock leaves of the directory group to
+       RVT, so the tree mixed flavours, and the cause lay before it.
+     - The cause is the routed root trunk. Three balances before detailed
+       routing misjudged it, so the trim stays on the routed database but
+       resizes the leaves within SLVT and routes their nets again.
+     - specification, section 8.4; run record group_balance
+   * - C4
+     - ``make signoff`` always recorded, so the record check never compared a
+       run with the committed figures.
+     - It compares unless ``RECORD=1`` is given. The release run compared 19
+       figures with those of commit ``c44a49b``, and the moved ones were then
+       recorded.
+     - run record release_1_1, sections 4 and 5
+   * - C5
+     - The README and the release 1.0 record named a tag that the repository
+       does not hold.
+     - Both name the commit only.
+     - README, run record release_1_0
+   * - C6
+     - ``make unit-cells`` failed on the netlist of ``make synth-units``.
+     - The count follows the netlist's modules down to their cells, and the
+       unit table of the release 1.1 netlist is given.
+     - specification, section 6.3
+   * - C7
+     - The integration notes and the hand-off views described release 1.0.
+     - The views come from the release run, and the notes and their tables
+       from those views.
+     - integration notes
+   * - C8
+     - The SLVT share rose from 3.99% to 8.59%, by an unnamed stage.
+     - The clock tree stage makes two thirds of the SLVT cells, on purpose in
+       the tree and by setup repair on the built tree. They cost 129.9 uW of
+       leakage at TT. No change was made.
+     - run record release_1_1, section 8
