@@ -1294,25 +1294,41 @@ Macro + Cell + Wire.
    clock         Clock is at least 50% of the data path for setup, or of
                  Clock + Check + Unc. for hold
    wire          Wire is at least 20% of the data path
+   scan link     a register launches, the endpoint is the SI pin of a scan flop
+                 (``SDF*/SI``), and every cell between them is a buffer, an
+                 inverter or a hold buffer (``BUF*``, ``INV*``, ``CKINV*``,
+                 ``HB*``), so that Levels equals its buffers and inverters
    logic depth   every other path, given with its logic levels
    ============  ===============================================================
 
 A macro path counts as limited by its access only where the access takes most
 of it. The wire share of 20% is high for this kit, in which the net arcs took
 1.0% to 8.1% of the data path on the 400 worst functional setup paths at SS on
-the layout of commit ``c44a49b``. Each start and end point is given with its
-unit, the module of the top module's instance that holds it (section 4), with
-the index of its generate scope (``g_bank[1].bank_unit`` is
-``directory_bank[1]``). Registers of the top module itself count for
-snoop_agent.
+the layout of commit ``c44a49b``.
+
+A scan link has no logic to lengthen its hold path, so its hold slack is the
+launching flop's clock-to-output against the hold time and uncertainty, and
+only a hold buffer adds to it. A scan link whose clock or wire part reaches its
+share keeps that class. On the release 1.1 layout (commit ``7090e6b``, read on
+its sign-off SPEF) the ten worst functional hold paths at FF are scan links
+with 14.0 to 14.5 ps of slack, and so is the worst shift hold path at SS, TT
+and FF. The report stops where a scan pin pattern matches no input pin of the
+layout, or where the buffer patterns match no cell of it, because either would
+leave every scan link classed as logic depth.
+
+Each start and end point is given with its unit, the module of the top
+module's instance that holds it (section 4), with the index of its generate
+scope (``g_bank[1].bank_unit`` is ``directory_bank[1]``). Registers of the top
+module itself count for snoop_agent.
 
 The router's timer captures an output budget at its register's early clock
 arrival for setup, where the sign-off command's timer took the launch arrival
 on the layout of commit ``c44a49b``. Output setup paths therefore read lower in
 the report by their Clock figure, 46 ps for the worst shift setup path at SS on
 that layout. The report fails on a database without routing, a SPEF that
-cannot be read, a loaded driver without parasitics, or fewer paths than asked
-for, and ``make measure-selftest`` shows the first two.
+cannot be read, a loaded driver without parasitics, a scan pin or buffer
+pattern that matches nothing in the layout, or fewer paths than asked for.
+``make measure-selftest`` shows the first two and both patterns.
 
 9. Power
 ========

@@ -181,6 +181,8 @@ measure-selftest:
 	$(call measure_spoiled,utilization,utilization_target,UTILIZATION_TARGET=60,utilization off its target) || status=1; \
 	$(call measure_spoiled,worst_paths,paths_no_spef,$(SLOW_CORNER) $(PATHS_SELFTEST) MEASURE_SPEF=$(SELFTEST_DIR)/missing.spef MEASURE_PARASITICS=spef,) || status=1; \
 	$(call measure_spoiled,worst_paths,paths_unrouted,$(SLOW_CORNER) $(PATHS_SELFTEST) MEASURE_DB=$(FLOORPLAN_DB),) || status=1; \
+	$(call measure_spoiled,worst_paths,paths_scan_pins,$(SLOW_CORNER) $(PATHS_SELFTEST) HOLD_SCAN_PINS='$(HOLD_SCAN_PINS) SDF*/no_such_pin',) || status=1; \
+	$(call measure_spoiled,worst_paths,paths_through_cells,$(SLOW_CORNER) $(PATHS_SELFTEST) HOLD_THROUGH_CELLS='NO_SUCH_BUFFER*',) || status=1; \
 	if [ $$status -ne 0 ]; then echo "measure-selftest: FAIL"; exit 1; fi; \
 	echo "measure-selftest: PASS"
 

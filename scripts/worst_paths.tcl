@@ -121,15 +121,46 @@ foreach clock [all_clocks] {
 # Path split
 # ------------------------------------------------------------------------------
 
-set through_cells [measure_input HOLD_THROUGH_CELLS]
-
-proc is_buffer {cell} {
-    foreach pattern $::through_cells {
-        if {[string match $pattern $cell]} {
+proc matches {name patterns} {
+    foreach glob $patterns {
+        if {[string match $glob $name]} {
             return 1
         }
     }
     return 0
+}
+
+# Buffers, inverters and hold buffers by master, and scan inputs as MASTER/PIN.
+# A pattern that matches nothing in the layout would class every scan link as
+# logic depth, so it stops the report.
+set through_cells [measure_input HOLD_THROUGH_CELLS]
+set scan_pins     [measure_input HOLD_SCAN_PINS]
+set used_masters {}
+set used_inputs {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $used_masters [$master getName]]} continue
+    dict set used_masters [$master getName] 1
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT"} {
+            dict set used_inputs "[$master getName]/[regsub {\[[0-9]+\]$} [$mterm getName] {}]" 1
+        }
+    }
+}
+set found 0
+foreach name [dict keys $used_masters] {
+    if {[matches $name $through_cells]} {
+        set found 1
+        break
+    }
+}
+if {!$found} {
+    error "HOLD_THROUGH_CELLS: $through_cells matches no cell of $database"
+}
+foreach glob $scan_pins {
+    if {[llength [dict keys $used_inputs $glob]] == 0} {
+        error "HOLD_SCAN_PINS: $glob matches no input pin of $database"
+    }
 }
 
 # Times in ps from the timer's seconds
@@ -230,7 +261,7 @@ proc split_path {end} {
             }
             if {![sta::is_clock $previous]} {
                 incr levels
-                if {[is_buffer [$master getName]]} {
+                if {[matches [$master getName] $::through_cells]} {
                     incr buffers
                 }
             }
@@ -242,7 +273,16 @@ proc split_path {end} {
     }
     set end_pin [$end pin]
     set end_name [get_full_name $end_pin]
-    set end_unit [expr {[$end_pin is_top_level_port] ? "port" : [unit_of [get_full_name [$end_pin instance]]]}]
+    if {[$end_pin is_top_level_port]} {
+        set end_unit port
+        set end_type port
+    } else {
+        set end_instance [get_full_name [$end_pin instance]]
+        set end_unit [unit_of $end_instance]
+        set end_master [[[ord::get_db_block] findInst $end_instance] getMaster]
+        set end_port [string range $end_name [string length $end_instance]+1 end]
+        set end_type "[$end_master getName]/[regsub {\[[0-9]+\]$} $end_port {}]"
+    }
 
     # Capture side. An output delay stands in the margin, and an early
     # capture or a late launch counts against setup, the reverse against hold.
@@ -283,7 +323,7 @@ proc split_path {end} {
     }
 
     return [dict create slack $slack role [$end check_role] \
-        start $start start_unit $start_unit end $end_name end_unit $end_unit \
+        start $start start_unit $start_unit end $end_name end_unit $end_unit end_type $end_type \
         launch $launch capture $capture pessimism $pessimism clock $clock \
         port $port_time macro $macro cell $cell wire $wire levels $levels buffers $buffers \
         check $check uncertainty $uncertainty]
@@ -294,7 +334,8 @@ proc split_path {end} {
 # ------------------------------------------------------------------------------
 
 # In this order: the macro's clock-to-output, then the clock against the path,
-# then the wires, each as a share; otherwise the cells
+# then the wires, each as a share; then a register's output straight to a scan
+# input; otherwise the cells
 proc classify {path side} {
     dict with path {
         set data [expr {$macro + $cell + $wire}]
@@ -307,6 +348,9 @@ proc classify {path side} {
         }
         if {$wire >= $::wire_share / 100.0 * $data} {
             return wire
+        }
+        if {$start_unit ne "port" && $macro == 0 && $levels == $buffers && [matches $end_type $::scan_pins]} {
+            return "scan link"
         }
         return "logic depth"
     }
@@ -362,6 +406,8 @@ if {[measure_input PATHS_LEGEND] eq "yes"} {
     report_line [format "  %-13s a macro launches and Macro is at least %s%% of the data path on the chip" "macro access" $macro_share]
     report_line [format "  %-13s Clock is at least %s%% of the data path (setup) or of Clock + Check + Unc. (hold)" clock $clock_share]
     report_line [format "  %-13s Wire%% is at least %s" wire $wire_share]
+    report_line [format "  %-13s a register drives a scan input (%s) through %s cells only" \
+        "scan link" $scan_pins $through_cells]
     report_line [format "  %-13s otherwise, with the logic levels given" "logic depth"]
     report_line
     report_line "Units are the top module's instances by module name. Recovery and removal at the reset pins are not"
