@@ -224,8 +224,11 @@ all earlier updates to the same set.
 3.5 L2 command
 --------------
 
-The agent sends the L2 commands listed below, in the order in which their
-combined responses (or, for REFRESH, their errors) were processed.
+The agent sends the L2 commands listed below, in the order in which they
+were pushed: a command of a combined response in the cycle that processes it,
+and a REFRESH in the cycle in which its refresh starts (section 6.6). A
+refresh that waits therefore sends its REFRESH after the commands pushed while
+it waited, up to 30 of them.
 
 .. table:: L2 command fields
 
@@ -427,6 +430,7 @@ below. The cause is counted in the register given.
    ECC error or unused state in any way of the set, or set in refresh   RETRY_ECC
    supplier claim with no free buffer slot                              RETRY_RESOURCE
    write or L2 command needed with no free place                        RETRY_RESOURCE
+   write or L2 command needed while a refresh waits (section 6.6)       RETRY_RESOURCE
    own-core snoop while an L2 command is not yet accepted               RETRY_OWN
    own-core UPGRADE or CASTOUT when the directory holds no valid copy   RETRY_OWN
    ===================================================================  ===============
@@ -434,7 +438,9 @@ below. The cause is counted in the register given.
 When several causes hold, the first one in the table is counted. For the
 own-core rule, a command counts as not yet accepted from the cycle after its
 combined response is on the port, so a command pushed in the own snoop's S3
-cycle already retries it. A snoop with a
+cycle already retries it. A REFRESH counts from the cycle after its start, so
+an own-core snoop in S3 in the cycle in which a waiting refresh starts is not
+retried for it. A REFRESH changes no line in the L2, so this opens no hazard. A snoop with a
 reserved type is never retried.
 
 The own-core rules close two hazards. An own-core snoop could otherwise pass
@@ -450,7 +456,8 @@ unaccepted command, so that other cores' hits cannot keep L2 commands queued
 for ever. While the flag is set, a snoop from another core that would reserve
 a place (section 6.4) is answered RETRY and counted in RETRY_RESOURCE. The
 flag does not hold back a refresh start (section 6.6), of which there are at
-most four at a time. The flag clears when an own-core snoop is answered other
+most four at a time, and a waiting refresh holds back the same reservations
+whether the flag is set or not. The flag clears when an own-core snoop is answered other
 than RETRY, or 256 cycles after it was set.
 
 6. Directory
@@ -534,8 +541,8 @@ when all of the following hold:
 - The nest reset and the directory initialization were over in cycle n.
 
 For the own-core exception, a command counts as queued from the second cycle
-after its combined response is on the port up to the cycle in which the L2
-accepts it, that cycle included.
+after its combined response is on the port, and a REFRESH from the cycle after
+its start, up to the cycle in which the L2 accepts it, that cycle included.
 
 An update is therefore accepted no sooner than one cycle after it is
 presented, and at most every other cycle. While the update collides, ready
@@ -561,7 +568,8 @@ the place in the same cycle. A place that the combined response uses for
 neither, and a slot that it does not use, are freed then. Otherwise the place
 is freed when its write, if any, is in the macro and its command, if any, has
 been accepted by the L2, whichever comes last. A refresh start also takes a
-place (section 6.6), which is freed when the L2 accepts the REFRESH command.
+place (section 6.6), which is freed when the L2 accepts the REFRESH command. While a refresh waits to
+start, no snoop reserves a place, so the places can only be freed.
 
 6.5 ECC errors
 --------------
@@ -589,14 +597,49 @@ and combined-response writes to it wait until those updates are all in the
 macro, so that no older write lands after the restated set.
 
 A REFRESH command shares the place fields and the command order with the
-commands of combined responses, which have priority: in a cycle with such a
-command the refresh is not started, the snoop is still answered RETRY, and a
-later snoop to the set starts it. A combined-response write that enters its
-place while its set is in refresh waits until the last REFRESH update of the
-set is in the macro. Writes that entered before the refresh began are not
-held, since they are conditional and the L2's REFRESH updates already include
-their effect. A set does not start a new refresh while the REFRESH updates of
-its last one are still being written.
+commands of combined responses, which have priority. A snoop in S3 whose set
+could start a refresh (its set is not in refresh, the table has a free entry
+and no other refresh waits) but which finds a combined-response command pushed
+in its cycle, or no free place, does not lose the start: the set is kept and
+the refresh waits. One refresh can wait at a time. While it waits:
+
+- every snoop from another core that would reserve a place (section 6.4) is
+  answered RETRY and counted in RETRY_RESOURCE, so no new combined-response
+  command can be created;
+- no other refresh starts, and a snoop that finds another set with an error is
+  answered RETRY (ECC), and a later snoop to that set starts it;
+- snoops to the waiting set are answered as the set reads, RETRY (ECC) while
+  the error is there. An L2 update that rewrites the bad way in the meantime
+  makes the set read clean, and the refresh still starts;
+- the nest reset clears the waiting refresh, as it clears the refresh table.
+
+The waiting refresh starts in the first cycle in which no combined-response
+command is pushed and a place is free, and then proceeds as one started from
+S3. A snoop that reserves its place in S3 in cycle s has its combined response
+on the port at most 29 cycles later and processed one cycle after that, so it
+pushes its command in cycle s + 30 at the latest. For a refresh that waits from
+S3 cycle L, the last reservation was in cycle L - 1, the last
+combined-response command is pushed in cycle L + 29 at the latest, and the
+refresh starts by cycle L + 30 if a place is free. Places are only freed while
+it waits. With every place taken it starts in the first cycle after that in
+which one is freed, which follows from the L2's acceptance of commands and the
+write bound of section 6.2, except for places held by writes to other sets in
+refresh (section 1).
+
+A combined-response write that enters its place while its set is in refresh
+waits until the last REFRESH update of the set is in the macro. Writes that
+entered before the refresh began are not held, since they are conditional and
+the L2's REFRESH updates already include their effect. A set does not start a
+new refresh while the REFRESH updates of its last one are still being written.
+
+A set that reads bad again after every refresh (a stuck bit) can make a refresh
+wait on most snoops to it, and each wait retries the place-needing snoops of
+every core for up to 30 cycles. ECC_UNCORRECTABLE and ECC_LAST_SET show such a
+set.
+
+Release 1.1 dropped a refresh start that lost to a combined-response command,
+and the next snoop to the set tried again. With a command pushed in every
+cycle the refresh never started, and the requester was retried for ever.
 
 7. Promises of the ring and the L2
 ==================================
@@ -615,6 +658,11 @@ Ring:
 5. The requester of a GOOD READ takes S if the chosen supplier claimed T or M,
    and SL otherwise, so the ring passes the kind of the winning claim to the
    requester.
+6. On the register ring every frame is a header and a data word in
+   consecutive cycles. The only exception is a frame cut by a stop's register
+   ring reset, whose header is then followed by a cycle without a word.
+7. ``reg_in_valid`` is 0 in at least one ``clk_reg`` cycle after power-up and
+   after each time ``test_mode`` was 1, before ``rst_reg_n`` is released.
 
 L2:
 
@@ -723,7 +771,9 @@ in one cycle the lowest-numbered bank takes the flips. The counters of
 section 5.3 count snoops from every core. The ECC counters count every snoop
 read that finds an error, including snoops retried for a collision or to a
 set in refresh. INFLIGHT_PEAK is the largest number of live entries at any
-clock edge.
+clock edge. STATUS bit 1 is set from the start of a refresh to the acceptance
+of its last REFRESH update, and a refresh that waits to start (section 6.6)
+does not set it.
 
 9. Resets
 =========
@@ -770,13 +820,28 @@ that is open when either reset is asserted ends without a hang: after a
 register ring reset the nest side completes its half of the handshake and the
 response is lost, and after a nest reset the ring side answers status 1.
 
-The first word taken is read as a header. A frame that the release cuts in two
-therefore loses its header, and its data word is forwarded or taken off the
-ring as its own bits 15 and 11:8 decide. The words that follow keep this
-framing until the first cycle without a word. A request header to this core
-that has no word in the next cycle, which only such a cut frame can give, is
-taken off the ring and dropped, with no access and no response. One that has a
-word in the next cycle is performed with that word as its data.
+The slave follows the framing of ``reg_in`` during the reset too. A word that
+follows a cycle without a word, or a data word, is a header, and the word in
+the cycle after a header is its data word. These framing registers are not
+reset, so the framing is known once ``reg_in_valid`` has been 0 for one cycle
+(section 7, ring promise 7). Words that arrive before the cycle that ends at
+R0 + 2 are neither forwarded nor taken. A frame whose header arrived then is
+cut, and its data word, which arrives after the release, is neither forwarded
+nor taken either, whatever its core field. The first header that arrives from
+that cycle on is forwarded, or taken and performed, as usual, and so is every
+frame after it. A release therefore never starts an access or sends a
+response that no master sent, and never forwards a word without its header.
+
+A reset asserted between the two words of a frame on ``reg_out`` still lets
+the header leave without its data word, which is followed by a cycle without a
+word. A request header to this core that has no word in the next cycle, which
+only a frame cut that way upstream can give, is taken off the ring and
+dropped, with no access and no response. A master that receives a response
+header followed by a cycle without a word must treat the response as lost.
+
+Release 1.1 read the first word taken after the release as a header, so a
+release that cut a frame in two made its data word a header, and a request
+header with a word after it was performed with that word as its data.
 
 9.3 Test mode
 -------------
@@ -834,6 +899,10 @@ below.
    credit pulse and beat sent, same cycle               the count is unchanged
    credit count zero                                    the line waits, beats already sent stay sent
    register access and nest reset                       status 1, no access
+   refresh start and combined-response command, same    the command is pushed, the refresh waits
+   cycle                                                (section 6.6)
+   register ring release and a frame                    a frame cut by the release is dropped whole
+                                                        (section 9.2)
    ===================================================  ======================================================
 
 Two updates, or two commands, are never reordered. Otherwise the order
