@@ -17,6 +17,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/eco.mk
 include flow/measure.mk
 include tb/netlist.mk
 

@@ -1,0 +1,142 @@
+# ==============================================================================
+# eco.mk - release 1.2 functional ECO on the release 1.1 layout
+# ==============================================================================
+
+ECO_DIR        := $(BUILD)/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_SYNTH      := $(ECO_DIR)/synth
+ECO_LAYOUT     := $(ECO_DIR)/layout
+ECO_STAMP      := $(ECO_DIR)/stamps
+ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_FOLDERS    := rtl tb model
+
+# Bench runs that the patch adds, and the runs of the patched bench
+ECO_TEST_RUNS  := +test=refresh_wait +test=reset_frame
+ECO_TB_RUNS    := $(TB_RUNS) $(ECO_TEST_RUNS)
+
+.PHONY: eco-src eco-synth eco-edit eco-layout eco-gds eco-views eco-sim eco-tests-check eco-equiv
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_STAMP)/src: FORCE
+	@mkdir -p $(ECO_STAMP)
+	@$(STAMP) $@ --value runs="$(ECO_TEST_RUNS)" $(ECO_PATCHES) design.json scripts/eco_sources.py \
+	    $(foreach folder,$(ECO_FOLDERS),$(shell find $(folder) -type f | sort))
+
+$(ECO_SRC)/design.json: $(ECO_STAMP)/src
+	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --folders $(ECO_FOLDERS) --patches $(ECO_PATCHES) \
+	    --design design.json --runs $(subst $(comma),$(space),$(ECO_TEST_RUNS))
+
+comma := ,
+space := $(subst ,, )
+
+ECO_RTL_PKG := $(ECO_SRC)/rtl/snoop_agent_pkg.sv
+ECO_RTL      = $(ECO_RTL_PKG) $(filter-out $(ECO_RTL_PKG) $(ECO_SRC)/rtl/snoop_agent.sv,$(sort $(shell ls $(ECO_SRC)/rtl/*.sv 2>/dev/null))) \
+               $(ECO_SRC)/rtl/snoop_agent.sv
+
+# ------------------------------------------------------------------------------
+# Bench on the patched sources
+# ------------------------------------------------------------------------------
+
+eco_bench = TB_BUILD=$(1) TB_RTL_PKG="$(2)" TB_RTL="$(3)" \
+    TB_MODELS="$(sort $(shell ls $(ECO_SRC)/tb/macros/*.v $(ECO_SRC)/tb/macros/*.sv $(ECO_SRC)/tb/cells/*.v $(ECO_SRC)/tb/cells/*.sv 2>/dev/null))" \
+    TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))" TB_RUNS="$(4)"
+
+# Every run of the patched bench on the patched RTL, in both simulators
+eco-sim: $(ECO_SRC)/design.json
+	@$(MAKE) --no-print-directory sim $(call eco_bench,$(ECO_DIR)/tb,$(ECO_RTL_PKG),$(ECO_RTL),$(ECO_TB_RUNS))
+
+# The new runs must fail on the released RTL and pass on the patched RTL
+eco-tests-check: $(ECO_SRC)/design.json
+	@if $(MAKE) --no-print-directory sim-verilator \
+	    $(call eco_bench,$(ECO_DIR)/tb_release,$(TB_RTL_PKG),$(TB_RTL),$(ECO_TEST_RUNS)); then \
+	    echo "eco-tests-check: the new runs pass on the released RTL, so they show nothing"; exit 1; fi
+	@for run in $(ECO_TEST_RUNS); do \
+	    name="$$(echo $$run | tr -d '+' | tr ',=' '_-')"; \
+	    grep -q "^BENCH FAIL" $(ECO_DIR)/tb_release/logs/verilator_$$name.log || \
+	        { echo "eco-tests-check: $$name did not fail its own check on the released RTL"; exit 1; }; \
+	    echo "eco-tests-check: $$name fails on the released RTL"; \
+	done
+	@$(MAKE) --no-print-directory sim-verilator \
+	    $(call eco_bench,$(ECO_DIR)/tb_patched,$(ECO_RTL_PKG),$(ECO_RTL),$(ECO_TEST_RUNS))
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+eco-synth: $(ECO_SYNTH)/snoop_agent.v
+
+$(ECO_STAMP)/synth: $(ECO_SRC)/design.json FORCE
+	@$(STAMP) $@ --value depth=$(INFLIGHT_DEPTH) --value tool="$(SYNTH_VERSION)" \
+	    $(ECO_RTL) $(FUNC_SDC) /opt/signoff/sdc.tcl $(SYNTH_SCRIPT) tools/tools.mk
+
+$(ECO_SYNTH)/snoop_agent.v: $(ECO_STAMP)/synth
+	@mkdir -p $(ECO_SYNTH)
+	@printf '%s\n' $(ECO_RTL) > $(ECO_SYNTH)/rtl.list
+	$(SYNTH_RUN) rtl $(ECO_SYNTH)/rtl.list depth $(INFLIGHT_DEPTH) out $(ECO_SYNTH) \
+	    > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+
+# Equivalence of the patched netlist with the patched RTL
+eco-equiv: $(ECO_SYNTH)/snoop_agent.v
+	$(PYTHON) $(EQUIV_JOB) --synth-dir $(ECO_SYNTH) --out $(ECO_SYNTH)/equivalence \
+	    $(addprefix --clock ,$(EQUIV_CLOCKS)) --hold scan_en=0 --threads $(THREADS) --checker $(EQUIV)
+
+# ------------------------------------------------------------------------------
+# Patch of the routed netlist
+# ------------------------------------------------------------------------------
+
+# Registers whose next state changed, the logic that feeds them and the dead
+# gates, as an edit of the release 1.1 database. Flops of the patch take the
+# scan twin that the scan step gives the same flop.
+ECO_SCAN_MAP := DFFHQNx1_ASAP7_75t_L=SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L=SDFHx2_ASAP7_75t_L \
+                DFFHQNx3_ASAP7_75t_L=SDFHx3_ASAP7_75t_L
+
+eco-edit: $(ECO_DIR)/patch/edit.tcl
+
+$(ECO_STAMP)/edit: $(ECO_SYNTH)/snoop_agent.v $(LAYOUT_DIR)/final.odb FORCE
+	@$(STAMP) $@ --value scan="$(ECO_SCAN_MAP)" --value libs="$(SLOW_LIB_FILES)" \
+	    $(ECO_SYNTH)/snoop_agent.v $(LAYOUT_DIR)/final.v flow/eco_patch.py
+
+$(ECO_DIR)/patch/edit.tcl: $(ECO_STAMP)/edit
+	@mkdir -p $(ECO_DIR)/patch
+	$(PYTHON) flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH)/snoop_agent.v \
+	    --liberty $(SLOW_LIB_FILES) --hold $(SCAN_ENABLE)=0 test_mode=0 --scan-map $(ECO_SCAN_MAP) \
+	    --tcl $@ --report $(ECO_DIR)/patch/edit.json > $(ECO_DIR)/patch/edit.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/patch/edit.log; exit 1; }
+	@tail -1 $(ECO_DIR)/patch/edit.log
+
+# ------------------------------------------------------------------------------
+# Layout of the patch
+# ------------------------------------------------------------------------------
+
+ECO_LAYOUT_INPUTS = $(ECO_DIR)/patch/edit.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/reports/scan_chains.rpt \
+                    $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(wildcard $(dir $(SHIFT_SDC))*.sdc) \
+                    flow/functional_eco.tcl flow/shift_mode.tcl $(PNR_HOOKS)
+ECO_LAYOUT_VALUES = $(ECO_VALUES)
+
+eco-layout: $(ECO_LAYOUT)/final.odb
+	@cat $(ECO_LAYOUT)/reports/functional_eco_summary.rpt
+
+$(ECO_STAMP)/layout: $(ECO_DIR)/patch/edit.tcl FORCE
+	@$(STAMP) $@ $(foreach name,$(ECO_LAYOUT_VALUES),--value '$(name)=$($(name))') $(ECO_LAYOUT_INPUTS)
+
+$(ECO_LAYOUT)/final.odb: $(ECO_STAMP)/layout
+	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
+	@echo "layout: flow/functional_eco.tcl"
+	@start=$$(date +%s); \
+	ECO_START_DB=$(LAYOUT_DIR)/final.odb ECO_START_CHAINS=$(LAYOUT_DIR)/reports/scan_chains.rpt \
+	ECO_EDIT=$(ECO_DIR)/patch/edit.tcl ECO_DIR=$(ECO_LAYOUT) \
+	    $(PNR_RUN) flow/functional_eco.tcl > $(ECO_LAYOUT)/logs/functional_eco.log 2>&1 \
+	    || { tail -40 $(ECO_LAYOUT)/logs/functional_eco.log; exit 1; }; \
+	if grep -E '$(UNMATCHED_CONSTRAINT)' $(ECO_LAYOUT)/logs/functional_eco.log; then \
+	    echo "layout: functional_eco: a constraint matches nothing"; exit 1; fi; \
+	echo "layout: functional_eco took $$(( $$(date +%s) - start )) s"
+
+# GDS and views of the patched layout, by the release's own rules on its folder
+eco-gds eco-views: $(ECO_LAYOUT)/final.odb
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb \
+	    $(if $(filter eco-gds,$@),gds,gds views)

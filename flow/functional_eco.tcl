@@ -1,0 +1,429 @@
+# ==============================================================================
+# functional_eco.tcl - functional patch on the signed-off routed layout
+# ==============================================================================
+
+source $::env(PNR_HOOKS)
+
+# ------------------------------------------------------------------------------
+# Corners, modes and start database
+# ------------------------------------------------------------------------------
+
+define_corners SS FF
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner SS $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner FF $lib
+}
+read_db $::env(ECO_START_DB)
+
+source $::env(SET_RC_TCL)
+set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+read_sdc -mode func $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+set shift_parasitics [list hook_extract_for_timing $::env(EXTRACTION_RULES)]
+source [file join [file dirname [info script]] shift_mode.tcl]
+
+set block   [ord::get_db_block]
+set reports $::env(ECO_DIR)/reports
+file mkdir $reports
+
+set start_setup [sta::worst_slack -max -corner SS]
+set start_hold  [sta::worst_slack -min -corner FF]
+
+# Every cell of the start layout keeps its place and size: only the patch's
+# own cells and the buffers that repair adds may move.
+set start_cells {}
+foreach inst [$block getInsts] {
+    lappend start_cells [$inst getName]
+    set is_start([$inst getName]) 1
+}
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_EDIT)
+puts "functional_eco.tcl: [llength $eco_added] cells added and [llength $eco_removed] removed by the patch"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+# A net carries the chain on when it reaches a scan input or a scan output
+# port, through buffers only
+proc carries_chain {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return 1
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [carries_chain [$out getNet]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# The load of a register's output that starts its chain link
+proc chain_link {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list iterm $iterm]
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [carries_chain [$out getNet]]} {
+                    return [list iterm $iterm]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list bterm $bterm]
+        }
+    }
+    return {}
+}
+
+# Each new register goes into its anchor's chain, right after the anchor
+set stitched 0
+foreach pair $eco_registers {
+    lassign $pair name anchor
+    set flop [$block findInst $name]
+    set anchor_out [[[$block findInst $anchor] findITerm QN] getNet]
+    set link [chain_link $anchor_out]
+    if {$link eq ""} {
+        error "functional_eco.tcl: register $anchor carries no chain"
+    }
+    set flop_out [[$flop findITerm QN] getNet]
+    lassign $link kind term
+    if {$kind eq "iterm"} {
+        $term disconnect
+        $term connect $flop_out
+    } else {
+        $term disconnect
+        $term connect $flop_out
+    }
+    [$flop findITerm SI] connect $anchor_out
+    lappend eco_touched [$anchor_out getName] [$flop_out getName]
+    incr stitched
+}
+puts "functional_eco.tcl: $stitched registers stitched into chains"
+
+# Buffers of the old links that now drive nothing
+set swept 1
+while {$swept > 0} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend eco_touched [[$iterm getNet] getName]
+                }
+            }
+            lappend eco_removed [$inst getName]
+            odb::dbInst_destroy $inst
+            incr swept
+        }
+    }
+}
+
+# Chains as they now stand, in the flow's report format
+proc next_in_chain {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop $inst]
+        }
+        if {[is_buffer $inst]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [carries_chain [$out getNet]]} {
+                    return [next_in_chain [$out getNet]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc write_chains {start_report report} {
+    set block [ord::get_db_block]
+    set source [open $start_report]
+    gets $source header
+    set clocks {}
+    while {[gets $source line] >= 0} {
+        dict set clocks [lindex $line 0] [lindex $line 1]
+    }
+    close $source
+    set out [open $report w]
+    puts $out $header
+    dict for {chain clock} $clocks {
+        set net [[$block findBTerm $chain] getNet]
+        set flops {}
+        while 1 {
+            set step [next_in_chain $net]
+            if {$step eq ""} {
+                error "functional_eco.tcl: chain $chain ends on no scan output after [llength $flops] registers"
+            }
+            lassign $step kind item
+            if {$kind eq "port"} break
+            lappend flops [$item getName]
+            set net [[$item findITerm QN] getNet]
+        }
+        puts $out [format "%-14s %-9s %6d  %-40s %s" $chain $clock [llength $flops] [lindex $flops 0] [lindex $flops end]]
+    }
+    close $out
+}
+
+# ------------------------------------------------------------------------------
+# Placement of the new cells
+# ------------------------------------------------------------------------------
+
+# Each new cell starts at the mean of the placed cells it connects to, a few
+# times over so that chains of new cells follow their ends
+proc neighbour_centre {inst} {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+            set peer [$other getInst]
+            if {$peer eq $inst || ![$peer isPlaced]} continue
+            set box [$peer getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set new_cells {}
+foreach name $eco_added {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend new_cells $inst
+    }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $new_cells {
+        set centre [neighbour_centre $inst]
+        if {$centre ne ""} {
+            $inst setLocation {*}$centre
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+foreach inst $new_cells {
+    if {![$inst isPlaced]} {
+        error "functional_eco.tcl: new cell [$inst getName] has no placed neighbour"
+    }
+}
+
+proc legalize_new {start_cells} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach name $start_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize_new $start_cells
+
+# Nets whose pins changed or whose cells moved are routed again
+proc reroute_nets {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr count
+    }
+    return $count
+}
+
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend eco_touched [[$iterm getNet] getName]
+        }
+    }
+}
+set rerouted [reroute_nets $eco_touched]
+global_route -end_incremental
+puts "functional_eco.tcl: $rerouted nets to route again"
+
+# ------------------------------------------------------------------------------
+# Route the patch
+# ------------------------------------------------------------------------------
+
+proc route_patch {reports name} {
+    detailed_route \
+        -output_drc $reports/${name}_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+        -verbose 1
+}
+route_patch $reports functional_eco_route
+write_db $::env(ECO_DIR)/patched.odb
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+
+# Cells of the start layout are neither resized nor removed, so that each of
+# them stays where it was, and repair buffers the nets instead. Only the paths
+# through the patch miss a margin that the start layout met.
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+set patched_setup [sta::worst_slack -max -corner SS]
+set patched_hold  [sta::worst_slack -min -corner FF]
+report_checks -path_delay max -corner SS -through [get_pins -of_objects [get_cells $eco_added]] \
+    -group_path_count 5 > $reports/functional_eco_patch_setup.rpt
+report_checks -path_delay min -corner FF -through [get_pins -of_objects [get_cells $eco_added]] \
+    -group_path_count 5 > $reports/functional_eco_patch_hold.rpt
+
+set kept {}
+foreach inst [$block getInsts] {
+    if {[info exists is_start([$inst getName])]} {
+        $inst setDoNotTouch 1
+        lappend kept $inst
+    }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
+
+foreach name $eco_added {
+    set is_patch($name) 1
+}
+set repair_cells {}
+foreach inst [$block getInsts] {
+    if {![info exists is_start([$inst getName])] && ![info exists is_patch([$inst getName])]} {
+        lappend repair_cells $inst
+    }
+}
+set repair_nets {}
+foreach inst $repair_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend repair_nets [[$iterm getNet] getName]
+        }
+    }
+}
+if {[llength $repair_cells] > 0} {
+    legalize_new $start_cells
+    reroute_nets $repair_nets
+}
+global_route -end_incremental
+puts "functional_eco.tcl: [llength $repair_cells] cells added by repair"
+if {[llength $repair_cells] > 0} {
+    route_patch $reports functional_eco_repair_route
+}
+
+# Antennas of the nets routed again
+if {[check_antennas] > 0} {
+    repair_antennas
+    route_patch $reports functional_eco_antenna_route
+}
+
+# ------------------------------------------------------------------------------
+# Fill, supplies and results
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_chains $::env(ECO_START_CHAINS) $reports/scan_chains.rpt
+write_db $::env(ECO_DIR)/final.odb
+write_def $::env(ECO_DIR)/final.def
+write_verilog $::env(ECO_DIR)/final.v
+
+hook_extract_for_timing $::env(EXTRACTION_RULES)
+set summary [open $reports/functional_eco_summary.rpt w]
+puts $summary [format "%-28s %.1f ps" "start setup slack SS" $start_setup]
+puts $summary [format "%-28s %.1f ps" "start hold slack FF" $start_hold]
+puts $summary [format "%-28s %.1f ps" "patched setup slack SS" $patched_setup]
+puts $summary [format "%-28s %.1f ps" "patched hold slack FF" $patched_hold]
+puts $summary [format "%-28s %.1f ps" "worst setup slack SS" [sta::worst_slack -max -corner SS]]
+puts $summary [format "%-28s %.1f ps" "worst hold slack FF" [sta::worst_slack -min -corner FF]]
+puts $summary [format "%-28s %.1f ps" "shift hold slack SS" [sta::worst_slack -min -corner shift_SS]]
+puts $summary [format "%-28s %.1f ps" "shift hold slack FF" [sta::worst_slack -min -corner shift_FF]]
+puts $summary [format "%-28s %d" "patch cells added" [llength $eco_added]]
+puts $summary [format "%-28s %d" "patch cells removed" [llength $eco_removed]]
+puts $summary [format "%-28s %d" "repair cells added" [llength $repair_cells]]
+puts $summary [format "%-28s %d" "registers stitched" $stitched]
+puts $summary [format "%-28s %d" "nets routed again" $rerouted]
+puts $summary [format "%-28s %d" "instances" [llength [$block getInsts]]]
+close $summary
+report_checks -path_delay max -corner SS -through [get_pins -of_objects [get_cells -quiet $eco_added]] \
+    -group_path_count 10 > $reports/functional_eco_setup_paths.rpt
+report_checks -path_delay min -corner FF -through [get_pins -of_objects [get_cells -quiet $eco_added]] \
+    -group_path_count 10 > $reports/functional_eco_hold_paths.rpt
