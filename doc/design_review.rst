@@ -339,8 +339,9 @@ starts.
      - low
      - Not fixed in this change. The rule, that a combined-response command
        has priority over a refresh start, is kept from release 1.0, and a fix
-       needs a second write port on the command order.
-     - open
+       needs a second write port on the command order. Fixed in release 1.2
+       without a second port (section 5).
+     - ``+test=refresh_wait`` of the release 1.2 bench
    * - P4
      - The plan did not say whether the own-core drain flag holds back a
        refresh start, and the L2 command stream differs between the two
@@ -423,3 +424,77 @@ commit ``7090e6b`` (run record release_1_1).
        the tree and by setup repair on the built tree. They cost 129.9 uW of
        leakage at TT. No change was made.
      - run record release_1_1, section 8
+
+5. Review of the release 1.2 change
+===================================
+
+Release 1.2 mends two faults of release 1.1 as a functional ECO: review point
+P3, a refresh start that could be kept back for ever, and a register ring reset
+released inside a frame, which could start an access that no master sent. The
+planned rules and their implementation sketch were reviewed against the
+requirements and the specification before any RTL was written. The review
+worked cases with every place taken, four refreshes at once, a scrub beside a
+refresh, the drain flag, test mode and scan, and either reset during a refresh
+or a register access. It found the bound of 30 cycles sound against the
+pipeline and ring promise 1, and the six faults below, which were all answered
+in the specification before the RTL was written. None needed an RTL change.
+
+.. list-table:: Findings of the review of the release 1.2 change
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - A refresh loses in cycle 100 and starts in cycle 130, after 30
+       combined-response commands. The command order of section 3.5 put its
+       REFRESH before them, section 5.3 retried an own-core snoop in S3 in the
+       start cycle, and section 6.3 gave no queued window for a REFRESH.
+     - medium
+     - Sections 3.5, 5.3 and 6.3 state the order by push cycle, and a REFRESH
+       counts from the cycle after its start. A REFRESH changes no L2 line, so
+       the own-core rule needs no retry for it. Section 10 has a row for the
+       meeting.
+     - ``+test=refresh_wait``
+   * - Q2
+     - STATUS bit 1 reads 0 while a refresh waits, although snoops are being
+       retried for it.
+     - low
+     - Stated in section 8.2. The bit shows a set in refresh, from its start.
+     - interface specification, section 8.2
+   * - Q3
+     - An L2 update rewrites the bad way of the waiting set before the refresh
+       starts. Snoops to the set then read clean and are answered normally,
+       where the plan said RETRY.
+     - low
+     - Stated in section 6.6: snoops to the waiting set are answered as the
+       set reads, and the refresh still starts.
+     - interface specification, section 6.6
+   * - Q4
+     - A set with a stuck bit reads bad after every refresh, and each lost
+       start retries every core's place-needing snoops for up to 30 cycles.
+     - low
+     - Stated in section 6.6, with the counters that show the set.
+     - interface specification, section 6.6
+   * - Q5
+     - A register ring reset asserted between the two words of a frame on
+       ``reg_out`` lets a header leave alone, so the plan's claim that the ring
+       sees only whole frames holds for the release only, and a master can get
+       a response header without data.
+     - low
+     - Section 9.2 limits the claim to the release and tells the master to
+       treat a response header followed by a cycle without a word as lost.
+     - interface specification, section 9.2
+   * - Q6
+     - The framing registers lose their reset, so scan leaves them at any
+       value. After test mode, back-to-back frames and a ring reset pulse,
+       the fault could return.
+     - low
+     - Ring promise 7 (section 7) asks for a cycle without a word after
+       power-up and after test mode, before the release. The four-state run
+       drives ``reg_in_valid`` to 0.
+     - ``+test=reset_frame``, four-state netlist run
+

@@ -1,3 +1,23 @@
+diff -ruN a/rtl/refresh_table.sv b/rtl/refresh_table.sv
+--- a/rtl/refresh_table.sv
++++ b/rtl/refresh_table.sv
+@@ -16,6 +16,7 @@
+   input  logic [SET_BITS-1:0]      s3_set,
+   output logic                     can_start,
+   input  logic                     start,
++  input  logic [SET_BITS-1:0]      start_set,
+ 
+   // Accepted updates and updates in the macro
+   input  logic                     accept,
+@@ -107,7 +108,7 @@
+ 
+     always_ff @(posedge clk) begin
+       if (starting) begin
+-        entry_set[entry] <= s3_set;
++        entry_set[entry] <= start_set;
+       end
+       if (refresh_here) begin
+         last_index[entry] <= accept_index;
 diff -ruN a/rtl/register_ring_slave.sv b/rtl/register_ring_slave.sv
 --- a/rtl/register_ring_slave.sv
 +++ b/rtl/register_ring_slave.sv
@@ -67,7 +87,7 @@ diff -ruN a/rtl/response_unit.sv b/rtl/response_unit.sv
    assign cause[CAUSE_OWN] = s3_own && (own_command || ((is_upgrade || is_castout) && !valid_copy));
  
    assign cause_first = cause & ~(cause << 1) & ~(cause << 2) & ~(cause << 3)
-@@ -277,9 +279,30 @@
+@@ -277,9 +279,32 @@
    assign want_refresh = read_done && set_bad;
  
    // The REFRESH command shares the place fields and the command push with the
@@ -79,8 +99,10 @@ diff -ruN a/rtl/response_unit.sv b/rtl/response_unit.sv
 +  logic                refresh_lost;
 +  logic [SET_BITS-1:0] waiting_set;
 +
++  // The table could take the waiting set when its start was lost, and no other
++  // refresh starts while it waits, so it is not asked again.
 +  assign refresh_set = refresh_waiting ? waiting_set : s3_set;
-+  assign refresh_start = (refresh_waiting || want_refresh) && refresh_can_start && place_free && !cmd_push_combined;
++  assign refresh_start = (refresh_waiting || (want_refresh && refresh_can_start)) && place_free && !cmd_push_combined;
 +  assign refresh_lost = want_refresh && refresh_can_start && !refresh_waiting && !refresh_start;
 +
 +  always_ff @(posedge clk) begin
@@ -101,7 +123,7 @@ diff -ruN a/rtl/response_unit.sv b/rtl/response_unit.sv
  
    // ============================================================================
    // Counter events
-@@ -373,7 +396,7 @@
+@@ -373,7 +398,7 @@
  
    // The new state of the write is also the state that the command gives the
    // L2. A REFRESH command names only its set.
@@ -121,16 +143,15 @@ diff -ruN a/rtl/snoop_agent.sv b/rtl/snoop_agent.sv
    logic [BANKS-1:0]         bank_room;
    logic                     offer_valid;
    logic [PLACE_BITS-1:0]    offer_place;
-@@ -538,7 +539,7 @@
-     .reset                 (reset),
-     .s2_set                (s2_set),
-     .s3_in_refresh         (s3_in_refresh),
--    .s3_set                (s3_set),
-+    .s3_set                (refresh_set),
+@@ -541,6 +542,7 @@
+     .s3_set                (s3_set),
      .can_start             (refresh_can_start),
      .start                 (refresh_start),
++    .start_set             (refresh_set),
      .accept                (update_accept),
-@@ -699,6 +700,7 @@
+     .accept_kind           (accept_kind),
+     .accept_set            (accept_set),
+@@ -699,6 +701,7 @@
      .place_reserve           (place_reserve),
      .scrub_add               (scrub_add),
      .refresh_start           (refresh_start),

@@ -14,7 +14,7 @@ ECO_FOLDERS    := rtl tb model
 ECO_TEST_RUNS  := +test=refresh_wait +test=reset_frame
 ECO_TB_RUNS    := $(TB_RUNS) $(ECO_TEST_RUNS)
 
-.PHONY: eco-src eco-synth eco-edit eco-layout eco-gds eco-views eco-sim eco-tests-check eco-equiv
+.PHONY: eco-src eco-synth eco-edit eco-layout eco-gds eco-views eco-sim eco-tests-check eco-equiv eco-frozen eco-frozen-check
 
 # ------------------------------------------------------------------------------
 # Patched sources
@@ -140,3 +140,23 @@ $(ECO_LAYOUT)/final.odb: $(ECO_STAMP)/layout
 eco-gds eco-views: $(ECO_LAYOUT)/final.odb
 	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb \
 	    $(if $(filter eco-gds,$@),gds,gds views)
+
+# ------------------------------------------------------------------------------
+# Frozen table and goals of the ECO's sign-off configuration
+# ------------------------------------------------------------------------------
+
+ECO_FROZEN        := signoff/eco_frozen.toml
+ECO_FROZEN_SOURCE ?= the patched RTL
+
+eco_frozen = $(PYTHON) scripts/eco_frozen.py --report $(ECO_DIR)/patch/edit.json --start $(LAYOUT_DIR)/final.def \
+    --source "$(ECO_FROZEN_SOURCE)" --out $(1)
+
+# Written from the patch before its layout is made
+eco-frozen: $(ECO_DIR)/patch/edit.tcl scripts/eco_frozen.py
+	$(call eco_frozen,$(ECO_FROZEN))
+
+# The committed table must be that of the current patch
+eco-frozen-check: $(ECO_DIR)/patch/edit.tcl scripts/eco_frozen.py
+	@$(call eco_frozen,$(ECO_DIR)/patch/eco_frozen.toml)
+	@cmp $(ECO_DIR)/patch/eco_frozen.toml $(ECO_FROZEN) || \
+	    { echo "$(ECO_FROZEN) is not that of the current patch: run make eco-frozen"; exit 1; }

@@ -705,6 +705,7 @@ class Patch:
     def disconnect(self, instance, pin):
         record = self.old.instances[instance]
         net = record["pins"].pop(pin)
+        left_nets.append((instance, net))
         if self.old.driver.get(net) == (instance, pin):
             del self.old.driver[net]
         else:
@@ -772,6 +773,8 @@ class Patch:
             return self.resolve(instance["pins"]["A"])
         inputs = {item: self.resolve(instance["pins"][item]) for item in self.new.cells[master]["inputs"]
                   if item in instance["pins"]}
+        if target is not None and self.drive_of is not None:
+            master = self.stronger(master, self.drive_of)
         copy = self.fresh("cell")
         self.create_instance(copy, master)
         for item, source in inputs.items():
@@ -792,6 +795,29 @@ class Patch:
             if new_net != net:
                 self.mapped.setdefault(new_net, result)
         return outputs[net]
+
+    drive_of = None
+
+    def stronger(self, master, old_master):
+        """The variant of a cell that drives at least as hard as the cell it replaces."""
+        match = re.match(r"(.*?x)(\d+(?:p\d+)?)(f|DC)?(_ASAP7_75t_\w+)$", master)
+        old = re.match(r".*?x(\d+(?:p\d+)?)(?:f|DC)?_ASAP7_75t_\w+$", old_master)
+        if not match or not old:
+            return master
+        def strength(text):
+            return float(text.replace("p", "."))
+        wanted = strength(old.group(1))
+        variants = []
+        for name in self.old.cells:
+            other = re.match(r"(.*?x)(\d+(?:p\d+)?)(f|DC)?(_ASAP7_75t_\w+)$", name)
+            if other and other.group(1) == match.group(1) and other.group(4) == match.group(4) \
+                    and "p" not in other.group(2) and other.group(3) is None:
+                variants.append((strength(other.group(2)), name))
+        variants.sort()
+        for drive, name in variants:
+            if drive >= wanted:
+                return name
+        return variants[-1][1] if variants else master
 
     def set_value(self, net, value):
         previous = self.old_sim.values.get(net)
@@ -874,11 +900,17 @@ class Patch:
         for net in overlay:
             self.drop_index(net, self.old_sim.values.get(net))
         driver = self.old.driver[old_net]
+        self.drive_of = self.old.instances[driver[0]]["master"]
         self.disconnect(*driver)
         self.copy_driver(new_net, target=old_net)
+        self.drive_of = None
         self.apply(overlay)
         self.redriven.add(old_net)
         return None
+
+
+removed_pins = {}
+left_nets = []
 
 
 def sweep(netlist, keep):
@@ -897,6 +929,7 @@ def sweep(netlist, keep):
             return removed
         for name in dead:
             instance = netlist.instances.pop(name)
+            removed_pins[name] = dict(instance["pins"])
             for pin, net in instance["pins"].items():
                 if netlist.driver.get(net) == (name, pin):
                     del netlist.driver[net]
@@ -1173,13 +1206,17 @@ def main():
     if wrong:
         raise SystemExit("eco_patch: the patched netlist differs at %d points, first %s" % (len(wrong), wrong[:10]))
 
-    # Nets whose pins changed
+    # Nets whose pins change: those of new and removed cells, and those that
+    # a pin leaves or joins
     touched = set()
     for edit in patch.edits:
         if edit[0] == "connect":
             touched.add(edit[3])
     for name in removed:
-        pass
+        for pin, net in removed_pins[name].items():
+            touched.add(net)
+    for name, net in left_nets:
+        touched.add(net)
 
     write_tcl(arguments.tcl, patch, removed, new_register_records)
     report = {
@@ -1190,7 +1227,7 @@ def main():
         "rewired_pins": ["%s/%s" % item for item in rewired],
         "cells_added": len(patch.added),
         "cells_removed": len(removed),
-        "nets_touched": len(touched),
+        "nets_changed": len(touched),
         "added": patch.added,
         "removed": removed,
         "idle_values": fixed,

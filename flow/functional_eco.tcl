@@ -59,9 +59,11 @@ puts "functional_eco.tcl: [llength $eco_added] cells added and [llength $eco_rem
 # Scan chains
 # ------------------------------------------------------------------------------
 
+# Chain links run through buffers, hold buffers and the inverter pairs of
+# repair
 proc is_buffer {inst} {
     set master [[$inst getMaster] getName]
-    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+    return [expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}]
 }
 
 # A net carries the chain on when it reaches a scan input or a scan output
@@ -351,9 +353,11 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# The clock tree and the start cells' places stay, and hold is repaired only
+# where it misses, so that paths away from the patch keep their wires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_placing_again
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 foreach inst $kept {

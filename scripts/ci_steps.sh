@@ -29,9 +29,12 @@ step() {
     fi
 }
 
-# Function: lock, design, bench and coverage, then mutants
-step function  signoff run signoff/snoop_agent.toml --only lock,design,bench,coverage --out "$build/signoff/function"
-step mutants   signoff run signoff/snoop_agent.toml --only mutants --out "$build/signoff/mutants"
+# Function of release 1.2, the patched sources: lock, design, bench and
+# coverage, then mutants, and the new runs against release 1.1's RTL
+step eco-src   make eco-src THREADS="$threads"
+step function  signoff run signoff/snoop_agent_eco.toml --only lock,design,bench,coverage --out "$build/signoff/function"
+step mutants   signoff run signoff/snoop_agent_eco.toml --only mutants --out "$build/signoff/mutants"
+step eco-tests make eco-tests-check THREADS="$threads"
 
 # Layout through global placement, with its own failure conditions
 step layout    make place THREADS="$threads"
@@ -39,10 +42,18 @@ step equiv     make equiv THREADS="$threads"
 step early     make early-layout THREADS="$threads"
 step floorplan make check-layout THREADS="$threads"
 
-# The routed layout, whose outline the die-area goal judges beside the
-# throughput goal of the bench
+# The release 1.1 routed layout, the start of the ECO
 step routed    make eco check-layout-final THREADS="$threads"
-step goals     signoff run signoff/snoop_agent.toml --only bench,placement,goals --out "$build/signoff/goals"
+
+# The patched RTL synthesized and proved, its patch of the routed netlist,
+# whose frozen table must be the committed one, and its layout
+step eco-equiv  make eco-equiv THREADS="$threads"
+step eco-frozen make eco-frozen-check THREADS="$threads"
+step eco-layout make eco-layout THREADS="$threads"
+
+# Goals of release 1.2: the outline, the bench's throughput and the bounds
+# of the patch, which the frozen check measures
+step goals     signoff run signoff/snoop_agent_eco.toml --only bench,placement,frozen,goals --out "$build/signoff/goals"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
