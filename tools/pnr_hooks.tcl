@@ -49,3 +49,13 @@ proc hook_repair_routed {setup_margin hold_margin rules slew_margin cap_margin b
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin -case_ports] \
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
+
+# Setup and hold repair of a functional patch on a routed layout. No cell is
+# moved for shorter wires or along late paths, the clock tree is left alone,
+# and hold is repaired only where it misses.
+proc hook_repair_patch {setup_margin hold_margin scan_enable} {
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again
+    unset_case_analysis [get_ports $scan_enable]
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    set_case_analysis 0 [get_ports $scan_enable]
+}
