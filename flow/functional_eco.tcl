@@ -355,9 +355,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The clock tree and the start cells' places stay, and hold is repaired only
 # where it misses, so that paths away from the patch keep their wires.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_last_gasp -skip_placing_again
+hook_repair_patch $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 foreach inst $kept {
