@@ -160,3 +160,23 @@ eco-frozen-check: $(ECO_DIR)/patch/edit.tcl scripts/eco_frozen.py
 	@$(call eco_frozen,$(ECO_DIR)/patch/eco_frozen.toml)
 	@cmp $(ECO_DIR)/patch/eco_frozen.toml $(ECO_FROZEN) || \
 	    { echo "$(ECO_FROZEN) is not that of the current patch: run make eco-frozen"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-picture eco-doc-picture
+
+# The ECO layout with each cell that the start layout lacks circled
+eco-picture: $(ECO_LAYOUT)/final.odb flow/eco_picture.tcl flow/mark_picture.py
+	@mkdir -p $(ECO_LAYOUT)/logs
+	PICTURE_DEF=$(ECO_LAYOUT)/final.def PICTURE_START_DEF=$(LAYOUT_DIR)/final.def \
+	PICTURE_MARKS=$(ECO_LAYOUT)/reports/eco_cells.txt PICTURE_PNG=$(ECO_LAYOUT)/eco_cells.png \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	    flow/eco_picture.tcl > $(ECO_LAYOUT)/logs/picture_eco.log 2>&1 || { tail -20 $(ECO_LAYOUT)/logs/picture_eco.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd src=$(ECO_LAYOUT)/eco_cells.png -rd marks=$(ECO_LAYOUT)/reports/eco_cells.txt \
+	    -rd dst=doc/eco_layout.png -rd out_width=800 -r flow/mark_picture.py
+
+# The README's picture of the release 1.2 layout
+eco-doc-picture: $(ECO_LAYOUT)/final.odb
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb doc-picture
