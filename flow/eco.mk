@@ -180,3 +180,27 @@ eco-picture: $(ECO_LAYOUT)/final.odb flow/eco_picture.tcl flow/mark_picture.py
 # The README's picture of the release 1.2 layout
 eco-doc-picture: $(ECO_LAYOUT)/final.odb
 	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb doc-picture
+
+# ------------------------------------------------------------------------------
+# Checks of the ECO's own scripts on spoiled inputs
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-selftest
+
+# The patch with one data pin left open must fail its own final check, and a
+# frozen table that differs from the patch's must be refused
+eco-selftest: $(ECO_DIR)/patch/edit.tcl
+	@mkdir -p $(ECO_DIR)/selftest
+	@if $(PYTHON) flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH)/snoop_agent.v \
+	    --liberty $(SLOW_LIB_FILES) --hold $(SCAN_ENABLE)=0 test_mode=0 --scan-map $(ECO_SCAN_MAP) --spoil \
+	    --tcl $(ECO_DIR)/selftest/edit.tcl --report $(ECO_DIR)/selftest/edit.json > $(ECO_DIR)/selftest/spoil.log 2>&1; then \
+	    echo "eco-selftest: the spoiled patch passed its check"; exit 1; fi
+	@grep -q "the patched netlist differs" $(ECO_DIR)/selftest/spoil.log || \
+	    { tail -5 $(ECO_DIR)/selftest/spoil.log; echo "eco-selftest: the spoiled patch failed for another cause"; exit 1; }
+	@echo "eco-selftest: spoiled patch refused: $$(tail -1 $(ECO_DIR)/selftest/spoil.log)"
+	@{ cat $(ECO_FROZEN); echo '# spoiled'; } > $(ECO_DIR)/selftest/eco_frozen.toml
+	@if $(MAKE) --no-print-directory eco-frozen-check ECO_FROZEN=$(ECO_DIR)/selftest/eco_frozen.toml > $(ECO_DIR)/selftest/frozen.log 2>&1; then \
+	    echo "eco-selftest: a frozen table unlike the patch's passed"; exit 1; fi
+	@grep -q "is not that of the current patch" $(ECO_DIR)/selftest/frozen.log || \
+	    { tail -5 $(ECO_DIR)/selftest/frozen.log; echo "eco-selftest: the frozen check failed for another cause"; exit 1; }
+	@echo "eco-selftest: frozen table unlike the patch's refused"

@@ -943,7 +943,7 @@ def sweep(netlist, keep):
 # ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Patches a routed netlist to the function of a new one.")
     parser.add_argument("--old", required=True, help="netlist of the routed database")
     parser.add_argument("--new", required=True, help="netlist synthesized from the patched RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
@@ -952,6 +952,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--spoil", action="store_true", help="leaves the first new register's data pin open, "
+                        "which the final check must refuse")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -1004,7 +1006,6 @@ def main():
 
     # New registers and their outputs, so that logic reaches them
     new_register_records = []
-    sibling_of = {}
     for key in added_registers:
         name = new_registers[key]
         instance = new.instances[name]
@@ -1191,12 +1192,14 @@ def main():
             patch.connect(name, "CLK", old.instances[anchor]["pins"]["CLK"])
         patch.connect(name, "SE", old.instances[anchor]["pins"]["SE"])
         record["anchor"] = anchor
-        sibling_of[name] = anchor
 
     # Dead cells
     keep = set(patch.added)
     removed = sweep(old, keep)
     removed_set = set(removed)
+
+    if arguments.spoil and new_register_records:
+        patch.disconnect(new_register_records[0]["name"], "D")
 
     # Check: every compare point of the patched netlist equals the new one
     final_sim = Simulator(old, holds)

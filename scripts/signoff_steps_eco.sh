@@ -58,6 +58,7 @@ step placed      make check-layout THREADS="$threads"
 step floorplan   make check-layout-final THREADS="$threads" "${on_eco[@]}"
 step netlist-sim make netlist-sim THREADS="$threads" "${on_eco[@]}"
 step selftests   make measure-selftest netlist-sim-selftest THREADS="$threads" "${on_eco[@]}"
+step eco-selftest make eco-selftest THREADS="$threads"
 step eco-tests   make eco-tests-check THREADS="$threads"
 
 grep -h "^SIGNOFF" "$logs/command.log" || true
