@@ -91,51 +91,51 @@ proc carries_chain {net} {
     return 0
 }
 
-# The load of a register's output that starts its chain link
-proc chain_link {net} {
+# The scan input (or scan output port) that a register's chain link ends on,
+# with the net that now reaches it
+proc chain_successor {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list bterm $bterm $net]
+        }
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         if {[[$iterm getMTerm] getName] eq "SI"} {
-            return [list iterm $iterm]
-        }
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            foreach out [$inst getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [carries_chain [$out getNet]]} {
-                    return [list iterm $iterm]
-                }
-            }
+            return [list iterm $iterm $net]
         }
     }
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            return [list bterm $bterm]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![is_buffer $inst]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [carries_chain [$out getNet]]} {
+                return [chain_successor [$out getNet]]
+            }
         }
     }
     return {}
 }
 
-# Each new register goes into its anchor's chain, right after the anchor
+# Each new register goes into its anchor's chain right after the anchor. Only
+# the successor's scan input moves, since buffers on the old link can also
+# carry the anchor's output to logic.
 set stitched 0
 foreach pair $eco_registers {
     lassign $pair name anchor
     set flop [$block findInst $name]
     set anchor_out [[[$block findInst $anchor] findITerm QN] getNet]
-    set link [chain_link $anchor_out]
+    set link [chain_successor $anchor_out]
     if {$link eq ""} {
         error "functional_eco.tcl: register $anchor carries no chain"
     }
+    lassign $link kind term link_net
     set flop_out [[$flop findITerm QN] getNet]
-    lassign $link kind term
-    if {$kind eq "iterm"} {
-        $term disconnect
-        $term connect $flop_out
-    } else {
-        $term disconnect
-        $term connect $flop_out
-    }
-    [$flop findITerm SI] connect $anchor_out
-    lappend eco_touched [$anchor_out getName] [$flop_out getName]
+    $term disconnect
+    $term connect $flop_out
+    [$flop findITerm SI] connect $link_net
+    lappend eco_touched [$link_net getName] [$flop_out getName]
     incr stitched
 }
 puts "functional_eco.tcl: $stitched registers stitched into chains"
