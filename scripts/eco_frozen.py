@@ -9,8 +9,9 @@ import sys
 
 # Goals follow from the patch alone, before its layout is made. Repair may add
 # up to two cells for each cell of the patch (a buffer on its output and one on
-# a start net that it loads). Stitching a new register into its chain can leave
-# the old link's buffers without a load. No cell of the start layout moves.
+# a start net that it loads). A renamed register counts as removed and added.
+# Stitching a new register into its chain can leave the old link's buffers
+# without a load. No cell of the start layout moves.
 # Repair splits nets, and the router moves neighbours of the nets that it
 # routes again: each net that the patch changes and up to three others.
 ADDED_PER_PATCH_CELL = 3
@@ -35,6 +36,7 @@ def main():
     removed = sorted(printed(name) for name in report["removed"])
     registers = sorted(printed(name) for name in report["new_registers"])
     gates = sorted(printed(name) for name in report["clock_gates_added"])
+    renamed = sorted((printed(old), printed(new)) for old, new in report["renamed"])
     added = report["cells_added"]
     changed_nets = report["nets_changed"]
 
@@ -53,26 +55,32 @@ def main():
         "    # Gates that the patch leaves without a load (%d), removed" % len(removed),
     ]
     lines += ['    "%s",' % name for name in removed]
+    lines.append("    # Registers whose name synthesis changed with their function (%d), in place"
+                 " under the patched netlist's name" % len(renamed))
+    for old, new in renamed:
+        lines += ['    "%s",' % old, '    "%s",' % new]
     lines.append("    # Registers of the patch (%d), new sinks of the clock tree's leaf nets" % len(registers))
     lines += ['    "%s",' % name for name in registers]
     if gates:
         lines.append("    # Clock gates of the patch (%d)" % len(gates))
         lines += ['    "%s",' % name for name in gates]
     lines.append("]")
-    lines.append('reason = "the functional ECO removes the gates that its patch leaves without a load, and its new '
-                 'registers hang on leaf nets of the release 1.1 clock tree; no other cell of the start layout is '
-                 'moved or removed, and ports, pins, outline and tree buffers are unchanged"')
+    lines.append('reason = "the functional ECO removes the gates that its patch leaves without a load, renames in '
+                 'place the registers whose name synthesis changed with their function, so that the equivalence '
+                 'checks pair them, and hangs its new registers on leaf nets of the release 1.1 clock tree; no '
+                 'other cell of the start layout is moved or removed, and ports, pins, outline and tree buffers '
+                 'are unchanged"')
     lines += [
         "",
-        "# Bounds from the patch: %d cells added, %d removed, %d new registers, %d nets changed"
-        % (added, len(removed), len(registers), changed_nets),
+        "# Bounds from the patch: %d cells added, %d removed, %d renamed, %d new registers, %d nets changed"
+        % (added, len(removed), len(renamed), len(registers), changed_nets),
         "[[goal]]",
         'figure = "cells_added"',
-        "max    = %d" % (ADDED_PER_PATCH_CELL * added),
+        "max    = %d" % (ADDED_PER_PATCH_CELL * added + len(renamed)),
         "",
         "[[goal]]",
         'figure = "cells_removed"',
-        "max    = %d" % (len(removed) + REMOVED_PER_REGISTER * len(registers)),
+        "max    = %d" % (len(removed) + len(renamed) + REMOVED_PER_REGISTER * len(registers)),
         "",
         "[[goal]]",
         'figure = "cells_moved"',
