@@ -339,7 +339,14 @@ specification, section 4.3, gives. It moves the directory write and the
 command into the snoop's place in the same cycle, and frees the place and the
 slot if the combined response does not use them. The same place fields carry
 a REFRESH command at a refresh start, in a cycle without a combined-response
-command. The retry and lookup counters are fed from this unit.
+command. From release 1.2 a start that loses to such a command, or finds no
+free place, is kept in a waiting register with its set. While it waits, the
+unit answers RETRY to every snoop that would reserve a place, and the waiting
+refresh starts in the first cycle without a combined-response command and with
+a free place, at the latest 30 cycles after the loss when a place is free
+(interface specification, section 6.6). The refresh table takes the started
+set on a port of its own, so the start check in S3 keeps the compare of the
+snoop's set. The retry and lookup counters are fed from this unit.
 
 4.6 Initialization
 ------------------
@@ -377,7 +384,12 @@ takes off the requests addressed to this core. An access crosses to
 acknowledge levels, each through a two-flop synchronizer. Address, write flag
 and data are held stable while the request is raised, and the held registers
 are not reset. The frame format and the register map are given in the interface
-specification, section 8.
+specification, section 8. From release 1.2 the two registers that follow the
+framing (a word in the previous cycle, and whether it was a header) have no
+reset, so the slave knows the framing when its reset is released, and a third
+register marks the words of a frame whose header arrived during the reset,
+which are then neither taken nor forwarded (interface specification, section
+9.2).
 
 The signals that cross between the domains are listed in the table below.
 
@@ -1440,6 +1452,16 @@ Verilator and in the simulator.
                              protocol models' counterexamples
    +test=random +seed=1      constrained-random mix checked against the model
    +test=random +seed=2      the same with another seed
+   +test=refresh_wait        release 1.2 bench: a combined-response command pushed in
+                             every cycle while a requester's snoops to a set with a
+                             double error reach S3 in such cycles, the refresh start
+                             delay against its bound of 30 cycles, the command order,
+                             the retries while the refresh waits, and the requester
+                             answered after the REFRESH updates
+   +test=reset_frame         release 1.2 bench: twelve register ring resets released
+                             in the header, data and idle cycle of a frame, for this
+                             core and another, single and back to back, with no word
+                             sent that no master sent and the next whole frame handled
    +test=scan                test mode with ``scan_en`` at 0, both domains on clk_scan
                              while clk_nest and clk_reg run: each reset pin asserting
                              between two edges and released without its synchronizer
@@ -1449,7 +1471,10 @@ Verilator and in the simulator.
    ========================  ==========================================================
 
 The sustained workload must measure at least 1.0 lookups per cycle, and its
-activity gives the standard-cell power of section 9.
+activity gives the standard-cell power of section 9. The two runs of release
+1.2 and the changes of the reference model's refresh rule are the patch
+eco/tb.patch, which ``make eco-sim`` applies with the RTL patch to a copy of
+the released sources. The bench in tb/ is that of release 1.1.
 
 The chains are stitched in the layout, so the RTL has none. The scan run
 therefore keeps ``scan_en`` at 0, which also lets it pass on the final netlist,
@@ -1474,6 +1499,20 @@ stalls and bypasses that the interface specification states.
 
 Each rule that the second review of the plan added can be switched off in the
 models, and ``make model-counterexamples`` expects each such variant to fail.
+
+For release 1.2 both models take the kept refresh start of the interface
+specification, section 6.6, as the patch eco/model.patch. The cycle model
+checks the wait as an invariant at its own scale: a refresh start lost in S3 is
+made within 3 cycles that have a free place, which stands for the 30 cycles of
+the specification, since its combined responses are processed at most 3
+cycles after S3. Its switch ``WITHOUT_REFRESH_KEPT``, which drops a lost start
+as release 1.1 did, fails that invariant in 11 steps. Within its budget of
+four snoops the model reaches a loss to a combined-response command only, so
+the wait for a freed place is not bounded by any check, and the message
+model, which has no cycles, checks only that a waiting refresh always starts.
+The figure of 30 cycles is derived, not checked by a model, and no model
+shows a stream of commands without end. The testbench run +test=refresh_wait
+measures it instead.
 Each counterexample is also a directed scenario of +test=cases. What each model
 leaves out is recorded beside the models.
 

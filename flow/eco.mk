@@ -204,3 +204,13 @@ eco-selftest: $(ECO_DIR)/patch/edit.tcl
 	@grep -q "is not that of the current patch" $(ECO_DIR)/selftest/frozen.log || \
 	    { tail -5 $(ECO_DIR)/selftest/frozen.log; echo "eco-selftest: the frozen check failed for another cause"; exit 1; }
 	@echo "eco-selftest: frozen table unlike the patch's refused"
+
+# ------------------------------------------------------------------------------
+# Protocol models of release 1.2, outside CI
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-model eco-model-counterexamples
+
+eco-model eco-model-counterexamples: $(ECO_SRC)/design.json
+	@cd $(ECO_SRC) && $(MAKE) --no-print-directory -f model/model.mk $(patsubst eco-%,%,$@) \
+	    MODEL_DIR=$(abspath $(ECO_DIR))/model MODEL_THREADS=$(THREADS)
