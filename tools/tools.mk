@@ -44,5 +44,6 @@ SIM_NETLIST_FLAGS := -nospecify --timescale 1ns/1ps
 
 EQUIV         := eqcheck
 EQUIV_JOB     := tools/eqcheck_job.py
+EQUIV_PAIRED  := tools/eqcheck_paired.py
 EQUIV_RUN      = $(EQUIV) --config
 EQUIV_VERSION  = $(shell $(EQUIV) --version)
