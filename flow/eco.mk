@@ -10,7 +10,9 @@ ECO_STAMP      := $(ECO_DIR)/stamps
 ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 ECO_FOLDERS    := rtl tb model
 
-# Bench runs that the patch adds, and the runs of the patched bench
+# Runs that the bench patch adds. The sign-off bench takes twelve runs, so
+# there +test=ecc and +test=reset_reg go on with them, and make eco-sim runs
+# them alone as well.
 ECO_TEST_RUNS  := +test=refresh_wait +test=reset_frame
 ECO_TB_RUNS    := $(TB_RUNS) $(ECO_TEST_RUNS)
 
@@ -24,15 +26,12 @@ eco-src: $(ECO_SRC)/design.json
 
 $(ECO_STAMP)/src: FORCE
 	@mkdir -p $(ECO_STAMP)
-	@$(STAMP) $@ --value runs="$(ECO_TEST_RUNS)" $(ECO_PATCHES) design.json scripts/eco_sources.py \
+	@$(STAMP) $@ $(ECO_PATCHES) design.json scripts/eco_sources.py \
 	    $(foreach folder,$(ECO_FOLDERS),$(shell find $(folder) -type f | sort))
 
 $(ECO_SRC)/design.json: $(ECO_STAMP)/src
 	$(PYTHON) scripts/eco_sources.py --out $(ECO_SRC) --folders $(ECO_FOLDERS) --patches $(ECO_PATCHES) \
-	    --design design.json --runs $(subst $(comma),$(space),$(ECO_TEST_RUNS))
-
-comma := ,
-space := $(subst ,, )
+	    --design design.json
 
 ECO_RTL_PKG := $(ECO_SRC)/rtl/snoop_agent_pkg.sv
 ECO_RTL      = $(ECO_RTL_PKG) $(filter-out $(ECO_RTL_PKG) $(ECO_SRC)/rtl/snoop_agent.sv,$(sort $(shell ls $(ECO_SRC)/rtl/*.sv 2>/dev/null))) \
@@ -99,15 +98,33 @@ eco-edit: $(ECO_DIR)/patch/edit.tcl
 
 $(ECO_STAMP)/edit: $(ECO_SYNTH)/snoop_agent.v $(LAYOUT_DIR)/final.odb FORCE
 	@$(STAMP) $@ --value scan="$(ECO_SCAN_MAP)" --value libs="$(SLOW_LIB_FILES)" \
-	    $(ECO_SYNTH)/snoop_agent.v $(LAYOUT_DIR)/final.v flow/eco_patch.py
+	    $(ECO_SYNTH)/snoop_agent.v $(LAYOUT_DIR)/final.v flow/eco_patch.py $(EQUIV_PAIRED)
+
+# Nets are matched by signatures of random values, which can miss a
+# difference that only rare states show. The patched netlist is therefore
+# proved equal to the new one, register by register, and each difference
+# found comes back to the patch as one more vector, for at most ECO_ROUNDS.
+ECO_ROUNDS ?= 12
 
 $(ECO_DIR)/patch/edit.tcl: $(ECO_STAMP)/edit
-	@mkdir -p $(ECO_DIR)/patch
-	$(PYTHON) flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH)/snoop_agent.v \
-	    --liberty $(SLOW_LIB_FILES) --hold $(SCAN_ENABLE)=0 test_mode=0 --scan-map $(ECO_SCAN_MAP) \
-	    --tcl $@ --report $(ECO_DIR)/patch/edit.json > $(ECO_DIR)/patch/edit.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/patch/edit.log; exit 1; }
-	@tail -1 $(ECO_DIR)/patch/edit.log
+	@rm -rf $(ECO_DIR)/patch && mkdir -p $(ECO_DIR)/patch/vectors
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(PYTHON) flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH)/snoop_agent.v \
+	        --liberty $(SLOW_LIB_FILES) --hold $(SCAN_ENABLE)=0 test_mode=0 --scan-map $(ECO_SCAN_MAP) \
+	        --vectors $$(ls $(ECO_DIR)/patch/vectors/*.vcd 2>/dev/null) \
+	        --tcl $(ECO_DIR)/patch/edit.candidate.tcl --verilog $(ECO_DIR)/patch/patched.v \
+	        --report $(ECO_DIR)/patch/edit.json > $(ECO_DIR)/patch/edit.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/patch/edit.log; exit 1; }; \
+	    echo "eco-edit: round $$round: $$(tail -1 $(ECO_DIR)/patch/edit.log)"; \
+	    $(PYTHON) $(EQUIV_PAIRED) --golden $(ECO_SYNTH)/snoop_agent.v --candidate $(ECO_DIR)/patch/patched.v \
+	        --libraries $(ECO_SYNTH)/libraries.list $(addprefix --clock ,$(EQUIV_CLOCKS)) \
+	        --hold $(SCAN_ENABLE)=0 --hold test_mode=0 --threads $(THREADS) --out $(ECO_DIR)/patch/equivalence \
+	        --trace $(ECO_DIR)/patch/vectors/round$$round.vcd --checker $(EQUIV); \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then mv $(ECO_DIR)/patch/edit.candidate.tcl $@; exit 0; fi; \
+	    if [ $$status -ne 1 ]; then echo "eco-edit: the equivalence check gave no verdict"; exit 1; fi; \
+	done; \
+	echo "eco-edit: the patch still differs after $(ECO_ROUNDS) rounds"; exit 1
 
 # ------------------------------------------------------------------------------
 # Layout of the patch
@@ -136,10 +153,21 @@ $(ECO_LAYOUT)/final.odb: $(ECO_STAMP)/layout
 	    echo "layout: functional_eco: a constraint matches nothing"; exit 1; fi; \
 	echo "layout: functional_eco took $$(( $$(date +%s) - start )) s"
 
-# GDS and views of the patched layout, by the release's own rules on its folder
-eco-gds eco-views: $(ECO_LAYOUT)/final.odb
-	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb \
-	    $(if $(filter eco-gds,$@),gds,gds views)
+# GDS and views of the patched layout, by the release's own rules on its
+# folder. The start's stages are not rebuilt there, so the GDS and the views
+# are cleared here whenever the layout is newer.
+eco-gds: $(ECO_LAYOUT)/final.gds
+eco-views: $(ECO_LAYOUT)/view_work/views.done
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py
+	@rm -f $@
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb gds
+
+$(ECO_LAYOUT)/view_work/views.done: $(ECO_LAYOUT)/final.gds flow/views.tcl flow/views_layout.tcl flow/views_sdc.tcl \
+                                    $(wildcard constraints/*/*.sdc)
+	@rm -rf $(ECO_LAYOUT)/views $(ECO_LAYOUT)/view_work
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb views
+	@touch $@
 
 # ------------------------------------------------------------------------------
 # Frozen table and goals of the ECO's sign-off configuration
@@ -179,6 +207,7 @@ eco-picture: $(ECO_LAYOUT)/final.odb flow/eco_picture.tcl flow/mark_picture.py
 
 # The README's picture of the release 1.2 layout
 eco-doc-picture: $(ECO_LAYOUT)/final.odb
+	@rm -f $(ECO_LAYOUT)/final.png
 	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb doc-picture
 
 # ------------------------------------------------------------------------------

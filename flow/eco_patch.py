@@ -15,6 +15,11 @@ from collections import defaultdict
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 
+# Values of cut points in counterexamples of the equivalence check, one bit
+# each above the random ones, by key
+EXTRA = {}
+EXTRA_COUNT = 0
+
 
 # ------------------------------------------------------------------------------
 # Liberty
@@ -350,8 +355,149 @@ class Netlist:
 # Signatures
 # ------------------------------------------------------------------------------
 
+# Signatures are drawn in segments of different weight, so that functions
+# which uniform bits almost never set (a priority pick among 48 places, a
+# compare of ten bits) are seen set and cleared too. Each segment holds one
+# eighth of the bits: uniform, and the AND or OR of 3, 6 and 9 uniform words.
+SEGMENTS = [(None, 0), ("and", 3), ("or", 3), ("and", 6), ("or", 6), ("and", 9), ("or", 9), (None, 0)]
+SEGMENT_MASKS = []
+for position in range(len(SEGMENTS)):
+    size = WIDTH // len(SEGMENTS)
+    SEGMENT_MASKS.append(((1 << size) - 1) << (position * size))
+
+
+def read_vcd_first_frame(path, scope, boxes=None):
+    """Values of one scope's nets at the first time of a VCD. The outputs of
+    black boxes are named by cell and pin only, and come in the netlist's
+    order of instances: with boxes, each is kept under a running number."""
+    codes = {}
+    values = {}
+    current = []
+    box_count = defaultdict(int)
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("$scope"):
+                current.append(line.split()[2])
+            elif line.startswith("$upscope"):
+                current.pop()
+            elif line.startswith("$var") and current and current[0] == scope:
+                fields = line.split()
+                name = " ".join(fields[4:-1])
+                if name.startswith("$box") and boxes is not None:
+                    box_count[name] += 1
+                    name = "%s#%d" % (name, box_count[name])
+                codes.setdefault(fields[3], []).append(name)
+            elif line.startswith("$enddefinitions"):
+                break
+        started = False
+        for line in handle:
+            line = line.strip()
+            if line.startswith("#"):
+                if started:
+                    break
+                started = True
+                continue
+            if line and line[0] in "01xz" and line[1:] in codes:
+                for name in codes[line[1:]]:
+                    values[name] = 1 if line[0] == "1" else 0
+    return values
+
+
+def macro_output(net, values, netlist, cells):
+    """A macro's output in a counterexample, which names its black boxes'
+    outputs by cell, not by instance: read back through a buffer or inverter
+    that the output drives."""
+    name = net.replace("\\", "")
+    if name in values:
+        return values[name]
+    for instance, pin in netlist.loads.get(net, []):
+        if instance == "PORT":
+            continue
+        record = netlist.instances[instance]
+        cell = cells.get(record["master"])
+        if not cell or len(cell["inputs"]) != 1:
+            continue
+        for output, output_net in record["pins"].items():
+            function = cell["outputs"].get(output)
+            value = values.get(output_net.replace("\\", ""))
+            if value is None or function is None:
+                continue
+            if function.replace(" ", "") == pin:
+                return value
+            if function.replace(" ", "") in ("!%s" % pin, "(!%s)" % pin, "%s'" % pin):
+                return 1 - value
+    return 0
+
+
+def read_vectors(paths, netlist, cells):
+    """Cut-point values of the golden design in each counterexample."""
+    global WIDTH, MASK, EXTRA_COUNT
+    for path in paths:
+        values = read_vcd_first_frame(path, "golden", boxes=True)
+        seen = defaultdict(int)
+        for name, instance in netlist.instances.items():
+            if netlist.kind(name) != "macro":
+                continue
+            seen[instance["master"]] += 1
+            for pin, net in instance["pins"].items():
+                box = "$box.cell:%s.%s#%d" % (instance["master"], pin, seen[instance["master"]])
+                if box in values:
+                    values[net.replace("\\", "")] = values[box]
+        if not values:
+            raise SystemExit("eco_patch: %s holds no values of the golden design" % path)
+        position = EXTRA_COUNT
+        EXTRA_COUNT += 1
+
+        def put(key, bit):
+            EXTRA.setdefault(key, [])
+            EXTRA[key].extend([0] * (position - len(EXTRA[key])))
+            EXTRA[key].append(bit)
+
+        for port, direction in netlist.ports.items():
+            if direction == "input":
+                put("port:" + port, values.get(port.replace("\\", ""), 0))
+        for name, instance in netlist.instances.items():
+            kind = netlist.kind(name)
+            if kind == "ff":
+                ff = cells[instance["master"]]["ff"]
+                for pin, net in instance["pins"].items():
+                    function = cells[instance["master"]]["outputs"].get(pin)
+                    if function in ff["vars"]:
+                        bit = values.get(net.replace("\\", ""), 0)
+                        variable = bit if function == ff["vars"][0] else 1 - bit
+                        polarity = 0 if compile_function(ff["next"])(
+                            defaultdict(int, {"D": MASK, "SE": 0, "SI": 0})) & 1 else 1
+                        put("register:" + register_key(name), variable ^ polarity)
+                        break
+            elif kind == "macro":
+                for pin, net in instance["pins"].items():
+                    if netlist.pin_direction(instance["master"], pin) == "output":
+                        put("macro:%s/%s" % (name, pin), macro_output(net, values, netlist, cells))
+    for key in EXTRA:
+        EXTRA[key].extend([0] * (EXTRA_COUNT - len(EXTRA[key])))
+    WIDTH_TOTAL = WIDTH + EXTRA_COUNT
+    MASK = (1 << WIDTH_TOTAL) - 1
+
+
 def random_word(key):
-    return random.Random(key).getrandbits(WIDTH)
+    source = random.Random(key)
+    words = [source.getrandbits(WIDTH) for _ in range(9)]
+    value = 0
+    for (kind, count), mask in zip(SEGMENTS, SEGMENT_MASKS):
+        if kind is None:
+            part = words[0]
+        elif kind == "and":
+            part = words[0]
+            for word in words[1:count]:
+                part &= word
+        else:
+            part = words[0]
+            for word in words[1:count]:
+                part |= word
+        value |= part & mask
+    for position, bit in enumerate(EXTRA.get(key, ())):
+        value |= bit << (WIDTH + position)
+    return value
 
 
 REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
@@ -571,7 +717,9 @@ class Simulator:
         enable = MASK
         for net in self.enable_nets(instance["pins"][ff["clock"].strip("!")]):
             enable &= get(net)
-        return (enable & data) | ((MASK ^ enable) & self.state(instance_name))
+        # The data pin must match as well as the next state, since the
+        # equivalence check pairs registers pin by pin
+        return (data, (enable & data) | ((MASK ^ enable) & self.state(instance_name)))
 
     def data_value(self, instance_name, get):
         """Next state of a register with its clock enabled, as stored data."""
@@ -730,7 +878,10 @@ class Patch:
         if net in self.mapped:
             return self.mapped[net]
         value = self.new_sim.net_value(net)
-        if net.startswith("1'b") or value in (0, MASK):
+        driver = self.new.driver.get(net)
+        if driver is not None and driver[0] == "PORT" and self.old.ports.get(driver[1]) == "input":
+            result = driver[1]
+        elif net.startswith("1'b") or (value in (0, MASK) and self.is_tied(net)):
             result = self.constant(value == MASK)
         elif self.best(self.index.get(value, ())):
             result = self.best(self.index[value])
@@ -746,6 +897,16 @@ class Patch:
             result = self.copy_driver(net)
         self.mapped[net] = result
         return result
+
+    def is_tied(self, net):
+        """A net that a tie cell drives, which alone may be taken for a constant."""
+        driver = self.new.driver.get(net)
+        if driver is None or driver[0] == "PORT":
+            return driver is None
+        instance = self.new.instances[driver[0]]
+        if self.new.kind(driver[0]) != "comb" or instance["master"] == "_ASSIGN":
+            return False
+        return self.new.cells[instance["master"]]["inputs"] == []
 
     def constant(self, high):
         result = self.create_net()
@@ -952,6 +1113,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--verilog", help="writes the patched netlist")
+    parser.add_argument("--vectors", nargs="*", default=[], help="counterexamples of the equivalence check (VCD)")
     parser.add_argument("--spoil", action="store_true", help="leaves the first new register's data pin open, "
                         "which the final check must refuse")
     arguments = parser.parse_args()
@@ -961,6 +1124,8 @@ def main():
     scan_map = dict(item.split("=") for item in arguments.scan_map)
     old = Netlist(arguments.old, cells)
     new = Netlist(arguments.new, cells)
+    if arguments.vectors:
+        read_vectors(arguments.vectors, new, cells)
 
     old_sim = Simulator(old, holds)
     new_sim = Simulator(new, holds)
@@ -1227,6 +1392,10 @@ def main():
                      if key in new_registers and old_registers[key] != new_registers[key])
 
     write_tcl(arguments.tcl, patch, removed, new_register_records, renamed)
+    if arguments.verilog:
+        for old_name, new_name in renamed:
+            old.instances[new_name] = old.instances.pop(old_name)
+        write_verilog(arguments.verilog, old, "snoop_agent")
     report = {
         "changed_points": changed,
         "new_registers": [record["name"] for record in new_register_records],
@@ -1248,6 +1417,78 @@ def main():
     print("eco_patch: %d compare points changed, %d new registers, %d nets given new drivers, "
           "%d pins rewired, %d cells added, %d removed" % (len(changed), len(new_register_records),
                                                             len(redriven), len(rewired), len(patch.added), len(removed)))
+
+
+def verilog_name(name, buses):
+    if name.startswith("1'b"):
+        return name
+    base = name.split("[")[0]
+    if "\\" not in name and base in buses and re.match(r"^[A-Za-z_][A-Za-z0-9_$]*\[\d+\]$", name):
+        return name
+    if re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name):
+        return name
+    return "\\" + name.replace("\\[", "[").replace("\\]", "]") + " "
+
+
+def write_verilog(path, netlist, top):
+    """The patched netlist, for the equivalence check before layout."""
+    buses = netlist.buses
+    nets = set()
+    for instance in netlist.instances.values():
+        nets.update(instance["pins"].values())
+    port_bits = set(netlist.ports)
+    declared = {}
+    for port, direction in netlist.ports.items():
+        declared.setdefault(port.split("[")[0] if port.split("[")[0] in buses else port, direction)
+    lines = ["module %s (%s);" % (top, ", ".join(verilog_name(name, {}) for name in declared))]
+    for name, direction in declared.items():
+        if name in buses:
+            high, low = buses[name]
+            lines.append("  %s [%d:%d] %s;" % (direction, high, low, name))
+        else:
+            lines.append("  %s %s;" % (direction, verilog_name(name, {})))
+    for net in sorted(nets - port_bits):
+        if not net.startswith("1'b"):
+            lines.append("  wire %s;" % verilog_name(net, {}))
+    chain_ends = []
+    for name, instance in sorted(netlist.instances.items()):
+        if instance["master"] == "_ASSIGN":
+            lines.append("  assign %s = %s;" % (verilog_name(instance["pins"]["Y"], buses),
+                                                 verilog_name(instance["pins"]["A"], buses)))
+            continue
+        if netlist.kind(name) == "physical":
+            continue
+        groups = defaultdict(dict)
+        singles = {}
+        for pin, net in instance["pins"].items():
+            match = re.match(r"^(\w+)\[(\d+)\]$", pin)
+            if match and match.group(1) in netlist.cells[instance["master"]]["bus"]:
+                groups[match.group(1)][int(match.group(2))] = net
+            else:
+                singles[pin] = net
+        # New registers join their chains in the layout, so their scan input is
+        # tied here; the check holds scan_en at 0
+        if netlist.kind(name) == "ff" and "SI" in netlist.cells[instance["master"]]["inputs"] and "SI" not in singles:
+            singles["SI"] = "1'b0"
+        # The chains end on the scan outputs, which the RTL ties low and the
+        # check leaves out, so their drivers are given wires of their own
+        for pin, net in list(singles.items()):
+            if net.startswith("scan_out") and netlist.pin_direction(instance["master"], pin) == "output":
+                singles[pin] = "eco_unread_" + net.replace("[", "_").replace("]", "")
+                chain_ends.append(singles[pin])
+        connections = [".%s(%s)" % (pin, verilog_name(net, buses)) for pin, net in sorted(singles.items())]
+        for pin, bits in sorted(groups.items()):
+            order = [bits[index] for index in sorted(bits, reverse=True)]
+            connections.append(".%s({%s})" % (pin, ", ".join(verilog_name(net, buses) for net in order)))
+        lines.append("  %s %s (%s);" % (instance["master"], verilog_name(name, {}), ", ".join(connections)))
+    for net in chain_ends:
+        lines.insert(1, "  wire %s;" % net)
+    for port in sorted(netlist.ports):
+        if port.startswith("scan_out"):
+            lines.append("  assign %s = 1'b0;" % port)
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def tcl_quote(name):

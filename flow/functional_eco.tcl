@@ -320,12 +320,40 @@ puts "functional_eco.tcl: $rerouted nets to route again"
 # Route the patch
 # ------------------------------------------------------------------------------
 
+# The router can end with a violation between a patched net and a wire that
+# it did not route again, often a clock trunk. Both nets then lose their
+# wires and are routed once more, up to three times.
 proc route_patch {reports name} {
-    detailed_route \
-        -output_drc $reports/${name}_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -verbose 1
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set report $reports/${name}_drc_$attempt.rpt
+        detailed_route \
+            -output_drc $report \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -verbose 1
+        set nets {}
+        set source [open $report]
+        foreach line [split [read $source] \n] {
+            foreach {- net} [regexp -all -inline {net:(\S+)} $line] {
+                lappend nets $net
+            }
+        }
+        close $source
+        if {[llength $nets] == 0} {
+            return
+        }
+        puts "functional_eco.tcl: $name left violations on [llength [lsort -unique $nets]] nets, routed again"
+        global_route -start_incremental
+        foreach net [lsort -unique $nets] {
+            set object [$block findNet $net]
+            if {$object ne "NULL" && [$object getWire] ne "NULL"} {
+                odb::dbWire_destroy [$object getWire]
+            }
+        }
+        global_route -end_incremental
+    }
+    error "functional_eco.tcl: $name still leaves violations, see $report"
 }
 route_patch $reports functional_eco_route
 write_db $::env(ECO_DIR)/patched.odb

@@ -17,7 +17,6 @@ def main():
     parser.add_argument("--folders", nargs="+", required=True, help="source folders copied whole")
     parser.add_argument("--patches", nargs="+", required=True)
     parser.add_argument("--design", required=True, help="the design description, rewritten for the copy")
-    parser.add_argument("--runs", nargs="*", default=[], help="bench runs added to the design description")
     arguments = parser.parse_args()
 
     if os.path.exists(arguments.out):
@@ -51,9 +50,6 @@ def main():
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    for run in arguments.runs:
-        if run not in design["bench"]["plusargs"]:
-            design["bench"]["plusargs"].append(run)
     with open(os.path.join(arguments.out, "design.json"), "w") as handle:
         json.dump(design, handle, indent=1)
         handle.write("\n")
