@@ -42,3 +42,6 @@ group_balance_global_route,2026-12-20,b580bd6,repair on extracted wires,0.0526,0
 group_balance_final_route,2026-12-20,d422edc,repair on extracted wires,0.0568,0.000,0.0123,,,,,uncommitted route stage resizing the member leaves on the final global route before detailed routing; leaf 40 to BUFx12 and leaf 41 kept; routed leaf 41 members 8.3 to 8.6 ps early at FF and swapped to RVT by the trim; not taken; record group_balance
 group_trim_slvt,2026-12-20,d44db3a,repair on extracted wires,0.0596,0.000,0.0123,,,,,ECO stage resizes the directory group's early leaves within SLVT on extracted wires and routes their nets again; both east leaves BUFx16f to BUFx8; directory_macros SS -64.8 to -54.6 ps for -60 and FF -42.3 to -35.6 ps for -33; latest sink 329.1 ps SS; flop skew 29.7 ps SS and 24.9 ps FF; taken; record group_balance
 release_1_1,2026-12-20,7090e6b,sign-off,0.0611,0.000,0.0140,0,0,10548,68139,release 1.1: make signoff on a clean clone with build/ empty and without recording; SIGNOFF PASS (29 passed) with the die-area goal judged (54093 um2) and the record check comparing 19 figures with those of c44a49b; all 8 steps pass; directory_macros SS -64.8 to -54.6 ps and FF -42.3 to -35.6 ps; insertion 329.1 ps SS; hold buffers 2.16%; SLVT 8.59%; IR 2.38%; power 101.8 mW; coverage 100% lines 99.7% branches; mutants 29 of 30 and 19 of 20; took 34 min; record release_1_1
+eco_patch_uniform,2026-12-21,488dfef,functional ECO,0.0595,0.000,0.0145,0,0,,,release 1.2 patch of the release 1.1 layout with uniform signatures (run C); 162 cells added and 266 removed by the patch and 164 by repair; setup -473 ps before repair; router's extraction; frozen and goals pass; not equivalent; record eco_1_2
+eco_signoff_uniform,2026-12-21,b7018b9,sign-off,0.0592,0.000,0.0140,0,,10553,68224,sign-off run of run D (renamed registers, successor-only stitch): SIGNOFF FAIL; slack frozen goals mutants coverage bench pass; equiv 4452 of 11846 registers differ; design 14 runs; drc and lvs on a stale GDS; 401 cells added 316 removed 0 moved 1867 nets rerouted; record eco_1_2
+eco_patch_weighted,2026-12-21,6726237,functional ECO,,,,,1,,,patch with weighted signatures (run E): 364 cells added and 342 removed by the patch and 520 by repair; detailed route of the repair left one violation between a repair net and a clock trunk after 15 min and was stopped; a placed netlist of the patch has 1057 of 11846 registers differing in sign-off equiv; record eco_1_2

@@ -21,9 +21,29 @@ below the four central channels, where the banks' read data meets the pipeline.
 The band thins toward the east edge, and the pins of the ring and the L2 line
 the west and east edges.
 
+## Release 1.2, in work
+
+Release 1.2 mends two faults of release 1.1 as a functional ECO on its layout:
+a refresh start that a combined-response command in every cycle kept back for
+ever (design review P3), and a register ring reset released inside a frame,
+which could start an access that no master sent. The new rules are in the
+interface specification, sections 6.6 and 9.2, and their review in the design
+review, section 5. The RTL change, the bench runs and the protocol models'
+rule are patches in `eco/`, which `make eco-src` applies to a copy of the
+sources; release 1.1's RTL, bench, scripts and limits are unchanged.
+
+The function is closed on the patched RTL: the two new runs fail on release
+1.1's RTL and pass on the patched RTL, the whole patched bench passes with
+1.000 lookups per cycle, and the sign-off command's bench, coverage and
+mutant checks pass on the patched sources (`runs/eco_1_2.rst`, section 2).
+The ECO on the layout is not: no patch of the routed netlist was proved equal
+to the patched RTL (section 4 of that record), so release 1.2 is not declared
+and is not signed off. `make signoff` now runs the release 1.2 steps and stops
+at the patch's equivalence check; `make signoff-1.1` runs release 1.1's.
+
 ## Release 1.1
 
-Release 1.1 is commit `7090e6b`. `make signoff` on a clean clone of that
+Release 1.1 is commit `7090e6b`, the signed-off release. `make signoff` on a clean clone of that
 commit, beside the locked limits and with `build/` empty, rebuilt the design
 from synthesis to GDS and the hand-off views in 33.5 minutes, gave SIGNOFF
 PASS (29 checks passed, the outline judged by the limits' die-area goal and
@@ -98,7 +118,9 @@ models against the port budgets.
 
 ## Status
 
-The figures of this file come from the release run of commit `7090e6b`, and
+The figures of release 1.2's function and ECO runs are named by run in
+`runs/eco_1_2.rst`; they are not figures of a release. The figures of this
+file come from the release run of commit `7090e6b`, and
 release 1.0's from that of commit `2ff3066`. Release 1.0's RTL was frozen at
 commit `f4c56c2` and release 1.1's at commit `bcdeafb` (`runs/rtl_freeze.rst`).
 Since the first signed-off layout (commit `a65f8ec`) the scan chains are
@@ -107,6 +129,15 @@ stitched again in clock order after the tree, which took the placed cells from
 them to 68,139 on the smaller outline (`runs/area_recovery.rst`). On that
 outline the ECO stage trims the directory group's two early leaves to smaller
 SLVT buffers (`runs/group_balance.rst`).
+
+Closed for release 1.2: the interface specification's new rules (sections
+3.5, 5.3, 6.3, 6.4, 6.6, 7, 8.2, 9.2 and 10) and the review of the change
+(design review, section 5, findings Q1 to Q6), the RTL patch, the bench patch
+with its two runs and the reference model's refresh rule, the protocol
+models' kept refresh start (specification, section 11.3), the ECO's
+sign-off configuration with its [frozen] table and goals, and the worst-path
+report's scan-link class (specification, section 8.8, review point S1 of
+release 1.1).
 
 Closed: release 1.1 with its outline in the specification's limits, the
 interface specification and block specification with the written skew
@@ -120,6 +151,14 @@ worst-path report, and the hand-off views with the integration notes.
 
 Open:
 
+- Release 1.2's ECO on the layout. The netlist patch matches nets by
+  simulation at random values, which misses differences that only rare states
+  show (the first free of 48 places, ten-bit compares). The sign-off
+  command's equivalence check found 4,452 of 11,846 registers differing on
+  the layout of the first patch, and 1,057 on a placed netlist of the patch
+  with weighted values; the paired equivalence check in `make eco-edit`
+  refuses every patch so far, and the repair of the last patch did not route
+  clean (`runs/eco_1_2.rst`, sections 4 and 5). Listed in `signoff/pending`.
 - Size: 68,139 placed standard cells on the release 1.1 outline against the
   requirement's estimate of about 50,000 (58,683 synthesized). Three attempts
   (synthesis reduction, scan chains in clock order, area recovery) took it
@@ -136,15 +175,14 @@ Open:
 - With the merged places, READ hits on T lines, which need a command but no
   write, compete with writes held behind a refresh for places, and can be
   retried where release 1.0 held them (design review P2, interface
-  specification, section 1). A refresh start can be kept back for ever by a
-  combined-response command in every cycle in which the requester's snoop is
-  in S3, a rule kept from release 1.0 (design review P3).
+  specification, section 1).
 - The reference model can only allow, never require, a retry for want of a
   place caused by waiting writes, so the bench sees an over-admission only
   through the wrong states that follow, which the scenario
   `model_place_held` reads back. A refresh started by a read-modify-write
   takes a place that the model does not count.
-- Mutant 93 of the control draw, on the in-flight table's place flag, survives
+- Mutant 93 of the control draw (92 in the draw of the patched RTL), on the
+  in-flight table's place flag, survives
   and is equivalent by reasoning, since every snoop that needs a write already
   stored the flag; the sign-off command's own proof did not decide it
   (`runs/mutants_merged_places.rst`).
@@ -160,9 +198,12 @@ Open:
   design review found (mixed status and data bits); the review table says so.
 - No bench run reaches the 36-cycle bound on write completion: every run also
   passes with the bound at 24 cycles.
-- A register ring reset released in the middle of a frame can start a register
-  access that no master sent (interface specification, section 9.2); the
-  integration notes, section 4.2, ask the ring to release it between frames.
+- In release 1.1, a register ring reset released in the middle of a frame can
+  start a register access that no master sent, and a refresh start can be kept
+  back for ever (design review P3). Both are mended in the release 1.2 RTL
+  patch, which has no signed-off layout yet; the interface specification and
+  integration notes state the 1.2 rules, and sections 6.6 and 9.2 say what
+  release 1.1 does.
 - The equivalence of the routed netlist with the RTL rests partly on random
   runs, as the sign-off rtl check notes.
 - The bench runs `clk_reg` at 2 ns during the ECC sweep only, to fit the
@@ -174,16 +215,23 @@ Open:
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and coverage checks and its mutants, synthesis and
+The test command is `make ci`, which `.ci/run` calls. It applies the release
+1.2 patches to a copy of the sources, runs the sign-off command's lock, design,
+bench and coverage checks and its mutants on that copy, checks that the two
+new bench runs fail on release 1.1's RTL and pass on the patched RTL, runs
+synthesis and
 placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the synthesized netlist, the early sign-off run on the placed design, the
 floorplan and scan check, then the routed layout with the same check and the
-sign-off command's goals on it, and ends with a count of passed and failed
-steps.
+sign-off command's goals on it, proves the patched RTL's netlist equal to the
+patched RTL, and ends with a count of passed and failed steps.
 
-`make signoff` rebuilds the layout to GDS and the hand-off views, runs the
+`make signoff` runs release 1.2: it rebuilds the release 1.1 layout, patches
+it (`make eco-edit`, `make eco-layout`), builds GDS and views of the result and
+runs `signoff run signoff/snoop_agent_eco.toml` and the project's checks on it;
+it stops today at the patch's equivalence check. `make signoff-1.1` rebuilds the
+release 1.1 layout to GDS and the hand-off views, runs the
 whole sign-off command, whose record check compares the run's figures with
 `runs/signoff.csv` (`make signoff RECORD=1` writes them there instead), and
 then the project's own checks: `make measure`
@@ -194,6 +242,12 @@ command's SPEF, `make netlist-sim` (scan shift through
 every chain and the four-state run on the routed netlist), the floorplan and
 scan check on the placed and the routed layout, and the spoiled inputs that
 each of these must fail on. It took 34 minutes on 8 threads for release 1.1.
+
+ECO targets: `make eco-src`, `make eco-sim` (every run of the patched bench),
+`make eco-tests-check`, `make eco-synth`, `make eco-equiv`, `make eco-edit`,
+`make eco-layout`, `make eco-gds`, `make eco-views`, `make eco-frozen` and
+`make eco-frozen-check`, `make eco-picture`, `make eco-selftest` and `make
+eco-model` (the protocol models with the kept refresh start).
 
 Other targets: `make measure-paths` (the worst setup and hold paths of both
 modes, each split into clock, port, macro, cell and wire delay and classed as
