@@ -339,8 +339,9 @@ starts.
      - low
      - Not fixed in this change. The rule, that a combined-response command
        has priority over a refresh start, is kept from release 1.0, and a fix
-       needs a second write port on the command order. Fixed in release 1.2
-       without a second port (section 5).
+       needs a second write port on the command order. Fixed without a second
+       port in the release 1.2 RTL patch (section 5), whose layout is not yet
+       signed off.
      - ``+test=refresh_wait`` of the release 1.2 bench
    * - P4
      - The plan did not say whether the own-core drain flag holds back a

@@ -1474,7 +1474,10 @@ The sustained workload must measure at least 1.0 lookups per cycle, and its
 activity gives the standard-cell power of section 9. The two runs of release
 1.2 and the changes of the reference model's refresh rule are the patch
 eco/tb.patch, which ``make eco-sim`` applies with the RTL patch to a copy of
-the released sources. The bench in tb/ is that of release 1.1.
+the released sources. The sign-off command takes twelve runs, so in its bench
++test=ecc goes on with the refresh_wait case and +test=reset_reg with the
+reset_frame case, and ``make eco-sim`` runs both alone as well. The bench in
+tb/ is that of release 1.1.
 
 The chains are stitched in the layout, so the RTL has none. The scan run
 therefore keeps ``scan_en`` at 0, which also lets it pass on the final netlist,
@@ -1531,7 +1534,10 @@ the utilization. The worst paths of section 8.8 are listed for the release
 record. They also run a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. Each miss stands in signoff/pending with its figure until it is
-met.
+met. Release 1.2 has a configuration of its own, signoff/snoop_agent_eco.toml,
+on the patched sources, the netlist of the patched RTL and the ECO layout,
+with a [frozen] table against the release 1.1 layout; its function checks run
+in CI, and its layout is open (run record eco_1_2).
 
 11.5 Unreached branch
 ---------------------
