@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--wall", type=int, default=600)
     parser.add_argument("--checker", default="eqcheck")
+    parser.add_argument("--points", help="where the golden's differing compare points go, one a line")
     arguments = parser.parse_args()
 
     work = os.path.realpath(arguments.out)
@@ -60,6 +61,7 @@ def main():
         "constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
+        "max_reported_differences: 100000",
         "report_json: report.json",
         "log_file: eqcheck.log",
         "trace_vcd: difference.vcd",
@@ -79,6 +81,19 @@ def main():
         if not os.path.exists(trace):
             sys.exit(f"paired equivalence: eqcheck found a difference but wrote no waves, see {work}")
         shutil.copy(trace, arguments.trace)
+        if arguments.points:
+            with open(os.path.join(work, "report.json")) as handle:
+                report = json.load(handle)
+            comparison = report.get("comparison") or {}
+            differences = comparison.get("differences") or []
+            # The search stops at the first frame that differs, so the list
+            # can be short of all the points that differ: the caller patches
+            # what is listed and checks again
+            if not differences:
+                sys.exit(f"paired equivalence: the report lists no differences, see {work}")
+            with open(arguments.points, "w") as handle:
+                for item in differences:
+                    handle.write(item["golden"] + "\n")
     with open(os.path.join(work, "result.json"), "w") as handle:
         json.dump({"exit": status, "meaning": meaning.get(status, "unknown exit"),
                    "seconds": round(seconds, 1)}, handle, indent=2)
