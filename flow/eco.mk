@@ -100,18 +100,21 @@ $(ECO_STAMP)/edit: $(ECO_SYNTH)/snoop_agent.v $(LAYOUT_DIR)/final.odb FORCE
 	@$(STAMP) $@ --value scan="$(ECO_SCAN_MAP)" --value libs="$(SLOW_LIB_FILES)" \
 	    $(ECO_SYNTH)/snoop_agent.v $(LAYOUT_DIR)/final.v flow/eco_patch.py $(EQUIV_PAIRED)
 
-# Nets are matched by signatures of random values, which can miss a
-# difference that only rare states show. The patched netlist is therefore
-# proved equal to the new one, register by register, and each difference
-# found comes back to the patch as one more vector, for at most ECO_ROUNDS.
-ECO_ROUNDS ?= 12
+# Compare points whose signatures of random values differ take the new
+# netlist's logic at their pin. An old cell stands in for a new one only where
+# it has the same function of the same old nets, so the logic behind each such
+# pin is right by construction. A changed point that the signatures miss is
+# found by the paired equivalence check, which proves the patched netlist
+# equal to the new one register by register; the points it lists are patched
+# in the next round, for at most ECO_ROUNDS.
+ECO_ROUNDS ?= 4
 
 $(ECO_DIR)/patch/edit.tcl: $(ECO_STAMP)/edit
-	@rm -rf $(ECO_DIR)/patch && mkdir -p $(ECO_DIR)/patch/vectors
+	@rm -rf $(ECO_DIR)/patch && mkdir -p $(ECO_DIR)/patch/points
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    $(PYTHON) flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH)/snoop_agent.v \
 	        --liberty $(SLOW_LIB_FILES) --hold $(SCAN_ENABLE)=0 test_mode=0 --scan-map $(ECO_SCAN_MAP) \
-	        --vectors $$(ls $(ECO_DIR)/patch/vectors/*.vcd 2>/dev/null) \
+	        --force $$(ls $(ECO_DIR)/patch/points/*.txt 2>/dev/null) \
 	        --tcl $(ECO_DIR)/patch/edit.candidate.tcl --verilog $(ECO_DIR)/patch/patched.v \
 	        --report $(ECO_DIR)/patch/edit.json > $(ECO_DIR)/patch/edit.log 2>&1 \
 	        || { tail -20 $(ECO_DIR)/patch/edit.log; exit 1; }; \
@@ -119,10 +122,12 @@ $(ECO_DIR)/patch/edit.tcl: $(ECO_STAMP)/edit
 	    $(PYTHON) $(EQUIV_PAIRED) --golden $(ECO_SYNTH)/snoop_agent.v --candidate $(ECO_DIR)/patch/patched.v \
 	        --libraries $(ECO_SYNTH)/libraries.list $(addprefix --clock ,$(EQUIV_CLOCKS)) \
 	        --hold $(SCAN_ENABLE)=0 --hold test_mode=0 --threads $(THREADS) --out $(ECO_DIR)/patch/equivalence \
-	        --trace $(ECO_DIR)/patch/vectors/round$$round.vcd --checker $(EQUIV); \
+	        --trace $(ECO_DIR)/patch/round$$round.vcd --points $(ECO_DIR)/patch/points/round$$round.txt \
+	        --checker $(EQUIV); \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then mv $(ECO_DIR)/patch/edit.candidate.tcl $@; exit 0; fi; \
 	    if [ $$status -ne 1 ]; then echo "eco-edit: the equivalence check gave no verdict"; exit 1; fi; \
+	    echo "eco-edit: round $$round: $$(wc -l < $(ECO_DIR)/patch/points/round$$round.txt) points differ"; \
 	done; \
 	echo "eco-edit: the patch still differs after $(ECO_ROUNDS) rounds"; exit 1
 
@@ -133,7 +138,7 @@ $(ECO_DIR)/patch/edit.tcl: $(ECO_STAMP)/edit
 ECO_LAYOUT_INPUTS = $(ECO_DIR)/patch/edit.tcl $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/reports/scan_chains.rpt \
                     $(wildcard $(dir $(LAYOUT_SDC))*.sdc) $(wildcard $(dir $(SHIFT_SDC))*.sdc) \
                     flow/functional_eco.tcl flow/shift_mode.tcl $(PNR_HOOKS)
-ECO_LAYOUT_VALUES = $(ECO_VALUES)
+ECO_LAYOUT_VALUES = $(ECO_VALUES) ECO_NEIGHBOUR_RADIUS ECO_SPREAD_DENSITY PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN
 
 eco-layout: $(ECO_LAYOUT)/final.odb
 	@cat $(ECO_LAYOUT)/reports/functional_eco_summary.rpt
@@ -155,18 +160,20 @@ $(ECO_LAYOUT)/final.odb: $(ECO_STAMP)/layout
 
 # GDS and views of the patched layout, by the release's own rules on its
 # folder. The start's stages are not rebuilt there, so the GDS and the views
-# are cleared here whenever the layout is newer.
+# are cleared here whenever the layout is newer. The inner make takes another
+# ECO folder, so that its rules for the layout folder are the release's and
+# not these.
 eco-gds: $(ECO_LAYOUT)/final.gds
 eco-views: $(ECO_LAYOUT)/view_work/views.done
 
 $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.odb flow/gds.py
 	@rm -f $@
-	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb gds
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) ECO_DIR=$(ECO_DIR)/nested -o $(ECO_LAYOUT)/final.odb gds
 
 $(ECO_LAYOUT)/view_work/views.done: $(ECO_LAYOUT)/final.gds flow/views.tcl flow/views_layout.tcl flow/views_sdc.tcl \
                                     $(wildcard constraints/*/*.sdc)
 	@rm -rf $(ECO_LAYOUT)/views $(ECO_LAYOUT)/view_work
-	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb views
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) ECO_DIR=$(ECO_DIR)/nested -o $(ECO_LAYOUT)/final.odb views
 	@touch $@
 
 # ------------------------------------------------------------------------------
@@ -208,7 +215,7 @@ eco-picture: $(ECO_LAYOUT)/final.odb flow/eco_picture.tcl flow/mark_picture.py
 # The README's picture of the release 1.2 layout
 eco-doc-picture: $(ECO_LAYOUT)/final.odb
 	@rm -f $(ECO_LAYOUT)/final.png
-	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) -o $(ECO_LAYOUT)/final.odb doc-picture
+	@$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_LAYOUT) ECO_DIR=$(ECO_DIR)/nested -o $(ECO_LAYOUT)/final.odb doc-picture
 
 # ------------------------------------------------------------------------------
 # Checks of the ECO's own scripts on spoiled inputs
@@ -217,11 +224,14 @@ eco-doc-picture: $(ECO_LAYOUT)/final.odb
 .PHONY: eco-selftest
 
 # The patch with one data pin left open must fail its own final check, and a
-# frozen table that differs from the patch's must be refused
+# frozen table that differs from the patch's must be refused. The spoiled
+# patch is made the quick way, without pin moves and with small proofs, since
+# only its final check is in question.
 eco-selftest: $(ECO_DIR)/patch/edit.tcl
 	@mkdir -p $(ECO_DIR)/selftest
 	@if $(PYTHON) flow/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH)/snoop_agent.v \
 	    --liberty $(SLOW_LIB_FILES) --hold $(SCAN_ENABLE)=0 test_mode=0 --scan-map $(ECO_SCAN_MAP) --spoil \
+	    --no-redrive --idle 0 --cone-limit 400 --solver-timeout 2000 \
 	    --tcl $(ECO_DIR)/selftest/edit.tcl --report $(ECO_DIR)/selftest/edit.json > $(ECO_DIR)/selftest/spoil.log 2>&1; then \
 	    echo "eco-selftest: the spoiled patch passed its check"; exit 1; fi
 	@grep -q "the patched netlist differs" $(ECO_DIR)/selftest/spoil.log || \

@@ -2,6 +2,19 @@
 # ==============================================================================
 # eco_patch.py - functional patch of a routed netlist from new RTL
 # ==============================================================================
+"""Patches the routed netlist of a release towards a netlist synthesized from
+new RTL. Every compare point (a register's data pin and clock enable, a macro
+input, an output) is given the new netlist's function. An old net stands for a
+new one only where that is proved: a port, a register or macro output of the
+same name, a cell of the same function on the same old nets (buffers seen
+through), or a net that the SAT solver proves equal over the cones of both.
+Any other new cell is copied. Before that, input pins of old cells move to the
+new form of the net they read, where signatures of random values show that this
+mends points that changed and breaks none; such a move is then proved with the
+rest, since each point keeps its old pin only where its old logic is proved to
+give the new function. Copies whose work a dead old cell of the same function
+can do give it back to that cell. A final simulation compares every point, and
+the caller proves the result with an equivalence check."""
 
 import argparse
 import gzip
@@ -9,6 +22,7 @@ import heapq
 import json
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -161,6 +175,65 @@ def compile_function(text):
 
     source = expression()
     return eval("lambda v: " + source, {"MASK": MASK})
+
+
+# Liberty function to an SMT-LIB term, with {PIN} for each input
+def smt_function(text):
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'()*&+|^]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return "(not %s)" % primary()
+        if token == "(":
+            result = expression()
+            take()
+        elif token == "0":
+            result = "false"
+        elif token == "1":
+            result = "true"
+        else:
+            result = "{%s}" % token
+        while peek() == "'":
+            take()
+            result = "(not %s)" % result
+        return result
+
+    def join(operator, terms):
+        return terms[0] if len(terms) == 1 else "(%s %s)" % (operator, " ".join(terms))
+
+    def conjunction():
+        terms = [primary()]
+        while peek() in ("*", "&") or (peek() not in (None, "+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(primary())
+        return join("and", terms)
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        return join("xor", terms)
+
+    def expression():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return join("or", terms)
+
+    return expression()
 
 
 # ------------------------------------------------------------------------------
@@ -786,42 +859,253 @@ class Simulator:
 BUFFER_FUNCTIONS = ("A",)
 
 
+class Prover:
+    """Proves that a cell of the new netlist, put on old nets, gives the function
+    of an old net. Both are expanded in the old netlist from the top, down to
+    registers, ports and macros or to a bound on cells, beyond which nets are
+    free; a free net can only keep a proof from being found, never make a
+    wrong one. The SAT solver runs once and takes each query in a scope."""
+
+    def __init__(self, netlist, solver, limit, timeout):
+        self.netlist = netlist
+        self.limit = limit
+        self.templates = {}
+        self.levels = {}
+        self.ids = {}
+        self.queries = 0
+        self.proved = 0
+        self.process = subprocess.Popen([solver, "-in", "-smt2"], stdin=subprocess.PIPE, stdout=subprocess.PIPE,
+                                        text=True, bufsize=1)
+        self.send("(set-option :timeout %d)" % timeout)
+
+    def send(self, text):
+        self.process.stdin.write(text + "\n")
+
+    def close(self):
+        self.process.stdin.close()
+        self.process.wait()
+
+    def template(self, master, pin):
+        key = (master, pin)
+        if key not in self.templates:
+            if master == "_ASSIGN":
+                self.templates[key] = "{A}"
+            else:
+                self.templates[key] = smt_function(self.netlist.cells[master]["outputs"][pin])
+        return self.templates[key]
+
+    def symbol(self, net):
+        if net not in self.ids:
+            self.ids[net] = "n%d" % len(self.ids)
+        return self.ids[net]
+
+    def cell_of(self, net):
+        """The logic cell that drives a net, or None at a boundary."""
+        driver = self.netlist.driver.get(net)
+        if driver is None or driver[0] == "PORT" or self.netlist.kind(driver[0]) != "comb":
+            return None
+        return driver
+
+    def level(self, net):
+        if net in self.levels:
+            return self.levels[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            driver = self.cell_of(current)
+            if driver is None:
+                self.levels[current] = 0
+                stack.pop()
+                continue
+            instance = self.netlist.instances[driver[0]]
+            sources = [source for pin, source in instance["pins"].items()
+                       if self.netlist.pin_direction(instance["master"], pin) == "input"]
+            missing = [source for source in sources if source not in self.levels]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.levels[current] = 1 + max([self.levels[source] for source in sources] or [0])
+            stack.pop()
+        return self.levels[net]
+
+    def term(self, master, pin, inputs):
+        text = self.template(master, pin)
+        for item, net in inputs.items():
+            text = text.replace("{%s}" % item, self.symbol(net))
+        if "{" in text:
+            return None
+        return text
+
+    def topological(self, defined):
+        """Defined nets, each after the nets it reads."""
+        order = []
+        done = set()
+        for start in defined:
+            if start in done:
+                continue
+            stack = [(start, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if net in done:
+                    continue
+                if expanded:
+                    done.add(net)
+                    order.append(net)
+                    continue
+                stack.append((net, True))
+                driver = self.netlist.driver[net]
+                record = self.netlist.instances[driver[0]]
+                for pin, source in record["pins"].items():
+                    if source in defined and source not in done \
+                            and self.netlist.pin_direction(record["master"], pin) == "input":
+                        stack.append((source, False))
+        return order
+
+    def same(self, first, second):
+        """True where two old nets are proved to carry one function."""
+        return self.equal("_ASSIGN", "Y", {"A": first}, second, False)
+
+    def equal(self, master, pin, inputs, target, inverted):
+        """True where the cell on the old input nets is proved to give target
+        (or its complement)."""
+        left = self.term(master, pin, inputs)
+        if left is None:
+            return False
+        defined = {}
+        free = set()
+        queue = [(-self.level(net), net) for net in set(inputs.values()) | {target}]
+        heapq.heapify(queue)
+        seen = set(net for _, net in queue)
+        while queue:
+            _, net = heapq.heappop(queue)
+            driver = self.cell_of(net)
+            if net.startswith("1'b") or driver is None or len(defined) >= self.limit:
+                free.add(net)
+                continue
+            instance = self.netlist.instances[driver[0]]
+            master_old = instance["master"]
+            sources = {item: source for item, source in instance["pins"].items()
+                       if self.netlist.pin_direction(master_old, item) == "input"}
+            body = self.term(master_old, driver[1], sources)
+            if body is None:
+                free.add(net)
+                continue
+            defined[net] = body
+            for source in sources.values():
+                if source not in seen:
+                    seen.add(source)
+                    heapq.heappush(queue, (-self.level(source), source))
+        lines = ["(push)"]
+        for net in free:
+            if net.startswith("1'b"):
+                lines.append("(define-fun %s () Bool %s)" % (self.symbol(net), "true" if net.endswith("1") else "false"))
+            else:
+                lines.append("(declare-fun %s () Bool)" % self.symbol(net))
+        for net in self.topological(defined):
+            lines.append("(define-fun %s () Bool %s)" % (self.symbol(net), defined[net]))
+        right = self.symbol(target)
+        if inverted:
+            right = "(not %s)" % right
+        lines.append("(assert (not (= %s %s)))" % (left, right))
+        lines.append("(check-sat)")
+        lines.append("(pop)")
+        self.send("\n".join(lines))
+        answer = self.process.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            raise SystemExit("eco_patch: the SAT solver answered %r" % answer)
+        self.queries += 1
+        if answer == "unsat":
+            self.proved += 1
+            return True
+        return False
+
+
 class Patch:
-    def __init__(self, old, new, old_sim, new_sim, idle_sim, scan_map, prefix):
+    """Edits the old netlist towards the new one. A net of the new netlist is
+    given an old net only where that is proved by construction: a port, a
+    register or macro output of the same name, or a cell of the same function
+    on the same old inputs (buffers seen through). Any other cell is copied."""
+
+    def __init__(self, old, new, old_sim, new_sim, scan_map, prefix):
         self.old = old
         self.new = new
         self.old_sim = old_sim
         self.new_sim = new_sim
-        self.idle_sim = idle_sim
         self.scan_map = scan_map
         self.prefix = prefix
         self.counter = 0
         self.mapped = {}
         self.added = []
+        self.copied = 0
+        self.reused = 0
+        self.proved = 0
         self.new_nets = []
         self.edits = []
-        self.redriven = set()
-        self.index = defaultdict(set)
+        self.constants = {}
+        self.start = set(old.instances)
+        self.signatures = {}
+        self.structure = {}
+        self.leaves = {}
+        self.prover = None
+        self.candidates = defaultdict(list)
         for net, value in old_sim.values.items():
-            self.add_index(net, value)
+            if value in (0, MASK) or net in old_sim.clock_nets or net.startswith("1'b"):
+                continue
+            driver = old.driver.get(net)
+            if driver is not None and (driver[0] == "PORT" or old.kind(driver[0]) in ("comb", "ff", "macro")):
+                self.candidates[value].append(net)
+        for name, instance in old.instances.items():
+            kind = old.kind(name)
+            if kind in ("ff", "macro"):
+                for pin, net in instance["pins"].items():
+                    if old.pin_direction(instance["master"], pin) == "output" and net in old_sim.values:
+                        self.leaves.setdefault(old_sim.values[net], net)
+            elif kind == "comb":
+                self.add_structure(name)
 
-    def usable(self, net):
-        if net in self.old_sim.clock_nets or net.startswith("1'b"):
-            return False
-        driver = self.old.driver.get(net)
-        if driver is None:
-            return False
-        if driver[0] == "PORT":
-            return not driver[1].startswith("clk")
-        return self.old.kind(driver[0]) in ("comb", "ff", "macro")
+    def signature(self, master):
+        """Cells of one function with the same pin names, whatever their drive."""
+        if master not in self.signatures:
+            cell = self.old.cells[master]
+            self.signatures[master] = (tuple(sorted((pin, function) for pin, function in cell["outputs"].items())),
+                                       tuple(cell["inputs"]))
+        return self.signatures[master]
 
-    def add_index(self, net, value):
-        if value not in (0, MASK) and self.usable(net):
-            self.index[value].add(net)
+    def canonical(self, net):
+        """The net that a chain of buffers on an old net starts from."""
+        for _ in range(256):
+            driver = self.old.driver.get(net)
+            if driver is None or driver[0] == "PORT":
+                return net
+            instance = self.old.instances[driver[0]]
+            master = instance["master"]
+            if master == "_ASSIGN":
+                net = instance["pins"]["A"]
+                continue
+            if self.old.kind(driver[0]) != "comb":
+                return net
+            if self.old.cells[master]["outputs"].get(driver[1]) not in BUFFER_FUNCTIONS:
+                return net
+            net = instance["pins"]["A"]
+        raise ValueError("buffer chain on %s too long" % net)
 
-    def drop_index(self, net, value):
-        if value in self.index:
-            self.index[value].discard(net)
+    def key(self, master, pin, inputs):
+        return (self.signature(master), pin, tuple(sorted((item, self.canonical(net)) for item, net in inputs.items())))
+
+    def add_structure(self, name):
+        instance = self.old.instances[name]
+        master = instance["master"]
+        if master == "_ASSIGN":
+            return
+        cell = self.old.cells[master]
+        if not cell["inputs"] or any(function in BUFFER_FUNCTIONS for function in cell["outputs"].values()):
+            return
+        inputs = {item: instance["pins"][item] for item in cell["inputs"] if item in instance["pins"]}
+        if len(inputs) != len(cell["inputs"]):
+            return
+        for pin, net in instance["pins"].items():
+            if pin in cell["outputs"]:
+                self.structure.setdefault(self.key(master, pin, inputs), net)
 
     def fresh(self, kind):
         self.counter += 1
@@ -861,134 +1145,103 @@ class Patch:
         self.edits.append(("disconnect", instance, pin))
         return net
 
-    def best(self, candidates):
-        # A net that a logic cell or register drives, before its buffered copies
-        def rank(net):
-            driver = self.old.driver[net]
-            if driver[0] == "PORT":
-                return (1, 0, net)
-            master = self.old.instances[driver[0]]["master"]
-            function = self.old.cells[master]["outputs"].get(driver[1]) if master in self.old.cells else None
-            return (1 if function in BUFFER_FUNCTIONS else 0, len(self.old.loads[net]), net)
-        candidates = [net for net in candidates if net in self.old.driver]
-        return min(candidates, key=rank) if candidates else None
-
     def resolve(self, net):
         """An old net that carries the function of a new net, made if needed."""
-        if net in self.mapped:
-            return self.mapped[net]
-        value = self.new_sim.net_value(net)
-        driver = self.new.driver.get(net)
-        if driver is not None and driver[0] == "PORT" and self.old.ports.get(driver[1]) == "input":
-            result = driver[1]
-        elif net.startswith("1'b") or (value in (0, MASK) and self.is_tied(net)):
-            result = self.constant(value == MASK)
-        elif self.best(self.index.get(value, ())):
-            result = self.best(self.index[value])
-        elif self.best(self.index.get(MASK ^ value, ())):
-            source = self.best(self.index[MASK ^ value])
-            result = self.create_net()
-            name = self.fresh("inv")
-            self.create_instance(name, self.inverter)
-            self.connect(name, "A", source)
-            self.connect(name, "Y", result)
-            self.set_value(result, value)
-        else:
-            result = self.copy_driver(net)
-        self.mapped[net] = result
-        return result
+        if net not in self.mapped:
+            self.mapped[net] = self.find(net)
+        return self.mapped[net]
 
-    def is_tied(self, net):
-        """A net that a tie cell drives, which alone may be taken for a constant."""
+    def find(self, net):
+        if net.startswith("1'b"):
+            return self.constant(net.endswith("1"))
         driver = self.new.driver.get(net)
-        if driver is None or driver[0] == "PORT":
-            return driver is None
-        instance = self.new.instances[driver[0]]
-        if self.new.kind(driver[0]) != "comb" or instance["master"] == "_ASSIGN":
-            return False
-        return self.new.cells[instance["master"]]["inputs"] == []
-
-    def constant(self, high):
-        result = self.create_net()
-        name = self.fresh("tie")
-        master = self.tie_high if high else self.tie_low
-        self.create_instance(name, master)
-        self.connect(name, "H" if high else "L", result)
-        self.old_sim.values[result] = MASK if high else 0
-        return result
-
-    def copy_driver(self, net, target=None):
-        driver = self.new.driver.get(net)
-        if driver is None or driver[0] == "PORT":
-            raise ValueError("new net %s has no counterpart and no cell to copy" % net)
+        if driver is None:
+            raise ValueError("new net %s has no driver" % net)
+        if driver[0] == "PORT":
+            if self.old.ports.get(driver[1]) != "input":
+                raise ValueError("new input %s is no input of the old netlist" % driver[1])
+            return driver[1]
         name, pin = driver
-        instance = self.new.instances[name]
-        master = instance["master"]
         kind = self.new.kind(name)
-        if kind == "ff":
-            raise ValueError("register output %s reached as logic" % net)
+        if kind in ("ff", "macro"):
+            # A register or macro output has the same value in both netlists
+            # when it is the same register or pin, by the names the values
+            # are drawn from
+            value = self.new_sim.net_value(net)
+            if value in self.leaves:
+                return self.leaves[value]
+            if (MASK ^ value) in self.leaves:
+                return self.inverted(self.leaves[MASK ^ value])
+            raise ValueError("no old register or macro output for new net %s of %s" % (net, name))
         if kind != "comb":
             raise ValueError("new net %s is driven by %s (%s), which cannot be copied" % (net, name, kind))
-        function = self.new.cells[master]["outputs"][pin]
-        if function in BUFFER_FUNCTIONS:
+        instance = self.new.instances[name]
+        master = instance["master"]
+        if master == "_ASSIGN":
             return self.resolve(instance["pins"]["A"])
-        inputs = {item: self.resolve(instance["pins"][item]) for item in self.new.cells[master]["inputs"]
-                  if item in instance["pins"]}
-        if target is not None and self.drive_of is not None:
-            master = self.stronger(master, self.drive_of)
+        cell = self.new.cells[master]
+        if cell["outputs"][pin] in BUFFER_FUNCTIONS:
+            return self.resolve(instance["pins"]["A"])
+        if not cell["inputs"]:
+            value = self.new_sim.net_value(net)
+            if value not in (0, MASK):
+                raise ValueError("cell %s without inputs is no constant" % name)
+            return self.constant(value == MASK)
+        inputs = {item: self.resolve(instance["pins"][item]) for item in cell["inputs"] if item in instance["pins"]}
+        key = self.key(master, pin, inputs)
+        if key in self.structure:
+            self.reused += 1
+            return self.structure[key]
+        # An old net whose values agree is taken once the SAT solver proves it
+        if self.prover is not None:
+            value = self.new_sim.net_value(net)
+            for inverted, group in ((False, value), (True, MASK ^ value)):
+                for candidate in self.ranked(self.candidates.get(group, ()))[:3]:
+                    if self.prover.equal(master, pin, inputs, candidate, inverted):
+                        self.proved += 1
+                        result = self.inverted(candidate) if inverted else candidate
+                        self.structure[key] = result
+                        return result
+        return self.copy(name, pin, inputs)
+
+    def ranked(self, nets):
+        """Logic and register outputs first, before buffered copies."""
+        def rank(net):
+            driver = self.old.driver.get(net)
+            if driver is None:
+                return (2, 0, net)
+            if driver[0] == "PORT":
+                return (0, 0, net)
+            master = self.old.instances[driver[0]]["master"]
+            function = self.old.cells[master]["outputs"].get(driver[1]) if master in self.old.cells else "A"
+            return (1 if function in BUFFER_FUNCTIONS else 0, len(self.old.loads.get(net, ())), net)
+        return sorted(nets, key=rank)
+
+    def copy(self, name, pin, inputs):
+        instance = self.new.instances[name]
+        master = instance["master"]
         copy = self.fresh("cell")
         self.create_instance(copy, master)
+        self.copied += 1
         for item, source in inputs.items():
             self.connect(copy, item, source)
-        outputs = {}
+        result = None
         for output, new_net in instance["pins"].items():
             if self.new.pin_direction(master, output) != "output":
                 continue
-            if output == pin and target is not None:
-                result = target
-            else:
-                result = self.create_net()
-            self.connect(copy, output, result)
-            outputs[new_net] = result
-        for new_net, result in outputs.items():
-            if new_net != net or target is None:
-                self.set_value(result, self.new_sim.net_value(new_net))
-            if new_net != net:
-                self.mapped.setdefault(new_net, result)
-        return outputs[net]
+            net = self.create_net()
+            self.connect(copy, output, net)
+            self.structure[self.key(master, output, inputs)] = net
+            self.mapped.setdefault(new_net, net)
+            if output == pin:
+                result = net
+        return result
 
-    drive_of = None
-
-    def stronger(self, master, old_master):
-        """The variant of a cell that drives at least as hard as the cell it replaces."""
-        match = re.match(r"(.*?x)(\d+(?:p\d+)?)(f|DC)?(_ASAP7_75t_\w+)$", master)
-        old = re.match(r".*?x(\d+(?:p\d+)?)(?:f|DC)?_ASAP7_75t_\w+$", old_master)
-        if not match or not old:
-            return master
-        def strength(text):
-            return float(text.replace("p", "."))
-        wanted = strength(old.group(1))
-        variants = []
-        for name in self.old.cells:
-            other = re.match(r"(.*?x)(\d+(?:p\d+)?)(f|DC)?(_ASAP7_75t_\w+)$", name)
-            if other and other.group(1) == match.group(1) and other.group(4) == match.group(4) \
-                    and "p" not in other.group(2) and other.group(3) is None:
-                variants.append((strength(other.group(2)), name))
-        variants.sort()
-        for drive, name in variants:
-            if drive >= wanted:
-                return name
-        return variants[-1][1] if variants else master
-
-    def set_value(self, net, value):
-        previous = self.old_sim.values.get(net)
-        if previous is not None:
-            self.drop_index(net, previous)
-        self.old_sim.values[net] = value
-        self.add_index(net, value)
-
-    def fanout_values(self, start_values):
-        """New values in the fanout of nets that take new values, with nothing edited."""
+    # Signatures of the old netlist, used only to choose a pin move: whether it
+    # is right is proved later, point by point
+    def fanout_values(self, start_values, limit=None):
+        """Values in the fanout of nets that take new values, with nothing edited;
+        None where more than limit nets change."""
         overlay = dict(start_values)
         values = self.old_sim.values
 
@@ -1012,6 +1265,8 @@ class Patch:
                     value = self.old_sim.function(master, output)(arguments)
                     if get(output_net) != value:
                         overlay[output_net] = value
+                        if limit is not None and len(overlay) > limit:
+                            return None
                         heapq.heappush(queue, (self.old_sim.level.get(output_net, 0), output_net))
         return overlay
 
@@ -1032,46 +1287,268 @@ class Patch:
                     keys.add("macro:%s/%s" % (instance, pin))
         return keys
 
-    def broken(self, overlay, unchanged, targets):
+    def effect(self, overlay, targets):
+        """Points that a change of values mends and points that it breaks."""
         values = self.old_sim.values
 
         def get(net):
             return overlay[net] if net in overlay else values.get(net, 0)
 
-        result = []
-        for key in self.readers(overlay) & unchanged:
-            if self.old_sim.point_value(key, self.point_names[key], get) != targets[key]:
-                result.append(key)
-        return sorted(result)
+        mended = broken = still_open = 0
+        for key in self.readers(overlay):
+            if key not in targets or key not in self.point_names:
+                continue
+            before = self.old_sim.point_value(key, self.point_names[key], self.old_sim.net_value)
+            after = self.old_sim.point_value(key, self.point_names[key], get)
+            if before == targets[key] and after != targets[key]:
+                broken += 1
+            elif before != targets[key] and after == targets[key]:
+                mended += 1
+            elif before != targets[key]:
+                still_open += 1
+        return mended, broken, still_open
 
-    def apply(self, overlay):
+    def fanout(self, net):
+        """Nets that a net reaches through logic, itself included."""
+        seen = {net}
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for instance, pin in self.old.loads.get(current, []):
+                if instance == "PORT" or self.old.kind(instance) != "comb":
+                    continue
+                record = self.old.instances[instance]
+                for output, output_net in record["pins"].items():
+                    if self.old.pin_direction(record["master"], output) == "output" and output_net not in seen:
+                        seen.add(output_net)
+                        stack.append(output_net)
+        return seen
+
+    def fanin(self, net, limit=20000):
+        """Nets that a net is computed from through logic, itself included."""
+        seen = {net}
+        stack = [net]
+        while stack and len(seen) < limit:
+            current = stack.pop()
+            driver = self.old.driver.get(current)
+            if driver is None or driver[0] == "PORT" or self.old.kind(driver[0]) != "comb":
+                continue
+            record = self.old.instances[driver[0]]
+            for pin, source in record["pins"].items():
+                if self.old.pin_direction(record["master"], pin) == "input" and source not in seen:
+                    seen.add(source)
+                    stack.append(source)
+        return seen
+
+    def move(self, instance, pin, source, overlay):
+        """An old cell's input pin reads source, a net of the new function.
+        What was found for nets that the cell reaches is found again, and the
+        cell is known by its new inputs."""
+        record = self.old.instances[instance]
+        master = record["master"]
+        outputs = [output for output in record["pins"] if self.old.pin_direction(master, output) == "output"]
+        inputs = ["A"] if master == "_ASSIGN" else self.old.cells[master]["inputs"]
+        if master != "_ASSIGN":
+            before = {item: record["pins"][item] for item in inputs if item in record["pins"]}
+            for output in outputs:
+                key = self.key(master, output, before)
+                if self.structure.get(key) == record["pins"][output]:
+                    del self.structure[key]
+        self.connect(instance, pin, source)
+        if master != "_ASSIGN":
+            after = {item: record["pins"][item] for item in inputs if item in record["pins"]}
+            for output in outputs:
+                self.structure.setdefault(self.key(master, output, after), record["pins"][output])
+        reached = set()
+        for output, net in record["pins"].items():
+            if self.old.pin_direction(record["master"], output) == "output":
+                reached |= self.fanout(net)
+        for net, old_net in list(self.mapped.items()):
+            if old_net in reached:
+                del self.mapped[net]
         for net, value in overlay.items():
-            self.set_value(net, value)
+            previous = self.old_sim.values.get(net)
+            if previous is not None and net in self.candidates.get(previous, ()):
+                self.candidates[previous].remove(net)
+                self.candidates[value].append(net)
+            self.old_sim.values[net] = value
 
-    def propagate(self, start):
-        self.apply(self.fanout_values({net: self.old_sim.values[net] for net in start}))
+    def inverted(self, net):
+        key = self.key(self.inverter, "Y", {"A": net})
+        if key in self.structure:
+            return self.structure[key]
+        name = self.fresh("inv")
+        self.create_instance(name, self.inverter)
+        self.connect(name, "A", net)
+        result = self.create_net()
+        self.connect(name, "Y", result)
+        self.structure[key] = result
+        return result
 
-    def redrive(self, old_net, new_net, unchanged, targets):
-        """Gives an old net the new function, keeping its loads and buffers, if
-        no compare point that must stay changes."""
-        overlay = self.fanout_values({old_net: self.new_sim.net_value(new_net)})
-        broken = self.broken(overlay, unchanged, targets)
-        if broken:
-            return broken
-        for net in overlay:
-            self.drop_index(net, self.old_sim.values.get(net))
-        driver = self.old.driver[old_net]
-        self.drive_of = self.old.instances[driver[0]]["master"]
-        self.disconnect(*driver)
-        self.copy_driver(new_net, target=old_net)
-        self.drive_of = None
-        self.apply(overlay)
-        self.redriven.add(old_net)
-        return None
+    def constant(self, high):
+        if high not in self.constants:
+            result = self.create_net()
+            name = self.fresh("tie")
+            master = self.tie_high if high else self.tie_low
+            self.create_instance(name, master)
+            self.connect(name, "H" if high else "L", result)
+            self.constants[high] = result
+        return self.constants[high]
 
 
 removed_pins = {}
 left_nets = []
+
+
+def compact(netlist, original, patch):
+    """Gives a copy's work back to the old cell that it replaces.
+
+    A copy and a dead old cell of the same function, met going back from a pin
+    that the patch moved (the pin's old net and its new one), are partners: the
+    old cell is kept, and its output carries the copy's function once each of
+    its inputs does. An input does where it is the copy's input, or an old net
+    whose own driver is kept as the partner of that input's driver; any other
+    input is moved to the copy's input. A pin whose old net ends up carrying
+    its new net's function goes back to the old net. An old net is given to one
+    new net only, and a cell to one copy, so that no old net is asked for two
+    functions. Returns the number of old cells kept."""
+    cells = netlist.cells
+    driver = {}
+    for name, record in original.items():
+        for pin, net in record["pins"].items():
+            if netlist.pin_direction(record["master"], pin) == "output":
+                driver[net] = (name, pin)
+    dead = set(name for name in original if name not in netlist.instances)
+
+    def is_buffer(name, pin):
+        master = original[name]["master"]
+        return master == "_ASSIGN" or cells[master]["outputs"].get(pin) in BUFFER_FUNCTIONS
+
+    def inputs_of(master):
+        return ["A"] if master == "_ASSIGN" else cells[master]["inputs"]
+
+    pair = {}
+    partner = {}
+    buffers = set()
+    queue = []
+    for name, record in original.items():
+        if name not in netlist.instances:
+            continue
+        for pin, net in record["pins"].items():
+            now = netlist.instances[name]["pins"].get(pin)
+            if now is not None and now != net and netlist.pin_direction(record["master"], pin) == "input":
+                queue.append((net, now))
+    position = 0
+    while position < len(queue):
+        net, target = queue[position]
+        position += 1
+        if net in pair:
+            continue
+        chain = []
+        source = net
+        while source in driver and driver[source][0] in dead and is_buffer(*driver[source]) \
+                and driver[source][0] not in buffers:
+            chain.append(source)
+            source = original[driver[source][0]]["pins"]["A"]
+        if source not in driver or driver[source][0] not in dead or source in pair:
+            continue
+        old_cell, old_pin = driver[source]
+        new_driver = netlist.driver.get(target)
+        if new_driver is None or new_driver[0] == "PORT" or new_driver[0] in original:
+            continue
+        copy_cell, copy_pin = new_driver
+        if old_pin != copy_pin or old_cell in partner or original[old_cell]["master"] == "_ASSIGN" \
+                or patch.signature(original[old_cell]["master"]) != patch.signature(netlist.instances[copy_cell]["master"]):
+            continue
+        outputs = [net for pin, net in original[old_cell]["pins"].items()
+                   if pin in cells[original[old_cell]["master"]]["outputs"]]
+        if any(net in netlist.driver for net in outputs):
+            continue
+        partner[old_cell] = copy_cell
+        for item in chain:
+            pair[item] = target
+            buffers.add(driver[item][0])
+        for pin, old_net in original[old_cell]["pins"].items():
+            if pin in cells[original[old_cell]["master"]]["outputs"]:
+                copy_net = netlist.instances[copy_cell]["pins"].get(pin)
+                if copy_net is not None:
+                    pair.setdefault(old_net, copy_net)
+        for pin in inputs_of(original[old_cell]["master"]):
+            old_net = original[old_cell]["pins"].get(pin)
+            copy_net = netlist.instances[copy_cell]["pins"].get(pin)
+            if old_net is not None and copy_net is not None and old_net != copy_net:
+                queue.append((old_net, copy_net))
+
+    # Kept cells come back with their old pins
+    for name in list(partner) + sorted(buffers):
+        record = {"master": original[name]["master"], "pins": dict(original[name]["pins"])}
+        netlist.instances[name] = record
+        for pin, net in record["pins"].items():
+            if netlist.pin_direction(record["master"], pin) == "output":
+                netlist.driver[net] = (name, pin)
+            else:
+                netlist.loads[net].append((name, pin))
+
+    def carries(old_net, new_net):
+        if old_net == new_net or pair.get(old_net) == new_net:
+            return True
+        source = netlist.driver.get(old_net)
+        return source is not None and (source[0] == "PORT" or source[0] not in dead or source[0] in partner
+                                       or source[0] in buffers) \
+            and patch.canonical(old_net) == patch.canonical(new_net)
+
+    for old_cell, copy_cell in partner.items():
+        for pin in inputs_of(original[old_cell]["master"]):
+            old_net = original[old_cell]["pins"].get(pin)
+            copy_net = netlist.instances[copy_cell]["pins"].get(pin)
+            if copy_net is not None and not carries(old_net, copy_net):
+                patch.connect(old_cell, pin, copy_net)
+    for name, record in original.items():
+        if name in partner or name in buffers or name not in netlist.instances:
+            continue
+        for pin, net in record["pins"].items():
+            now = netlist.instances[name]["pins"].get(pin)
+            if now is not None and now != net and pair.get(net) == now:
+                patch.connect(name, pin, net)
+    return len(partner) + len(buffers)
+
+
+def difference(netlist, original):
+    """Cells added and removed, pins moved, and the nets that all of it touches."""
+    added = [name for name in netlist.instances if name not in original]
+    removed = [name for name in original if name not in netlist.instances]
+    start_nets = set()
+    for record in original.values():
+        start_nets.update(record["pins"].values())
+    start_nets.update(netlist.ports)
+    pins = []
+    for name, record in original.items():
+        if name not in netlist.instances:
+            continue
+        now = netlist.instances[name]["pins"]
+        for pin in sorted(set(record["pins"]) | set(now)):
+            if record["pins"].get(pin) != now.get(pin):
+                pins.append((name, pin, record["pins"].get(pin), now.get(pin)))
+    nets = []
+    seen = set()
+    for name in added:
+        for net in netlist.instances[name]["pins"].values():
+            if net not in start_nets and net not in seen and not net.startswith("1'b"):
+                seen.add(net)
+                nets.append(net)
+    for _, _, _, net in pins:
+        if net is not None and net not in start_nets and net not in seen:
+            seen.add(net)
+            nets.append(net)
+    touched = set(nets)
+    for name in added:
+        touched.update(netlist.instances[name]["pins"].values())
+    for name in removed:
+        touched.update(original[name]["pins"].values())
+    for _, _, before, after in pins:
+        touched.update(net for net in (before, after) if net is not None)
+    touched = set(net for net in touched if not net.startswith("1'b"))
+    return {"added": added, "removed": removed, "pins": pins, "nets": nets, "touched": touched}
 
 
 def sweep(netlist, keep):
@@ -1114,7 +1591,21 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--verilog", help="writes the patched netlist")
-    parser.add_argument("--vectors", nargs="*", default=[], help="counterexamples of the equivalence check (VCD)")
+    parser.add_argument("--force", nargs="*", default=[],
+                        help="files of compare points that the equivalence check found different")
+    parser.add_argument("--solver", default="z3", help="SAT solver that takes SMT-LIB on its input ('' for none)")
+    parser.add_argument("--cone-limit", type=int, default=12000, help="cells of a cone given to the solver")
+    parser.add_argument("--solver-timeout", type=int, default=30000, help="milliseconds for each proof")
+    parser.add_argument("--no-compact", dest="compact", action="store_false",
+                        help="keeps every copy, without giving its work back to the old cell it replaces")
+    parser.add_argument("--no-redrive", dest="redrive", action="store_false",
+                        help="moves no old pin to a new function before the points are settled")
+    parser.add_argument("--idle", type=int, choices=(0, 1),
+                        help="value of every new register at idle, in place of the value found for each")
+    parser.add_argument("--refusals", type=int, default=24,
+                        help="pin moves refused for one net before the next net is taken")
+    parser.add_argument("--overlay-limit", type=int, default=2000,
+                        help="nets that a pin moved to a new function may change, at most")
     parser.add_argument("--spoil", action="store_true", help="leaves the first new register's data pin open, "
                         "which the final check must refuse")
     arguments = parser.parse_args()
@@ -1124,8 +1615,8 @@ def main():
     scan_map = dict(item.split("=") for item in arguments.scan_map)
     old = Netlist(arguments.old, cells)
     new = Netlist(arguments.new, cells)
-    if arguments.vectors:
-        read_vectors(arguments.vectors, new, cells)
+    original = {name: {"master": instance["master"], "pins": dict(instance["pins"])}
+                for name, instance in old.instances.items()}
 
     old_sim = Simulator(old, holds)
     new_sim = Simulator(new, holds)
@@ -1143,31 +1634,36 @@ def main():
     old_gates = {name for name in old.instances if old.kind(name) == "icg"}
     new_gates = {name for name in new.instances if new.kind(name) == "icg"}
 
-    # New registers at the value that gives the old behaviour, one at a time
-    fixed = {}
-    for key in added_registers:
-        best = None
-        for value in (0, 1):
-            trial = Simulator(new, holds, dict(fixed, **{key: value}))
-            points = trial.compare_points()
-            matched = sum(1 for point, result in points.items() if old_points.get(point) == result)
-            if best is None or matched > best[0]:
-                best = (matched, value)
-        fixed[key] = best[1]
-    idle_sim = Simulator(new, holds, fixed)
-    idle_sim.all_values()
-
     changed = sorted(point for point, value in new_points.items()
                      if point in old_points and old_points[point] != value)
     missing = sorted(point for point in old_points if point not in new_points)
     if missing:
         raise SystemExit("eco_patch: compare points of the old netlist missing in the new one: %s" % missing[:10])
+    # Points named as the equivalence check names them: a register of the new
+    # netlist and its pin, after a colon
+    forced = []
+    register_names = {name.replace("\\[", "[").replace("\\]", "]"): name for name in new_registers.values()}
+    for path in arguments.force:
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if not line:
+                    continue
+                name = line.rsplit(":", 1)[0]
+                if name not in register_names:
+                    raise SystemExit("eco_patch: forced point %s is no register of the new netlist" % line)
+                forced.append("register:" + register_key(register_names[name]))
+    unknown = sorted(set(forced) - set(new_points))
+    if unknown:
+        raise SystemExit("eco_patch: forced points that the new netlist lacks: %s" % unknown[:10])
 
-    patch = Patch(old, new, old_sim, new_sim, idle_sim, scan_map, arguments.prefix)
+    patch = Patch(old, new, old_sim, new_sim, scan_map, arguments.prefix)
     patch.inverter = "INVx1_ASAP7_75t_L"
     patch.tie_high = "TIEHIx1_ASAP7_75t_L"
     patch.tie_low = "TIELOx1_ASAP7_75t_L"
-    unchanged = {point for point, value in new_points.items() if old_points.get(point) == value}
+    patch.point_names = old_sim.point_keys()
+    if arguments.solver:
+        patch.prover = Prover(old, arguments.solver, arguments.cone_limit, arguments.solver_timeout)
 
     # New registers and their outputs, so that logic reaches them
     new_register_records = []
@@ -1190,25 +1686,37 @@ def main():
                     result = patch.create_net()
                     patch.mapped[net] = result
                 patch.connect(name, pin, result)
-                patch.set_value(result, new_sim.net_value(net))
+                old_sim.values[result] = new_sim.net_value(net)
+                old_sim.level[result] = 0
 
-    # Changed nets of the new netlist, earliest first, given to the old net
-    # that plays their part while the new registers are idle
-    changed_nets = [net for net, value in new_sim.values.items()
-                    if net not in new_sim.clock_nets and not net.startswith("1'b")
-                    and value not in (0, MASK) and value not in patch.index and (MASK ^ value) not in patch.index]
-    changed_nets.sort(key=lambda net: (new_sim.level.get(net, 0), net))
+    # With the new registers at their idle values, the new netlist computes
+    # what the old one does: a net of the new netlist whose idle values are
+    # those of an old net is the new form of that net. An input pin of an old
+    # cell that reads the old net moves to the new form where signatures show
+    # it mends or moves towards a point that changed and breaks none. Whether
+    # that is right is proved below, point by point.
     redriven = []
-    refused = []
-    decisions = {}
-    original_index = {value: set(nets) for value, nets in patch.index.items()}
-    patch.point_names = old_sim.point_keys()
-    patch.gate_members = defaultdict(set)
-    for key, name in patch.point_names.items():
-        if key.startswith("register:"):
-            instance = old.instances[name]
-            clock = old.cells[instance["master"]]["ff"]["clock"].strip("!")
-            net = instance["pins"][clock]
+    if arguments.redrive:
+        fixed = {}
+        for key in added_registers:
+            if arguments.idle is not None:
+                fixed[key] = arguments.idle
+                continue
+            best = None
+            for value in (0, 1):
+                trial = Simulator(new, holds, dict(fixed, **{key: value}))
+                points = trial.compare_points()
+                matched = sum(1 for point, result in points.items() if old_points.get(point) == result)
+                if best is None or matched > best[0]:
+                    best = (matched, value)
+            fixed[key] = best[1]
+        idle_sim = Simulator(new, holds, fixed)
+        idle_sim.all_values()
+        patch.gate_members = defaultdict(set)
+        for key, name in patch.point_names.items():
+            if not key.startswith("register:"):
+                continue
+            net = old.instances[name]["pins"]["CLK"]
             for _ in range(64):
                 driver = old.driver.get(net)
                 if driver is None or driver[0] == "PORT":
@@ -1225,85 +1733,125 @@ def main():
                 if len(sources) != 1:
                     break
                 net = sources[0]
-    for net in changed_nets:
-        value = new_sim.values[net]
-        if patch.best(patch.index.get(value, ())):
-            patch.mapped[net] = patch.best(patch.index[value])
-            decisions[net] = "found " + patch.mapped[net]
-            continue
-        driver = new.driver.get(net)
-        if driver is None or driver[0] == "PORT" or new.kind(driver[0]) != "comb":
-            decisions[net] = "not logic"
-            continue
-        if new.cells[new.instances[driver[0]]["master"]]["outputs"][driver[1]] in BUFFER_FUNCTIONS:
-            decisions[net] = "buffer"
-            continue
-        idle = idle_sim.values.get(net)
-        candidates = [candidate for candidate in original_index.get(idle, ())
-                      if candidate not in patch.redriven and candidate in old.driver and old.driver[candidate][0] != "PORT"
-                      and old.kind(old.driver[candidate][0]) == "comb"]
-        if not candidates or idle == value:
-            decisions[net] = "no counterpart" if not candidates else "not from new registers"
-            continue
-        roots = [candidate for candidate in candidates
-                 if not any(old.instances[old.driver[candidate][0]]["pins"].get("A") == other for other in candidates)]
-        # Logic that repair cloned has a root for each copy, and each takes
-        # its own copy of the new cell
-        done = []
-        for target in sorted(roots):
-            broken = patch.redrive(target, net, unchanged, new_points)
-            if broken:
-                refused.append((net, target, broken[:3]))
+        logic_index = defaultdict(list)
+        for net, value in old_sim.values.items():
+            driver = old.driver.get(net)
+            if driver is not None and (driver[0] == "PORT" or (driver[0] in original and old.kind(driver[0]) in ("comb", "ff"))) \
+                    and net not in old_sim.clock_nets and value not in (0, MASK):
+                logic_index[value].append(net)
+        changed_nets = [net for net, value in new_sim.values.items()
+                        if net not in new_sim.clock_nets and not net.startswith("1'b") and value not in (0, MASK)
+                        and value not in patch.candidates and (MASK ^ value) not in patch.candidates]
+        changed_nets.sort(key=lambda net: (new_sim.level.get(net, 0), net))
+        reasons = defaultdict(int)
+        reasons["changed nets"] = len(changed_nets)
+        for net in changed_nets:
+            driver = new.driver.get(net)
+            if driver is None or driver[0] == "PORT" or new.kind(driver[0]) != "comb":
                 continue
-            done.append(target)
-            redriven.append((net, target))
-        if done:
-            patch.mapped[net] = patch.best(done)
-            decisions[net] = "redriven " + " ".join(done)
-        else:
-            decisions[net] = "refused"
-    for net, target, broken in refused:
-        print("eco_patch: %s kept, giving it new net %s would change %s" % (target, net, broken))
-    print("eco_patch: %d nets given the new function in place" % len(redriven))
+            master = new.instances[driver[0]]["master"]
+            if master == "_ASSIGN" or new.cells[master]["outputs"][driver[1]] in BUFFER_FUNCTIONS:
+                continue
+            idle = idle_sim.values.get(net)
+            if idle == new_sim.values[net]:
+                continue
+            if patch.candidates.get(new_sim.values[net]) or patch.candidates.get(MASK ^ new_sim.values[net]):
+                reasons["found"] += 1
+                continue
+            candidates = [candidate for candidate in logic_index.get(idle, ())
+                          if old.driver.get(candidate) is not None]
+            reasons[("none" if not candidates else "candidates")] += 1
+            value = new_sim.values[net]
+            source = None
+            refused = 0
+            for target in sorted(candidates):
+                if refused >= arguments.refusals:
+                    break
+                for instance, pin in list(old.loads.get(target, [])):
+                    if instance == "PORT" or instance not in patch.start or old.kind(instance) != "comb":
+                        continue
+                    record = old.instances[instance]
+                    master = record["master"]
+                    inputs = ["A"] if master == "_ASSIGN" else old.cells[master]["inputs"]
+                    arguments_now = {item: old_sim.net_value(record["pins"][item]) for item in inputs
+                                     if item in record["pins"]}
+                    arguments_now[pin] = value
+                    start_values = {}
+                    for output, output_net in record["pins"].items():
+                        if old.pin_direction(master, output) == "output":
+                            result = old_sim.function(master, output)(arguments_now)
+                            if result != old_sim.net_value(output_net):
+                                start_values[output_net] = result
+                    if not start_values:
+                        continue
+                    overlay = patch.fanout_values(start_values, limit=arguments.overlay_limit)
+                    if overlay is None:
+                        reasons["too wide"] += 1
+                        continue
+                    mended, broken, open_points = patch.effect(overlay, new_points)
+                    if broken or not (mended or open_points):
+                        reasons["breaks" if broken else "no use"] += 1
+                        refused += 1
+                        if refused >= arguments.refusals:
+                            break
+                        continue
+                    if source is None:
+                        source = patch.resolve(net)
+                    if any(output_net in patch.fanin(source) for output_net in start_values):
+                        reasons["loop"] += 1
+                        continue
+                    patch.move(instance, pin, source, overlay)
+                    redriven.append((net, "%s/%s" % (instance, pin)))
+                    reasons["moved"] += 1
+        print("eco_patch: %d old pins moved to new functions (%s)" % (
+            len(redriven), ", ".join("%s %d" % item for item in sorted(reasons.items()))))
 
-    # Compare points that still differ take the new function at their pin:
-    # the data pin of a register, the enable of its clock gate, a macro pin
+    # Every compare point is given the new netlist's function at its pin: the
+    # data pin of a register, the enable of its clock gate, a macro pin, an
+    # output. Where the old net at the pin is the net found, or is proved to
+    # carry its function, the pin stays; otherwise it takes the net found,
+    # whose logic is right by construction. Signatures only order the work.
     rewired = []
-    points_now = old_sim.compare_points()
-    broken = sorted(point for point in unchanged if points_now.get(point) != new_points[point])
-    if broken:
-        raise SystemExit("eco_patch: a rectified net changed points that must stay: %s" % broken[:10])
-    for point in sorted(new_points):
-        if point.startswith("register:") and point.split(":", 1)[1] in added_registers:
-            continue
-        if old_sim.point_value(point, patch.point_names[point], old_sim.net_value) == new_points[point]:
-            continue
+    kept_by_proof = 0
+    settled_gates = set()
+
+    def settle(instance, pin, new_net):
+        nonlocal kept_by_proof
+        target = patch.resolve(new_net)
+        current = old.instances[instance]["pins"].get(pin)
+        if current is not None and patch.canonical(current) == patch.canonical(target):
+            return
+        if current is not None and patch.prover is not None and patch.prover.same(current, target):
+            kept_by_proof += 1
+            return
+        patch.connect(instance, pin, target)
+        rewired.append((instance, pin))
+
+    order = sorted(new_points, key=lambda point: (point not in set(changed) | set(forced), point))
+    for point in order:
         kind, name = point.split(":", 1)
         if kind == "register":
+            if name in added_registers:
+                continue
             old_name = old_registers[name]
             new_name = new_registers[name]
-            new_data = new_sim.data_value(new_name, new_sim.net_value)
-            if old_sim.data_value(old_name, old_sim.net_value) != new_data:
-                target = patch.resolve(new.instances[new_name]["pins"]["D"])
-                patch.connect(old_name, "D", target)
-                rewired.append((old_name, "D"))
-            if old_sim.point_value(point, old_name, old_sim.net_value) != new_points[point]:
-                old_clock = old.instances[old_name]["pins"]["CLK"]
-                old_gate = old_sim.first_gate(old_clock)
-                new_gate = new_sim.first_gate(new.instances[new_name]["pins"]["CLK"])
-                if old_gate is None or new_gate is None:
-                    raise SystemExit("eco_patch: the clock enable of %s changed without a clock gate" % old_name)
-                if (old_gate, "ENA") not in rewired:
-                    target = patch.resolve(new.instances[new_gate]["pins"]["ENA"])
-                    patch.connect(old_gate, "ENA", target)
-                    rewired.append((old_gate, "ENA"))
+            settle(old_name, "D", new.instances[new_name]["pins"]["D"])
+            old_gate = old_sim.first_gate(old.instances[old_name]["pins"]["CLK"])
+            new_gate = new_sim.first_gate(new.instances[new_name]["pins"]["CLK"])
+            if (old_gate is None) != (new_gate is None):
+                raise SystemExit("eco_patch: the clock gating of %s changed" % old_name)
+            if old_gate is not None and old_gate not in settled_gates:
+                settled_gates.add(old_gate)
+                settle(old_gate, "ENA", new.instances[new_gate]["pins"]["ENA"])
         elif kind == "macro":
             instance, pin = name.split("/")
-            target = patch.resolve(new.instances[instance]["pins"][pin])
-            patch.connect(instance, pin, target)
-            rewired.append((instance, pin))
+            settle(instance, pin, new.instances[instance]["pins"][pin])
         else:
-            raise SystemExit("eco_patch: output port %s changed; not handled" % name)
+            target = patch.resolve(name)
+            if patch.canonical(name) != patch.canonical(target) and \
+                    not (patch.prover is not None and patch.prover.same(name, target)):
+                raise SystemExit("eco_patch: output port %s changed; not handled" % name)
+    print("eco_patch: %d pins kept by proof, %d rewired" % (kept_by_proof, len(rewired)))
 
     # New registers' data, clock gates, clock and scan hook-up
     for record in new_register_records:
@@ -1359,9 +1907,14 @@ def main():
         record["anchor"] = anchor
 
     # Dead cells
-    keep = set(patch.added)
-    removed = sweep(old, keep)
-    removed_set = set(removed)
+    # Dead cells, then the old cells that can do a copy's work, then the
+    # copies that no pin takes any more
+    keep = set(record["name"] for record in new_register_records) | set(gates_made)
+    sweep(old, keep)
+    restored = 0
+    if arguments.compact:
+        restored = compact(old, original, patch)
+    sweep(old, keep)
 
     if arguments.spoil and new_register_records:
         patch.disconnect(new_register_records[0]["name"], "D")
@@ -1374,24 +1927,20 @@ def main():
     if wrong:
         raise SystemExit("eco_patch: the patched netlist differs at %d points, first %s" % (len(wrong), wrong[:10]))
 
-    # Nets whose pins change: those of new and removed cells, and those that
-    # a pin leaves or joins
-    touched = set()
-    for edit in patch.edits:
-        if edit[0] == "connect":
-            touched.add(edit[3])
-    for name in removed:
-        for pin, net in removed_pins[name].items():
-            touched.add(net)
-    for name, net in left_nets:
-        touched.add(net)
+    # The edit is the difference between the start netlist and the patched one
+    diff = difference(old, original)
+    removed = diff["removed"]
+    touched = diff["touched"]
+    rewired = [(name, pin) for name, pin, _, _ in diff["pins"]]
 
     # Registers whose name synthesis changed with their function take the new
     # name, which the equivalence checks pair by
     renamed = sorted((old_registers[key], new_registers[key]) for key in old_registers
                      if key in new_registers and old_registers[key] != new_registers[key])
 
-    write_tcl(arguments.tcl, patch, removed, new_register_records, renamed)
+    if patch.prover is not None:
+        patch.prover.close()
+    write_tcl(arguments.tcl, old, diff, new_register_records, renamed)
     if arguments.verilog:
         for old_name, new_name in renamed:
             old.instances[new_name] = old.instances.pop(old_name)
@@ -1400,23 +1949,28 @@ def main():
         "changed_points": changed,
         "new_registers": [record["name"] for record in new_register_records],
         "clock_gates_added": sorted(gates_made),
-        "redriven_nets": [target for _, target in redriven],
+        "forced_points": sorted(set(forced)),
+        "cells_copied": patch.copied,
+        "cells_reused": patch.reused,
+        "nets_proved": patch.proved,
+        "solver_queries": patch.prover.queries if patch.prover else 0,
         "rewired_pins": ["%s/%s" % item for item in rewired],
-        "cells_added": len(patch.added),
+        "old_cells_restored": restored,
+        "redriven_nets": [target for _, target in redriven],
+        "cells_added": len(diff["added"]),
         "cells_removed": len(removed),
         "nets_changed": len(touched),
-        "added": patch.added,
+        "added": diff["added"],
         "removed": removed,
         "renamed": renamed,
-        "idle_values": fixed,
-        "decisions": decisions,
         "scan": [{"register": record["name"], "after": record["anchor"]} for record in new_register_records],
     }
     with open(arguments.report, "w") as handle:
         json.dump(report, handle, indent=1)
-    print("eco_patch: %d compare points changed, %d new registers, %d nets given new drivers, "
-          "%d pins rewired, %d cells added, %d removed" % (len(changed), len(new_register_records),
-                                                            len(redriven), len(rewired), len(patch.added), len(removed)))
+    print("eco_patch: %d compare points changed, %d forced, %d new registers, %d pins rewired, %d old cells reused, "
+          "%d proved, %d old cells restored, %d cells added, %d removed, %d nets changed" % (
+              len(changed), len(set(forced)), len(new_register_records), len(rewired), patch.reused, patch.proved,
+              restored, len(diff["added"]), len(removed), len(touched)))
 
 
 def verilog_name(name, buses):
@@ -1495,7 +2049,7 @@ def tcl_quote(name):
     return "{%s}" % name
 
 
-def write_tcl(path, patch, removed, registers, renamed):
+def write_tcl(path, netlist, diff, registers, renamed):
     lines = [
         "# Generated by flow/eco_patch.py from the routed and the new netlist",
         "set block [ord::get_db_block]",
@@ -1518,23 +2072,28 @@ def write_tcl(path, patch, removed, registers, renamed):
         "set eco_added {}",
         "set eco_touched {}",
     ]
-    for edit in patch.edits:
-        if edit[0] == "net":
-            lines.append("odb::dbNet_create $block %s" % tcl_quote(edit[1]))
-        elif edit[0] == "instance":
-            lines.append("set master [$db findMaster %s]" % edit[2])
-            lines.append("if {$master eq \"NULL\"} { error \"eco: no master %s\" }" % edit[2])
-            lines.append("odb::dbInst_create $block $master %s" % tcl_quote(edit[1]))
-            lines.append("lappend eco_added %s" % tcl_quote(edit[1]))
-        elif edit[0] == "connect":
-            lines.append("[eco_pin %s %s] connect [eco_net %s]" % (tcl_quote(edit[1]), edit[2], tcl_quote(edit[3])))
-            lines.append("lappend eco_touched %s" % tcl_quote(edit[3]))
-        elif edit[0] == "disconnect":
-            lines.append("set iterm [eco_pin %s %s]" % (tcl_quote(edit[1]), edit[2]))
+    for net in diff["nets"]:
+        lines.append("odb::dbNet_create $block %s" % tcl_quote(net))
+    for name in diff["added"]:
+        master = netlist.instances[name]["master"]
+        lines.append("set master [$db findMaster %s]" % master)
+        lines.append("if {$master eq \"NULL\"} { error \"eco: no master %s\" }" % master)
+        lines.append("odb::dbInst_create $block $master %s" % tcl_quote(name))
+        lines.append("lappend eco_added %s" % tcl_quote(name))
+    for name in diff["added"]:
+        for pin, net in sorted(netlist.instances[name]["pins"].items()):
+            lines.append("[eco_pin %s %s] connect [eco_net %s]" % (tcl_quote(name), pin, tcl_quote(net)))
+            lines.append("lappend eco_touched %s" % tcl_quote(net))
+    for name, pin, before, after in diff["pins"]:
+        if before is not None:
+            lines.append("set iterm [eco_pin %s %s]" % (tcl_quote(name), pin))
             lines.append("if {[$iterm getNet] ne \"NULL\"} { lappend eco_touched [[$iterm getNet] getName] }")
             lines.append("$iterm disconnect")
+        if after is not None:
+            lines.append("[eco_pin %s %s] connect [eco_net %s]" % (tcl_quote(name), pin, tcl_quote(after)))
+            lines.append("lappend eco_touched %s" % tcl_quote(after))
     lines.append("set eco_removed {}")
-    for name in removed:
+    for name in diff["removed"]:
         lines.append("set inst [eco_inst %s]" % tcl_quote(name))
         lines.append("foreach iterm [$inst getITerms] { if {[$iterm getNet] ne \"NULL\" && ![$iterm isSpecial]} "
                      "{ lappend eco_touched [[$iterm getNet] getName] } }")

@@ -44,6 +44,31 @@ set start_cells {}
 foreach inst [$block getInsts] {
     lappend start_cells [$inst getName]
     set is_start([$inst getName]) 1
+    set start_place([$inst getName]) [concat [$inst getLocation] [$inst getOrient]]
+}
+
+# Start cells that a step moved go back to their places; returns the nets
+# of those cells, which are routed again
+proc restore_start_places {} {
+    global start_place
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [array names start_place] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set place [concat [$inst getLocation] [$inst getOrient]]
+        if {$place eq $start_place($name)} continue
+        lassign $start_place($name) x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        puts "functional_eco.tcl: start cell $name moved by a step, put back"
+    }
+    return $nets
 }
 
 # ------------------------------------------------------------------------------
@@ -224,27 +249,30 @@ proc write_chains {start_report report} {
 # ------------------------------------------------------------------------------
 
 # Each new cell starts at the mean of the placed cells it connects to, a few
-# times over so that chains of new cells follow their ends
+# times over so that chains of new cells follow their ends. Nets of more than
+# 40 pins count only for a cell that has no other placed neighbour.
 proc neighbour_centre {inst} {
-    set count 0
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
-        foreach other [$net getITerms] {
-            set peer [$other getInst]
-            if {$peer eq $inst || ![$peer isPlaced]} continue
-            set box [$peer getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            incr count
+    foreach limit {40 100000} {
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $limit} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst || ![$peer isPlaced]} continue
+                set box [$peer getBBox]
+                incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
         }
     }
-    if {$count == 0} {
-        return {}
-    }
-    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    return {}
 }
 
 set new_cells {}
@@ -254,7 +282,7 @@ foreach name $eco_added {
         lappend new_cells $inst
     }
 }
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 12} {incr pass} {
     foreach inst $new_cells {
         set centre [neighbour_centre $inst]
         if {$centre ne ""} {
@@ -284,7 +312,37 @@ proc legalize_new {start_cells} {
         $inst setPlacementStatus PLACED
     }
 }
-legalize_new $start_cells
+# The global placer then spreads the new cells among the locked ones, since
+# cells that all start at the mean of their neighbours crowd a few rows
+proc spread_new {start_cells density} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach name $start_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_placement -incremental -routability_driven -density $density
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+if {$::env(ECO_SPREAD_DENSITY) > 0} {
+    spread_new $start_cells $::env(ECO_SPREAD_DENSITY)
+} else {
+    legalize_new $start_cells
+}
+set restored [restore_start_places]
+if {[llength $restored] > 0} {
+    lappend eco_touched {*}$restored
+    legalize_new $start_cells
+    if {[llength [restore_start_places]] > 0} {
+        error "functional_eco.tcl: start cells still off their places after the placement of the patch"
+    }
+}
 
 # Nets whose pins changed or whose cells moved are routed again
 proc reroute_nets {names} {
@@ -311,6 +369,44 @@ foreach inst $new_cells {
             lappend eco_touched [[$iterm getNet] getName]
         }
     }
+}
+
+# The signal nets of the cells around the patch lose their wires as well, so
+# that the router may move them aside for the patch's wires rather than
+# route those around wires it may not touch. Clock nets keep theirs.
+proc neighbour_nets {insts radius} {
+    set block [ord::get_db_block]
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    set step [expr {int(2 * $unit)}]
+    set reach [expr {int($radius * $unit)}]
+    set hot [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        for {set x [expr {([$box xMin] - $reach) / $step}]} {$x <= ([$box xMax] + $reach) / $step} {incr x} {
+            for {set y [expr {([$box yMin] - $reach) / $step}]} {$y <= ([$box yMax] + $reach) / $step} {incr y} {
+                dict set hot $x,$y 1
+            }
+        }
+    }
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set key [expr {(([$box xMin] + [$box xMax]) / 2) / $step}],[expr {(([$box yMin] + [$box yMax]) / 2) / $step}]
+        if {![dict exists $hot $key]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match clknet* [$net getName]]} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+if {$::env(ECO_NEIGHBOUR_RADIUS) > 0} {
+    set neighbours [neighbour_nets $new_cells $::env(ECO_NEIGHBOUR_RADIUS)]
+    puts "functional_eco.tcl: [llength $neighbours] nets of cells within $::env(ECO_NEIGHBOUR_RADIUS) um of the patch lose their wires"
+    lappend eco_touched {*}$neighbours
 }
 set rerouted [reroute_nets $eco_touched]
 global_route -end_incremental
@@ -383,7 +479,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 # The clock tree and the start cells' places stay, and hold is repaired only
 # where it misses, so that paths away from the patch keep their wires.
-hook_repair_patch $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE)
+hook_repair_patch $::env(PATCH_SETUP_MARGIN) $::env(PATCH_HOLD_MARGIN) $::env(SCAN_ENABLE)
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
@@ -408,9 +504,15 @@ foreach inst $repair_cells {
         }
     }
 }
-if {[llength $repair_cells] > 0} {
+# Repair's own legalizing can shift a start cell by a site beside a buffer
+# it places; such cells go back, and the new cells are legalized around them
+set restored_nets [restore_start_places]
+if {[llength $repair_cells] > 0 || [llength $restored_nets] > 0} {
     legalize_new $start_cells
-    reroute_nets $repair_nets
+    if {[llength [restore_start_places]] > 0} {
+        error "functional_eco.tcl: start cells still off their places after the repair"
+    }
+    reroute_nets [concat $repair_nets $restored_nets]
 }
 global_route -end_incremental
 puts "functional_eco.tcl: [llength $repair_cells] cells added by repair"

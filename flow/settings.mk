@@ -177,6 +177,17 @@ ROUTE_SETUP_MARGIN    ?= 5
 # 1.0's 13.0 ps, and 12 costs about 190 more hold buffers.
 ECO_SETUP_MARGIN      ?= 0
 ECO_HOLD_MARGIN       ?= 12
+# Functional ECO (flow/functional_eco.tcl). The patch's cells are spread by
+# the global placer with routes in view among the locked start cells, the
+# signal nets of cells within ECO_NEIGHBOUR_RADIUS um of them are routed again
+# with the patch, and repair aims at margins above release 1.0's +45.7 ps
+# setup and +13.0 ps hold. Without spreading and neighbours, a patch of 1,556
+# cells left about 1,000 router violations in the densest area of the
+# place unit (run record eco_1_2, runs H to K).
+ECO_NEIGHBOUR_RADIUS  ?= 1
+ECO_SPREAD_DENSITY    ?= 0.6
+PATCH_SETUP_MARGIN    ?= 50
+PATCH_HOLD_MARGIN     ?= 16
 PORT_BUFFER           ?= BUFx3_ASAP7_75t_L
 # Fill of every threshold voltage, since each implant row must be continued
 FILL_CELLS            ?= $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
@@ -191,6 +202,6 @@ export PDN_M5_PITCH MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME TAP_DISTAN
 export IO_PLACER_H IO_PLACER_V PIN_CORNER_SPAN PIN_MIN_TRACKS
 export SCAN_SWAP SCAN_ENABLE SCAN_IN SCAN_OUT SCAN_DOMAINS SCAN_SYNC_PATTERN SCAN_OUT_BUFFER
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
-export ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN PORT_BUFFER FILL_CELLS
+export ROUTE_SETUP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_NEIGHBOUR_RADIUS ECO_SPREAD_DENSITY PATCH_SETUP_MARGIN PATCH_HOLD_MARGIN PORT_BUFFER FILL_CELLS
 export CLOCK_MUX_PATTERN CLOCK_MUX_CELL CTS_WIRE_LAYER CTS_BUF_LIST CTS_ROOT_BUF SKEW_BALANCE_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_SETUP_MARGIN HOLD_MARGIN
 export PLACE_DENSITY GLOBAL_PLACEMENT_ARGS SLEW_MARGIN MAX_FANOUT CAP_MARGIN DONT_USE_CELLS TIME_CORNER REPORT_PATHS

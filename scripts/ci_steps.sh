@@ -47,10 +47,12 @@ step routed    make eco check-layout-final THREADS="$threads"
 
 step goals     signoff run signoff/snoop_agent.toml --only bench,placement,goals --out "$build/signoff/goals"
 
-# The patched RTL synthesized and proved equal to its netlist. The patch of
-# the routed netlist and its layout are not run here: the patch does not yet
-# pass its own equivalence check (README, open items).
+# The patched RTL synthesized and proved equal to its netlist, then the patch
+# of the routed netlist, which must pass the paired equivalence check, and the
+# frozen table that must be the patch's. The ECO layout is left to make
+# signoff.
 step eco-equiv  make eco-equiv THREADS="$threads"
+step eco-edit   make eco-edit eco-frozen-check THREADS="$threads"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
