@@ -50,6 +50,11 @@ proc hook_repair_routed {setup_margin hold_margin rules slew_margin cap_margin b
         -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
 
+# Setup by threshold voltage alone, which keeps each cell's size and place
+proc hook_repair_threshold {setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -skip_placing_again
+}
+
 # Setup and hold repair of a functional patch on a routed layout. No cell is
 # moved for shorter wires or along late paths, the clock tree is left alone,
 # and hold is repaired only where it misses.
