@@ -57,11 +57,14 @@ proc hook_repair_threshold {setup_margin} {
 
 # Setup and hold repair of a functional patch on a routed layout. No cell is
 # moved for shorter wires or along late paths, and the clock tree is left
-# alone. Hold is repaired up to the margin, which the start layout met
-# everywhere, so that only ends that the patch or its routes moved get cells.
+# alone. In the functional mode hold is repaired up to the margin, which the
+# start layout met there, so that only ends that the patch or its routes moved
+# get cells; with the scan paths, whose links meet it narrowly, only where
+# hold misses.
 proc hook_repair_patch {setup_margin hold_margin scan_enable} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again
-    unset_case_analysis [get_ports $scan_enable]
     repair_timing -hold -hold_margin $hold_margin
+    unset_case_analysis [get_ports $scan_enable]
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     set_case_analysis 0 [get_ports $scan_enable]
 }
