@@ -1052,6 +1052,8 @@ class Patch:
             if value in (0, MASK) or net in old_sim.clock_nets or net.startswith("1'b"):
                 continue
             driver = old.driver.get(net)
+            if driver is not None and driver[0] == "PORT" and self.port_buffer(net) != net:
+                continue
             if driver is not None and (driver[0] == "PORT" or old.kind(driver[0]) in ("comb", "ff", "macro")):
                 self.candidates[value].append(net)
         for name, instance in old.instances.items():
@@ -1160,7 +1162,7 @@ class Patch:
         if driver[0] == "PORT":
             if self.old.ports.get(driver[1]) != "input":
                 raise ValueError("new input %s is no input of the old netlist" % driver[1])
-            return driver[1]
+            return self.port_buffer(driver[1])
         name, pin = driver
         kind = self.new.kind(name)
         if kind in ("ff", "macro"):
@@ -1372,6 +1374,20 @@ class Patch:
                 self.candidates[previous].remove(net)
                 self.candidates[value].append(net)
             self.old_sim.values[net] = value
+
+    def port_buffer(self, port):
+        """The net of an input port's buffer, where the port feeds one buffer
+        alone, so that new logic stays behind the buffer as old logic does."""
+        loads = self.old.loads.get(port, [])
+        if len(loads) == 1 and loads[0][0] != "PORT" and self.old.kind(loads[0][0]) == "comb":
+            record = self.old.instances[loads[0][0]]
+            master = record["master"]
+            if master != "_ASSIGN" and self.old.cells[master]["outputs"] \
+                    and all(function in BUFFER_FUNCTIONS for function in self.old.cells[master]["outputs"].values()):
+                outputs = [net for pin, net in record["pins"].items() if pin in self.old.cells[master]["outputs"]]
+                if len(outputs) == 1:
+                    return outputs[0]
+        return port
 
     def inverted(self, net):
         key = self.key(self.inverter, "Y", {"A": net})
@@ -1736,7 +1752,7 @@ def main():
         logic_index = defaultdict(list)
         for net, value in old_sim.values.items():
             driver = old.driver.get(net)
-            if driver is not None and (driver[0] == "PORT" or (driver[0] in original and old.kind(driver[0]) in ("comb", "ff"))) \
+            if driver is not None and driver[0] != "PORT" and driver[0] in original and old.kind(driver[0]) in ("comb", "ff") \
                     and net not in old_sim.clock_nets and value not in (0, MASK):
                 logic_index[value].append(net)
         changed_nets = [net for net, value in new_sim.values.items()

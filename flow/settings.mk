@@ -181,13 +181,14 @@ ECO_HOLD_MARGIN       ?= 12
 # the global placer with routes in view among the locked start cells, the
 # signal nets of cells within ECO_NEIGHBOUR_RADIUS um of them are routed again
 # with the patch, and repair aims at margins above release 1.0's +45.7 ps
-# setup and +13.0 ps hold. Without spreading and neighbours, a patch of 1,556
+# setup and +13.0 ps hold (the start layout had +14.5 ps of hold on the
+# router's extraction and +14.0 ps in sign-off). Without spreading and neighbours, a patch of 1,556
 # cells left about 1,000 router violations in the densest area of the
 # place unit (run record eco_1_2, runs H to K).
 ECO_NEIGHBOUR_RADIUS  ?= 1
 ECO_SPREAD_DENSITY    ?= 0.6
 PATCH_SETUP_MARGIN    ?= 50
-PATCH_HOLD_MARGIN     ?= 16
+PATCH_HOLD_MARGIN     ?= 14
 PORT_BUFFER           ?= BUFx3_ASAP7_75t_L
 # Fill of every threshold voltage, since each implant row must be continued
 FILL_CELLS            ?= $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
