@@ -59,12 +59,12 @@ proc hook_repair_threshold {setup_margin} {
 # moved for shorter wires or along late paths, and the clock tree is left
 # alone. In the functional mode hold is repaired up to the margin, which the
 # start layout met there, so that only ends that the patch or its routes moved
-# get cells; with the scan paths, whose links meet it narrowly, only where
-# hold misses.
-proc hook_repair_patch {setup_margin hold_margin scan_enable} {
+# get cells. With the scan enable free, scan links count too; they are held
+# to the start layout's own margin, to which its repair brought them.
+proc hook_repair_patch {setup_margin hold_margin scan_hold_margin scan_enable} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again
     repair_timing -hold -hold_margin $hold_margin
     unset_case_analysis [get_ports $scan_enable]
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    repair_timing -hold -hold_margin $scan_hold_margin -hold_missed_only
     set_case_analysis 0 [get_ports $scan_enable]
 }
