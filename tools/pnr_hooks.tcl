@@ -57,13 +57,25 @@ proc hook_repair_threshold {setup_margin} {
 
 # Setup and hold repair of a functional patch on a routed layout. No cell is
 # moved for shorter wires or along late paths, and the clock tree is left
-# alone. In the functional mode hold is repaired up to the margin, which the
-# start layout met there, so that only ends that the patch or its routes moved
-# get cells. With the scan enable free, scan links count too; they are held
-# to the start layout's own margin, to which its repair brought them.
-proc hook_repair_patch {setup_margin hold_margin scan_hold_margin scan_enable} {
+# alone. Hold is repaired up to the margin, which the start layout met, so
+# that only ends that the patch or its routes moved get cells. Repair works on
+# every mode at once, so the scan pins are taken out of that pass in each mode
+# (the first mode is the one that is current): the start layout repaired its
+# scan links to its own scan margin only. A pass with the scan enable free
+# then holds them to that margin where they miss it.
+proc hook_repair_patch {setup_margin hold_margin scan_hold_margin scan_enable scan_pins modes} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp -skip_placing_again
+    foreach mode $modes {
+        set_mode $mode
+        set_false_path -hold -to $scan_pins
+    }
+    set_mode [lindex $modes 0]
     repair_timing -hold -hold_margin $hold_margin
+    foreach mode $modes {
+        set_mode $mode
+        unset_path_exceptions -hold -to $scan_pins
+    }
+    set_mode [lindex $modes 0]
     unset_case_analysis [get_ports $scan_enable]
     repair_timing -hold -hold_margin $scan_hold_margin -hold_missed_only
     set_case_analysis 0 [get_ports $scan_enable]
