@@ -477,9 +477,17 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+# The scan flops' scan inputs: the hold pass of the patch's margin leaves them,
+# in the functional and the shift mode, to the scan pass, which holds them to
+# the start layout's margin (ECO_HOLD_MARGIN).
+set scan_pins [get_pins -quiet */SI]
+if {[llength $scan_pins] == 0} {
+    error "functional_eco: no scan input pin found for the hold repair"
+}
+puts "functional_eco: [llength $scan_pins] scan inputs left to the scan hold pass"
 # The clock tree and the start cells' places stay, and hold is repaired only
 # where it misses, so that paths away from the patch keep their wires.
-hook_repair_patch $::env(PATCH_SETUP_MARGIN) $::env(PATCH_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE)
+hook_repair_patch $::env(PATCH_SETUP_MARGIN) $::env(PATCH_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE) $scan_pins {func shift}
 # The patch lengthens paths through start cells that may not move or grow.
 # Logic cells of the start layout outside the clock tree may still take a
 # faster threshold voltage, which keeps their size and place; hold is then
@@ -503,7 +511,7 @@ hook_repair_threshold $::env(PATCH_SETUP_MARGIN)
 foreach inst $swappable {
     $inst setDoNotTouch 1
 }
-hook_repair_patch $::env(PATCH_SETUP_MARGIN) $::env(PATCH_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE)
+hook_repair_patch $::env(PATCH_SETUP_MARGIN) $::env(PATCH_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE) $scan_pins {func shift}
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]

@@ -178,13 +178,14 @@ ROUTE_SETUP_MARGIN    ?= 5
 ECO_SETUP_MARGIN      ?= 0
 ECO_HOLD_MARGIN       ?= 12
 # Functional ECO (flow/functional_eco.tcl). The patch's cells are spread by
-# the global placer with routes in view among the locked start cells, the
+# the global placer with routes in view among the locked start cells, and the
 # signal nets of cells within ECO_NEIGHBOUR_RADIUS um of them are routed again
-# with the patch, and repair aims at margins above release 1.0's +45.7 ps
-# setup and +13.0 ps hold (the start layout had +14.5 ps of hold on the
-# router's extraction and +14.0 ps in sign-off). Without spreading and neighbours, a patch of 1,556
-# cells left about 1,000 router violations in the densest area of the
-# place unit (run record eco_1_2, runs H to K).
+# with the patch. Without spreading and neighbours, a patch of 1,556 cells left
+# about 1,000 router violations in the densest area of the place unit (run
+# record eco_1_2, run I). Repair aims at margins above release 1.0's +45.7 ps
+# setup and +13.0 ps hold in the functional mode (the start layout had +14.5 ps
+# of hold on the router's extraction and +14.0 ps in sign-off); scan links are
+# held to the start layout's own ECO_HOLD_MARGIN (run record eco_1_2, run M).
 ECO_NEIGHBOUR_RADIUS  ?= 1
 ECO_SPREAD_DENSITY    ?= 0.6
 PATCH_SETUP_MARGIN    ?= 50
