@@ -373,18 +373,24 @@ foreach inst $new_cells {
 
 # The signal nets of the cells around the patch lose their wires as well, so
 # that the router may move them aside for the patch's wires rather than
-# route those around wires it may not touch. Clock nets keep theirs.
+# route those around wires it may not touch. A cell is around the patch where
+# its outline comes within the radius of a new cell's outline. Clock nets keep
+# their wires.
 proc neighbour_nets {insts radius} {
     set block [ord::get_db_block]
     set unit [[ord::get_db_tech] getDbUnitsPerMicron]
     set step [expr {int(2 * $unit)}]
-    set reach [expr {int($radius * $unit)}]
-    set hot [dict create]
+    set reach [expr {int(round($radius * $unit))}]
+    # New cells' outlines, widened by the radius, by the 2 um tiles they touch
+    set tiles [dict create]
     foreach inst $insts {
         set box [$inst getBBox]
-        for {set x [expr {([$box xMin] - $reach) / $step}]} {$x <= ([$box xMax] + $reach) / $step} {incr x} {
-            for {set y [expr {([$box yMin] - $reach) / $step}]} {$y <= ([$box yMax] + $reach) / $step} {incr y} {
-                dict set hot $x,$y 1
+        set wide [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                       [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        lassign $wide x0 y0 x1 y1
+        for {set x [expr {$x0 / $step}]} {$x <= $x1 / $step} {incr x} {
+            for {set y [expr {$y0 / $step}]} {$y <= $y1 / $step} {incr y} {
+                dict lappend tiles $x,$y $wide
             }
         }
     }
@@ -392,8 +398,24 @@ proc neighbour_nets {insts radius} {
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} continue
         set box [$inst getBBox]
-        set key [expr {(([$box xMin] + [$box xMax]) / 2) / $step}],[expr {(([$box yMin] + [$box yMax]) / 2) / $step}]
-        if {![dict exists $hot $key]} continue
+        set ax0 [$box xMin]
+        set ay0 [$box yMin]
+        set ax1 [$box xMax]
+        set ay1 [$box yMax]
+        set near 0
+        for {set x [expr {$ax0 / $step}]} {$x <= $ax1 / $step && !$near} {incr x} {
+            for {set y [expr {$ay0 / $step}]} {$y <= $ay1 / $step && !$near} {incr y} {
+                if {![dict exists $tiles $x,$y]} continue
+                foreach wide [dict get $tiles $x,$y] {
+                    lassign $wide x0 y0 x1 y1
+                    if {$ax0 < $x1 && $ax1 > $x0 && $ay0 < $y1 && $ay1 > $y0} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+        }
+        if {!$near} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match clknet* [$net getName]]} {

@@ -179,17 +179,20 @@ ECO_SETUP_MARGIN      ?= 0
 ECO_HOLD_MARGIN       ?= 12
 # Functional ECO (flow/functional_eco.tcl). The patch's cells are spread by
 # the global placer with routes in view among the locked start cells, and the
-# signal nets of cells within ECO_NEIGHBOUR_RADIUS um of them are routed again
-# with the patch. Without spreading and neighbours, a patch of 1,556 cells left
-# about 1,000 router violations in the densest area of the place unit (run
-# record eco_1_2, run I). Repair aims at margins above release 1.0's +45.7 ps
-# setup and +13.0 ps hold in the functional mode (the start layout had +14.5 ps
-# of hold on the router's extraction and +14.0 ps in sign-off); scan links are
-# held to the start layout's own ECO_HOLD_MARGIN (run record eco_1_2, run M).
-ECO_NEIGHBOUR_RADIUS  ?= 1
+# signal nets of the cells whose outline comes within ECO_NEIGHBOUR_RADIUS um of
+# a new cell's are routed again with the patch. Without spreading and
+# neighbours, a patch of 1,556 cells left about 1,000 router violations in the
+# densest area of the place unit (run record eco_1_2, run I), and with
+# spreading alone the router stalled at about 265 (run N). Repair aims at
+# margins above release 1.0's +45.7 ps setup and +13.0 ps hold in the
+# functional mode (the start layout had +14.5 ps of hold on the router's
+# extraction and +14.0 ps in sign-off); scan links are held to the start
+# layout's own ECO_HOLD_MARGIN. The radius and the hold margin keep the nets
+# that the ECO routes again under the goal (runs M to R).
+ECO_NEIGHBOUR_RADIUS  ?= 0.5
 ECO_SPREAD_DENSITY    ?= 0.6
 PATCH_SETUP_MARGIN    ?= 50
-PATCH_HOLD_MARGIN     ?= 14
+PATCH_HOLD_MARGIN     ?= 13
 PORT_BUFFER           ?= BUFx3_ASAP7_75t_L
 # Fill of every threshold voltage, since each implant row must be continued
 FILL_CELLS            ?= $(foreach vt,R L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5, \
