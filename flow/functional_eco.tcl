@@ -143,54 +143,6 @@ proc chain_successor {net} {
     return {}
 }
 
-# Each new register goes into its anchor's chain right after the anchor. Only
-# the successor's scan input moves, since buffers on the old link can also
-# carry the anchor's output to logic.
-set stitched 0
-foreach pair $eco_registers {
-    lassign $pair name anchor
-    set flop [$block findInst $name]
-    set anchor_out [[[$block findInst $anchor] findITerm QN] getNet]
-    set link [chain_successor $anchor_out]
-    if {$link eq ""} {
-        error "functional_eco.tcl: register $anchor carries no chain"
-    }
-    lassign $link kind term link_net
-    set flop_out [[$flop findITerm QN] getNet]
-    $term disconnect
-    $term connect $flop_out
-    [$flop findITerm SI] connect $link_net
-    lappend eco_touched [$link_net getName] [$flop_out getName]
-    incr stitched
-}
-puts "functional_eco.tcl: $stitched registers stitched into chains"
-
-# Buffers of the old links that now drive nothing
-set swept 1
-while {$swept > 0} {
-    set swept 0
-    foreach inst [$block getInsts] {
-        if {![is_buffer $inst]} continue
-        set loads 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set net [$iterm getNet]
-                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-            }
-        }
-        if {$loads == 0} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-                    lappend eco_touched [[$iterm getNet] getName]
-                }
-            }
-            lappend eco_removed [$inst getName]
-            odb::dbInst_destroy $inst
-            incr swept
-        }
-    }
-}
-
 # Chains as they now stand, in the flow's report format
 proc next_in_chain {net} {
     foreach bterm [$net getBTerms] {
@@ -242,6 +194,127 @@ proc write_chains {start_report report} {
         puts $out [format "%-14s %-9s %6d  %-40s %s" $chain $clock [llength $flops] [lindex $flops 0] [lindex $flops end]]
     }
     close $out
+}
+
+# The start layout's chains, each with its clock and its registers in order
+proc start_chains {start_report} {
+    set block [ord::get_db_block]
+    set source [open $start_report]
+    gets $source header
+    set chains [dict create]
+    while {[gets $source line] >= 0} {
+        set chain [lindex $line 0]
+        set net [[$block findBTerm $chain] getNet]
+        set flops {}
+        while 1 {
+            set step [next_in_chain $net]
+            if {$step eq ""} {
+                error "functional_eco.tcl: start chain $chain ends on no scan output after [llength $flops] registers"
+            }
+            lassign $step kind item
+            if {$kind eq "port"} break
+            lappend flops $item
+            set net [[$item findITerm QN] getNet]
+        }
+        if {[llength $flops] != [lindex $line 2]} {
+            error "functional_eco.tcl: start chain $chain has [llength $flops] registers, its report [lindex $line 2]"
+        }
+        dict set chains $chain [list [lindex $line 1] $flops]
+    }
+    close $source
+    return $chains
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Each new register joins a chain of its clock, the chains of which must stay
+# within one register of each other: the shortest one, and of those the one
+# with a register nearest the new register's clock anchor, right after that
+# register. Only the successor's scan input moves, since buffers on the old
+# link can also carry that register's output to logic.
+set chains [start_chains $::env(ECO_START_CHAINS)]
+set chain_of [dict create]
+dict for {chain entry} $chains {
+    foreach flop [lindex $entry 1] {
+        dict set chain_of [$flop getName] $chain
+    }
+}
+set stitched 0
+foreach pair $eco_registers {
+    lassign $pair name anchor
+    if {![dict exists $chain_of $anchor]} {
+        error "functional_eco.tcl: register $anchor is on no start chain"
+    }
+    set clock [lindex [dict get $chains [dict get $chain_of $anchor]] 0]
+    set anchor_inst [$block findInst $anchor]
+    set best {}
+    dict for {chain entry} $chains {
+        lassign $entry chain_clock flops
+        if {$chain_clock ne $clock} continue
+        set nearest {}
+        foreach flop $flops {
+            set d [distance $flop $anchor_inst]
+            if {$nearest eq "" || $d < [lindex $nearest 0]} {
+                set nearest [list $d $flop]
+            }
+        }
+        set key [list [llength $flops] [lindex $nearest 0]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
+            ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+            set best [list $key $chain [lindex $nearest 1]]
+        }
+    }
+    lassign $best - chain after
+    set flop [$block findInst $name]
+    set after_out [[$after findITerm QN] getNet]
+    set link [chain_successor $after_out]
+    if {$link eq ""} {
+        error "functional_eco.tcl: register [$after getName] carries no chain"
+    }
+    lassign $link kind term link_net
+    set flop_out [[$flop findITerm QN] getNet]
+    $term disconnect
+    $term connect $flop_out
+    [$flop findITerm SI] connect $link_net
+    lappend eco_touched [$link_net getName] [$flop_out getName]
+    # The chain's order, with the new register after the one it follows
+    lassign [dict get $chains $chain] chain_clock flops
+    set at [lsearch -exact $flops $after]
+    dict set chains $chain [list $chain_clock [linsert $flops [expr {$at + 1}] $flop]]
+    dict set chain_of $name $chain
+    puts "functional_eco.tcl: $name into $chain after [$after getName]"
+    incr stitched
+}
+puts "functional_eco.tcl: $stitched registers stitched into chains"
+
+# Buffers of the old links that now drive nothing
+set swept 1
+while {$swept > 0} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend eco_touched [[$iterm getNet] getName]
+                }
+            }
+            lappend eco_removed [$inst getName]
+            odb::dbInst_destroy $inst
+            incr swept
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
