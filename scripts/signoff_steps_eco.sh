@@ -46,7 +46,9 @@ record_flag=()
 if [ "$record" = 1 ]; then
     record_flag=(--record)
 fi
-on_eco=(LAYOUT_DIR="$eco" -o "$eco/final.odb" FLOORPLAN_DB="$build/layout/floorplan.odb")
+# The measurements' database is named as well: make exports it, so a value
+# derived from the outer LAYOUT_DIR would reach the inner make first.
+on_eco=(LAYOUT_DIR="$eco" -o "$eco/final.odb" FLOORPLAN_DB="$build/layout/floorplan.odb" MEASURE_DB="$eco/final.odb")
 step frozen      make eco-frozen-check THREADS="$threads"
 step ir-sources  make ir-sources-check THREADS="$threads"
 step command     signoff run signoff/snoop_agent_eco.toml "${record_flag[@]}" --out "$build/signoff/snoop_agent-eco"
