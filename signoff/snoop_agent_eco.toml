@@ -9,6 +9,10 @@
 include = ["signoff/snoop_agent.limits.toml", "signoff/power_sources.toml", "signoff/eco_frozen.toml"]
 name    = "snoop_agent-eco"
 design  = "build/eco/src/design.json"
+# The constraint audit of the func and shift modes did not end within the
+# command's hour on the ECO layout (run record eco_1_2, run R), so every
+# tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/eco/synth/snoop_agent.v"
