@@ -4,6 +4,10 @@
 
 include = ["signoff/snoop_agent.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
+# The constraint audit of the func mode took 58 of the command's 60 minutes on
+# the release 1.1 layout in a run of 2026-12-21 (--only constrained), so every
+# tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/synth/snoop_agent.v"
