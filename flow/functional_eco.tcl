@@ -196,127 +196,6 @@ proc write_chains {start_report report} {
     close $out
 }
 
-# The start layout's chains, each with its clock and its registers in order
-proc start_chains {start_report} {
-    set block [ord::get_db_block]
-    set source [open $start_report]
-    gets $source header
-    set chains [dict create]
-    while {[gets $source line] >= 0} {
-        set chain [lindex $line 0]
-        set net [[$block findBTerm $chain] getNet]
-        set flops {}
-        while 1 {
-            set step [next_in_chain $net]
-            if {$step eq ""} {
-                error "functional_eco.tcl: start chain $chain ends on no scan output after [llength $flops] registers"
-            }
-            lassign $step kind item
-            if {$kind eq "port"} break
-            lappend flops $item
-            set net [[$item findITerm QN] getNet]
-        }
-        if {[llength $flops] != [lindex $line 2]} {
-            error "functional_eco.tcl: start chain $chain has [llength $flops] registers, its report [lindex $line 2]"
-        }
-        dict set chains $chain [list [lindex $line 1] $flops]
-    }
-    close $source
-    return $chains
-}
-
-proc distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
-# Each new register joins a chain of its clock, the chains of which must stay
-# within one register of each other: the shortest one, and of those the one
-# with a register nearest the new register's clock anchor, right after that
-# register. Only the successor's scan input moves, since buffers on the old
-# link can also carry that register's output to logic.
-set chains [start_chains $::env(ECO_START_CHAINS)]
-set chain_of [dict create]
-dict for {chain entry} $chains {
-    foreach flop [lindex $entry 1] {
-        dict set chain_of [$flop getName] $chain
-    }
-}
-set stitched 0
-foreach pair $eco_registers {
-    lassign $pair name anchor
-    if {![dict exists $chain_of $anchor]} {
-        error "functional_eco.tcl: register $anchor is on no start chain"
-    }
-    set clock [lindex [dict get $chains [dict get $chain_of $anchor]] 0]
-    set anchor_inst [$block findInst $anchor]
-    set best {}
-    dict for {chain entry} $chains {
-        lassign $entry chain_clock flops
-        if {$chain_clock ne $clock} continue
-        set nearest {}
-        foreach flop $flops {
-            set d [distance $flop $anchor_inst]
-            if {$nearest eq "" || $d < [lindex $nearest 0]} {
-                set nearest [list $d $flop]
-            }
-        }
-        set key [list [llength $flops] [lindex $nearest 0]]
-        if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
-            ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
-            set best [list $key $chain [lindex $nearest 1]]
-        }
-    }
-    lassign $best - chain after
-    set flop [$block findInst $name]
-    set after_out [[$after findITerm QN] getNet]
-    set link [chain_successor $after_out]
-    if {$link eq ""} {
-        error "functional_eco.tcl: register [$after getName] carries no chain"
-    }
-    lassign $link kind term link_net
-    set flop_out [[$flop findITerm QN] getNet]
-    $term disconnect
-    $term connect $flop_out
-    [$flop findITerm SI] connect $link_net
-    lappend eco_touched [$link_net getName] [$flop_out getName]
-    # The chain's order, with the new register after the one it follows
-    lassign [dict get $chains $chain] chain_clock flops
-    set at [lsearch -exact $flops $after]
-    dict set chains $chain [list $chain_clock [linsert $flops [expr {$at + 1}] $flop]]
-    dict set chain_of $name $chain
-    puts "functional_eco.tcl: $name into $chain after [$after getName]"
-    incr stitched
-}
-puts "functional_eco.tcl: $stitched registers stitched into chains"
-
-# Buffers of the old links that now drive nothing
-set swept 1
-while {$swept > 0} {
-    set swept 0
-    foreach inst [$block getInsts] {
-        if {![is_buffer $inst]} continue
-        set loads 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set net [$iterm getNet]
-                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
-            }
-        }
-        if {$loads == 0} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
-                    lappend eco_touched [[$iterm getNet] getName]
-                }
-            }
-            lappend eco_removed [$inst getName]
-            odb::dbInst_destroy $inst
-            incr swept
-        }
-    }
-}
-
 # ------------------------------------------------------------------------------
 # Placement of the new cells
 # ------------------------------------------------------------------------------
@@ -370,6 +249,141 @@ foreach inst $new_cells {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Scan stitch of the new registers
+# ------------------------------------------------------------------------------
+
+# The start layout's chains, each with its clock and its registers in order
+proc start_chains {start_report} {
+    set block [ord::get_db_block]
+    set source [open $start_report]
+    gets $source header
+    set chains [dict create]
+    while {[gets $source line] >= 0} {
+        set chain [lindex $line 0]
+        set net [[$block findBTerm $chain] getNet]
+        set flops {}
+        while 1 {
+            set step [next_in_chain $net]
+            if {$step eq ""} {
+                error "functional_eco.tcl: start chain $chain ends on no scan output after [llength $flops] registers"
+            }
+            lassign $step kind item
+            if {$kind eq "port"} break
+            lappend flops $item
+            set net [[$item findITerm QN] getNet]
+        }
+        if {[llength $flops] != [lindex $line 2]} {
+            error "functional_eco.tcl: start chain $chain has [llength $flops] registers, its report [lindex $line 2]"
+        }
+        dict set chains $chain [list [lindex $line 1] $flops]
+    }
+    close $source
+    return $chains
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Each new register joins a chain of its clock, the chains of which must stay
+# within one register of each other: the shortest one, and of those the one
+# with a register nearest the new register's start place (the mean of its
+# logic's), right after that register. Only the successor's scan input moves,
+# since buffers on the old link can also carry that register's output to
+# logic.
+set chains [start_chains $::env(ECO_START_CHAINS)]
+set chain_of [dict create]
+dict for {chain entry} $chains {
+    foreach flop [lindex $entry 1] {
+        dict set chain_of [$flop getName] $chain
+    }
+}
+set stitched 0
+foreach pair $eco_registers {
+    lassign $pair name anchor
+    if {![dict exists $chain_of $anchor]} {
+        error "functional_eco.tcl: register $anchor is on no start chain"
+    }
+    set clock [lindex [dict get $chains [dict get $chain_of $anchor]] 0]
+    set flop [$block findInst $name]
+    set best {}
+    dict for {chain entry} $chains {
+        lassign $entry chain_clock flops
+        if {$chain_clock ne $clock} continue
+        set nearest {}
+        foreach member $flops {
+            set d [distance $member $flop]
+            if {$nearest eq "" || $d < [lindex $nearest 0]} {
+                set nearest [list $d $member]
+            }
+        }
+        set key [list [llength $flops] [lindex $nearest 0]]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] ||
+            ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+            set best [list $key $chain [lindex $nearest 1]]
+        }
+    }
+    lassign $best - chain after
+    set after_out [[$after findITerm QN] getNet]
+    set link [chain_successor $after_out]
+    if {$link eq ""} {
+        error "functional_eco.tcl: register [$after getName] carries no chain"
+    }
+    lassign $link kind term link_net
+    set flop_out [[$flop findITerm QN] getNet]
+    $term disconnect
+    $term connect $flop_out
+    [$flop findITerm SI] connect $link_net
+    lappend eco_touched [$link_net getName] [$flop_out getName]
+    # The chain's order, with the new register after the one it follows
+    lassign [dict get $chains $chain] chain_clock flops
+    set at [lsearch -exact $flops $after]
+    dict set chains $chain [list $chain_clock [linsert $flops [expr {$at + 1}] $flop]]
+    dict set chain_of $name $chain
+    puts "functional_eco.tcl: $name into $chain after [$after getName]"
+    incr stitched
+}
+puts "functional_eco.tcl: $stitched registers stitched into chains"
+
+# Buffers of the old links that now drive nothing
+set swept 1
+while {$swept > 0} {
+    set swept 0
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+            }
+        }
+        if {$loads == 0} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+                    lappend eco_touched [[$iterm getNet] getName]
+                }
+            }
+            lappend eco_removed [$inst getName]
+            odb::dbInst_destroy $inst
+            incr swept
+        }
+    }
+}
+
+# The new cells that are left
+set new_cells {}
+foreach name $eco_added {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        lappend new_cells $inst
+    }
+}
+
+
 proc legalize_new {start_cells} {
     set block [ord::get_db_block]
     set locked {}
@@ -415,6 +429,92 @@ if {[llength $restored] > 0} {
     if {[llength [restore_start_places]] > 0} {
         error "functional_eco.tcl: start cells still off their places after the placement of the patch"
     }
+}
+
+# ------------------------------------------------------------------------------
+# Clock leaves of the new registers
+# ------------------------------------------------------------------------------
+
+# The patch hangs each new register on its clock anchor's leaf net. Eleven new
+# registers on one leaf took that leaf's sinks over the insertion limit, so
+# each new register takes instead the leaf of the same clock tree whose driver
+# is nearest to its place. A leaf is a clock net driven by a buffer that
+# clocks registers and no macro; two leaves are of one tree where the buffers
+# above them lead to the same net.
+proc clock_root {net} {
+    global clock_roots
+    set name [$net getName]
+    if {[info exists clock_roots($name)]} {
+        return $clock_roots($name)
+    }
+    set root $name
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set input [[$inst findITerm A] getNet]
+            if {$input ne "NULL"} {
+                set root [clock_root $input]
+            }
+        }
+    }
+    set clock_roots($name) $root
+    return $root
+}
+
+proc clock_leaves {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        set driver {}
+        set registers 0
+        set macros 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$iterm isOutputSignal]} {
+                if {[string match BUF* [$master getName]]} {
+                    set driver $inst
+                }
+            } elseif {[$master isBlock]} {
+                incr macros
+            } elseif {[$master isSequential]} {
+                incr registers
+            }
+        }
+        if {$driver ne "" && $registers > 0 && $macros == 0} {
+            lappend leaves [list $net $driver [clock_root $net]]
+        }
+    }
+    return $leaves
+}
+
+set leaves [clock_leaves]
+foreach pair $eco_registers {
+    set flop [$block findInst [lindex $pair 0]]
+    set clock_pin [$flop findITerm CLK]
+    set anchor_leaf [$clock_pin getNet]
+    set root [clock_root $anchor_leaf]
+    set best {}
+    foreach leaf $leaves {
+        lassign $leaf net driver leaf_root
+        if {$leaf_root ne $root} continue
+        set d [distance $driver $flop]
+        if {$best eq "" || $d < [lindex $best 0]} {
+            set best [list $d $net]
+        }
+    }
+    if {$best eq ""} {
+        error "functional_eco.tcl: no leaf of clock tree $root for [$flop getName]"
+    }
+    set leaf [lindex $best 1]
+    if {$leaf ne $anchor_leaf} {
+        $clock_pin disconnect
+        $clock_pin connect $leaf
+    }
+    set unit [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts "functional_eco.tcl: [$flop getName] clocked by [$leaf getName], [format %.1f [expr {double([lindex $best 0]) / $unit}]] um from its driver"
 }
 
 # Nets whose pins changed or whose cells moved are routed again
@@ -606,10 +706,12 @@ hook_repair_threshold $::env(PATCH_SETUP_MARGIN)
 foreach inst $swappable {
     $inst setDoNotTouch 1
 }
-hook_repair_patch $::env(PATCH_SETUP_MARGIN) $::env(PATCH_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE) $scan_pins {func shift}
+# Slew, capacitance and fanout first, since their buffers change the delays
+# that the last setup and hold passes then see
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 hook_repair_design $::env(SLEW_MARGIN) $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
+hook_repair_patch $::env(PATCH_SETUP_MARGIN) $::env(PATCH_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(SCAN_ENABLE) $scan_pins {func shift}
 foreach inst $kept {
     $inst setDoNotTouch 0
 }
