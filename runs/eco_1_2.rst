@@ -22,9 +22,10 @@ rule are ``eco/tb.patch``, and the protocol models' rule ``eco/model.patch``.
 Release 1.1's RTL, bench, scripts and limits are unchanged, and ``make
 signoff-1.1`` still runs its sign-off.
 
-The function is closed on the patched RTL. The ECO on the layout is not: no
-patched netlist was proved equal to the patched RTL, so release 1.2 is not
-declared, and release 1.1 stays the signed-off release.
+The function is closed on the patched RTL, and the ECO on the layout on the
+development run R (section 5). Release 1.2 is declared only by a clean-clone
+``make signoff`` of its commit, which has not been run, so release 1.1 stays
+the signed-off release.
 
 2. Function on the patched RTL
 ==============================
@@ -63,28 +64,62 @@ cycle model in 11 steps (specification, section 11.3).
 
 ``make eco-src`` applies the patches to a copy of the sources, ``make
 eco-synth`` synthesizes the patched RTL with the release's script, and ``make
-eco-edit`` writes the edit of the release 1.1 database (``flow/eco_patch.py``).
-The script reads both netlists and the slow Liberty files, simulates both with
-the registers, ports and macro outputs as cut points at random values, and
-compares every register's data pin and next state, every macro input and every
-output. A net of the new netlist whose values an old net already has is taken
-from the old netlist. A changed net whose values an old net has while the new
-registers stand at the value that gives release 1.1's behaviour is given the
-new function in place, by a copy of its new driving cell, so that the old net's
-buffers and loads stay. Pins whose function still differs are connected to
-copies of the new logic, gates left without a load are removed, and registers
-whose name synthesis changed take the new name. A final simulation compares
-every point again. ``flow/functional_eco.tcl`` then applies the edit to the
-release 1.1 database, stitches each new register into its anchor's chain after
-the anchor, places the new cells at the mean of their neighbours and
-legalizes them with every start cell locked, routes again only the nets whose
-pins changed, repairs setup and hold with the start cells kept as they are,
-fills and writes the layout and a chain report. Its configuration holds the
-locked limits, a [frozen] table that keeps ports, pins, pin order, outline,
-placement and clock tree, with the removed gates, renamed registers and new
-registers under except, and goals on cells added, removed and moved and nets
-rerouted, which ``scripts/eco_frozen.py`` derives from the patch before its
-layout.
+eco-edit`` writes the edit of the release 1.1 database (``flow/eco_patch.py``)
+and proves it. The script reads both netlists and the slow Liberty files. Its
+compare points are every register's data pin and clock enable, every macro
+input and every output; registers pair by name.
+
+Every compare point takes the new netlist's function at its pin. The logic
+behind the pin is the new netlist's, with old nets standing in for new ones
+only where that is proved: an input port (behind its port buffer), a register
+or macro output of the same name, a cell of the same function on the same old
+nets (buffers seen through), or an old net that the SAT solver (z3, on the
+cones of both in the old netlist, up to 12,000 cells, 30 s a proof) proves
+equal. Signatures of random values only propose the candidates. A new cell
+that nothing stands in for is copied. A point keeps its old pin where the old
+net is the one found, or where the solver proves it equal to it; otherwise the
+pin moves to the net found, whose logic is right by construction.
+
+Before the points are settled, the script looks for the few places where the
+function changed. With the new registers at the values that give release 1.1's
+behaviour (all 0), the new netlist computes what the old one does, so a net of
+the new netlist whose values at those settings are an old net's is the new
+form of that net. An input pin of an old cell that reads the old net moves to
+the new form where the signatures show that this mends a changed point, or
+moves one, and breaks none (209 pins on the final patch). These moves are
+proved with the rest, since a point keeps its old pin only where its old logic,
+moves included, is proved to give the new function. A copy whose work a dead
+old cell of the same function can do, met going back from a moved pin, gives
+that work back to the old cell (206 cells kept). Gates left without a load are
+removed, registers whose name synthesis changed with their function take the
+new name, and the edit is the difference between the two netlists. A final
+simulation compares every point, and the paired equivalence check (eqcheck,
+registers paired by name, clock gates as enables) proves the patched netlist
+equal to the new one; points that it reports different would be patched again
+in a further round, for at most four.
+
+``flow/functional_eco.tcl`` then applies the edit to the release 1.1
+database and starts each new cell at the mean of its neighbours. Each new
+register joins the shortest scan chain of its clock, after that chain's
+register nearest to it, so that the chains of a clock stay within one register
+of each other. The global placer (routability-driven, target density 0.6)
+spreads the new cells among the start cells, which are locked, and the
+detailed placer legalizes them. Each new register then hangs on the leaf net
+of its clock tree whose driver is nearest. The nets whose pins changed and the
+signal nets of the cells whose outline comes within 0.5 um of a new cell's
+lose their wires and are routed again; clock nets keep theirs. Repair on
+extracted wires then works towards 50 ps of setup and 13 ps of hold in the
+functional mode with the start cells neither moved nor resized; logic cells of the start
+layout outside the clock tree may take a faster threshold voltage of the same
+size. The scan inputs are no ends of that hold pass: with the scan enable free,
+a pass of their own repairs scan links only where they miss the start layout's
+12 ps. Slew, capacitance and fanout are repaired before the last setup and
+hold passes. Any start cell that repair's own legalizing shifted goes back to
+its place, and the stage fills and writes the layout and a chain report. The configuration holds the locked limits, a [frozen] table that keeps
+ports, pins, pin order, outline, placement and clock tree, with the removed
+gates, renamed registers and new registers under except, and goals on cells
+added, removed and moved and nets rerouted, which ``scripts/eco_frozen.py``
+derives from the patch before its layout.
 
 4. Runs and what failed
 =======================
@@ -115,6 +150,46 @@ and its fix is listed in order.
                                                                 violation after 15 minutes, stopped
    F    E, paired equivalence with  364-390   342-376  -        91 to 148 points differ after four rounds,
         counterexamples                                         stopped
+   G    changed points' cones       2,909-    996-     -        rounds of the paired check found 70, 13,
+        copied, structural matches  9,174     3,884             114, 72, 36, 65 more points: the cones grew
+        only                                                    with each round, stopped
+   H    every point settled,        5,209     4,955    -        paired check passed in round 1; router left
+        matches proved (400 cells)                              30,000 to 37,000 violations on 13,336 nets,
+                                                                stopped
+   I    H with pin moves,           1,556     1,477    -        paired check passed; router stuck at about
+        proofs of 3,000 cells                                   1,000 violations in the densest area, also
+                                                                with nets of cells within 2 um routed again
+   J    I with proofs of 12,000     972       885      559      paired check passed; routed with neighbours
+        cells, dead cells kept                                  within 1 um and spread by the placer: setup
+                                                                +4.0 ps, hold +12.2 ps, 3 start cells shifted
+                                                                by a site, an input port without its buffer
+   K    J with margins 50 and 14    972       885      -        setup +53.4 ps after repair; 1,366 hold
+        ps, threshold pass, port                                buffers; two start cells put back; stopped
+        through its buffer                                      before its last route
+   L    K with a scan pass at       972       885      1,968    setup +50.8 ps, hold +14.8 ps; frozen and
+        12 ps                                                   electrical pass; goals fail: 16,083 nets
+                                                                rerouted (at most 13,348)
+   M    L with the scan pins out    972       885      1,659    setup +51.7 ps, hold +14.1 ps; frozen
+        of the 14 ps pass                                       passes; 15,435 nets rerouted
+   N    M without neighbours        972       885      -        router stalled at about 265 violations,
+                                                                stopped
+   O    M, neighbours in 2 um       972       885      -        stopped for runs P and Q
+        tiles within 0.5 um
+   P    O, hold margin 13 ps        972       885      1,476    setup +50.8 ps, hold +13.2 ps; 14,242 nets
+                                                                rerouted
+   Q    O, hold margin 12 ps        972       885      1,312    setup +50.2 ps, hold +4.7 ps; 13,919 nets
+                                                                rerouted
+   R    P, neighbours whose         972       885      1,512    sign-off: setup +59.9 ps, hold +13.0 ps;
+        outline is within 0.5 um                                frozen and goals pass (12,026 nets); four
+                                                                checks timed out; chains 782 to 794
+   S    R, new registers into the   972       885      1,481    setup +45.2 ps, hold +8.8 ps on a long scan
+        shortest chains                                         link buffered for slew after the last hold
+                                                                pass
+   T    S, stitch by place, limits  972       885      1,605    setup +48.5 ps, hold +13.2 ps; chains 783
+        repaired before timing                                  and 784; insertion 363.1 ps at SS on the
+                                                                new registers' leaf
+   U    T, each new register on     972       885      -        not finished when this record was written
+        its nearest leaf
    ===  ==========================  ========  =======  =======  ============================================
 
 Run A showed that repair had made chain links of inverter pairs, which the
@@ -171,17 +246,254 @@ the vectors read from it did not reproduce the difference in the simulation.
 A placed netlist of run E's patch, checked by the sign-off command alone,
 still had 1,057 of 11,846 registers whose next state differs.
 
-5. Open
+Runs G to J replaced matching by values with matching by proof. Run G kept
+only the structural matches (a cell of the same function on the same old
+nets), so each point that differed got its whole cone copied: each round of
+the paired check found more points whose change the random values had not
+shown, and the copies grew to 9,174 cells. Run H settled every compare point
+instead: the new function is built at each pin from old nets that are proved
+equal, and the old pin stays where the SAT solver proves the old logic equal
+to it. The paired check passed in its first round, but the patch (5,209 cells,
+13,336 nets routed again) was more than the densest area of the place unit
+could route around wires that may not move. The new netlist had rebuilt the
+place logic around the refresh start and the started set, so a changed point's
+old logic was seldom proved equal to the new one, and each got copies of its
+own.
+
+Run I moved input pins of old cells to the new form of the net they read,
+found by the new netlist's values with the new registers held at 0, which is
+release 1.1's behaviour; 209 pins moved, and the points behind them then proved
+equal to the new netlist. With proofs of up to 3,000 cells, 1,556 cells were
+added. The router still left about 1,000 violations in the densest area, also
+when the nets of the cells within 2 um lost their wires. Run J gave the
+solver cones of 12,000 cells and let dead old cells take back the work of
+their copies (206 cells): 972 cells added, 885 removed, 3,337 nets changed,
+and the paired check passed in its first round. Its layout routed to no
+violation once the global placer spread the new cells with routes in view and
+the nets of the cells within 1 um were routed again (11,807 nets): without the
+placer the router stopped at 540 violations. Run J's repair brought setup
+from -710.6 ps to +4.0 ps and no further, since the start cells on the late
+paths may neither move nor grow, and left hold at +12.2 ps on ends that its
+routes had moved and that hold repair, working only on ends that miss, did
+not touch. Three start cells were shifted by a site by repair's own
+legalizing, and one new cell read the ring's valid input ahead of its port
+buffer, where the solver had proposed the port for the buffer's net. The
+sign-off command on run J's layout passed equiv (the routed netlist against
+the patched RTL's netlist), lvs, routing, rtl, gatesim, design, bench and
+coverage, and failed frozen (the three shifted cells) and electrical (the
+port).
+
+Run K mends these: start cells that a step shifts go back to their places,
+logic cells of the start layout outside the clock tree may take a faster
+threshold voltage of the same size in a setup pass of their own, repair aims
+at 50 ps of setup and 14 ps of hold on every end rather than only on ends that
+miss, and a port counts for the patch only through its buffer. The setup
+repair now reached +53.4 ps, so run J's +4.0 ps was the margin it had been
+given (0), not a limit of the start cells. Hold repair added 1,366 buffers,
+and two start cells needed putting back after repair; the run was stopped
+before its last route. Run L, which held the scan links to release 1.1's 12
+ps in a pass with the scan enable free, met the margins (setup +50.8 ps at SS,
+hold +14.8 ps at FF, on the router's extraction), and its frozen and
+electrical checks passed. Its goals failed: the sign-off command counted
+16,083 nets rerouted against the goal of 13,348. The patch's own nets and those
+of its neighbours were 11,820 of them, and repair's 1,968 cells (1,061 and 305
+hold buffers in its two hold passes) the rest.
+
+The hold pass works on the functional and the shift mode at once, so a pass at
+14 ps also pads the start layout's scan links, which its own repair had
+brought to 12 ps only. From run M the scan pins are out of that pass in both
+modes, and only the scan pass at 12 ps sees them: repair fell to 1,659 cells
+and the nets rerouted to 15,435. The goal then asked for fewer neighbours.
+Without them (run N) the router stalled at about 265 violations after 17
+iterations. The neighbours had been the cells whose centre lies in a 2 um
+tile that a new cell, widened by the radius, touches, which takes far more
+than the radius says: at 0.5 um (runs O to Q) 10,317 nets lost their wires,
+against 11,796 at 1 um, and with hold margins of 13 and 12 ps the nets
+rerouted were 14,242 and 13,919, still over the goal. Run Q also ended with a
+hold slack of +4.7 ps at FF on the router's extraction, whose path was not
+traced. Run R takes as neighbours the cells whose outline comes within
+0.5 um of a new cell's, 6,882 nets, with the hold margin of 13 ps, and is
+the first layout whose frozen figures meet the goals (section 5).
+
+5. Runs R to U
+==============
+
+Run R is the layout of commit ``fdae7f5``, built in a development folder from
+the release 1.1 database that ``make`` rebuilt there, with ``make signoff
+RECORD=1 THREADS=8`` run on it. Its sign-off run failed only on four checks
+that did not end in time, and two of the project's checks failed (section
+5.4). Runs S to U mend what they showed (section 5.5).
+
+5.1 What the router did with the edit
+-------------------------------------
+
+The stage applied the edit (972 cells added, 885 removed, 50 registers
+renamed), stitched the 12 new registers and spread the new cells with the
+global placer among the locked start cells. 6,882 nets of the cells whose
+outline lies within 0.5 um of a new cell lost their wires with the patch's own
+nets, 6,934 in all, and the router took them from 9,257 violations in its
+first iteration to none. Repair on extracted wires then brought setup from
+-728.9 ps at SS (on the router's extraction, before any repair) to +50.5 ps,
+with 598 buffers and 29 resized cells (20 of them to a faster threshold
+voltage); the hold passes added 778 buffers at 13 ps in the functional and
+shift modes with the scan pins left out, and 60 in the scan pass, and the
+limits' repair 26 buffers, 1,462 cells in all; the stage's own count of
+1,512 cells that neither the start layout nor the patch holds also takes in
+the 50 registers that the patch renamed. Their nets were routed again, from 1,758
+violations to none, and the stage's own check found no start cell off its
+place.
+
+The picture ``doc/eco_layout.png`` (``make eco-picture``, on run R's layout)
+circles the 2,484 cells that release 1.1's layout lacks. Most stand in one
+cluster south of the core's centre; others stand in short columns beside the
+directory macros' pins and along the west edge.
+
+5.2 Frozen check against the goals
+----------------------------------
+
+The sign-off command's frozen check on run R's layout passed its seven items
+(ports, pins, pin order, outline, placement, clock tree, and no unused entry
+under except), and its goals check passed:
+
+.. table:: Frozen figures of run R against the goals
+
+   ===============  =========  ==========================================
+   Figure           Run R      Goal (from the patch, before its layout)
+   ===============  =========  ==========================================
+   cells_added      2,484      at most 2,966
+   cells_removed    935        at most 959
+   cells_resized    0          none set
+   cells_moved      0          at most 0
+   nets_rerouted    12,026     at most 13,348
+   ===============  =========  ==========================================
+
+The cells added are the patch's 972, the 50 renamed registers under their new
+names and the 1,462 of repair; the cells removed are the patch's 885 and the
+50 old names.
+
+5.3 Timing before and after
+---------------------------
+
+.. table:: Timing of run R against the start layout (sign-off command, ps)
+
+   ==========================  ============  ================  ==========
+   Figure                      Release 1.1   Run R, unrepaired  Run R
+   ==========================  ============  ================  ==========
+   Setup, func, SS             +61.1         -728.9 (router)   +59.9
+   Hold, func and shift, FF    +14.0         +6.7 (router)     +13.0
+   Hold, func and shift, TT    -             -                 +20.7
+   Hold, func and shift, SS    -             -                 +33.3
+   Setup, func, TT and FF      -             -                 +213.1, +293.4
+   ==========================  ============  ================  ==========
+
+The unrepaired figures are the router's, on its extraction, after the patch's
+first route; the others are the sign-off command's. Against release 1.1 the
+ECO costs 1.2 ps of setup at SS and 1.0 ps of hold at FF, and meets release
+1.0's +45.7 and +13.0 ps: the hold figure is +13.013 ps, the worst end of the
+functional and shift modes at FF.
+
+The worst paths through the changed logic, on the router's extraction after
+repair (reports of the ECO stage, ten paths through the patch's cells at each
+corner), are:
+
+.. table:: Worst paths through the patch, run R, router's extraction (ps)
+
+   ======  =====  ==============================================  ==========================================
+   Corner  Slack  Start                                           End
+   ======  =====  ==============================================  ==========================================
+   SS      60.4   input ``l2_update[7]``                          ``refresh_unit.active[3]``
+   SS      76.6   input ``l2_update[7]``                          ``refresh_unit.ways_done[3][5]``
+   SS      86.0   ``place_unit.pending[36]``                      ``place_unit.g_place[17].held_entry_q[1]``
+   SS      91.9   ``table_unit.cresp_match_q[21]``                ``place_unit.g_place[6].held_entry_q[1]``
+   FF      15.6   ``response.waiting_set[4]``                     ``response.waiting_set[3]``
+   FF      15.6   ``response.waiting_set[9]``                     ``response.waiting_set[8]``
+   FF      15.7   ``ring_slave.access_request``                   ``ring_slave.held_cut``
+   FF      16.0   ``response.waiting_set[0]``                     ``response.refresh_waiting``
+   ======  =====  ==============================================  ==========================================
+
+The setup paths through the patch run from the L2's update port into the
+refresh table, whose start check the patch changed, and from the place
+store's pending flags and the combined-response match into the places' held
+entries. The hold paths through it are scan links into the SI pins of the new
+registers, the response unit's waiting set and the ring slave's cut-frame
+register.
+
+5.4 The sign-off run on run R, and the project's checks
+-------------------------------------------------------
+
+.. code-block:: text
+
+   PASS  placement, size, grid, structure, design, macros, bench, coverage,
+         crossings, equiv, parasitics, electrical, corners, slack, frozen, lvs,
+         gatesim, power, rtl, routing, ir, mutants, drc, goals
+   FAIL  clocks, sdc, constrained, exceptions
+           error run: openroad had not finished after 60 minutes (patience = 3
+           triples every time-out); see .../timing/func/SS/audit.log
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL snoop_agent-eco (not signed off): 25 passed; failed: clocks, sdc,
+         constrained, exceptions; not applicable: antenna, rebuilt, levels, faults, record
+
+The four checks that failed share one audit of the constraints in each mode,
+which had worked through the registers' data pins and the ports once, and
+about a sixth of the ports a second time, when the command's hour ran out. In
+its last minutes a continuous integration run shared the machine.
+The configuration now triples every time-out (``patience = 3``). The run
+wrote its figures into ``runs/signoff.csv`` of the development folder; they
+are not committed, since the run failed.
+
+Of the project's checks, the floorplan check of the routed layout failed:
+``chains on clk_nest from 782 to 794 flops``, since all eleven new
+``clk_nest`` registers had gone after their clock anchor, the first register
+of the response unit, in chain 7. The worst-path step failed, and the clock,
+read-path, hold-buffer and cell-share measurements passed, but on the wrong
+layout: make exports the
+measurements' database, so the value derived from release 1.1's folder
+reached the inner make ahead of the ECO folder's, and the step read release
+1.1's database with the ECO's SPEF (50 clock drivers without parasitics). The
+scan shift, the four-state run and the self-tests passed.
+
+5.5 Runs S to U
+---------------
+
+Run S stitched each new register into the shortest chain of its clock, after
+that chain's register nearest to the new register's clock anchor, so that the
+chains of a clock stay within one register of each other, and ``make
+signoff`` now names the measurements' database of the ECO folder. Its chains
+were 783 and 784 long, but the router's hold slack at FF ended at +8.8 ps on
+a scan link from a distant chain into a new register: the slew repair, which
+came after the last hold pass, had buffered that long link. Run T stitches
+after the new cells have their first places, to the register nearest the new
+register itself, and repairs slew, capacitance and fanout before the last
+setup and hold passes: setup +48.5 ps at SS and hold +13.2 ps at FF on the
+router's extraction, chains of 783 and 784 (the floorplan check of the routed
+layout passed), and the scan shift and four-state runs passed on its netlist.
+Its clock report failed: the eleven new ``clk_nest`` registers all hung on
+their clock anchor's leaf net (``clknet_leaf_186__013660_``), whose sinks then
+arrived at up to 363.1 ps at SS, over the limit of 350 ps, 24 of them over it.
+Run U hangs each new register on the leaf of the same clock tree whose
+driver is nearest to its place (six and five registers on two leaves within
+1.1 to 5.7 um of their drivers). Its run had not finished when this record
+was written.
+
+6. Open
 =======
 
-- The netlist patch is not proved correct. A patch that matches nets by
-  simulation needs either a proof of each match or a counterexample it can
-  replay. The paired equivalence check is in ``make eco-edit`` and refuses
-  every patch so far, so ``make signoff`` stops there.
+- Release 1.2 is not declared. The whole sign-off run of run U's layout, with
+  the time-outs tripled, has not been run, so ``runs/signoff.csv`` holds no
+  figures of the ECO's configuration, and the clean-clone ``make signoff`` of
+  a release commit, which compares with them, has not been run either. Run
+  R's figures are those of a development folder and were not committed.
+- With version 1.6d of the sign-off command the constraint audit ran past the
+  command's hour on run R's layout, and took 58 minutes on release 1.1's
+  (``signoff run signoff/snoop_agent.toml --only constrained``, 3,481 s), where
+  release 1.1's whole release run had taken 25 minutes. Both configurations
+  now triple the time-outs; the cause of the slower audit was not traced.
+- Run Q's hold slack of +4.7 ps at FF on the router's extraction is not
+  traced; its layout was not taken.
 - The router's last violation after the repair of run E, and the repair's
   size (520 cells for a patch of 364), are not traced.
-- The figures of run C and D (setup +59.2 ps, hold +14.0 ps, 401 cells added)
+- The figures of runs C and D (setup +59.2 ps, hold +14.0 ps, 401 cells added)
   are those of patches that are not equivalent, and do not stand for release
   1.2.
-- Not run on any ECO layout: the scan shift and four-state simulations, the
-  project's clock and hold-buffer measurements, the worst-path report.
+- Without neighbours routed again (run N) the router stalled; the radius of
+  0.5 um is the smallest tried that routed, and no smaller one was tried.

@@ -45,3 +45,11 @@ release_1_1,2026-12-20,7090e6b,sign-off,0.0611,0.000,0.0140,0,0,10548,68139,rele
 eco_patch_uniform,2026-12-21,488dfef,functional ECO,0.0595,0.000,0.0145,0,0,,,release 1.2 patch of the release 1.1 layout with uniform signatures (run C); 162 cells added and 266 removed by the patch and 164 by repair; setup -473 ps before repair; router's extraction; frozen and goals pass; not equivalent; record eco_1_2
 eco_signoff_uniform,2026-12-21,b7018b9,sign-off,0.0592,0.000,0.0140,0,,10553,68224,sign-off run of run D (renamed registers, successor-only stitch): SIGNOFF FAIL; slack frozen goals mutants coverage bench pass; equiv 4452 of 11846 registers differ; design 14 runs; drc and lvs on a stale GDS; 401 cells added 316 removed 0 moved 1867 nets rerouted; record eco_1_2
 eco_patch_weighted,2026-12-21,6726237,functional ECO,,,,,1,,,patch with weighted signatures (run E): 364 cells added and 342 removed by the patch and 520 by repair; detailed route of the repair left one violation between a repair net and a clock trunk after 15 min and was stopped; a placed netlist of the patch has 1057 of 11846 registers differing in sign-off equiv; record eco_1_2
+eco_layout_scan_pass,2026-12-21,7689ec1,functional ECO,0.0508,0.000,0.0148,0,0,,,run L: proved patch (972 cells added and 885 removed) with neighbours in 2 um tiles within 1 um; margins 50 and 14 ps and scan links at 12 ps; 1968 repair cells; router's extraction; frozen and electrical pass; goals fail with 16083 nets rerouted (at most 13348); record eco_1_2
+eco_layout_scan_pins_out,2026-12-21,b4cd987,functional ECO,0.0517,0.000,0.0141,0,0,,,run M: L with the scan pins out of the 14 ps hold pass in both modes; 1659 repair cells; frozen passes; goals fail with 15435 nets rerouted; record eco_1_2
+eco_layout_tiles_hold13,2026-12-21,b4cd987,functional ECO,0.0508,0.000,0.0132,0,0,,,run P: neighbours in 2 um tiles within 0.5 um (10317 nets) and hold margin 13 ps, given on make's command line; 1476 repair cells; goals fail with 14242 nets rerouted; record eco_1_2
+eco_layout_tiles_hold12,2026-12-21,b4cd987,functional ECO,0.0502,0.000,0.0047,0,0,,,run Q: as P with hold margin 12 ps, given on make's command line; 1312 repair cells; hold +4.7 ps at FF not traced; goals fail with 13919 nets rerouted; record eco_1_2
+eco_layout_outline_neighbours,2026-12-21,fdae7f5,functional ECO,0.0505,0.000,0.0132,0,0,,,run R: neighbours whose outline is within 0.5 um of a new cell (6882 nets) and hold margin 13 ps; 6934 nets routed with the patch; 1512 repair cells; router's extraction; record eco_1_2
+eco_signoff_outline_neighbours,2026-12-21,fdae7f5,sign-off,0.0599,0.000,0.0130,0,0,10674,69688,sign-off run of run R with make signoff RECORD=1 in a development folder: SIGNOFF FAIL with 25 checks passed; frozen and goals pass (2484 cells added; 935 removed; 0 moved; 12026 nets rerouted); clocks sdc constrained and exceptions ran out of the 60-minute time-out; own floorplan check fails on chains 782 to 794; own measurement steps read release 1.1's database; figures not committed; record eco_1_2
+eco_layout_balanced_chains,2026-12-21,a4ac898,functional ECO,0.0452,0.000,0.0088,0,0,,,run S: new registers into the shortest chains of their clock (783 and 784); 1481 repair cells; hold +8.8 ps at FF on a long scan link buffered for slew after the last hold pass; router's extraction; record eco_1_2
+eco_layout_stitch_by_place,2026-12-21,a4ac898,functional ECO,0.0485,0.000,0.0132,0,0,,,run T: S with the stitch after the new cells' first places and the limits' repair before the last setup and hold passes (uncommitted changes); 1605 repair cells; chains 783 and 784; scan shift and four-state pass; clock report fails with 363.1 ps at SS on the new registers' leaf; record eco_1_2

@@ -36,10 +36,25 @@ The function is closed on the patched RTL: the two new runs fail on release
 1.1's RTL and pass on the patched RTL, the whole patched bench passes with
 1.000 lookups per cycle, and the sign-off command's bench, coverage and
 mutant checks pass on the patched sources (`runs/eco_1_2.rst`, section 2).
-The ECO on the layout is not: no patch of the routed netlist was proved equal
-to the patched RTL (section 4 of that record), so release 1.2 is not declared
-and is not signed off. `make signoff` now runs the release 1.2 steps and stops
-at the patch's equivalence check; `make signoff-1.1` runs release 1.1's.
+
+The ECO on the layout is in work (`runs/eco_1_2.rst`, sections 3 to 5). The
+patch of the routed netlist (972 cells added, 885 removed, 50 registers
+renamed, 12 new scan registers, 3,337 nets changed) is built so that every old
+net it keeps is proved to carry the new function, and the paired equivalence
+check proves it equal to the patched RTL's netlist in its first round. On the
+development layout of run R the sign-off command passed 25 checks, among them
+equivalence, frozen (no start cell moved) and the ECO's goals (2,484 cells
+added, 935 removed, 12,026 nets rerouted), with setup +59.9 ps at SS and hold
++13.0 ps at FF; four checks that share one constraint audit ran out of time,
+and the project's checks found all new registers in one scan chain. Runs S to
+U mend the chains, a late hold miss and the new registers' clock leaves; the
+whole sign-off of the resulting layout has not been run.
+
+`make signoff` runs release 1.2: it rebuilds release 1.1's layout, patches it
+and runs the ECO's sign-off configuration and the project's checks;
+`make signoff-1.1` runs release 1.1's. Release 1.2 is declared only by a
+clean-clone `make signoff` of its commit, which has not been run yet, so
+release 1.1 stays the signed-off release.
 
 ## Release 1.1
 
@@ -134,7 +149,8 @@ Closed for release 1.2: the interface specification's new rules (sections
 3.5, 5.3, 6.3, 6.4, 6.6, 7, 8.2, 9.2 and 10) and the review of the change
 (design review, section 5, findings Q1 to Q6), the RTL patch, the bench patch
 with its two runs and the reference model's refresh rule, the protocol
-models' kept refresh start (specification, section 11.3), the ECO's
+models' kept refresh start (specification, section 11.3), the patch of the
+routed netlist with its paired equivalence proof (`make eco-edit`), the ECO's
 sign-off configuration with its [frozen] table and goals, and the worst-path
 report's scan-link class (specification, section 8.8, review point S1 of
 release 1.1).
@@ -151,14 +167,12 @@ worst-path report, and the hand-off views with the integration notes.
 
 Open:
 
-- Release 1.2's ECO on the layout. The netlist patch matches nets by
-  simulation at random values, which misses differences that only rare states
-  show (the first free of 48 places, ten-bit compares). The sign-off
-  command's equivalence check found 4,452 of 11,846 registers differing on
-  the layout of the first patch, and 1,057 on a placed netlist of the patch
-  with weighted values; the paired equivalence check in `make eco-edit`
-  refuses every patch so far, and the repair of the last patch did not route
-  clean (`runs/eco_1_2.rst`, sections 4 and 5). Listed in `signoff/pending`.
+- Release 1.2 is not declared. The whole sign-off of the ECO layout that
+  mends run R's scan chains and clock leaves has not been run, nor the
+  clean-clone `make signoff` of a release commit (`runs/eco_1_2.rst`,
+  sections 5 and 6). With this version of the sign-off command, the
+  constraint audit ran past the command's hour on run R's layout and took 58
+  minutes on release 1.1's, so both configurations now triple its time-outs.
 - Size: 68,139 placed standard cells on the release 1.1 outline against the
   requirement's estimate of about 50,000 (58,683 synthesized). Three attempts
   (synthesis reduction, scan chains in clock order, area recovery) took it
@@ -225,12 +239,15 @@ nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the synthesized netlist, the early sign-off run on the placed design, the
 floorplan and scan check, then the routed layout with the same check and the
 sign-off command's goals on it, proves the patched RTL's netlist equal to the
-patched RTL, and ends with a count of passed and failed steps.
+patched RTL, patches the routed netlist and proves the patch equal to that
+netlist (`make eco-edit`), checks that the committed frozen table is the
+patch's, and ends with a count of passed and failed steps. The patch needs the
+SAT solver z3, which `.ci/run` installs where it is missing.
 
 `make signoff` runs release 1.2: it rebuilds the release 1.1 layout, patches
 it (`make eco-edit`, `make eco-layout`), builds GDS and views of the result and
-runs `signoff run signoff/snoop_agent_eco.toml` and the project's checks on it;
-it stops today at the patch's equivalence check. `make signoff-1.1` rebuilds the
+runs `signoff run signoff/snoop_agent_eco.toml` and the project's checks on it.
+`make signoff-1.1` rebuilds the
 release 1.1 layout to GDS and the hand-off views, runs the
 whole sign-off command, whose record check compares the run's figures with
 `runs/signoff.csv` (`make signoff RECORD=1` writes them there instead), and
