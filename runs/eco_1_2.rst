@@ -185,9 +185,10 @@ and its fix is listed in order.
    S    R, new registers into the   972       885      1,481    setup +45.2 ps, hold +8.8 ps on a long scan
         shortest chains                                         link buffered for slew after the last hold
                                                                 pass
-   T    S, stitch by place, limits  972       885      1,605    setup +48.5 ps, hold +13.2 ps; chains 783
-        repaired before timing                                  and 784; insertion 363.1 ps at SS on the
-                                                                new registers' leaf
+   T    S, stitch by place, limits  972       885      1,605    sign-off without the audit: 25 checks pass,
+        repaired before timing                                  setup +54.9 ps, hold +13.0 ps, 12,251 nets;
+                                                                chains 783 and 784; insertion 363.1 ps at
+                                                                SS on the new registers' leaf
    U    T, each new register on     972       885      -        not finished when this record was written
         its nearest leaf
    ===  ==========================  ========  =======  =======  ============================================
@@ -467,7 +468,11 @@ register itself, and repairs slew, capacitance and fanout before the last
 setup and hold passes: setup +48.5 ps at SS and hold +13.2 ps at FF on the
 router's extraction, chains of 783 and 784 (the floorplan check of the routed
 layout passed), and the scan shift and four-state runs passed on its netlist.
-Its clock report failed: the eleven new ``clk_nest`` registers all hung on
+The sign-off command, run on run T's layout with every check but the four of
+the constraint audit (``--only``), passed all 25 of them: setup +54.9 ps at SS,
+hold +13.0 ps at FF, 2,577 cells added, 935 removed, none moved and 12,251 nets
+rerouted against the goals. Its clock report failed: the eleven new
+``clk_nest`` registers all hung on
 their clock anchor's leaf net (``clknet_leaf_186__013660_``), whose sinks then
 arrived at up to 363.1 ps at SS, over the limit of 350 ps, 24 of them over it.
 Run U hangs each new register on the leaf of the same clock tree whose
