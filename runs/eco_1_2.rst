@@ -189,8 +189,9 @@ and its fix is listed in order.
         repaired before timing                                  setup +54.9 ps, hold +13.0 ps, 12,251 nets;
                                                                 chains 783 and 784; insertion 363.1 ps at
                                                                 SS on the new registers' leaf
-   U    T, each new register on     972       885      -        not finished when this record was written
-        its nearest leaf
+   U    T, each new register on     972       885      1,532    setup +50.5 ps, hold +13.2 ps (router);
+        its nearest leaf                                        insertion 339.8 ps at SS, 227.9 at FF;
+                                                                clock report passes
    ===  ==========================  ========  =======  =======  ============================================
 
 Run A showed that repair had made chain links of inverter pairs, which the
@@ -477,8 +478,14 @@ their clock anchor's leaf net (``clknet_leaf_186__013660_``), whose sinks then
 arrived at up to 363.1 ps at SS, over the limit of 350 ps, 24 of them over it.
 Run U hangs each new register on the leaf of the same clock tree whose
 driver is nearest to its place (six and five registers on two leaves within
-1.1 to 5.7 um of their drivers). Its run had not finished when this record
-was written.
+1.1 to 5.7 um of their drivers). On the router's extraction it ends with
+setup +50.5 ps at SS and hold +13.2 ps at FF, and the project's clock report
+(``make measure-clock`` on its database) passes at both corners: insertion
+256.3 to 339.8 ps at SS (limit 350 ps) and 170.0 to 227.9 ps at FF, skew of
+the flops outside the schedule 39.6 and 29.6 ps, and the directory group at
+-64.9 to -56.5 ps for -60 at SS and -43.7 to -35.4 ps for -33 at FF. Its
+stitch is run T's, so its chains are 783 and 784 long. No sign-off run has
+been made on it.
 
 6. Open
 =======
