@@ -93,8 +93,8 @@ old cell of the same function can do, met going back from a moved pin, gives
 that work back to the old cell (206 cells kept). Gates left without a load are
 removed, registers whose name synthesis changed with their function take the
 new name, and the edit is the difference between the two netlists. A final
-simulation compares every point, and the paired equivalence check (
-registers paired by name, clock gates as enables) proves the patched netlist
+simulation compares every point, and the paired equivalence check
+(registers paired by name, clock gates as enables) proves the patched netlist
 equal to the new one; points that it reports different would be patched again
 in a further round, for at most four.
 
