@@ -487,14 +487,109 @@ the flops outside the schedule 39.6 and 29.6 ps, and the directory group at
 stitch is run T's, so its chains are 783 and 784 long. No sign-off run has
 been made on it.
 
+5.6 Run U, the layout of release 1.2
+------------------------------------
+
+Run U's layout was built by ``make eco-gds eco-views THREADS=8`` in a
+development folder from the flow of commit ``d767334``, whose layout inputs
+are those of commit ``c7906dc``, and ``make signoff RECORD=1 THREADS=8`` was
+run on it at commit ``c7906dc`` on 2026-12-21 (its layout step found every
+stage up to date). The sign-off command gave SIGNOFF PASS with 29 checks
+passed, the constraint audit included, in 4,132 s, and wrote the ECO
+configuration's 17 figures into ``runs/signoff.csv``, which commit
+``9c9e0d3`` holds. The project's steps after it (measure, paths, placed,
+floorplan, netlist-sim, selftests, eco-selftest, eco-tests) passed, all 12 steps
+in 5,948 s. The release run repeats this layout
+from a clean clone (run record release_1_2).
+
+What the router did with the edit: the patch added 972 cells and removed 885,
+the 12 new registers were stitched into chains 1, 3, 5, 6, 8, 9, 12, 14 and
+15, the global placer spread the new cells (125.3 um2) and the detailed placer
+legalized them, five of them over 12 rows (at most 3.8 um), since no place was
+free nearer. The new ``clk_nest`` registers hang on two leaves,
+``clknet_leaf_174__013660_`` and ``clknet_leaf_219__013660_``, 1.1 to 5.7 um
+from their drivers, and the cut-frame register on ``clknet_leaf_4__013774_``.
+6,908 nets of cells within 0.5 um of the patch lost their wires, 6,962 nets
+in all, and the router took them from 9,664 violations to none in 38 minutes,
+restarting its passes four times from the 7th and 8th iterations, where the
+count had stopped falling. Repair on extracted wires then inserted 585 setup
+buffers and resized 36 cells (25 to a faster threshold voltage), 808 and 8
+hold buffers in the functional and shift passes with the scan pins left out,
+25 buffers for 22 slew, 9 fanout and 4 capacitance misses, and 55 hold
+buffers in the scan pass: 1,532 cells in the stage's count, which includes the
+50 renamed registers. Two start cells that a repair step had shifted went back
+to their places. The router took the repaired nets from 1,663 violations to
+none in 11 minutes.
+
+.. table:: Frozen figures of run U against the goals (sign-off command)
+
+   ===============  =========  ==========================================
+   Figure           Run U      Goal (from the patch, before its layout)
+   ===============  =========  ==========================================
+   cells_added      2,504      at most 2,966
+   cells_removed    935        at most 959
+   cells_resized    0          none set
+   cells_moved      0          at most 0
+   nets_rerouted    12,003     at most 13,348
+   ===============  =========  ==========================================
+
+.. table:: Timing of run U against the start layout (ps)
+
+   ==========================  ============  =================  ==========
+   Figure                      Release 1.1   Run U, unrepaired  Run U
+   ==========================  ============  =================  ==========
+   Setup, func, SS             +61.1         -749.2 (router)    +56.1
+   Hold, func and shift, FF    +14.0         -1.0 (router)      +13.0
+   Hold, func and shift, TT    -             -                  +20.7
+   Hold, func and shift, SS    -             -                  +33.3
+   Setup, func, TT and FF      -             -                  +207.6, +293.8
+   ==========================  ============  =================  ==========
+
+The unrepaired figures are the router's, on its extraction, after the patch's
+first route; the others are the sign-off command's. Against release 1.1 the
+ECO costs 5.0 ps of setup at SS and 1.0 ps of hold at FF, and keeps release
+1.0's +45.7 and +13.0 ps (hold +13.013 ps). The worst setup path at SS is now
+the ring's snoop flit (``ring_snoop_flit[63]``) into the update queue's ready
+flag, 15 levels after 531.8 ps of input budget; the worst hold paths at FF are
+scan links with no logic level, the worst a link inside directory bank 3.
+
+.. table:: Worst paths through the patch, run U, router's extraction after repair (ps)
+
+   ======  =====  ==============================================  ==========================================
+   Corner  Slack  Start                                           End
+   ======  =====  ==============================================  ==========================================
+   SS      63.6   input ``l2_update[7]``                          ``refresh_unit.active[3]``
+   SS      76.3   ``table_unit.cresp_match_q[18]``                ``place_unit.g_place[17].held_entry_q[1]``
+   SS      81.1   input ``l2_update[7]``                          ``refresh_unit.ways_done[3][5]``
+   SS      82.2   ``table_unit.cresp_match_q[18]``                ``place_unit.g_place[6].held_entry_q[1]``
+   FF      15.8   ``response.waiting_set[2]``                     ``refresh_unit.ways_done[3][1]``
+   FF      16.5   ``response.waiting_set[3]``                     ``response.waiting_set[7]``
+   FF      17.4   ``response.waiting_set[5]``                     ``response.waiting_set[9]``
+   FF      18.8   ``ring_slave.held_cut``                         ``ring_slave.held_word[10]``
+   ======  =====  ==============================================  ==========================================
+
+The paths through the patch are those of run R: from the L2's update port
+into the refresh table, whose start check the patch changed, and from the
+combined-response match into the places' held entries at SS; at FF the scan
+links between the new registers and from them, and the cut-frame register
+into the ring slave's held word. The project's clock report passed at both
+corners (insertion 256.3 to 339.8 ps at SS and 170.0 to 227.9 ps at FF, limit
+350 ps; skew 39.6 and 29.6 ps; directory group -64.9 to -56.5 ps for -60 at SS
+and -43.7 to -35.4 ps for -33 at FF), the floorplan check passed with chains
+of 783 and 784 on ``clk_nest`` and 95 on ``clk_reg``, and the scan shift and
+four-state runs passed on the routed netlist.
+
 6. Open
 =======
 
-- Release 1.2 is not declared. The whole sign-off run of run U's layout, with
-  the time-outs tripled, has not been run, so ``runs/signoff.csv`` holds no
-  figures of the ECO's configuration, and the clean-clone ``make signoff`` of
-  a release commit, which compares with them, has not been run either. Run
-  R's figures are those of a development folder and were not committed.
+- Coverage of the patched RTL is 317 of 319 branches. Besides the ring
+  slave's wait in START (specification, section 11.5), the bench no longer
+  reaches the slave's return from HEADER to IDLE, taken when a header to this
+  core is followed by a cycle without a word (interface specification,
+  section 7, ring rule 6: a frame cut by another stop's register ring reset).
+  Release 1.1's bench reached it only through the cut frame of its own reset,
+  whose data word release 1.1 read as a header and release 1.2 drops. No bench
+  run sends a header to this core cut by another stop.
 - With version 1.6d of the sign-off command the constraint audit ran past the
   command's hour on run R's layout, and took 58 minutes on release 1.1's
   (``signoff run signoff/snoop_agent.toml --only constrained``, 3,481 s), where

@@ -55,3 +55,4 @@ eco_layout_balanced_chains,2026-12-21,a4ac898,functional ECO,0.0452,0.000,0.0088
 eco_layout_stitch_by_place,2026-12-21,a4ac898,functional ECO,0.0485,0.000,0.0132,0,0,,,run T: S with the stitch after the new cells' first places and the limits' repair before the last setup and hold passes (uncommitted changes); 1605 repair cells; chains 783 and 784; scan shift and four-state pass; clock report fails with 363.1 ps at SS on the new registers' leaf; record eco_1_2
 eco_signoff_stitch_by_place,2026-12-21,a4ac898,sign-off,0.0549,0.000,0.0130,0,0,10682,69781,sign-off run of run T (uncommitted changes as in eco_layout_stitch_by_place) with every check but clocks sdc constrained and exceptions (--only): SIGNOFF PARTIAL with 25 passed; frozen and goals pass (2577 cells added; 935 removed; 0 moved; 12251 nets rerouted); not recorded; record eco_1_2
 eco_layout_nearest_leaf,2026-12-21,d767334,functional ECO,0.0505,0.000,0.0132,0,0,,,run U: T with each new register on the nearest leaf of its clock tree; 1532 repair cells; router's extraction; clock report passes with 339.8 ps at SS and 227.9 ps at FF (limit 350) and the directory group within its window; chains 783 and 784; no sign-off run; record eco_1_2
+eco_signoff_nearest_leaf,2026-12-21,c7906dc,sign-off,0.0561,0.000,0.0130,0,0,10676,69708,whole sign-off run of run U (flow inputs of d767334) with make signoff RECORD=1 in a development folder: SIGNOFF PASS with 29 checks passed in 4132 s; frozen and goals pass (2504 cells added; 935 removed; 0 moved; 12003 nets rerouted); all 12 steps of make signoff pass (frozen ir-sources command measure paths placed floorplan netlist-sim selftests eco-selftest eco-tests) in 5948 s; figures recorded in commit 9c9e0d3; record eco_1_2
