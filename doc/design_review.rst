@@ -340,8 +340,8 @@ starts.
      - Not fixed in this change. The rule, that a combined-response command
        has priority over a refresh start, is kept from release 1.0, and a fix
        needs a second write port on the command order. Fixed without a second
-       port in the release 1.2 RTL patch (section 5), whose layout is not yet
-       signed off.
+       port in the release 1.2 RTL patch (section 5), signed off on the
+       ECO layout of release 1.2.
      - ``+test=refresh_wait`` of the release 1.2 bench
    * - P4
      - The plan did not say whether the own-core drain flag holds back a

@@ -20,8 +20,9 @@ intervention buffer and sent on the data ring under credits. The chip carries
 sixteen instances, one for each core.
 
 The block is one flat level, ``snoop_agent``, in ASAP7 at 850 MHz on
-``clk_nest`` (1.176 ns), with sixteen SRAM macros. It places 68,139 standard
-cells, against the requirement's estimate of about 50,000 (section 6).
+``clk_nest`` (1.176 ns), with sixteen SRAM macros. Release 1.2 places 69,708
+standard cells (release 1.1: 68,139), against the requirement's estimate of
+about 50,000 (section 6).
 The ports, encodings and ordering rules are fixed in the interface
 specification, which this document cites rather than repeats.
 
@@ -488,7 +489,10 @@ counts them (release run of commit ``7090e6b``). That measured size stands in
 place of the requirement's estimate of about 50,000 placed cells, which it
 exceeds by 36%. Synthesis alone gives 17% more than the estimate, and the
 layout adds 9,456 cells (section 6.4). Release 1.0 synthesized to 63,744 and placed
-73,773. The three attempts made at the estimate, and what limits the count
+73,773. Release 1.2's patched RTL synthesizes to 58,735 cells, and its ECO
+layout places 69,708 standard cells in 10,676.1 um2 (release run of commit
+``9c9e0d3``): the ECO adds 2,504 cells to release 1.1's layout (972 of the
+patch, 50 renamed registers and 1,482 of repair) and removes 935. The three attempts made at the estimate, and what limits the count
 now, are given in section 6.5.
 
 6.1 Release 1.0
@@ -1115,15 +1119,21 @@ clock order, are given below, as the project's clock report
 routing. An arrival is taken midway between the early and late derates, and
 the group is given against nominal, the mean arrival of the clk_nest flops
 outside the schedule. The first routed layout (commit ``a65f8ec``) is given
-beside it, and so is the release 1.1 layout with the trim of section 8.4
+beside it, and so are the release 1.1 layout with the trim of section 8.4
 (commit ``7090e6b``, run release_1_1), whose 11,738 clk_nest flops outside the
-schedule reach 329.1 ps at SS, 20.9 ps inside the limit.
+schedule reach 329.1 ps at SS, 20.9 ps inside the limit, and the release 1.2
+ECO layout (commit ``9c9e0d3``, run release_1_2), whose 11,749 such flops reach
+339.8 ps, 10.2 ps inside it. The ECO hangs its eleven new clk_nest registers
+on the two leaves whose drivers are nearest to them (six and five registers),
+and does not rebuild the tree.
 
 .. table:: Implemented arrivals on clk_nest
 
    ======  =========  =========  ========  ===========  ======  ==========================  ======
    Corner  Layout     Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
    ======  =========  =========  ========  ===========  ======  ==========================  ======
+   SS      9c9e0d3    321.2 ps   39.6 ps   339.8 ps     -60 ps  -64.9 / -60.5 / -56.5 ps    pass
+   FF      9c9e0d3    213.7 ps   29.6 ps   227.9 ps     -33 ps  -43.7 / -39.6 / -35.4 ps    pass
    SS      7090e6b    318.4 ps   29.7 ps   329.1 ps     -60 ps  -64.8 / -59.8 / -54.6 ps    pass
    FF      7090e6b    211.8 ps   24.9 ps   222.7 ps     -33 ps  -42.3 / -39.2 / -35.6 ps    pass
    SS      2ff3066    331.2 ps   24.4 ps   342.5 ps     -60 ps  -61.5 / -56.4 / -51.5 ps    pass
@@ -1139,7 +1149,9 @@ Every member lies within 15 ps of its target, and both targets lie within
 100 ps of nominal (60 ps at SS and 33 ps at FF). On the release layout (commit ``2ff3066``)
 the latest sink is reached in 342.5 ps at SS against the limit of 350 ps,
 and clk_reg reaches its 96 flops in 161.6 to 166.4 ps at SS. On the release
-1.1 layout (commit ``7090e6b``) clk_reg reaches them in 172.0 to 173.9 ps at SS.
+1.1 layout (commit ``7090e6b``) clk_reg reaches them in 172.0 to 173.9 ps at
+SS, and on the release 1.2 layout (commit ``9c9e0d3``) its 97 flops, the
+cut-frame register included, in 172.6 to 174.6 ps.
 
 8.6 Read path with and without the advance
 -------------------------------------------
@@ -1192,7 +1204,10 @@ measurement gave 84.6 ps with the advance and 19.9 ps without (run record of
 the freeze measurements). On the release 1.1 layout (commit ``7090e6b``) the
 worst S2 read path, from ``g_bank[3].bank_unit.g_macro[0]`` to its set buffer,
 keeps 102.6 ps with the advance and 43.7 ps without it, and the worst S1 path
-into the macros keeps 186.2 ps with it and 240.3 ps without. The S2 figures rest on the macros' typical-only
+into the macros keeps 186.2 ps with it and 240.3 ps without. On the release
+1.2 layout (commit ``9c9e0d3``) the same S2 path keeps 102.6 ps with the
+advance and 41.6 ps without, and the worst S1 path into the macros 185.5 and
+240.3 ps. The S2 figures rest on the macros' typical-only
 views with 10% derate and are estimates.
 
 8.7 Hold-buffer share at FF
@@ -1227,19 +1242,21 @@ layout has a column of its own.
 
 .. table:: Hold buffers at FF by class
 
-   =============================  ===============================  ===============================  ===============================
-   Class                          Layout of commit ``a65f8ec``     Release 1.0, commit ``2ff3066``  Release 1.1, commit ``7090e6b``
-   =============================  ===============================  ===============================  ===============================
-   Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%       111 cells, 8.6 um2, 0.08%
-   Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%       331 cells, 25.1 um2, 0.24%
-   Other paths                    1,965 cells, 166.3 um2, 1.36%    2,303 cells, 191.3 um2, 1.65%    2,461 cells, 194.5 um2, 1.84%
-   All hold buffers               10,678 cells, 853.6 um2, 7.00%   2,614 cells, 216.0 um2, 1.87%    2,903 cells, 228.2 um2, 2.16%
-   Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2       68,139 cells, 10,547.8 um2
-   =============================  ===============================  ===============================  ===============================
+   =============================  ===============================  ===============================  ===============================  ===============================
+   Class                          Layout of commit ``a65f8ec``     Release 1.0, commit ``2ff3066``  Release 1.1, commit ``7090e6b``    Release 1.2, commit ``9c9e0d3``
+   =============================  ===============================  ===============================  ===============================  ===============================
+   Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%       111 cells, 8.6 um2, 0.08%          190 cells, 14.6 um2, 0.14%
+   Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%       331 cells, 25.1 um2, 0.24%         340 cells, 25.9 um2, 0.24%
+   Other paths                    1,965 cells, 166.3 um2, 1.36%    2,303 cells, 191.3 um2, 1.65%    2,461 cells, 194.5 um2, 1.84%      3,242 cells, 252.2 um2, 2.36%
+   All hold buffers               10,678 cells, 853.6 um2, 7.00%   2,614 cells, 216.0 um2, 1.87%    2,903 cells, 228.2 um2, 2.16%      3,772 cells, 292.7 um2, 2.74%
+   Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2       68,139 cells, 10,547.8 um2         69,708 cells, 10,676.1 um2
+   =============================  ===============================  ===============================  ===============================  ===============================
 
 The share is 1.87% against the limit of 10% on the release 1.0 layout (commit
 ``2ff3066``) and 2.16% on the release 1.1 layout (commit ``7090e6b``), where 18
-buffers reach several classes. On the first routed
+buffers reach several classes, and 2.74% on the release 1.2 ECO layout
+(commit ``9c9e0d3``), where 27 do: the ECO's hold passes added 871 buffers, 79
+of them on the macros' inputs. On the first routed
 layout scan links held 81% of the buffers, since a link has no logic between
 its two flops and its chain had been stitched by location before the tree
 existed. Stitched again in clock order (section 10), the links kept the whole
@@ -1324,7 +1341,10 @@ only a hold buffer adds to it. A scan link whose clock or wire part reaches its
 share keeps that class. On the release 1.1 layout (commit ``7090e6b``, read on
 its sign-off SPEF) the ten worst functional hold paths at FF are scan links
 with 14.0 to 14.5 ps of slack, and so is the worst shift hold path at SS, TT
-and FF. The report stops where a scan pin pattern matches no input pin of the
+and FF. On the release 1.2 layout (commit ``9c9e0d3``, run release_1_2, read on
+its sign-off SPEF) the report classes them as scan links: the ten worst
+functional hold paths at FF, with 13.0 to 14.4 ps, and the worst shift hold
+path at SS, TT and FF (33.3, 20.7 and 13.0 ps). The report stops where a scan pin pattern matches no input pin of the
 layout, or where the buffer patterns match no cell of it, because either would
 leave every scan link classed as logic depth.
 
@@ -1537,7 +1557,8 @@ after reset. Each miss stands in signoff/pending with its figure until it is
 met. Release 1.2 has a configuration of its own, signoff/snoop_agent_eco.toml,
 on the patched sources, the netlist of the patched RTL and the ECO layout,
 with a [frozen] table against the release 1.1 layout; its function checks run
-in CI, and its layout is open (run record eco_1_2).
+in CI, and ``make signoff`` runs it on the ECO layout (run records eco_1_2
+and release_1_2).
 
 11.5 Unreached branch
 ---------------------
@@ -1566,3 +1587,14 @@ ways:
 
 In each case the acknowledge is quiet when START is reached. The wait is kept
 as a guard, for a ``clk_reg`` period shorter than four ``clk_nest`` periods.
+
+On the release 1.2 RTL a second branch of the ring slave is not reached by
+the bench: the return from HEADER to IDLE when the cycle after a header to
+this core carries no word, as a frame cut by another stop's register ring
+reset does (interface specification, section 7, ring rule 6). Release 1.1's
+bench reached it only through the frame cut by this block's own reset, whose
+data word release 1.1 read as a header; release 1.2 drops that word, and no
+bench run sends a header to this core that another stop's reset cut. The
+branch is reachable, so its miss is a gap of the bench, listed as open (branch
+coverage 317 of 319 on the patched RTL, sign-off run of the release 1.2
+layout).

@@ -2,9 +2,9 @@
 .. eco_1_2.rst - functional ECO of release 1.2 on the release 1.1 layout
 .. ============================================================================
 
-=========================
+==========================
 Release 1.2 functional ECO
-=========================
+==========================
 
 1. Change
 =========
@@ -22,10 +22,9 @@ rule are ``eco/tb.patch``, and the protocol models' rule ``eco/model.patch``.
 Release 1.1's RTL, bench, scripts and limits are unchanged, and ``make
 signoff-1.1`` still runs its sign-off.
 
-The function is closed on the patched RTL, and the ECO on the layout on the
-development run R (section 5). Release 1.2 is declared only by a clean-clone
-``make signoff`` of its commit, which has not been run, so release 1.1 stays
-the signed-off release.
+The function is closed on the patched RTL, and the ECO on the layout with run
+U (section 5.6), whose layout the clean-clone ``make signoff`` of commit
+``9c9e0d3`` repeated and signed off as release 1.2 (run record release_1_2).
 
 2. Function on the patched RTL
 ==============================
@@ -345,10 +344,11 @@ the 50 registers that the patch renamed. Their nets were routed again, from 1,75
 violations to none, and the stage's own check found no start cell off its
 place.
 
-The picture ``doc/eco_layout.png`` (``make eco-picture``, on run R's layout)
-circles the 2,484 cells that release 1.1's layout lacks. Most stand in one
-cluster south of the core's centre; others stand in short columns beside the
-directory macros' pins and along the west edge.
+The picture ``doc/eco_layout.png`` (``make eco-picture``, on the layout of
+the release run, which equals run U's) circles the 2,504 cells that release
+1.1's layout lacks. Most stand in one cluster south of the core's centre;
+others stand in short columns beside the directory macros' pins and along the
+west edge.
 
 5.2 Frozen check against the goals
 ----------------------------------
@@ -378,15 +378,15 @@ names and the 1,462 of repair; the cells removed are the patch's 885 and the
 
 .. table:: Timing of run R against the start layout (sign-off command, ps)
 
-   ==========================  ============  ================  ==========
+   ==========================  ============  =================  ==============
    Figure                      Release 1.1   Run R, unrepaired  Run R
-   ==========================  ============  ================  ==========
-   Setup, func, SS             +61.1         -728.9 (router)   +59.9
-   Hold, func and shift, FF    +14.0         +6.7 (router)     +13.0
-   Hold, func and shift, TT    -             -                 +20.7
-   Hold, func and shift, SS    -             -                 +33.3
-   Setup, func, TT and FF      -             -                 +213.1, +293.4
-   ==========================  ============  ================  ==========
+   ==========================  ============  =================  ==============
+   Setup, func, SS             +61.1         -728.9 (router)    +59.9
+   Hold, func and shift, FF    +14.0         +6.7 (router)      +13.0
+   Hold, func and shift, TT    -             -                  +20.7
+   Hold, func and shift, SS    -             -                  +33.3
+   Setup, func, TT and FF      -             -                  +213.1, +293.4
+   ==========================  ============  =================  ==============
 
 The unrepaired figures are the router's, on its extraction, after the patch's
 first route; the others are the sign-off command's. Against release 1.1 the
@@ -535,15 +535,15 @@ none in 11 minutes.
 
 .. table:: Timing of run U against the start layout (ps)
 
-   ==========================  ============  =================  ==========
+   ==========================  ============  =================  ==============
    Figure                      Release 1.1   Run U, unrepaired  Run U
-   ==========================  ============  =================  ==========
+   ==========================  ============  =================  ==============
    Setup, func, SS             +61.1         -749.2 (router)    +56.1
    Hold, func and shift, FF    +14.0         -1.0 (router)      +13.0
    Hold, func and shift, TT    -             -                  +20.7
    Hold, func and shift, SS    -             -                  +33.3
    Setup, func, TT and FF      -             -                  +207.6, +293.8
-   ==========================  ============  =================  ==========
+   ==========================  ============  =================  ==============
 
 The unrepaired figures are the router's, on its extraction, after the patch's
 first route; the others are the sign-off command's. Against release 1.1 the

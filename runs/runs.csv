@@ -56,3 +56,4 @@ eco_layout_stitch_by_place,2026-12-21,a4ac898,functional ECO,0.0485,0.000,0.0132
 eco_signoff_stitch_by_place,2026-12-21,a4ac898,sign-off,0.0549,0.000,0.0130,0,0,10682,69781,sign-off run of run T (uncommitted changes as in eco_layout_stitch_by_place) with every check but clocks sdc constrained and exceptions (--only): SIGNOFF PARTIAL with 25 passed; frozen and goals pass (2577 cells added; 935 removed; 0 moved; 12251 nets rerouted); not recorded; record eco_1_2
 eco_layout_nearest_leaf,2026-12-21,d767334,functional ECO,0.0505,0.000,0.0132,0,0,,,run U: T with each new register on the nearest leaf of its clock tree; 1532 repair cells; router's extraction; clock report passes with 339.8 ps at SS and 227.9 ps at FF (limit 350) and the directory group within its window; chains 783 and 784; no sign-off run; record eco_1_2
 eco_signoff_nearest_leaf,2026-12-21,c7906dc,sign-off,0.0561,0.000,0.0130,0,0,10676,69708,whole sign-off run of run U (flow inputs of d767334) with make signoff RECORD=1 in a development folder: SIGNOFF PASS with 29 checks passed in 4132 s; frozen and goals pass (2504 cells added; 935 removed; 0 moved; 12003 nets rerouted); all 12 steps of make signoff pass (frozen ir-sources command measure paths placed floorplan netlist-sim selftests eco-selftest eco-tests) in 5948 s; figures recorded in commit 9c9e0d3; record eco_1_2
+release_1_2,2026-12-21,9c9e0d3,sign-off,0.0561,0.000,0.0130,0,0,10676,69708,release 1.2: make signoff on a clean clone with build/ empty and without recording; release 1.1 rebuilt and patched by the functional ECO; SIGNOFF PASS under the ECO configuration (30 passed) with frozen (7 of 7) and goals (2504 cells added; 935 removed; 0 moved; 12003 nets rerouted) and the record check comparing 19 items with run U; all 12 steps pass; ECO layout equal to run U in its DEF; directory_macros SS -64.9 to -56.5 ps and FF -43.7 to -35.4 ps; insertion 339.8 ps SS; hold buffers 2.74%; SLVT 9.25%; IR 2.38%; power 102.0 mW; coverage 100% lines 99.4% branches; mutants 29 of 30 and 19 of 20; took 169 min; record release_1_2
