@@ -66,6 +66,12 @@ const REFRESH_AFTER_EVICT: false;
 const REFRESH_AFTER_EVICT: true;
 #endif
 
+#ifdef WITHOUT_REFRESH_KEPT
+const REFRESH_KEPT: false;
+#else
+const REFRESH_KEPT: true;
+#endif
+
 -- -----------------------------------------------------------------------------
 -- Sizes
 -- -----------------------------------------------------------------------------
@@ -154,6 +160,7 @@ type
     reserved:      places_t;
     refreshing:    boolean;
     refreshed:     array [line_t] of boolean;
+    refresh_waiting: boolean;
   end;
 
   cache_t: record
@@ -322,6 +329,16 @@ begin
   agent[core].command_count := agent[core].command_count + 1;
 end;
 
+procedure start_refresh(core: core_t; requester: core_t);
+begin
+  agent[core].refreshing := true;
+  agent[core].refresh_waiting := false;
+  for way: line_t do
+    agent[core].refreshed[way] := false;
+  endfor;
+  push_command(core, REFRESH_COMMAND, 0, I, requester);
+end;
+
 procedure push_update(core: core_t; kind: update_kind_t; line: line_t;
                       state: state_t; own: boolean);
 begin
@@ -372,12 +389,12 @@ begin
 
     -- ECC and refresh
     if exists way: line_t do a.damaged[way] endexists then
-      if !a.refreshing & places_used(core) < PLACES then
-        a.refreshing := true;
-        for way: line_t do
-          a.refreshed[way] := false;
-        endfor;
-        push_command(core, REFRESH_COMMAND, 0, I, requester);
+      if !a.refreshing & !a.refresh_waiting then
+        if places_used(core) < PLACES then
+          start_refresh(core, requester);
+        else
+          a.refresh_waiting := REFRESH_KEPT;
+        endif;
       endif;
       ring[requester].partial[core] := RETRY;
       return;
@@ -414,7 +431,7 @@ begin
       else
         resp := SHARED;
       endif;
-      if needs & places_used(core) >= PLACES then
+      if needs & (places_used(core) >= PLACES | a.refresh_waiting) then
         resp := RETRY;
       endif;
     endif;
@@ -518,6 +535,7 @@ begin
     agent[core].command_count := 0;
     agent[core].reserved := 0;
     agent[core].refreshing := false;
+    agent[core].refresh_waiting := false;
     cache[core].update_count := 0;
   endfor;
   for line: line_t do
@@ -832,6 +850,19 @@ ruleset core: core_t; line: line_t do
 endruleset;
 
 -- -----------------------------------------------------------------------------
+-- Refresh that waited for a free place
+-- -----------------------------------------------------------------------------
+
+ruleset core: core_t do
+  rule "waiting refresh starts"
+    agent[core].refresh_waiting & places_used(core) < PLACES
+  ==>
+  begin
+    start_refresh(core, core);
+  endrule;
+endruleset;
+
+-- -----------------------------------------------------------------------------
 -- L2 evicts a clean line without a ring transaction
 -- -----------------------------------------------------------------------------
 
@@ -974,7 +1005,7 @@ begin
     !ring[core].active
     & agent[core].command_count = 0
     & cache[core].update_count = 0
-    & !agent[core].refreshing
+    & !agent[core].refreshing & !agent[core].refresh_waiting
     & forall line: line_t do
         !agent[core].entry[line].live
         & isundefined(agent[core].pending_write[line])

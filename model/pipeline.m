@@ -58,6 +58,12 @@ const REFRESH_PLACE: false;
 const REFRESH_PLACE: true;
 #endif
 
+#ifdef WITHOUT_REFRESH_KEPT
+const REFRESH_KEPT: false;
+#else
+const REFRESH_KEPT: true;
+#endif
+
 #ifdef WITHOUT_CAPACITY
 #define EXTRA_PLACES 0
 #else
@@ -88,6 +94,10 @@ const
 
   OTHER_SET:  2;
   OTHER_BANK: 3;
+
+  -- A command reserved in S3 is pushed at most LATE - 3 cycles later, so a
+  -- refresh that waits from S3 starts within that many cycles with a place free
+  REFRESH_BOUND: LATE - 3;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -193,6 +203,10 @@ var
   damaged:        boolean;
   refreshing:     boolean;
   refreshed:      array [way_t] of boolean;
+  refresh_waiting: boolean;
+
+  -- Cycles with a free place since a snoop lost a refresh start
+  refresh_owed:   0 .. REFRESH_BOUND + 1;
 
   -- L2
   cache:          array [way_t] of state_t;
@@ -490,6 +504,15 @@ begin
   stage[index].valid := false;
 end;
 
+procedure start_refresh();
+begin
+  refreshing := true;
+  refreshed[0] := false;
+  refreshed[1] := false;
+  refresh_owed := 0;
+  push_command(REFRESH_COMMAND, 0, I);
+end;
+
 -- -----------------------------------------------------------------------------
 -- Directory write into the macro
 -- -----------------------------------------------------------------------------
@@ -522,7 +545,7 @@ end;
 -- S3: retry merge, reservations, entry update
 -- -----------------------------------------------------------------------------
 
-procedure stage_three(queued: places_t; taken: holders_t);
+procedure stage_three(queued: places_t; taken: holders_t; pushed: boolean);
 var retry: boolean;
     write: boolean;
     command: boolean;
@@ -541,11 +564,15 @@ begin
     if !s.bank_out & tracked(s.line) then
       if s.damaged then
         retry := true;
-        if !refreshing & (taken < PLACES | !REFRESH_PLACE) then
-          refreshing := true;
-          refreshed[0] := false;
-          refreshed[1] := false;
-          push_command(REFRESH_COMMAND, 0, I);
+        if !refreshing & !refresh_waiting then
+          if !pushed & (taken < PLACES | !REFRESH_PLACE) then
+            start_refresh();
+          else
+            refresh_waiting := REFRESH_KEPT;
+            if refresh_owed = 0 then
+              refresh_owed := 1;
+            endif;
+          endif;
         endif;
       elsif REFRESH_RETRY & refreshing then
         retry := true;
@@ -562,7 +589,9 @@ begin
       else
         write := changes(s.kind, s.found);
         command := commands_needed(s.kind, s.found);
-        if command & taken >= PLACES then
+        if command & refresh_waiting then
+          retry := true;
+        elsif command & taken >= PLACES then
           assert stalled > STALL | refreshing
                  "place missing although the L2 stalled no longer than allowed";
           retry := true;
@@ -813,6 +842,8 @@ begin
   endfor;
   damaged := false;
   refreshing := false;
+  refresh_waiting := false;
+  refresh_owed := 0;
   request.active := false;
   update_count := 0;
   stalled := 0;
@@ -904,6 +935,7 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
       freed: array [entry_t] of boolean;
       slot: pending_t;
       uses: boolean;
+      pushed: boolean;
   begin
 
     -- Port
@@ -932,6 +964,13 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
     queue_free := queue_count() < QUEUE;
     queued := command_count;
     taken := places_taken();
+    pushed := false;
+    if cresp < DEPTH & good then
+      pushed := inflight[cresp].command;
+    endif;
+    if refresh_owed > 0 & refresh_owed <= REFRESH_BOUND & taken < PLACES then
+      refresh_owed := refresh_owed + 1;
+    endif;
 
     -- S1 against the tables as they stand at the start of the cycle; an
     -- entry that the combined response frees in this cycle can be taken
@@ -1002,7 +1041,13 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
       endif;
     endif;
 
-    stage_three(queued, taken);
+    stage_three(queued, taken, pushed);
+
+    -- A waiting refresh starts in a cycle without a combined-response command
+    if refresh_waiting & !pushed & (taken < PLACES | !REFRESH_PLACE) then
+      refresh_waiting := false;
+      start_refresh();
+    endif;
 
     if cresp < DEPTH then
       combined(cresp, good);
@@ -1079,10 +1124,14 @@ function quiescent(): boolean;
 begin
   return request.active = false
        & write_count = 0 & command_count = 0 & update_count = 0
-       & !refreshing
+       & !refreshing & !refresh_waiting
        & forall entry: entry_t do !inflight[entry].live endforall
        & forall index: 1 .. 3 do !stage[index].valid endforall;
 end;
+
+-- A start lost to a combined-response command or a full store is made later
+invariant "a lost refresh start is made in time"
+  refresh_owed <= REFRESH_BOUND;
 
 invariant "directory matches the L2 when idle"
   quiescent() & !damaged

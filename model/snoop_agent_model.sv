@@ -281,6 +281,7 @@ package snoop_agent_model;
   localparam int H_ECC     = 7;
   localparam int H_REFRESH = 8;
   localparam int H_DRAIN   = 9;
+  localparam int H_WAIT    = 10;
 
   localparam int DRAIN_CYCLES = 256;
 
@@ -475,6 +476,14 @@ package snoop_agent_model;
     longint    window_high = '0;
     bit        optional = '0;
     snoop_txn  txn;
+
+    // a refresh whose start in S3 was lost, or may have been (section 6.6)
+    hold       start_wait;
+    hold       refresh;
+    hold       place;
+    bit        lost = '0;
+    longint    first_start = '0;
+    longint    last_start = '0;
   endclass
 
   class expected_line;
@@ -517,6 +526,7 @@ package snoop_agent_model;
     hold marks    [$];
     hold drains   [$];
     hold refreshes[$];
+    hold waits    [$];
 
     snoop_txn live      [bit [11:0]];
     snoop_txn acting    [$];
@@ -529,6 +539,7 @@ package snoop_agent_model;
     snoop_txn deferred     [int][$];
 
     expected_command commands[$];
+    expected_command waiting [$];
     expected_line    lines   [$];
     snoop_txn        last_supply;
     int              slot_busy[BUFFER_SLOTS];
@@ -598,6 +609,8 @@ package snoop_agent_model;
       marks.delete();
       drains.delete();
       refreshes.delete();
+      waits.delete();
+      waiting.delete();
       live.delete();
       acting.delete();
       own_wait.delete();
@@ -747,6 +760,7 @@ package snoop_agent_model;
     // already proved done leaves the head at once.
     function void tick(longint cycle);
       hold head;
+      resolve_waits(cycle);
       for (int b = 0; b < 4; b++) begin
         while (bank_queue[b].size() > 0) begin
           head = bank_queue[b][0];
@@ -988,12 +1002,19 @@ package snoop_agent_model;
           end
         end
 
-        // the drain flag of section 5.3 holds back other cores' commands
+        // the drain flag of section 5.3, and a refresh that waits to start
+        // (section 6.6), hold back other cores' commands
         if (txn.need_command) begin
           foreach (drains[i]) begin
             if (possible(drains[i], t3))
               allowed[CAUSE_RESOURCE] = 1;
             if (certain(drains[i], t3))
+              required[CAUSE_RESOURCE] = 1;
+          end
+          foreach (waits[i]) begin
+            if (possible(waits[i], t3))
+              allowed[CAUSE_RESOURCE] = 1;
+            if (certain(waits[i], t3))
               required[CAUSE_RESOURCE] = 1;
           end
         end
@@ -1192,10 +1213,12 @@ package snoop_agent_model;
 
     function void schedule_refresh(snoop_txn txn, longint t1, longint t3, bit sure);
       expected_command wanted;
-      hold             refresh;
       int              tables = '0;
       int              s = '0;
       int              m = '0;
+      bit              pushed = '0;
+      bit              other_sure = '0;
+      bit              other_maybe = '0;
       if (in_refresh(txn.set))
         return;
       tables = 0;
@@ -1203,16 +1226,20 @@ package snoop_agent_model;
         if (refreshes[i].end_pos == NEVER)
           tables++;
       places_at(t3, s, m);
-      // a command of a combined response takes the queue's input first, and
+      pushed = command_pushed(t3);
+
+      // One refresh waits at a time, and while it waits no other starts.
+      foreach (waits[i])
+        if (waits[i].set != txn.set) begin
+          if (certain(waits[i], t3))
+            other_sure = 1;
+          if (possible(waits[i], t3))
+            other_maybe = 1;
+        end
+      if (other_sure)
+        return;
+
       // a set starts no refresh while its last one is still being written
-      foreach (commands[i])
-        if (commands[i].kind != C_REFRESH && commands[i].time_processed >= t3 - 1 &&
-            commands[i].time_processed <= t3 + 1)
-          sure = 0;
-      foreach (queue[i])
-        if (queue[i].kind == H_COMMAND && queue[i].line != -1 && queue[i].start_pos >= t3 - 1 &&
-            queue[i].start_pos <= t3 + 1)
-          sure = 0;
       foreach (refreshes[i])
         if (refreshes[i].set == txn.set && refreshes[i].end_pos != NEVER &&
             refreshes[i].end_pos + WRITE_HEAD_LIMIT * 8 + WRITE_SLACK >= t1)
@@ -1220,7 +1247,8 @@ package snoop_agent_model;
       foreach (commands[i])
         if (commands[i].kind == C_REFRESH && commands[i].set == txn.set) begin
           // one that a write may have started becomes required
-          if (commands[i].optional && sure && tables < REFRESH_SETS && m < PLACES)
+          if (commands[i].optional && sure && tables < REFRESH_SETS && !other_maybe && !pushed &&
+              m < PLACES)
             commands[i].optional = 0;
           return;
         end
@@ -1230,13 +1258,81 @@ package snoop_agent_model;
       wanted.time_processed = t3;
       wanted.window_low     = t1;
       wanted.window_high    = t3 + 2;
-      wanted.optional       = !sure || tables >= REFRESH_SETS || m >= PLACES;
+      wanted.optional       = !sure || tables >= REFRESH_SETS || other_maybe;
       wanted.txn            = txn;
+      wanted.first_start    = NEVER;
+      wanted.last_start     = NEVER;
+      if (!pushed && m < PLACES) begin
+        insert_command(wanted);
+        if (!wanted.optional) begin
+          enter_refresh(txn.set, t3 + 1, t3);
+          void'(refresh_queued(txn.set, t3 + 1, t3));
+        end
+        return;
+      end
+
+      // The start lost to a combined-response command or found no free
+      // place, or may have, so the refresh waits with its set. Its start is
+      // resolved cycle by cycle in resolve_waits.
+      wanted.window_high = NEVER;
+      wanted.lost        = !wanted.optional && (pushed || s >= PLACES);
+      wanted.start_wait  = new(H_WAIT, -1, txn.set, wanted.lost ? t3 + 1 : NEVER, t3 + 1);
+      waits.push_back(wanted.start_wait);
+      waiting.push_back(wanted);
       insert_command(wanted);
       if (!wanted.optional) begin
-        enter_refresh(txn.set, t3 + 1, t3);
-        refresh_queued(txn.set, t3);
+        enter_refresh(txn.set, NEVER, t3);
+        wanted.refresh = refreshes[refreshes.size() - 1];
+        wanted.place   = refresh_queued(txn.set, NEVER, t3 + 1);
       end
+    endfunction
+
+    function bit command_pushed(longint cycle);
+      foreach (queue[i])
+        if (queue[i].kind == H_COMMAND && queue[i].line != -1 && queue[i].start_pos == cycle)
+          return 1;
+      return 0;
+    endfunction
+
+    // A refresh that waits starts in the first cycle in which no
+    // combined-response command is pushed and a place is free. The earliest
+    // and the latest cycle that can be are found as the cycles pass.
+    function void resolve_waits(longint cycle);
+      expected_command wanted;
+      bit              pushed = '0;
+      int              s = '0;
+      int              m = '0;
+      for (int i = waiting.size() - 1; i >= 0; i--) begin
+        wanted = waiting[i];
+        if (cycle < wanted.start_wait.start_pos)
+          continue;
+        pushed = command_pushed(cycle);
+        places_at(cycle, s, m);
+        if (wanted.first_start == NEVER && !pushed && s < PLACES) begin
+          wanted.first_start = cycle;
+          wanted.start_wait.end_def = cycle;
+        end
+        if (!pushed && m < PLACES)
+          wait_resolved(wanted, cycle);
+      end
+    endfunction
+
+    // The refresh has started in cycle 'last' at the latest.
+    function void wait_resolved(expected_command wanted, longint last);
+      foreach (waiting[i])
+        if (waiting[i] == wanted) begin
+          waiting.delete(i);
+          break;
+        end
+      wanted.last_start = last;
+      if (wanted.first_start == NEVER || wanted.first_start > last)
+        wanted.first_start = last;
+      wanted.start_wait.finish(last, last);
+      wanted.window_high = (last > wanted.time_processed + 2) ? last : wanted.time_processed + 2;
+      if (wanted.refresh != null)
+        wanted.refresh.start_def = last + 1;
+      if (wanted.place != null)
+        wanted.place.start_def = last + 1;
     endfunction
 
     // Section 6.6 does not limit the refresh to errors that snoops find, so
@@ -1331,6 +1427,14 @@ package snoop_agent_model;
       refresh = new(H_REFRESH, -1, set, start_def, start_pos);
       refreshes.push_back(refresh);
       refresh_ways[set] = 0;
+    endfunction
+
+    // A refresh that waits to start does not hold writes yet.
+    function bit refresh_begun(int set, longint cycle);
+      foreach (refreshes[i])
+        if (refreshes[i].set == set && refreshes[i].end_pos == NEVER && refreshes[i].start_def <= cycle)
+          return 1;
+      return 0;
     endfunction
 
     function bit in_refresh(int set);
@@ -1436,7 +1540,7 @@ package snoop_agent_model;
           txn.write = add_write(H_WRITE, txn.line, txn.set, cycle);
           if (txn.place != null)
             txn.place.parts.push_back(txn.write);
-          if (in_refresh(txn.set)) begin
+          if (refresh_begun(txn.set, cycle)) begin
             txn.write.deferred = 1;
             void'(bank_queue[txn.set & 3].pop_back());
             deferred[txn.set].push_back(txn);
@@ -1589,6 +1693,18 @@ package snoop_agent_model;
             return $sformatf("REFRESH command for set %0d in cycle %0d passed an earlier command for set %0d",
                              set, cycle, commands[i].set);
         wanted = commands[at];
+        if (wanted.start_wait != null) begin
+          if (wanted.lost && cycle <= wanted.first_start)
+            return $sformatf("REFRESH command for set %0d in cycle %0d: its refresh lost its start and cannot start before cycle %0d (section 6.6)",
+                             set, cycle, wanted.first_start);
+          if (wanted.lost)
+            foreach (commands[i])
+              if (commands[i].kind != C_REFRESH && commands[i].time_processed < wanted.first_start)
+                return $sformatf("REFRESH command for set %0d in cycle %0d passed the command for set %0d pushed in cycle %0d while it waited (section 3.5)",
+                                 set, cycle, commands[i].set, commands[i].time_processed);
+          if (wanted.last_start == NEVER)
+            wait_resolved(wanted, cycle - 1);
+        end
         commands.delete(at);
         if (wanted.optional)
           enter_refresh(set, cycle, cycle);
@@ -1653,11 +1769,12 @@ package snoop_agent_model;
     endfunction
 
     // A refresh command takes a place until the L2 accepts it.
-    function void refresh_queued(int set, longint cycle);
+    function hold refresh_queued(int set, longint start_def, longint start_pos);
       hold place;
-      place = new(H_COMMAND, -1, set, cycle + 1, cycle);
+      place = new(H_COMMAND, -1, set, start_def, start_pos);
       queue.push_back(place);
       places.push_back(place);
+      return place;
     endfunction
 
     function void refresh_accepted(int set, longint cycle);
@@ -1820,6 +1937,7 @@ package snoop_agent_model;
       prune_list(marks, old);
       prune_list(drains, old);
       prune_list(refreshes, old);
+      prune_list(waits, old);
       for (int i = own_freed.size() - 1; i >= 0; i--)
         if (own_freed[i].own_update_cycle < old)
           own_freed.delete(i);

@@ -16,6 +16,7 @@ module refresh_table
   input  logic [SET_BITS-1:0]      s3_set,
   output logic                     can_start,
   input  logic                     start,
+  input  logic [SET_BITS-1:0]      start_set,
 
   // Accepted updates and updates in the macro
   input  logic                     accept,
@@ -107,7 +108,7 @@ module refresh_table
 
     always_ff @(posedge clk) begin
       if (starting) begin
-        entry_set[entry] <= s3_set;
+        entry_set[entry] <= start_set;
       end
       if (refresh_here) begin
         last_index[entry] <= accept_index;

@@ -88,6 +88,7 @@ module register_ring_slave (
   logic        incoming_taken;
   logic        incoming_forward;
   logic        held_forward;
+  logic        held_cut;
 
   assign incoming_is_data = held_valid && held_header;
   assign incoming_request = reg_in_valid
@@ -95,18 +96,23 @@ module register_ring_slave (
                          && !reg_in[RESPONSE_BIT]
                          && (reg_in[11:8] == core_id);
   assign incoming_taken   = incoming_request || (reg_in_valid && incoming_is_data && held_taken);
-  assign incoming_forward = reg_in_valid && !incoming_taken;
-  assign held_forward     = held_valid && !held_taken;
+  assign incoming_forward = reg_in_valid && !incoming_taken && !(incoming_is_data && held_cut);
+  assign held_forward     = held_valid && !held_taken && !held_cut;
+
+  // The framing follows reg_in in reset too, so that the data word of a frame
+  // whose header came during the reset is known and dropped with it
+  always_ff @(posedge clk) begin
+    held_valid <= reg_in_valid;
+    held_header <= reg_in_valid && !incoming_is_data;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held_valid <= 1'b0;
-      held_header <= 1'b0;
       held_taken <= 1'b0;
+      held_cut <= 1'b1;
     end else begin
-      held_valid <= reg_in_valid;
-      held_header <= reg_in_valid && !incoming_is_data;
       held_taken <= incoming_taken;
+      held_cut <= incoming_is_data && held_cut;
     end
   end
 

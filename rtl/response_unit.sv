@@ -52,6 +52,7 @@ module response_unit
   output logic                     place_reserve,
   output logic                     scrub_add,
   output logic                     refresh_start,
+  output logic [SET_BITS-1:0]      refresh_set,
 
   // West edge
   output logic                     ring_presp_valid,
@@ -159,6 +160,7 @@ module response_unit
   logic       cmd_push_combined;
   logic       drain_active;
   logic [7:0] drain_timer;
+  logic       refresh_waiting;
 
   // A command pushed by the combined response in this cycle is not yet seen
   // in cmd_pending, so it is added here
@@ -170,7 +172,7 @@ module response_unit
   assign cause[CAUSE_BANK] = s3_bank_retry;
   assign cause[CAUSE_ECC] = s3_read && (set_error || s3_in_refresh);
   assign cause[CAUSE_RESOURCE] = !s3_own && ((need_slot && !slot_free)
-                                          || (need_command && (!place_free || drain_active)));
+                                          || (need_command && (!place_free || drain_active || refresh_waiting)));
   assign cause[CAUSE_OWN] = s3_own && (own_command || ((is_upgrade || is_castout) && !valid_copy));
 
   assign cause_first = cause & ~(cause << 1) & ~(cause << 2) & ~(cause << 3)
@@ -277,9 +279,32 @@ module response_unit
   assign want_refresh = read_done && set_bad;
 
   // The REFRESH command shares the place fields and the command push with the
-  // combined response, which has priority. A set that loses stays out of
-  // refresh until a later snoop finds the error again.
-  assign refresh_start = want_refresh && refresh_can_start && place_free && !cmd_push_combined;
+  // combined response, which has priority. A start that loses waits with its
+  // set, and new place reservations are held back until it has started.
+  logic                refresh_lost;
+  logic [SET_BITS-1:0] waiting_set;
+
+  // The table could take the waiting set when its start was lost, and no other
+  // refresh starts while it waits, so it is not asked again.
+  assign refresh_set = refresh_waiting ? waiting_set : s3_set;
+  assign refresh_start = (refresh_waiting || (want_refresh && refresh_can_start)) && place_free && !cmd_push_combined;
+  assign refresh_lost = want_refresh && refresh_can_start && !refresh_waiting && !refresh_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      refresh_waiting <= 1'b0;
+    end else if (refresh_lost) begin
+      refresh_waiting <= 1'b1;
+    end else if (refresh_start) begin
+      refresh_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refresh_lost) begin
+      waiting_set <= s3_set;
+    end
+  end
 
   // ============================================================================
   // Counter events
@@ -373,7 +398,7 @@ module response_unit
 
   // The new state of the write is also the state that the command gives the
   // L2. A REFRESH command names only its set.
-  assign load_line = refresh_start ? {TAG_BITS'(0), s3_set} : cr_line;
+  assign load_line = refresh_start ? {TAG_BITS'(0), refresh_set} : cr_line;
   assign load_way = refresh_start ? 3'd0 : cr_way;
   assign load_state = refresh_start ? 3'(STATE_I) : new_state;
   assign load_slot = (supply && !refresh_start) ? cr_slot : 5'd0;

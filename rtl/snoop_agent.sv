@@ -452,6 +452,7 @@ module snoop_agent
   logic [REFRESH_DEPTH-1:0] refresh_hold_end;
   logic                     refresh_start;
   logic                     refresh_can_start;
+  logic [SET_BITS-1:0]      refresh_set;
   logic [BANKS-1:0]         bank_room;
   logic                     offer_valid;
   logic [PLACE_BITS-1:0]    offer_place;
@@ -541,6 +542,7 @@ module snoop_agent
     .s3_set                (s3_set),
     .can_start             (refresh_can_start),
     .start                 (refresh_start),
+    .start_set             (refresh_set),
     .accept                (update_accept),
     .accept_kind           (accept_kind),
     .accept_set            (accept_set),
@@ -699,6 +701,7 @@ module snoop_agent
     .place_reserve           (place_reserve),
     .scrub_add               (scrub_add),
     .refresh_start           (refresh_start),
+    .refresh_set             (refresh_set),
     .ring_presp_valid        (ring_presp_valid),
     .ring_presp              (ring_presp),
     .retry_event             (retry_event),

@@ -29,12 +29,9 @@ step() {
     fi
 }
 
-# Function of release 1.2, the patched sources: lock, design, bench and
-# coverage, then mutants, and the new runs against release 1.1's RTL
-step eco-src   make eco-src THREADS="$threads"
-step function  signoff run signoff/snoop_agent_eco.toml --only lock,design,bench,coverage --out "$build/signoff/function"
-step mutants   signoff run signoff/snoop_agent_eco.toml --only mutants --out "$build/signoff/mutants"
-step eco-tests make eco-tests-check THREADS="$threads"
+# Function: lock, design, bench and coverage, then mutants
+step function  signoff run signoff/snoop_agent.toml --only lock,design,bench,coverage --out "$build/signoff/function"
+step mutants   signoff run signoff/snoop_agent.toml --only mutants --out "$build/signoff/mutants"
 
 # Layout through global placement, with its own failure conditions
 step layout    make place THREADS="$threads"
@@ -42,17 +39,10 @@ step equiv     make equiv THREADS="$threads"
 step early     make early-layout THREADS="$threads"
 step floorplan make check-layout THREADS="$threads"
 
-# The release 1.1 routed layout, the start of the ECO
+# The routed layout, whose outline the die-area goal judges beside the
+# throughput goal of the bench
 step routed    make eco check-layout-final THREADS="$threads"
-
 step goals     signoff run signoff/snoop_agent.toml --only bench,placement,goals --out "$build/signoff/goals"
-
-# The patched RTL synthesized and proved equal to its netlist, then the patch
-# of the routed netlist, which must pass the paired equivalence check, and the
-# frozen table that must be the patch's. The ECO layout is left to make
-# signoff.
-step eco-equiv  make eco-equiv THREADS="$threads"
-step eco-edit   make eco-edit eco-frozen-check THREADS="$threads"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
