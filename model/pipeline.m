@@ -28,6 +28,18 @@ const RESERVATION: false;
 const RESERVATION: true;
 #endif
 
+#ifdef WITHOUT_LINE_RESERVATION
+const LINE_RESERVATION: false;
+#else
+const LINE_RESERVATION: true;
+#endif
+
+#ifdef WITHOUT_RESERVED_RETRY
+const RESERVED_RETRY: false;
+#else
+const RESERVED_RETRY: true;
+#endif
+
 #ifdef WITHOUT_REFRESH_RETRY
 const REFRESH_RETRY: false;
 #else
@@ -98,6 +110,13 @@ const
   -- A command reserved in S3 is pushed at most LATE - 3 cycles later, so a
   -- refresh that waits from S3 starts within that many cycles with a place free
   REFRESH_BOUND: LATE - 3;
+
+  -- Refused cycles before an update reserves its line
+  LINE_WAIT: STALL_LIMIT;
+
+  -- The last entry that can name a reserved line is allocated in S1 in the
+  -- last unreserved cycle, and ready is computed without it LATE cycles later
+  UPDATE_BOUND: LINE_WAIT + LATE - 1;
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -198,6 +217,14 @@ var
   reserved_for:   array [bank_t] of 0 .. 2;
   bank_wait:      array [bank_t] of wait_t;
   update_ready:   boolean;
+
+  -- Cycles in a row the oldest update was presented and refused
+  update_refused: 0 .. LINE_WAIT;
+
+  -- Refused cycles of the oldest update in which neither the L2 nor the
+  -- update queue held it back, and those of them held by snoops alone
+  update_held:    0 .. UPDATE_BOUND + 1;
+  update_snooped: 0 .. LINE_WAIT + 1;
 
   directory:      array [way_t] of state_t;
   damaged:        boolean;
@@ -756,16 +783,37 @@ end;
 -- Update port
 -- -----------------------------------------------------------------------------
 
-function update_collides(port: snoop_t): boolean;
+-- Line reservation of a long refused update
+function line_reserved(): boolean;
+begin
+  return LINE_RESERVATION & update_refused = LINE_WAIT;
+end;
+
+-- Snoops in S1 and on the port, dropped while the update reserves its line
+function snoop_holds(port: snoop_t): boolean;
 begin
   alias u: updates[0] do
-    return (exists entry: entry_t do
-              inflight[entry].live & inflight[entry].line = u.line
-              & !(OWN_EXEMPT & inflight[entry].own & inflight[entry].good)
-            endexists)
-         | (SNOOP_COMPARE & stage[1].valid & stage[1].line = u.line)
-         | (SNOOP_COMPARE & port.valid & port.line = u.line)
-         | line_commanded(u.line)
+    return SNOOP_COMPARE & !line_reserved()
+         & (  (stage[1].valid & stage[1].line = u.line)
+            | (port.valid & port.line = u.line));
+  endalias;
+end;
+
+function entry_holds(): boolean;
+begin
+  alias u: updates[0] do
+    return exists entry: entry_t do
+      inflight[entry].live & inflight[entry].line = u.line
+      & !(OWN_EXEMPT & inflight[entry].own & inflight[entry].good)
+    endexists;
+  endalias;
+end;
+
+-- Held back by L2 commands, own or queued ahead
+function command_holds(): boolean;
+begin
+  alias u: updates[0] do
+    return line_commanded(u.line)
          | (UPDATE_ORDER & update_frees(u) & own_ahead(u.line));
   endalias;
 end;
@@ -833,6 +881,9 @@ begin
     bank_wait[which] := 0;
   endfor;
   update_ready := false;
+  update_refused := 0;
+  update_held := 0;
+  update_snooped := 0;
   for way: way_t do
     directory[way] := I;
     refreshed[way] := false;
@@ -930,6 +981,7 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
   var port: snoop_t;
       queued: places_t;
       taken: holders_t;
+      presented: boolean;
       accepted: boolean;
       queue_free: boolean;
       freed: array [entry_t] of boolean;
@@ -983,6 +1035,13 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
     alias s: stage[1] do
       if s.valid then
         s.collide := line_live(s.line) | line_written(s.line);
+        -- The reserved update no longer waits for this snoop, so the snoop
+        -- must not read the line before the update is in the queue.
+        if RESERVED_RETRY & line_reserved() then
+          if s.line = updates[0].line then
+            s.collide := true;
+          endif;
+        endif;
         s.bank_out := reserved_for[bank(s.line)] > 0;
         s.entry := DEPTH;
         if !s.collide then
@@ -1025,12 +1084,33 @@ ruleset input: input_t; way: way_t; kind: kind_t; hit: boolean;
     endfor;
 
     -- L2 update port, ready registered from the last cycle
-    accepted := update_ready & update_count > 0;
+    presented := update_count > 0;
+    accepted := update_ready & presented;
     if accepted then
       accept_update();
     endif;
     update_ready := !accepted & update_count > 0 & queue_free
-                    & !update_collides(port);
+                    & !entry_holds() & !snoop_holds(port)
+                    & !command_holds();
+
+    -- Refused cycles of the oldest update
+    if !presented | accepted then
+      update_refused := 0;
+      update_held := 0;
+      update_snooped := 0;
+    else
+      if update_refused < LINE_WAIT then
+        update_refused := update_refused + 1;
+      endif;
+      if !update_ready & queue_free & !command_holds() then
+        if update_held <= UPDATE_BOUND then
+          update_held := update_held + 1;
+        endif;
+        if !entry_holds() & update_snooped <= LINE_WAIT then
+          update_snooped := update_snooped + 1;
+        endif;
+      endif;
+    endif;
 
     -- L2 command port
     if command_count > 0 then
@@ -1128,6 +1208,13 @@ begin
        & forall entry: entry_t do !inflight[entry].live endforall
        & forall index: 1 .. 3 do !stage[index].valid endforall;
 end;
+
+-- Update waits, counted while the L2 and the queue let the update in
+invariant "snoops hold an update back only until it reserves its line"
+  update_snooped <= LINE_WAIT;
+
+invariant "an update is accepted in time"
+  update_held <= UPDATE_BOUND;
 
 -- A start lost to a combined-response command or a full store is made later
 invariant "a lost refresh start is made in time"
