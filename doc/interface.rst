@@ -228,7 +228,9 @@ The agent sends the L2 commands listed below, in the order in which they
 were pushed: a command of a combined response in the cycle that processes it,
 and a REFRESH in the cycle in which its refresh starts (section 6.6). A
 refresh that waits therefore sends its REFRESH after the commands pushed while
-it waited, up to 30 of them.
+it waited, up to 30 of them. A command is on the port from the cycle after its
+push when none waits, and otherwise from the cycle after the L2 accepts the one
+before it.
 
 .. table:: L2 command fields
 
@@ -276,9 +278,11 @@ returns one credit. A beat is sent only while the beats sent and not yet
 credited are fewer than the value of the CREDIT_INIT register (section 8).
 The nest reset clears the count of beats not yet credited, so the agent
 starts with CREDIT_INIT credits, and a write to CREDIT_INIT takes effect at
-once. Lines are sent in the order in which their last beat
-arrived from the L2, one beat per cycle, and the beats of one line are sent
-without another line's beats between them.
+once. Lines are sent in the order in which their last beat arrived from the
+L2, one beat per cycle, and the beats of one line are sent without another
+line's beats between them. The first beat of a line is on the data ring four
+cycles after its last beat was on ``l2_data``, when no other line waits and a
+credit is free.
 
 4. Coherence
 ============
@@ -355,8 +359,9 @@ found by the snoop.
 
 A RETRY combined response changes nothing. The directory write of a combined
 response is conditional: it changes the way recorded by the snoop only if that
-way still holds the snoop's tag with a state other than I when the write
-reaches the bank. A write that finds otherwise leaves the set unchanged.
+way, judged after single-error correction, still holds the snoop's tag with a
+state other than I when the write reaches the bank. A write that finds
+otherwise leaves the set unchanged.
 
 4.4 Own-core transactions
 -------------------------
@@ -399,24 +404,26 @@ on the port in cycle 4.
 
 In S1 the snoop's line address is compared with every live in-flight entry,
 every update-queue entry and every place that holds a write. A snoop that
-finds its line there, or finds the table full, is answered RETRY and takes no
-entry. An entry allocated by a snoop in S1 in cycle n is seen by a snoop in S1
-in cycle n + 1. A combined response on the port in cycle c frees its entry at
-the end of cycle c + 1, and a snoop in S1 in cycle c + 1 (on the port in
-cycle c) can take that entry. A snoop to the same line in S1 in cycle c + 1 still
-collides. Entries, queue entries and places stay visible to the check
-until their write is in the macro. A snoop that is answered RETRY for any
-cause in S3 frees the entry it took in S1.
+finds its line there, or finds the table full, is answered RETRY. A snoop
+retried in S1 (reset or initialization, a reserved bank, a collision or a full
+table) takes no entry. One retried in S3 frees the entry it took.
 
-Two snoops to one line that are in the pipeline together are therefore
-answered in order: the first may be answered normally, and the second is
-answered RETRY.
+An entry allocated by a snoop in S1 in cycle n is seen by a snoop in S1 in
+cycle n + 1. An entry freed in S3 is still seen by the snoop in S1 in that
+cycle. A combined response on the port in cycle c frees its entry at the end
+of cycle c + 1, and a snoop in S1 in cycle c + 1 (on the port in cycle c) can
+take that entry. A snoop to the same line in S1 in cycle c + 1 still collides.
+Entries, queue entries and places stay visible to the check until their write
+is in the macro.
+
+Of two snoops to one line whose flits are one or two cycles apart, the second
+is therefore answered RETRY when the first took an entry.
 
 5.3 Retry causes
 ----------------
 
-A snoop is answered RETRY, and takes no entry, for each cause in the table
-below. The cause is counted in the register given.
+A snoop is answered RETRY for each cause in the table below, and holds no
+entry after S3 (section 5.2). The cause is counted in the register given.
 
 .. table:: Retry causes
 
@@ -450,15 +457,17 @@ also let the core read new data and then an old copy of another line after a
 barrier. With the rule, every invalidation for the core's L2 is accepted by
 the L2 before any later request of the core can complete (section 7).
 
-An own-core snoop answered RETRY because an L2 command is not yet accepted
-sets a drain flag, and so does an own-core entry's update held back by an
-unaccepted command, so that other cores' hits cannot keep L2 commands queued
-for ever. While the flag is set, a snoop from another core that would reserve
-a place (section 6.4) is answered RETRY and counted in RETRY_RESOURCE. The
-flag does not hold back a refresh start (section 6.6), of which there are at
-most four at a time, and a waiting refresh holds back the same reservations
-whether the flag is set or not. The flag clears when an own-core snoop is answered other
-than RETRY, or 256 cycles after it was set.
+An own-core snoop answered RETRY while an L2 command is not yet accepted,
+whatever cause is counted, sets a drain flag, and so does an own-core entry's
+update held back by an unaccepted command (section 6.3), so that other cores'
+hits cannot keep L2 commands queued for ever. While the flag is set, a snoop
+from another core that would reserve a place (section 6.4) is answered RETRY
+and counted in RETRY_RESOURCE. The flag does not hold back a refresh start
+(section 6.6), of which there are at most four at a time, and a waiting refresh
+holds back the same reservations whether the flag is set or not. The flag
+clears when an own-core snoop of a defined type is answered other than RETRY,
+or 256 cycles after it was set. Setting the flag in the same cycle as a clear,
+or while it is set, restarts its 256 cycles.
 
 6. Directory
 ============
@@ -498,22 +507,25 @@ error.
 6.2 Bank access
 ---------------
 
-A snoop reads its bank in S2 whether or not it collides, so the bank's address
-and enable come from the S0 register's bank bits alone. A bank is free in any
-cycle in which the snoop in S1 does not address it. Every directory write is a
+Outside reset and initialization, a snoop of a defined type reads its bank in
+S2 whether or not it collides, so the bank's address and enable come from
+registers (the S0 register, the reset and initialization state and the bank's
+reservation) and do not wait for the collision check. A bank is free in any
+cycle in which the snoop in S1 does not address it (a reserved-type snoop, or
+one in reset or initialization, addresses none). Every directory write is a
 read-modify-write of the whole set: the set is read in one free cycle of the
-bank and written in a later one. A write that has waited 16 cycles reserves
-its bank for its read and write cycles, and a snoop that addresses the bank in
+bank and written in a later one. A write that has waited 16 cycles reserves its
+bank for its read and write cycles, and a snoop that addresses the bank in
 those two cycles is answered RETRY without reading it. The wait is counted in
 refused cycles in a row from when the write becomes the oldest waiting for its
-bank, for the read and for the write apart, and a read
-made in a reserved cycle also reserves its write cycle. The reservation is
-registered one cycle ahead, so the bank enable never waits for logic in S1.
-A write is therefore in the macro at the latest 36 cycles after it becomes the
-oldest waiting for its bank. Within that bound, how soon a free cycle is used
-is left to the design. Updates are handed to the banks in the order they were
-accepted, for all banks together, so an update can also wait behind an earlier
-update of another bank before it becomes the oldest waiting for its own.
+bank, for the read and for the write apart, and a read made in a reserved cycle
+also reserves its write cycle. The reservation is registered one cycle ahead,
+so the bank enable never waits for logic in S1. A write is therefore in the
+macro at the latest 36 cycles after it becomes the oldest waiting for its bank.
+Within that bound, how soon a free cycle is used is left to the design. Updates
+are handed to the banks in the order they were accepted, for all banks
+together, so an update can also wait behind an earlier update of another bank
+before it becomes the oldest waiting for its own.
 
 A write encodes afresh only the way that it changes. Other ways with a single
 error are written corrected. Ways with an uncorrectable error or an unused
@@ -536,13 +548,17 @@ when all of the following hold:
 - The update presented in cycle n names no line held by a live in-flight entry
   (own-core entries after their GOOD combined response excepted while no L2
   command is queued in cycle n), by the snoop in S1 in cycle n or cycle n + 1,
-  or by an L2 command not yet accepted.
+  or by an L2 command not yet accepted (a reserved-type snoop and a REFRESH
+  command name no line).
 - The update queue had a free entry in cycle n.
 - The nest reset and the directory initialization were over in cycle n.
 
-For the own-core exception, a command counts as queued from the second cycle
-after its combined response is on the port, and a REFRESH from the cycle after
-its start, up to the cycle in which the L2 accepts it, that cycle included.
+An own-core entry counts as after its GOOD combined response from the second
+cycle after that response is on the port, for this exception and for the drain
+flag of section 5.3. For the exception, a command counts as queued from the
+second cycle after its combined response is on the port, and a REFRESH from
+the cycle after its start, up to the cycle in which the L2 accepts it, that
+cycle included.
 
 An update is therefore accepted no sooner than one cycle after it is
 presented, and at most every other cycle. While the update collides, ready
@@ -592,9 +608,10 @@ refresh and queues a REFRESH command for it, if the set is not in refresh, the
 refresh table has a free entry and a place is free (section 6.4), whether or
 not the drain flag of section 5.3 is set. The L2
 answers with eight REFRESH updates, one for each way. Snoops to the set are
-answered RETRY until REFRESH updates for all eight ways have been accepted,
-and combined-response writes to it wait until those updates are all in the
-macro, so that no older write lands after the restated set.
+answered RETRY up to a snoop in S2 in the cycle in which the last REFRESH
+update is accepted, and combined-response writes to it wait until those
+updates are all in the macro, so that no older write lands after the restated
+set.
 
 A REFRESH command shares the place fields and the command order with the
 commands of combined responses, which have priority. A snoop in S3 whose set
@@ -636,10 +653,6 @@ A set that reads bad again after every refresh (a stuck bit) can make a refresh
 wait on most snoops to it, and each wait retries the place-needing snoops of
 every core for up to 30 cycles. ECC_UNCORRECTABLE and ECC_LAST_SET show such a
 set.
-
-Release 1.1 dropped a refresh start that lost to a combined-response command,
-and the next snoop to the set tried again. With a command pushed in every
-cycle the refresh never started, and the requester was retried for ever.
 
 7. Promises of the ring and the L2
 ==================================
@@ -712,20 +725,21 @@ below.
 The slave forwards every word that is not a request to this core from
 ``reg_in`` to ``reg_out`` two ``clk_reg`` cycles later. A request to this core
 is taken off the ring (its two cycles leave ``reg_out_valid`` at 0) and
-performed on the nest side. The response frame (the request header with bit
-15 set and the status filled, and the read data or the written data) is sent
-into the first two consecutive cycles in which no forwarded word is due. A
-read of an unmapped address returns 0, and a write to one or to a read-only
-register changes nothing. The master sends at most one request to a core until
-its response has returned.
+performed on the nest side. The response frame (the request header with bit 15
+set and the status filled, and the read data or the written data) is sent into
+the first two consecutive cycles in which no forwarded word is due. With no
+forwarded word due, the response header leaves 11 ``clk_reg`` cycles after the
+request's data word, at the rated clocks. A read of an unmapped address returns
+0, and a write to one or to a read-only register changes nothing. The master
+sends at most one request to a core until its response has returned.
 
 A request reaches the nest side through a four-phase handshake: the ring side
 raises a request level, the nest side performs the access and raises an
 acknowledge level, the ring side lowers its request, and the nest side lowers
-its acknowledge. Address, write flag and data are held stable while the
-request is raised, and the answer while the acknowledge is raised. While the
-nest side is in reset or initializing, the access is not performed and the
-status is 1. A nest reset does not lower an acknowledge that is already
+its acknowledge. Address, write flag and data are held stable while the request
+is raised, and the answer while the acknowledge is raised. While the nest side
+is in reset or initializing, the access is not performed, the status is 1 and a
+read returns 0. A nest reset does not lower an acknowledge that is already
 raised, so an answer given before the reset stays stable until the ring side
 lowers its request.
 
@@ -744,14 +758,16 @@ Counters wrap at 2^16 and are cleared by CONTROL bit 0. They are listed below.
    0x01     STATUS              RO    0       [0] initialization done, [1] a set is
                                               in refresh
    0x02     CONTROL             RW    0       [0] write 1 to clear every counter and
-                                              the high-water mark (reads 0)
+                                              the high-water mark (reads 0).
+                                              ECC_LAST_SET is kept.
    0x03     CREDIT_INIT         RW    16      [7:0] data ring credits (section 3.6)
    0x04     INJECT_CONTROL      RW    0       [0] armed, [1] flip bit B too, [4:2]
                                               way
    0x05     INJECT_BITS         RW    0       [5:0] bit A, [13:8] bit B (0 to 44)
-   0x06     ECC_CORRECTABLE     RO    0       correctable errors seen by snoops
-   0x07     ECC_UNCORRECTABLE   RO    0       uncorrectable errors and unused codes
-   0x08     ECC_LAST_SET        RO    0       [9:0] set of the last error, [15] valid
+   0x06     ECC_CORRECTABLE     RO    0       snoop reads with correctable errors
+   0x07     ECC_UNCORRECTABLE   RO    0       snoop reads with uncorrectable errors
+   0x08     ECC_LAST_SET        RO    0       [9:0] set of the last error found by
+                                              a snoop read, [15] valid
    0x09     RETRY_INIT          RO    0       retries by cause (section 5.3)
    0x0A     RETRY_COLLIDE       RO    0
    0x0B     RETRY_FULL          RO    0
@@ -764,16 +780,20 @@ Counters wrap at 2^16 and are cleared by CONTROL bit 0. They are listed below.
    0x12     INFLIGHT_PEAK       RO    0       most live in-flight entries seen
    =======  ==================  ====  ======  ======================================
 
+Bits outside the listed fields read 0 and ignore writes.
+
 While INJECT_CONTROL bit 0 is 1, the next directory write of any bank flips bit
 A, and bit B if bit 1 is set, of the chosen way after encoding, and bit 0 then
 clears. Initialization writes are never flipped, and when several banks write
-in one cycle the lowest-numbered bank takes the flips. The counters of
-section 5.3 count snoops from every core. The ECC counters count every snoop
-read that finds an error, including snoops retried for a collision or to a
-set in refresh. INFLIGHT_PEAK is the largest number of live entries at any
-clock edge. STATUS bit 1 is set from the start of a refresh to the acceptance
-of its last REFRESH update, and a refresh that waits to start (section 6.6)
-does not set it.
+in one cycle the lowest-numbered bank takes the flips. A conditional write that
+finds its line gone still writes the set and takes the flips. The counters of
+section 5.3 count snoops from every core. A snoop read that finds an error
+counts once, in ECC_UNCORRECTABLE if any way of the set is uncorrectable or
+holds an unused code, and otherwise in ECC_CORRECTABLE. Snoops retried for a
+collision or to a set in refresh are counted too. INFLIGHT_PEAK is the largest
+number of live entries at any clock edge. STATUS bit 1 is set from the start of
+a refresh to the acceptance of its last REFRESH update, and a refresh that
+waits to start (section 6.6) does not set it.
 
 9. Resets
 =========
@@ -790,14 +810,14 @@ pin falls, and E0 the first edge at or after A0 at which the pin is sampled
 high. The reset is asserted inside the agent at edge A0 and released at edge
 E0 + 1. Only the synchronizer's first stage is cleared by the pin itself, so a
 pin that falls and rises between two edges still asserts the reset, for one
-cycle (A0 = E0). A partial response that leaves in the cycle after edge A0, or
-later, is RETRY. The reset needs a running clock to assert: with ``clk_nest``
+cycle (A0 = E0). The reset needs a running clock to assert: with ``clk_nest``
 stopped the outputs keep their values, and at power-up they are unknown until
 the first edge.
 
 While the reset is asserted:
 
-- every snoop is still answered, four cycles later, with RETRY;
+- every snoop of a defined type is still answered, four cycles later, with
+  RETRY, and a reserved type NULL;
 - ``l2_update_ready``, ``l2_intervene_valid`` and ``ring_data_valid`` are 0;
 - combined responses, L2 data beats and credit pulses are ignored;
 - the tables, queues, buffer slots and registers return to their reset state,
@@ -805,8 +825,10 @@ While the reset is asserted:
 
 After the release, every set of the four banks is written invalid, 256 cycles
 with the banks in parallel. A snoop on the port in the cycle that ends at edge
-E0 + 257 or later is answered normally; earlier ones are answered RETRY. An
-update can be accepted from the cycle after edge E0 + 258.
+E0 + 257 or later is answered normally. Earlier ones of a defined type, from
+those whose partial response leaves in the cycle after edge A0, are answered
+RETRY, and those of a reserved type NULL. An update can be accepted from the
+cycle after edge E0 + 258.
 
 9.2 Register ring reset
 -----------------------
@@ -838,10 +860,6 @@ word. A request header to this core that has no word in the next cycle, which
 only a frame cut that way upstream can give, is taken off the ring and
 dropped, with no access and no response. A master that receives a response
 header followed by a cycle without a word must treat the response as lost.
-
-Release 1.1 read the first word taken after the release as a header, so a
-release that cut a frame in two made its data word a header, and a request
-header with a word after it was performed with that word as its data.
 
 9.3 Test mode
 -------------
@@ -883,7 +901,8 @@ below.
    ===================================================  ======================================================
    Requests                                             Outcome
    ===================================================  ======================================================
-   two snoops to one line, one cycle apart              the second is RETRY (section 5.2)
+   two snoops to one line, one cycle apart              the second is RETRY when the first took an entry
+                                                        (section 5.2)
    snoop and L2 update to one line, same cycle          the snoop wins, ready stays 0 (section 6.3)
    L2 update and live entry on one line                 ready stays 0 until the entry is freed
    L2 update and unsent L2 command on one line          ready stays 0 until the L2 accepts the command
