@@ -192,7 +192,9 @@ module inflight_table
   end
 
   assign update_entry_hit = (|update_hit) || ((|update_own_match) && own_update_hold);
-  assign own_update_held = (|update_own_match) && own_update_hold;
+  // The update accepted in this cycle was not held back, even though a
+  // command may have become queued in the same cycle
+  assign own_update_held = (|update_own_match) && own_update_hold && !update_accept;
 
   always_ff @(posedge clk) begin
     update_own_match_q <= update_own_match;

@@ -113,8 +113,6 @@ module place_store
   logic [PLACES-1:0]       in_progress;
   logic [PLACES-1:0]       after_valid;
   logic [UPDATE_INDEX-1:0] after_index [PLACES];
-  logic [PLACES-1:0]       held;
-  logic [1:0]              held_entry [PLACES];
   logic [LINE_BITS-1:0]    place_line [PLACES];
   logic [2:0]              place_way [PLACES];
   logic [2:0]              place_state [PLACES];
@@ -200,7 +198,6 @@ module place_store
     logic       reserve_here;
     logic       accept_here;
     logic       order_done;
-    logic       hold_done;
     logic       place_clock;
 
     assign combined_here = (combined_place == PLACE_BITS'(index));
@@ -222,7 +219,6 @@ module place_store
 
     assign bank = place_line[index][1:0];
     assign order_done = dispatch_take && (dispatch_bank == bank) && (dispatch_index == after_index[index]);
-    assign hold_done = refresh_end[held_entry[index]];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -231,7 +227,6 @@ module place_store
         commanded[index] <= 1'b0;
         in_progress[index] <= 1'b0;
         after_valid[index] <= 1'b0;
-        held[index] <= 1'b0;
       end else begin
         reserved[index] <= (reserved[index] | reserve_here) & ~(combined_valid && combined_here);
         pending[index] <= (pending[index] & ~complete_here[index]) | write_here[index];
@@ -239,10 +234,8 @@ module place_store
         in_progress[index] <= (in_progress[index] | (offer_take && (offer_place == PLACE_BITS'(index)))) & ~complete_here[index];
         if (write_here[index]) begin
           after_valid[index] <= order_valid[write_bank];
-          held[index] <= write_held;
         end else begin
           after_valid[index] <= after_valid[index] & ~order_done;
-          held[index] <= held[index] & ~hold_done;
         end
       end
     end
@@ -255,18 +248,16 @@ module place_store
     );
 
     logic [UPDATE_INDEX-1:0] after_index_q;
-    logic [1:0]              held_entry_q;
     logic [LINE_BITS-1:0]    line_q;
     logic [2:0]              way_q;
     logic [2:0]              state_q;
     logic [SLOT_BITS-1:0]    slot_q;
     logic [1:0]              kind_q;
 
-    // The order and hold entries are loaded with the fields, and only read
-    // while the write's flags are set
+    // The order entry is loaded with the fields, and only read while the
+    // write's flag is set
     always_ff @(posedge place_clock) begin
       after_index_q <= order_index[write_bank];
-      held_entry_q <= write_held_entry;
       line_q <= load_line;
       way_q <= load_way;
       state_q <= load_state;
@@ -275,7 +266,6 @@ module place_store
     end
 
     assign after_index[index] = after_index_q;
-    assign held_entry[index] = held_entry_q;
     assign place_line[index] = line_q;
     assign place_way[index] = way_q;
     assign place_state[index] = state_q;
@@ -284,65 +274,267 @@ module place_store
   end
 
   // ============================================================================
+  // Bank order of the places' writes
+  // ============================================================================
+
+  // Each write links to the write before it in its bank, and it may go to
+  // the bank only once that write is taken. A write held for a refresh joins
+  // its bank when the refresh ends, behind the writes that entered before the
+  // end. Until then the held writes of an entry form a list of their own,
+  // whose first write links to a code above the place numbers. The code
+  // carries the entry and a generation bit, so that the first write of the
+  // entry's next refresh gets another code even if the splice of the last
+  // one is still waiting.
+  localparam int CODES     = 2 * REFRESH_DEPTH;
+  localparam int LINK_BITS = $clog2(PLACES + CODES);
+
+  function automatic logic [LINK_BITS-1:0] code_of(logic generation, logic [1:0] entry);
+    return LINK_BITS'(PLACES) + LINK_BITS'({generation, entry});
+  endfunction
+
+  logic [PLACES-1:0]        linked;
+  logic [LINK_BITS-1:0]     link [PLACES];
+  logic [LINK_BITS-1:0]     new_link;
+  logic                     new_linked;
+
+  logic [PLACE_BITS-1:0]    tail [BANKS];
+  logic [BANKS-1:0]         tail_valid;
+  logic [BANKS-1:0]         tail_live;
+  logic [BANKS-1:0]         tail_write;
+  logic [PLACE_BITS-1:0]    bank_last [BANKS];
+  logic [BANKS-1:0]         bank_last_valid;
+
+  logic [PLACE_BITS-1:0]    held_last [REFRESH_DEPTH];
+  logic [REFRESH_DEPTH-1:0] held_valid;
+  logic [REFRESH_DEPTH-1:0] generation;
+  logic [REFRESH_DEPTH-1:0] release_now;
+
+  logic [REFRESH_DEPTH-1:0] splice_wait;
+  logic [PLACE_BITS-1:0]    splice_link [REFRESH_DEPTH];
+  logic [REFRESH_DEPTH-1:0] splice_linked;
+  logic [REFRESH_DEPTH-1:0] splice_pick;
+  logic                     splice_valid;
+  logic [LINK_BITS-1:0]     splice_code;
+  logic [PLACE_BITS-1:0]    splice_place;
+  logic                     splice_place_valid;
+
+  // Last write of each bank after this cycle's take and release. At most one
+  // entry of a bank ends in a cycle, since an end is the write of the entry's
+  // last REFRESH update and a bank writes one update a cycle.
+  logic [PLACE_BITS-1:0]    offer_tail;
+
+  assign offer_tail = tail[offer_line[1:0]];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_tail
+    assign tail_live[bank] = tail_valid[bank]
+                           && !(offer_take && (offer_line[1:0] == 2'(bank)) && (offer_tail == offer_place));
+    assign tail_write[bank] = combined_write && !write_held && (write_bank == 2'(bank));
+
+    always_comb begin
+      bank_last[bank] = tail[bank];
+      bank_last_valid[bank] = tail_live[bank];
+      for (int entry = 0; entry < REFRESH_DEPTH; entry++) begin
+        if (release_now[entry] && (refresh_set[entry][1:0] == 2'(bank))) begin
+          bank_last[bank] = held_last[entry];
+          bank_last_valid[bank] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_valid <= '0;
+    end else begin
+      tail_valid <= bank_last_valid | tail_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tail[bank] <= tail_write[bank] ? combined_place : bank_last[bank];
+    end
+  end
+
+  // Link of a new write
+  always_comb begin
+    if (write_held) begin
+      new_link = held_valid[write_held_entry] ? LINK_BITS'(held_last[write_held_entry])
+                                              : code_of(generation[write_held_entry], write_held_entry);
+      new_linked = 1'b1;
+    end else begin
+      new_link = LINK_BITS'(bank_last[write_bank]);
+      new_linked = bank_last_valid[write_bank];
+    end
+  end
+
+  // Held lists and their release
+  for (genvar entry = 0; entry < REFRESH_DEPTH; entry++) begin : g_held
+    logic joins;
+    logic [1:0] bank;
+
+    assign bank = refresh_set[entry][1:0];
+    assign joins = combined_write && write_held && (write_held_entry == 2'(entry));
+    assign release_now[entry] = refresh_end[entry] && held_valid[entry];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held_valid[entry] <= 1'b0;
+        generation[entry] <= 1'b0;
+        splice_wait[entry] <= 1'b0;
+      end else begin
+        held_valid[entry] <= (held_valid[entry] && !release_now[entry]) || joins;
+        generation[entry] <= generation[entry] ^ release_now[entry];
+        splice_wait[entry] <= release_now[entry] || (splice_wait[entry] && !splice_pick[entry]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (joins) begin
+        held_last[entry] <= combined_place;
+      end
+      if (release_now[entry]) begin
+        splice_link[entry] <= tail[bank];
+        splice_linked[entry] <= tail_live[bank];
+      end else begin
+        splice_linked[entry] <= splice_linked[entry] && !(offer_take && (offer_place == splice_link[entry]));
+      end
+    end
+  end
+
+  // The first write of a released list is linked to the bank's last write at
+  // the end, one entry a cycle from the next cycle on. An entry ends at most
+  // once in 16 cycles, since each end follows eight REFRESH updates accepted
+  // at most every other cycle, so a splice never waits past its entry's next
+  // end and the generation bit is enough.
+  always_comb begin
+    splice_pick = '0;
+    for (int entry = REFRESH_DEPTH - 1; entry >= 0; entry--) begin
+      if (splice_wait[entry]) begin
+        splice_pick = REFRESH_DEPTH'(1 << entry);
+      end
+    end
+  end
+
+  always_comb begin
+    splice_code = '0;
+    splice_place = '0;
+    splice_place_valid = 1'b0;
+    for (int entry = 0; entry < REFRESH_DEPTH; entry++) begin
+      if (splice_pick[entry]) begin
+        splice_code = splice_code | code_of(!generation[entry], 2'(entry));
+        splice_place = splice_place | splice_link[entry];
+        splice_place_valid = splice_linked[entry] && !(offer_take && (offer_place == splice_link[entry]));
+      end
+    end
+  end
+
+  assign splice_valid = |splice_wait;
+
+  for (genvar index = 0; index < PLACES; index++) begin : g_link
+    logic splice_here;
+    logic link_taken;
+
+    assign splice_here = splice_valid && linked[index] && (link[index] == splice_code);
+    assign link_taken = offer_take && (link[index] == LINK_BITS'(offer_place));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        linked[index] <= 1'b0;
+      end else if (write_here[index]) begin
+        linked[index] <= new_linked;
+      end else if (splice_here) begin
+        linked[index] <= splice_place_valid;
+      end else begin
+        linked[index] <= linked[index] && !link_taken;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_here[index]) begin
+        link[index] <= new_link;
+      end else if (splice_here) begin
+        link[index] <= LINK_BITS'(splice_place);
+      end
+    end
+  end
+
+  // ============================================================================
   // S1 collision check and update-queue order
   // ============================================================================
 
-  // A place whose write has not yet gone to its bank and waits for no update
-  // came before the oldest undispatched update of its bank, which must then
-  // wait. Places held for a refresh let updates pass.
+  // The first unlinked write of a bank that waits for no update came before
+  // the oldest undispatched update of the bank, which must then wait. Held
+  // and linked writes let updates pass, since a released write can sit
+  // behind a write that waits for a later update. While a release waits for
+  // its splice, the bank is treated as waiting.
   logic [PLACES-1:0] line_hit;
   logic [PLACES-1:0] first_in_bank;
 
   for (genvar index = 0; index < PLACES; index++) begin : g_compare
     assign line_hit[index] = pending[index] && (place_line[index] == s1_line);
-    assign first_in_bank[index] = pending[index] && !in_progress[index] && !after_valid[index] && !held[index];
+    assign first_in_bank[index] = pending[index] && !in_progress[index] && !after_valid[index] && !linked[index];
   end
 
   assign buffer_hit = |line_hit;
 
   always_comb begin
-    bank_waiting = '0;
+    bank_waiting = {BANKS{|(splice_wait & ~splice_linked)}};
     for (int index = 0; index < PLACES; index++) begin
       bank_waiting[place_line[index][1:0]] = bank_waiting[place_line[index][1:0]] | first_in_bank[index];
     end
   end
 
   // ============================================================================
-  // Round-robin offer to the banks
+  // Offer to the banks in turn
   // ============================================================================
 
-  // The pick is registered as an offer, so that the bank's take only has to
-  // look at one place. The place on offer is left out of the next pick.
+  // Only the first unlinked write of a bank may be picked, so each bank has
+  // at most one candidate and the pick is a turn among the banks. The pick
+  // is registered as an offer, so that the bank's take only has to look at
+  // one place. The place on offer is left out of the next pick and, being
+  // untaken, keeps the next write of its bank linked.
   logic [PLACES-1:0]     eligible;
-  logic [PLACES-1:0]     eligible_upper;
-  logic [PLACES-1:0]     upper_mask;
-  logic [PLACES-1:0]     candidates;
-  logic [PLACES-1:0]     candidate_prefix;
-  logic [PLACE_BITS-1:0] last_pick;
+  logic [BANKS-1:0]      bank_ready;
+  logic [1:0]            last_bank;
+  logic [1:0]            pick_bank;
+  logic                  pick_valid;
   logic [PLACE_BITS-1:0] pick_place;
   logic [LINE_BITS-1:0]  pick_line;
   logic [2:0]            pick_way;
   logic [2:0]            pick_state;
 
   for (genvar index = 0; index < PLACES; index++) begin : g_eligible
-    assign eligible[index] = pending[index] && !in_progress[index] && !after_valid[index] && !held[index]
+    assign eligible[index] = first_in_bank[index]
                            && bank_room[place_line[index][1:0]]
                            && !(offer_valid && (offer_place == PLACE_BITS'(index)));
   end
 
-  assign upper_mask = ~PLACES'(0) << ({1'b0, last_pick} + (PLACE_BITS + 1)'(1));
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_ready
+    logic [PLACES-1:0] in_bank;
 
-  assign eligible_upper = eligible & upper_mask;
-  assign candidates = (|eligible_upper) ? eligible_upper : eligible;
+    for (genvar index = 0; index < PLACES; index++) begin : g_in_bank
+      assign in_bank[index] = (place_line[index][1:0] == 2'(bank));
+    end
 
+    assign bank_ready[bank] = |(eligible & in_bank);
+  end
+
+  // The next ready bank after the last one picked
   always_comb begin
-    candidate_prefix = candidates;
-    for (int shift = 1; shift < PLACES; shift = shift * 2) begin
-      candidate_prefix = candidate_prefix | (candidate_prefix << shift);
+    pick_bank = last_bank;
+    for (int step = BANKS - 1; step > 0; step--) begin
+      if (bank_ready[2'(last_bank + 2'(step))]) begin
+        pick_bank = 2'(last_bank + 2'(step));
+      end
     end
   end
 
-  assign pick = candidates & ~(candidate_prefix << 1);
+  assign pick_valid = |bank_ready;
+
+  for (genvar index = 0; index < PLACES; index++) begin : g_pick
+    assign pick[index] = eligible[index] && (place_line[index][1:0] == pick_bank);
+  end
 
   always_comb begin
     pick_place = '0;
@@ -362,11 +554,11 @@ module place_store
   always_ff @(posedge clk) begin
     if (reset) begin
       offer_valid <= 1'b0;
-      last_pick <= '0;
+      last_bank <= '0;
     end else begin
-      offer_valid <= |eligible;
-      if (|eligible) begin
-        last_pick <= pick_place;
+      offer_valid <= pick_valid;
+      if (pick_valid) begin
+        last_bank <= pick_bank;
       end
     end
   end

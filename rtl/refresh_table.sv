@@ -45,18 +45,25 @@ module refresh_table
   logic [UPDATE_INDEX-1:0]  last_index [REFRESH_DEPTH];
   logic [SET_BITS-1:0]      entry_set [REFRESH_DEPTH];
   logic [REFRESH_DEPTH-1:0] busy;
+  logic [REFRESH_DEPTH-1:0] settling [2];
+  logic [REFRESH_DEPTH-1:0] taken;
   logic [REFRESH_DEPTH-1:0] s2_match;
   logic [REFRESH_DEPTH-1:0] s3_match;
   logic [REFRESH_DEPTH-1:0] free_first;
 
+  // A snoop in S3 read its set up to two cycles before, so an entry keeps
+  // blocking starts of its set, and stays taken, for two cycles after its
+  // last REFRESH update is in the macro. Otherwise a snoop that read the set
+  // before that write would find the old error and start a second refresh.
   assign busy = active | draining;
+  assign taken = busy | settling[0] | settling[1];
   assign hold = busy;
   assign refresh_active = |active;
 
   for (genvar entry = 0; entry < REFRESH_DEPTH; entry++) begin : g_match
     assign hold_set[entry] = entry_set[entry];
     assign s2_match[entry] = active[entry] && (entry_set[entry] == s2_set);
-    assign s3_match[entry] = busy[entry] && (entry_set[entry] == s3_set);
+    assign s3_match[entry] = taken[entry] && (entry_set[entry] == s3_set);
   end
 
   always_ff @(posedge clk) begin
@@ -67,8 +74,18 @@ module refresh_table
   // Start
   // ============================================================================
 
-  assign free_first = ~busy & (busy + REFRESH_DEPTH'(1));
-  assign can_start = !(|s3_match) && !(&busy);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settling[0] <= '0;
+      settling[1] <= '0;
+    end else begin
+      settling[0] <= hold_end;
+      settling[1] <= settling[0];
+    end
+  end
+
+  assign free_first = ~taken & (taken + REFRESH_DEPTH'(1));
+  assign can_start = !(|s3_match) && !(&taken);
 
   // ============================================================================
   // Progress

@@ -241,6 +241,7 @@ module snoop_agent
     .ENTRY_BITS (ENTRY_BITS)
   ) input_stage (
     .clk              (clk),
+    .reset            (reset),
     .core_id          (nest_core_id),
     .ring_snoop_valid (ring_snoop_valid),
     .ring_snoop_flit  (ring_snoop_flit),

@@ -8,6 +8,7 @@ module snoop_input
   parameter int ENTRY_BITS = 5
 ) (
   input  logic                     clk,
+  input  logic                     reset,
   input  logic [3:0]               core_id,
 
   // West edge
@@ -132,6 +133,11 @@ module snoop_input
   // S2 to S3
   // ============================================================================
 
+  // A nest reset of one cycle finds this snoop in S2 and is over before it
+  // reaches S3, so the reset is taken into its retry mark and its read here.
+  // In S1 it is part of the mark already, and S3 and the response register
+  // see it directly.
+
   always_ff @(posedge clk) begin
     s3_valid <= s2_valid;
     s3_known <= s2_known;
@@ -140,8 +146,8 @@ module snoop_input
     s3_ring_tag <= s2_ring_tag;
     s3_set <= s2_set;
     s3_bank <= s2_bank;
-    s3_read <= s2_read;
-    s3_init_retry <= s2_init_retry;
+    s3_read <= s2_read && !reset;
+    s3_init_retry <= s2_init_retry || reset;
     s3_bank_retry <= s2_bank_retry;
     s3_collision <= s2_collision;
     s3_full <= s2_full;

@@ -112,14 +112,52 @@ module update_queue
   end
 
   // ============================================================================
+  // Line reservation
+  // ============================================================================
+
+  // Snoops to the line of the presented update would otherwise hold it back
+  // for as long as they keep coming. After 16 refused cycles the update
+  // reserves its line: snoops to it are retried in S1 and no longer count
+  // against ready. The line is kept in a register for the S1 compare, and
+  // snoops are ignored for ready only while that line is still presented.
+  localparam int RESERVE_WAIT = 16;
+
+  logic [4:0]           wait_count;
+  logic                 wait_full;
+  logic [LINE_BITS-1:0] reserved_line;
+  logic                 line_reserved;
+  logic                 reserve_hit;
+
+  assign wait_full = (wait_count == 5'(RESERVE_WAIT));
+  assign line_reserved = wait_full && (reserved_line == update_line);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_count <= '0;
+    end else if (!l2_update_valid || accept || !init_done) begin
+      wait_count <= '0;
+    end else if (!wait_full) begin
+      wait_count <= wait_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_update_valid && !wait_full) begin
+      reserved_line <= update_line;
+    end
+  end
+
+  // ============================================================================
   // Ready
   // ============================================================================
 
   logic snoop_now_hit;
   logic snoop_next_hit;
+  logic snoop_hold;
 
   assign snoop_now_hit = s1_snoop && (s1_line == update_line);
   assign snoop_next_hit = port_snoop && (port_line == update_line);
+  assign snoop_hold = (snoop_now_hit || snoop_next_hit) && !line_reserved;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -128,8 +166,7 @@ module update_queue
       ready_q <= l2_update_valid
               && !accept
               && !entry_hit
-              && !snoop_now_hit
-              && !snoop_next_hit
+              && !snoop_hold
               && !probe_hit
               && !(&entry_valid)
               && init_done;
@@ -232,7 +269,8 @@ module update_queue
     assign line_hit[index] = entry_valid[index] && ({entry_tag[index], entry_set[index]} == s1_compare_line);
   end
 
-  assign queue_hit = |line_hit;
+  assign reserve_hit = wait_full && (reserved_line == s1_compare_line);
+  assign queue_hit = (|line_hit) || reserve_hit;
 
   // ============================================================================
   // Youngest undispatched update per bank
