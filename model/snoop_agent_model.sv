@@ -285,6 +285,9 @@ package snoop_agent_model;
 
   localparam int DRAIN_CYCLES = 256;
 
+  // An update refused this many cycles in a row reserves its line (section 6.3)
+  localparam int RESERVE_CYCLES = 16;
+
   class hold;
     int     kind = '0;
     longint line = '0;
@@ -571,6 +574,10 @@ package snoop_agent_model;
     longint    bank_head_start [4];
     hold       current_write;
 
+    // update port history for the line reservation of section 6.3
+    int        refused_run = '0;
+    longint    reserved_line [longint];
+
     bit        trace_resources = '0;
     string     notes[$];
 
@@ -643,6 +650,7 @@ package snoop_agent_model;
     // The pin falls in the second half of cycle 'cycle'.
     function void reset_assert(longint cycle);
       in_reset    = 1;
+      refused_run = 0;
       reset_fall  = cycle;
       answer_from = NEVER;
       ready_from  = NEVER;
@@ -657,6 +665,30 @@ package snoop_agent_model;
       answer_from = edge_high + 257;
       ready_from  = edge_high + 259;
       count_from  = edge_high + 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Line reservation of a waiting update
+    // ------------------------------------------------------------------------
+
+    // The update port in cycle n. The reservation holds in cycle n when the
+    // update was presented and refused in each of the 16 cycles before, all
+    // after the initialization, and is still presented in cycle n.
+    function void update_port(longint n, bit valid, bit accepted, longint line);
+      if (valid && refused_run >= RESERVE_CYCLES)
+        reserved_line[n] = line;
+      if (valid && !accepted && !in_reset && n + 1 >= ready_from) begin
+        if (refused_run < RESERVE_CYCLES)
+          refused_run++;
+      end
+      else
+        refused_run = 0;
+    endfunction
+
+    function longint reserved_at(longint n);
+      if (reserved_line.exists(n))
+        return reserved_line[n];
+      return -1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -917,6 +949,11 @@ package snoop_agent_model;
             if (certain(write, t1))
               line_sure = 1;
           end
+        // a snoop to the line of a reserved update
+        if (reserved_at(t1) == txn.line) begin
+          line_maybe = 1;
+          line_sure  = 1;
+        end
         allowed[CAUSE_COLLIDE]  = line_maybe;
         required[CAUSE_COLLIDE] = line_sure;
 
@@ -1382,44 +1419,39 @@ package snoop_agent_model;
           drains[i].finish(t - 1, t + 1);
     endfunction
 
-    function bit command_waiting(longint n, bit sure);
-      foreach (queue[i])
-        if (queue[i].kind == H_COMMAND) begin
-          if (sure && certain(queue[i], n))
-            return 1;
-          if (!sure && possible(queue[i], n))
-            return 1;
-        end
-      return 0;
-    endfunction
-
-    // A command holds back an own-core update from the cycle after it enters
-    // the queue up to the cycle in which the L2 accepts it.
+    // A command counts as queued for the own-core exception of section 6.3,
+    // and holds back an own-core update, from the cycle after the one that
+    // pushed it up to the cycle in which the L2 accepts it.
     function bit command_held(longint n, bit sure);
       longint last = '0;
       foreach (queue[i])
         if (queue[i].kind == H_COMMAND) begin
-          if (sure && queue[i].start_def + 1 <= n && n <= queue[i].end_def + 1 &&
-              queue[i].end_def != NEVER)
-            return 1;
-          if (sure && queue[i].start_def + 1 <= n && queue[i].end_def == NEVER)
+          if (sure && queue[i].start_def != NEVER && queue[i].start_def + 1 <= n &&
+              (queue[i].end_def == NEVER || n <= queue[i].end_def + 1))
             return 1;
           last = last_possible(queue[i]);
-          if (!sure && queue[i].start_pos <= n && (last == NEVER || n <= last + 1))
+          if (!sure && queue[i].start_pos + 1 <= n && (last == NEVER || n <= last + 1))
             return 1;
         end
       return 0;
     endfunction
 
-    // The L2 presents the update of an own-core line. While an L2 command
-    // waits, that update is held back and sets the drain flag.
-    function void own_update_presented(longint line, bit [1:0] kind, longint n);
-      if (kind == U_REFRESH)
+    // The L2 presents the update of an own-core line in cycle n. An update
+    // that a queued command holds back, so that it is not accepted in cycle
+    // n, sets the drain flag. One accepted in cycle n was not held back.
+    function void own_update_presented(longint line, bit [1:0] kind, longint n, bit accepted);
+      bit maybe = '0;
+      bit sure = '0;
+      if (accepted)
         return;
       foreach (own_wait[i])
-        if (own_wait[i].line == line && own_wait[i].own_good_cycle <= n &&
-            command_waiting(n, 0))
-          drain_set(n, own_wait[i].own_good_cycle < n && command_waiting(n, 1));
+        if (own_wait[i].line == line && own_wait[i].own_good_cycle <= n - 1) begin
+          maybe = command_held(n - 1, 0) || command_held(n, 0);
+          sure  = own_wait[i].own_good_cycle < n - 1 && command_held(n - 1, 1) &&
+                  command_held(n, 1);
+          if (maybe)
+            drain_set(n, sure);
+        end
     endfunction
 
     function void enter_refresh(int set, longint start_def, longint start_pos);
@@ -1861,6 +1893,11 @@ package snoop_agent_model;
           else if (command_held(n, 0) && block < 1)
             block = 1;
         end
+      // snoops no longer hold back a reserved update
+      if (reserved_at(n) == line) begin
+        snoop_sure  = 0;
+        snoop_maybe = 0;
+      end
       if (snoop_sure)
         block = 2;
       else if (snoop_maybe && block < 1)
@@ -1938,6 +1975,9 @@ package snoop_agent_model;
       prune_list(drains, old);
       prune_list(refreshes, old);
       prune_list(waits, old);
+      foreach (reserved_line[c])
+        if (c < old)
+          reserved_line.delete(c);
       for (int i = own_freed.size() - 1; i >= 0; i--)
         if (own_freed[i].own_update_cycle < old)
           own_freed.delete(i);
