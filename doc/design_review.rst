@@ -499,3 +499,102 @@ in the specification before the RTL was written. None needed an RTL change.
        drives ``reg_in_valid`` to 0.
      - ``+test=reset_frame``, four-state netlist run
 
+
+6. Review of the release 1.3 change
+===================================
+
+Release 1.3 mends five faults of release 1.2 and is laid out again from
+synthesis. A snoop in S2 during a nest reset of one cycle was answered from
+its old read. A stream of snoops to one line could keep an L2 update out for
+ever. An update accepted in the cycle in which a command became queued set
+the drain flag. The places' writes of one bank were taken out of their order of
+arrival. A snoop that had read a set before the last write of its refresh
+could start a second refresh. The five mends and the rules they change were
+reviewed against the requirements and the specifications, without the RTL. The
+review traced each stage across a reset of one cycle, the reservation against
+the own-core rules, REFRESH updates, the bank reservation, a full queue and
+the update order, and the write order against held writes, updates and the
+write bound, and found the nine faults below. All were answered in the
+interface specification and the block specification, and none needed a change
+of the mends.
+
+.. list-table:: Findings of the review of the release 1.3 change
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A REFRESH update names the line of an own-core entry after its GOOD
+       combined response. Section 4.4 exempted only the update that frees the
+       entry, so the REFRESH update and the entry would wait for each other,
+       and section 5.3 did not say that such an update sets the drain flag.
+     - high
+     - The design exempts every update that names the line, REFRESH updates
+       included, and every update held back by the exception sets the flag.
+       Sections 4.4 and 5.3 now say so.
+     - interface specification, sections 4.4 and 5.3
+   * - R2
+     - An update is refused in cycles 1 to 16 and a snoop in S1 in cycle 16
+       takes an entry. If ready in cycle 17 ignored that snoop, the update
+       would be accepted past a live entry of its line.
+     - medium
+     - The design ignores the snoops of cycle n for ready in cycle n + 1 only
+       when the reservation holds in cycle n, so the entry holds the update
+       back. Section 6.3 states the cycles.
+     - interface specification, section 6.3
+   * - R3
+     - An update accepted in the cycle in which a command becomes queued may
+       or may not set the drain flag, which other cores' snoops see as
+       RETRY_RESOURCE.
+     - medium
+     - Section 5.3 states that such an update sets no flag.
+     - ``+test=drain_update``
+   * - R4
+     - A snoop in S2 during a reset of one cycle reads an uncorrectable error.
+       Sections 6.5, 6.6 and 8.2 would have it start a refresh and count the
+       error.
+     - medium
+     - Section 9.1 states that a snoop in S1 to S3 during the reset schedules
+       no scrub or refresh and is not counted.
+     - interface specification, section 9.1. ``+test=reset_pulse_traffic``
+       checks the answers and reservations around such a reset, not a read
+       error in it
+   * - R5
+     - Section 10 said that a snoop and an update to one line in one cycle
+       always keep the update out, against the reservation.
+     - medium
+     - The row now names the reservation, and the new row ends the retries
+       with the accepting cycle.
+     - interface specification, section 10
+   * - R6
+     - Whether a nest reset clears the refusal count and the reservation was
+       not stated.
+     - low
+     - Section 6.3 states that the reset starts the count again.
+     - interface specification, section 6.3
+   * - R7
+     - The write order's exception for writes held by a refresh was worded
+       differently in sections 6.2, 6.6 and 10, and the order of a held write
+       once released was not stated.
+     - low
+     - Section 6.2 states the order of held writes once, and the block
+       specification, section 4.3, describes how it is kept.
+     - ``+test=write_order``
+   * - R8
+     - A place write behind an update of its bank, itself behind another bank's
+       update, lands 40 cycles after it entered, which the 36-cycle bound
+       seemed to forbid.
+     - low
+     - Section 6.2 defines when a write becomes the oldest waiting for its
+       bank, from which the bound counts.
+     - interface specification, section 6.2
+   * - R9
+     - The block specification's sections 4.2 and 4.3 did not describe the
+       reserved line or the held writes' order.
+     - low
+     - Both sections describe them.
+     - block specification, sections 4.2 and 4.3

@@ -372,8 +372,9 @@ response its entry stays live and blocks the line until the L2 sends the
 update that names the line (same set and tag, any kind but REFRESH); the entry
 is freed in the cycle that update is accepted. A REFRESH update only restates
 the set and never frees the entry. From the GOOD combined response on, the
-entry does not hold back that update, except that the update is not accepted
-while any L2 command is queued and not yet accepted (section 6.3). The L2 then
+entry does not hold back an update that names its line, REFRESH updates
+included, except that the update is not accepted while any L2 command is
+queued and not yet accepted (section 6.3). The L2 then
 has taken every invalidation that was queued before the core's request
 completed, and it uses the request's data only after the update is accepted
 (section 7).
@@ -403,8 +404,9 @@ on the port in cycle 4.
 -------------------
 
 In S1 the snoop's line address is compared with every live in-flight entry,
-every update-queue entry and every place that holds a write. A snoop that
-finds its line there, or finds the table full, is answered RETRY. A snoop
+every update-queue entry, every place that holds a write and the line
+reserved by a waiting L2 update (section 6.3). A snoop that finds its line
+there, or finds the table full, is answered RETRY. A snoop
 retried in S1 (reset or initialization, a reserved bank, a collision or a full
 table) takes no entry. One retried in S3 frees the entry it took.
 
@@ -431,7 +433,8 @@ entry after S3 (section 5.2). The cause is counted in the register given.
    Cause                                                                Counter
    ===================================================================  ===============
    nest reset or directory initialization in progress                   RETRY_INIT
-   line found in the in-flight table, update queue or a place's write   RETRY_COLLIDE
+   line found in the in-flight table, update queue, a place's write,    RETRY_COLLIDE
+   or reserved by a waiting L2 update
    in-flight table full                                                 RETRY_FULL
    bank reserved for a waiting write (section 6.2)                      RETRY_BANK
    ECC error or unused state in any way of the set, or set in refresh   RETRY_ECC
@@ -458,9 +461,11 @@ barrier. With the rule, every invalidation for the core's L2 is accepted by
 the L2 before any later request of the core can complete (section 7).
 
 An own-core snoop answered RETRY while an L2 command is not yet accepted,
-whatever cause is counted, sets a drain flag, and so does an own-core entry's
-update held back by an unaccepted command (section 6.3), so that other cores'
-hits cannot keep L2 commands queued for ever. While the flag is set, a snoop
+whatever cause is counted, sets a drain flag, and so does an update that the
+own-core exception of section 6.3 holds back for an unaccepted command, so
+that other cores' hits cannot keep L2 commands queued for ever. An update
+accepted in a cycle is not held back in that cycle and sets no flag, even
+where a command becomes queued in it. While the flag is set, a snoop
 from another core that would reserve a place (section 6.4) is answered RETRY
 and counted in RETRY_RESOURCE. The flag does not hold back a refresh start
 (section 6.6), of which there are at most four at a time, and a waiting refresh
@@ -518,7 +523,9 @@ bank and written in a later one. A write that has waited 16 cycles reserves its
 bank for its read and write cycles, and a snoop that addresses the bank in
 those two cycles is answered RETRY without reading it. The wait is counted in
 refused cycles in a row from when the write becomes the oldest waiting for its
-bank, for the read and for the write apart, and a read made in a reserved cycle
+bank, which is when every older write of the bank, update or place, is in the
+macro and, for an update, every older update has been handed to its bank, for
+the read and for the write apart, and a read made in a reserved cycle
 also reserves its write cycle. The reservation is registered one cycle ahead,
 so the bank enable never waits for logic in S1. A write is therefore in the
 macro at the latest 36 cycles after it becomes the oldest waiting for its bank.
@@ -532,11 +539,13 @@ error are written corrected. Ways with an uncorrectable error or an unused
 state code are written back exactly as read, check bits included.
 
 Writes to one set are applied in the order they entered the update queue or
-their place (the design keeps this order for the whole bank, and an update
-accepted in a cycle counts as older than a write entering its place in that
-cycle), except that a combined-response write to a set in refresh waits until
-the refresh ends. Combined-response writes are conditional (section 4.3), so
-their order against updates of other lines does not matter.
+their place, and an update accepted in a cycle counts as older than a write
+entering its place in that cycle. A combined-response write that enters its
+place while its set is in refresh (section 6.6) counts as entering when the
+refresh ends, so updates and writes of other sets pass it until then. The
+design keeps this order for the whole bank. Combined-response writes are
+conditional (section 4.3), so their order against updates of other lines does
+not matter.
 
 6.3 Update queue
 ----------------
@@ -565,6 +574,31 @@ presented, and at most every other cycle. While the update collides, ready
 stays 0 and the L2 keeps presenting it. An accepted update enters the queue at
 the end of its cycle and is seen by the collision check of the snoop in S1 in
 the next cycle.
+
+An update that was presented and not accepted in each of 16 cycles in a row
+reserves its line, so that snoops cannot hold it back for ever. Only cycles in
+which the nest reset and the directory initialization are over are counted.
+The count starts again after each accepted update, in each cycle without
+``l2_update_valid`` and in each cycle of the reset and the initialization, so
+a reset also ends a reservation. The reservation holds in the cycle after the
+sixteenth such cycle and in each later one up to the cycle in which the update
+is accepted, that cycle included. When it holds in cycle n:
+
+- the snoops in S1 in cycles n and n + 1 no longer hold back ready in cycle
+  n + 1 (second condition), as long as the update presented in cycle n is the
+  one that reserved the line;
+- a snoop in S1 in cycle n whose line is the reserved line is answered RETRY,
+  counted in RETRY_COLLIDE, and takes no entry (section 5.2).
+
+A snoop in S1 in the sixteenth cycle, before the reservation holds, can still
+take an entry, which then holds the update back like any other.
+
+The update then waits only for the in-flight entries and L2 commands that
+already name its line, and for a free queue entry. No new entry can take the
+line, entries are freed by their combined responses within 33 cycles of their
+snoops (section 7, ring promise 1), own-core entries awaiting their update
+hold it back only while a command is queued, and commands and queue entries
+are bounded by the L2's acceptance and the write bound of section 6.2.
 
 REFRESH updates are compared like any other update.
 
@@ -647,7 +681,11 @@ A combined-response write that enters its place while its set is in refresh
 waits until the last REFRESH update of the set is in the macro. Writes that
 entered before the refresh began are not held, since they are conditional and
 the L2's REFRESH updates already include their effect. A set does not start a
-new refresh while the REFRESH updates of its last one are still being written.
+new refresh while the REFRESH updates of its last one are still being written,
+nor from a snoop in S3 in either of the two cycles after the last of them is
+in the macro, because that snoop read the set before the write. Such a snoop
+is answered RETRY (ECC) and starts nothing, and the refresh table's entry stays
+taken for those two cycles.
 
 A set that reads bad again after every refresh (a stuck bit) can make a refresh
 wait on most snoops to it, and each wait retries the place-needing snoops of
@@ -823,6 +861,10 @@ While the reset is asserted:
 - the tables, queues, buffer slots and registers return to their reset state,
   and the credit count to the reset value of CREDIT_INIT.
 
+A snoop that is in S1, S2 or S3 while the reset is asserted, for a single
+cycle too, reserves no place or slot, schedules no scrub or refresh, and is
+not counted in the ECC registers, whatever its read of the bank found.
+
 After the release, every set of the four banks is written invalid, 256 cycles
 with the banks in parallel. A snoop on the port in the cycle that ends at edge
 E0 + 257 or later is answered normally. Earlier ones of a defined type, from
@@ -903,14 +945,19 @@ below.
    ===================================================  ======================================================
    two snoops to one line, one cycle apart              the second is RETRY when the first took an entry
                                                         (section 5.2)
-   snoop and L2 update to one line, same cycle          the snoop wins, ready stays 0 (section 6.3)
+   snoop and L2 update to one line, same cycle          the snoop wins, ready stays 0, unless the update
+                                                        has reserved the line (section 6.3)
+   L2 update refused 16 cycles in a row                 the update reserves its line, and snoops to
+                                                        the line are RETRY up to and including the
+                                                        cycle in which it is accepted (section 6.3)
    L2 update and live entry on one line                 ready stays 0 until the entry is freed
    L2 update and unsent L2 command on one line          ready stays 0 until the L2 accepts the command
    own-core snoop and unsent L2 command, any line       the snoop is RETRY
    snoop and write to one bank, same cycle              the snoop reads, the write waits
    snoop and reserved write to one bank                 the snoop is RETRY without reading
    two writes to one set                                applied in arrival order (section 6.2)
-   combined-response write and refresh of one set       the write waits for the refresh to end
+   combined-response write and refresh of one set       a write that enters during the refresh waits
+                                                        for it to end (section 6.2)
    combined response and allocation of one entry        the entry is freed and reallocated in one cycle
    two supplier claims for free slots                   one snoop per cycle, so never together
    last free slot or place                              taken by the snoop in S3, the next one retries

@@ -217,8 +217,10 @@ macro clocks of section 8.
 The table holds D entries. An entry records the line address, ring tag, type,
 hit way and state, claimed response and buffer slot. In S1 the snoop's line
 address is compared with all live entries, update-queue entries and places
-that hold a write, and a free entry is allocated if none matches (interface
-specification, section 5.2). At D = 32 that is 96 compares of 44 bits.
+that hold a write, and with the line reserved by a waiting L2 update, and a
+free entry is allocated if none matches (interface specification, section
+5.2). At D = 32 that is 97 compares of 44 bits. The reserved line is kept in a
+register of its own, so the compare does not wait for the L2 update port.
 
 This compare and allocate is one cycle, a loop from the table's registers back
 to themselves. Skew cannot help it, since launch and capture are in the same
@@ -240,7 +242,12 @@ in INFLIGHT_PEAK.
 The update queue holds sixteen L2 updates (allocate, evict, state change and
 refresh). ``l2_update_ready`` is registered and rises only for an update that
 collides with no live entry, snoop in S1 or unaccepted L2 command, at most in
-every other cycle (interface specification, section 6.3).
+every other cycle (interface specification, section 6.3). A count of refused
+cycles, cleared by an accepted update, a cycle without a presented update and
+the reset and initialization, reserves the presented update's line after 16
+refusals. The snoops then stop holding the update back, and snoops to the
+line are retried in S1, so a stream of snoops to one line cannot keep an
+update out.
 
 The place store holds the combined-response writes and the L2 commands in
 D + 16 places. A place is reserved in S3 by each snoop from another core whose
@@ -271,7 +278,12 @@ Every directory write is a read-modify-write of one set, because the macros
 have no write mask. The set is read in one free cycle of its bank and written
 in a later one. Each bank takes its writes from the update queue and the
 places one at a time, in their order of arrival, and reads the set of its next
-write while the current one is being merged, when the two sets differ. Writes
+write while the current one is being merged, when the two sets differ. Each
+place's write links to the previous untaken write of its bank and is offered
+only once that write is taken, so each bank has one candidate, and the banks
+are offered in turn. A write held for a refresh links into a list of its
+refresh entry instead, which joins the bank's order behind its last write when
+the refresh ends (interface specification, section 6.2). Writes
 are not merged into one read-modify-write. Combined-response writes are
 conditional on the way still holding the snoop's tag (interface
 specification, section 4.3).
@@ -294,8 +306,11 @@ the 16-cycle reservation.
 
 An update or write stays visible to the collision check until it is in the
 macro. The scrub queue (four sets, at most one scrub per set) and the refresh
-table (four sets) sit beside the arbiter. Combined-response writes to a set in
-refresh wait until the refresh ends (interface specification, section 6.6).
+table (four sets) sit beside the arbiter. Combined-response writes that enter
+while their set is in refresh wait until the refresh ends (interface
+specification, section 6.6). A refresh entry stays taken for two cycles after
+its last REFRESH update is in the macro, so that a snoop that read the set
+before that write cannot start a second refresh.
 
 4.4 directory_bank
 ------------------
