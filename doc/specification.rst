@@ -20,7 +20,7 @@ intervention buffer and sent on the data ring under credits. The chip carries
 sixteen instances, one for each core.
 
 The block is one flat level, ``snoop_agent``, in ASAP7 at 850 MHz on
-``clk_nest`` (1.176 ns), with sixteen SRAM macros. Release 1.2 places 69,708
+``clk_nest`` (1.176 ns), with sixteen SRAM macros. Release 1.3 places 69,433
 standard cells (release 1.1: 68,139), against the requirement's estimate of
 about 50,000 (section 6).
 The ports, encodings and ordering rules are fixed in the interface
@@ -207,8 +207,8 @@ the L2 reports it (interface specification, section 4.4). A snoop with a
 reserved type is answered NULL and takes no entry.
 
 The S0 register's bank and set bits drive the directory macros' address and
-enable in S1. Nothing else enters that path except the registered write
-reservation of section 4.3, which keeps it short enough to meet the advanced
+enable in S1. Nothing else enters that path except the registered reset and
+initialization state and the registered write reservation of section 4.3, which keeps it short enough to meet the advanced
 macro clocks of section 8.
 
 4.2 inflight_table
@@ -289,7 +289,8 @@ conditional on the way still holding the snoop's tag (interface
 specification, section 4.3).
 
 Snoops win the bank. A bank is free in any cycle in which the snoop in S1 does
-not address it, which is decided from the decoded bank bits alone. A write that
+not address it, which is decided from registers alone (the decoded bank bits,
+the type, the reset and initialization state and the bank's reservation). A write that
 has waited 16 cycles reserves its bank for its read and write cycles. The
 reservation is registered one cycle ahead, and a snoop to that bank in those
 cycles is answered RETRY without reading. This bounds the wait of all writes,
@@ -355,7 +356,7 @@ specification, section 4.3, gives. It moves the directory write and the
 command into the snoop's place in the same cycle, and frees the place and the
 slot if the combined response does not use them. The same place fields carry
 a REFRESH command at a refresh start, in a cycle without a combined-response
-command. From release 1.2 a start that loses to such a command, or finds no
+command. A start that loses to such a command, or finds no
 free place, is kept in a waiting register with its set. While it waits, the
 unit answers RETRY to every snoop that would reserve a place, and the waiting
 refresh starts in the first cycle without a combined-response command and with
@@ -400,7 +401,7 @@ takes off the requests addressed to this core. An access crosses to
 acknowledge levels, each through a two-flop synchronizer. Address, write flag
 and data are held stable while the request is raised, and the held registers
 are not reset. The frame format and the register map are given in the interface
-specification, section 8. From release 1.2 the two registers that follow the
+specification, section 8. The two registers that follow the
 framing (a word in the previous cycle, and whether it was a header) have no
 reset, so the slave knows the framing when its reset is released, and a third
 register marks the words of a frame whose header arrived during the reset,
@@ -504,10 +505,9 @@ counts them (release run of commit ``7090e6b``). That measured size stands in
 place of the requirement's estimate of about 50,000 placed cells, which it
 exceeds by 36%. Synthesis alone gives 17% more than the estimate, and the
 layout adds 9,456 cells (section 6.4). Release 1.0 synthesized to 63,744 and placed
-73,773. Release 1.2's patched RTL synthesizes to 58,735 cells, and its ECO
-layout places 69,708 standard cells in 10,676.1 um2 (release run of commit
-``9c9e0d3``): the ECO adds 2,504 cells to release 1.1's layout (972 of the
-patch, 50 renamed registers and 1,482 of repair) and removes 935. The three attempts made at the estimate, and what limits the count
+73,773. Release 1.3's RTL synthesizes to 60,942 cells and places 69,433
+standard cells in 10,779.4 um2 on release 1.1's outline (make signoff of
+commit ``12882ad``); its write-order links add 280 flops to the place store. The three attempts made at the estimate, and what limits the count
 now, are given in section 6.5.
 
 6.1 Release 1.0
@@ -1136,19 +1136,17 @@ the group is given against nominal, the mean arrival of the clk_nest flops
 outside the schedule. The first routed layout (commit ``a65f8ec``) is given
 beside it, and so are the release 1.1 layout with the trim of section 8.4
 (commit ``7090e6b``, run release_1_1), whose 11,738 clk_nest flops outside the
-schedule reach 329.1 ps at SS, 20.9 ps inside the limit, and the release 1.2
-ECO layout (commit ``9c9e0d3``, run release_1_2), whose 11,749 such flops reach
-339.8 ps, 10.2 ps inside it. The ECO hangs its eleven new clk_nest registers
-on the two leaves whose drivers are nearest to them (six and five registers),
-and does not rebuild the tree.
+schedule reach 329.1 ps at SS, 20.9 ps inside the limit, and the release 1.3
+layout (commit ``12882ad``, run release_1_3), whose 12,086 such flops reach
+315.8 ps, 34.2 ps inside it.
 
 .. table:: Implemented arrivals on clk_nest
 
    ======  =========  =========  ========  ===========  ======  ==========================  ======
    Corner  Layout     Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
    ======  =========  =========  ========  ===========  ======  ==========================  ======
-   SS      9c9e0d3    321.2 ps   39.6 ps   339.8 ps     -60 ps  -64.9 / -60.5 / -56.5 ps    pass
-   FF      9c9e0d3    213.7 ps   29.6 ps   227.9 ps     -33 ps  -43.7 / -39.6 / -35.4 ps    pass
+   SS      12882ad    301.0 ps   25.3 ps   315.8 ps     -60 ps  -65.0 / -60.9 / -56.6 ps    pass
+   FF      12882ad    198.0 ps   19.2 ps   208.8 ps     -33 ps  -41.8 / -38.9 / -37.0 ps    pass
    SS      7090e6b    318.4 ps   29.7 ps   329.1 ps     -60 ps  -64.8 / -59.8 / -54.6 ps    pass
    FF      7090e6b    211.8 ps   24.9 ps   222.7 ps     -33 ps  -42.3 / -39.2 / -35.6 ps    pass
    SS      2ff3066    331.2 ps   24.4 ps   342.5 ps     -60 ps  -61.5 / -56.4 / -51.5 ps    pass
@@ -1165,8 +1163,8 @@ Every member lies within 15 ps of its target, and both targets lie within
 the latest sink is reached in 342.5 ps at SS against the limit of 350 ps,
 and clk_reg reaches its 96 flops in 161.6 to 166.4 ps at SS. On the release
 1.1 layout (commit ``7090e6b``) clk_reg reaches them in 172.0 to 173.9 ps at
-SS, and on the release 1.2 layout (commit ``9c9e0d3``) its 97 flops, the
-cut-frame register included, in 172.6 to 174.6 ps.
+SS, and on the release 1.3 layout (commit ``12882ad``) its 97 flops in 185.6
+to 188.7 ps.
 
 8.6 Read path with and without the advance
 -------------------------------------------
@@ -1220,9 +1218,9 @@ the freeze measurements). On the release 1.1 layout (commit ``7090e6b``) the
 worst S2 read path, from ``g_bank[3].bank_unit.g_macro[0]`` to its set buffer,
 keeps 102.6 ps with the advance and 43.7 ps without it, and the worst S1 path
 into the macros keeps 186.2 ps with it and 240.3 ps without. On the release
-1.2 layout (commit ``9c9e0d3``) the same S2 path keeps 102.6 ps with the
-advance and 41.6 ps without, and the worst S1 path into the macros 185.5 and
-240.3 ps. The S2 figures rest on the macros' typical-only
+1.3 layout (commit ``12882ad``) the worst S2 read path keeps 99.0 ps with the
+advance and 34.1 ps without, and the worst S1 path into the macros 169.6 and
+229.2 ps. The S2 figures rest on the macros' typical-only
 views with 10% derate and are estimates.
 
 8.7 Hold-buffer share at FF
@@ -1258,20 +1256,19 @@ layout has a column of its own.
 .. table:: Hold buffers at FF by class
 
    =============================  ===============================  ===============================  ===============================  ===============================
-   Class                          Layout of commit ``a65f8ec``     Release 1.0, commit ``2ff3066``  Release 1.1, commit ``7090e6b``    Release 1.2, commit ``9c9e0d3``
+   Class                          Layout of commit ``a65f8ec``     Release 1.0, commit ``2ff3066``  Release 1.1, commit ``7090e6b``    Release 1.3, commit ``12882ad``
    =============================  ===============================  ===============================  ===============================  ===============================
-   Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%       111 cells, 8.6 um2, 0.08%          190 cells, 14.6 um2, 0.14%
-   Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%       331 cells, 25.1 um2, 0.24%         340 cells, 25.9 um2, 0.24%
-   Other paths                    1,965 cells, 166.3 um2, 1.36%    2,303 cells, 191.3 um2, 1.65%    2,461 cells, 194.5 um2, 1.84%      3,242 cells, 252.2 um2, 2.36%
-   All hold buffers               10,678 cells, 853.6 um2, 7.00%   2,614 cells, 216.0 um2, 1.87%    2,903 cells, 228.2 um2, 2.16%      3,772 cells, 292.7 um2, 2.74%
-   Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2       68,139 cells, 10,547.8 um2         69,708 cells, 10,676.1 um2
+   Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%       111 cells, 8.6 um2, 0.08%          44 cells, 3.5 um2, 0.03%      
+   Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%       331 cells, 25.1 um2, 0.24%         300 cells, 23.2 um2, 0.22%     
+   Other paths                    1,965 cells, 166.3 um2, 1.36%    2,303 cells, 191.3 um2, 1.65%    2,461 cells, 194.5 um2, 1.84%      2,049 cells, 179.7 um2, 1.67%  
+   All hold buffers               10,678 cells, 853.6 um2, 7.00%   2,614 cells, 216.0 um2, 1.87%    2,903 cells, 228.2 um2, 2.16%      2,393 cells, 206.4 um2, 1.92%  
+   Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2       68,139 cells, 10,547.8 um2         69,433 cells, 10,779.4 um2
    =============================  ===============================  ===============================  ===============================  ===============================
 
 The share is 1.87% against the limit of 10% on the release 1.0 layout (commit
 ``2ff3066``) and 2.16% on the release 1.1 layout (commit ``7090e6b``), where 18
-buffers reach several classes, and 2.74% on the release 1.2 ECO layout
-(commit ``9c9e0d3``), where 27 do: the ECO's hold passes added 871 buffers, 79
-of them on the macros' inputs. On the first routed
+buffers reach several classes, and 1.92% on the release 1.3 layout (commit
+``12882ad``), where 14 do. On the first routed
 layout scan links held 81% of the buffers, since a link has no logic between
 its two flops and its chain had been stitched by location before the tree
 existed. Stitched again in clock order (section 10), the links kept the whole
@@ -1356,10 +1353,10 @@ only a hold buffer adds to it. A scan link whose clock or wire part reaches its
 share keeps that class. On the release 1.1 layout (commit ``7090e6b``, read on
 its sign-off SPEF) the ten worst functional hold paths at FF are scan links
 with 14.0 to 14.5 ps of slack, and so is the worst shift hold path at SS, TT
-and FF. On the release 1.2 layout (commit ``9c9e0d3``, run release_1_2, read on
+and FF. On the release 1.3 layout (commit ``12882ad``, run release_1_3, read on
 its sign-off SPEF) the report classes them as scan links: the ten worst
-functional hold paths at FF, with 13.0 to 14.4 ps, and the worst shift hold
-path at SS, TT and FF (33.3, 20.7 and 13.0 ps). The report stops where a scan pin pattern matches no input pin of the
+functional hold paths at FF, with 14.1 to 14.4 ps, and the worst shift hold
+path at SS, TT and FF (36.7, 22.1 and 14.1 ps). The report stops where a scan pin pattern matches no input pin of the
 layout, or where the buffer patterns match no cell of it, because either would
 leave every scan link classed as logic depth.
 
@@ -1453,8 +1450,10 @@ The self-checking top-level testbench is written from the interface
 specification by an engineer other than the RTL's authors. It checks each
 partial response four cycles after its flit, in order, against the model, and
 allows RETRY only where the interface specification allows one for that snoop.
-The runs are listed in the table below, and ``make sim`` runs each of them in
-Verilator and in the simulator.
+The testbench in tb/ is held as released, and the runs and stages added since
+are the patch bench/testbench.patch, which ``make bench-src`` applies to a copy
+that the sign-off command runs. The runs are listed in the table below, and
+``make bench-sim`` runs each of them in Verilator and in the simulator.
 
 .. table:: Testbench runs
 
@@ -1465,38 +1464,38 @@ Verilator and in the simulator.
                              combined responses up to 32 cycles, updates and
                              interventions alongside, prints FIGURE lookups_per_cycle
    +test=collide             snoops, writes and updates meeting on one line, and entry
-                             reuse in the cycle of a combined response
-   +test=stride              a 512 B stride to one bank with updates pending
+                             reuse in the cycle of a combined response, then the
+                             update_livelock stage: an update under a READ of its
+                             line every other cycle, accepted after 16 refusals
+   +test=stride              a 512 B stride to one bank with updates pending, then
+                             the write_order stage: writes to two sets of one bank
+                             applied in arrival order and within 36 cycles
    +test=ecc                 single and double errors injected through the registers,
                              a single error at every bank, way and bit (1,440 cases,
                              with clk_reg at 2 ns during the sweep), scrub kept to its
                              own set, four scrubs queued at once and a fifth dropped,
-                             refresh, unused state codes and the counters
+                             refresh, unused state codes and the counters, then the
+                             refresh_wait and refresh_once stages
    +test=exhaust             slots, write-buffer and command places and credits used up
                              with the L2 not ready, places above the 32nd held behind
                              refreshes, then recovery
-   +test=own                 own-core requests racing other cores' snoops
+   +test=own                 own-core requests racing other cores' snoops, then the
+                             drain_update stage: an own update accepted in the cycle
+                             a command becomes queued sets no drain flag
    +test=reset_nest          nest reset alone in mid-traffic, a pulse between two
                              edges, then a snoop and an update in the first cycle
                              allowed, and one-cycle nest resets stepped across the
-                             ring side's capture of a read's answer
+                             ring side's capture of a read's answer, then the
+                             reset_pulse_traffic stage: a one-cycle reset under
+                             supplier claims, with every slot and place free after it
    +test=reset_reg           register ring reset alone in mid-traffic, accesses across
                              both resets, and a frame cut by the release whose data
-                             word reads as a request header with no word after it
+                             word reads as a request header with no word after it,
+                             then the reset_frame stage
    +test=cases               the directed scenarios of the design review and of the
                              protocol models' counterexamples
    +test=random +seed=1      constrained-random mix checked against the model
    +test=random +seed=2      the same with another seed
-   +test=refresh_wait        release 1.2 bench: a combined-response command pushed in
-                             every cycle while a requester's snoops to a set with a
-                             double error reach S3 in such cycles, the refresh start
-                             delay against its bound of 30 cycles, the command order,
-                             the retries while the refresh waits, and the requester
-                             answered after the REFRESH updates
-   +test=reset_frame         release 1.2 bench: twelve register ring resets released
-                             in the header, data and idle cycle of a frame, for this
-                             core and another, single and back to back, with no word
-                             sent that no master sent and the next whole frame handled
    +test=scan                test mode with ``scan_en`` at 0, both domains on clk_scan
                              while clk_nest and clk_reg run: each reset pin asserting
                              between two edges and released without its synchronizer
@@ -1506,13 +1505,9 @@ Verilator and in the simulator.
    ========================  ==========================================================
 
 The sustained workload must measure at least 1.0 lookups per cycle, and its
-activity gives the standard-cell power of section 9. The two runs of release
-1.2 and the changes of the reference model's refresh rule are the patch
-eco/tb.patch, which ``make eco-sim`` applies with the RTL patch to a copy of
-the released sources. The sign-off command takes twelve runs, so in its bench
-+test=ecc goes on with the refresh_wait case and +test=reset_reg with the
-reset_frame case, and ``make eco-sim`` runs both alone as well. The bench in
-tb/ is that of release 1.1.
+activity gives the standard-cell power of section 9. The sign-off command
+takes twelve runs, so each stage goes on after the run named above, and
+``make bench-new`` runs the stages alone (+test=NAME).
 
 The chains are stitched in the layout, so the RTL has none. The scan run
 therefore keeps ``scan_en`` at 0, which also lets it pass on the final netlist,
@@ -1538,8 +1533,10 @@ stalls and bypasses that the interface specification states.
 Each rule that the second review of the plan added can be switched off in the
 models, and ``make model-counterexamples`` expects each such variant to fail.
 
-For release 1.2 both models take the kept refresh start of the interface
-specification, section 6.6, as the patch eco/model.patch. The cycle model
+Both models take the kept refresh start of the interface specification,
+section 6.6, and the cycle model takes the line reservation of section 6.3 at
+a count of two refusals, with a bounded-wait check of 7 cycles that fails
+without it. The cycle model
 checks the wait as an invariant at its own scale: a refresh start lost in S3 is
 made within 3 cycles that have a free place, which stands for the 30 cycles of
 the specification, since its combined responses are processed at most 3
@@ -1569,11 +1566,8 @@ the utilization. The worst paths of section 8.8 are listed for the release
 record. They also run a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. Each miss stands in signoff/pending with its figure until it is
-met. Release 1.2 has a configuration of its own, signoff/snoop_agent_eco.toml,
-on the patched sources, the netlist of the patched RTL and the ECO layout,
-with a [frozen] table against the release 1.1 layout; its function checks run
-in CI, and ``make signoff`` runs it on the ECO layout (run records eco_1_2
-and release_1_2).
+met. The configuration names the copy of the design description that
+``make bench-src`` writes with the patched bench.
 
 11.5 Unreached branch
 ---------------------
@@ -1603,13 +1597,10 @@ ways:
 In each case the acknowledge is quiet when START is reached. The wait is kept
 as a guard, for a ``clk_reg`` period shorter than four ``clk_nest`` periods.
 
-On the release 1.2 RTL a second branch of the ring slave is not reached by
-the bench: the return from HEADER to IDLE when the cycle after a header to
+A second branch of the ring slave is not reached by the bench: the return from HEADER to IDLE when the cycle after a header to
 this core carries no word, as a frame cut by another stop's register ring
-reset does (interface specification, section 7, ring rule 6). Release 1.1's
-bench reached it only through the frame cut by this block's own reset, whose
-data word release 1.1 read as a header; release 1.2 drops that word, and no
-bench run sends a header to this core that another stop's reset cut. The
-branch is reachable, so its miss is a gap of the bench, listed as open (branch
-coverage 317 of 319 on the patched RTL, sign-off run of the release 1.2
-layout).
+reset does (interface specification, section 7, ring rule 6). The frame cut
+by this block's own reset, through which an earlier bench reached it, is now
+dropped whole, and no bench run sends a header to this core that another
+stop's reset cut. The branch is reachable, so its miss is a gap of the bench,
+listed as open (branch coverage 352 of 354, sign-off run of release 1.3).

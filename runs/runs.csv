@@ -57,3 +57,7 @@ eco_signoff_stitch_by_place,2026-12-21,a4ac898,sign-off,0.0549,0.000,0.0130,0,0,
 eco_layout_nearest_leaf,2026-12-21,d767334,functional ECO,0.0505,0.000,0.0132,0,0,,,run U: T with each new register on the nearest leaf of its clock tree; 1532 repair cells; router's extraction; clock report passes with 339.8 ps at SS and 227.9 ps at FF (limit 350) and the directory group within its window; chains 783 and 784; no sign-off run; record eco_1_2
 eco_signoff_nearest_leaf,2026-12-21,c7906dc,sign-off,0.0561,0.000,0.0130,0,0,10676,69708,whole sign-off run of run U (flow inputs of d767334) with make signoff RECORD=1 in a development folder: SIGNOFF PASS with 29 checks passed in 4132 s; frozen and goals pass (2504 cells added; 935 removed; 0 moved; 12003 nets rerouted); all 12 steps of make signoff pass (frozen ir-sources command measure paths placed floorplan netlist-sim selftests eco-selftest eco-tests) in 5948 s; figures recorded in commit 9c9e0d3; record eco_1_2
 release_1_2,2026-12-21,9c9e0d3,sign-off,0.0561,0.000,0.0130,0,0,10676,69708,release 1.2: make signoff on a clean clone with build/ empty and without recording; release 1.1 rebuilt and patched by the functional ECO; SIGNOFF PASS under the ECO configuration (30 passed) with frozen (7 of 7) and goals (2504 cells added; 935 removed; 0 moved; 12003 nets rerouted) and the record check comparing 19 items with run U; all 12 steps pass; ECO layout equal to run U in its DEF; directory_macros SS -64.9 to -56.5 ps and FF -43.7 to -35.4 ps; insertion 339.8 ps SS; hold buffers 2.74%; SLVT 9.25%; IR 2.38%; power 102.0 mW; coverage 100% lines 99.4% branches; mutants 29 of 30 and 19 of 20; took 169 min; record release_1_2
+mends_round_robin,2026-12-22,3172006,repair on extracted wires,0.0289,0.000,0.0144,,,,,uncommitted RTL: release 1.2 with the mends of faults 1 2 3 and 5 and the round-robin place offer; make gds in a development folder; 58813 synthesized cells; utilization at the outline 52.92%; sign-off --only slack on it gave setup +44.3 ps at SS and hold +14.2 ps at FF; record release_1_3
+mends_age_matrix,2026-12-22,3172006,repair on extracted wires,0.0519,0.000,0.0143,,,,,uncommitted RTL: the same with the place offer ordered by an age matrix of 1128 pair flops; 66626 synthesized cells and 9761.4 um2; utilization at the outline 55.12%; rejected for the outline; record release_1_3
+mends_links,2026-12-22,3172006,repair on extracted wires,0.0552,0.000,0.0144,,,,,uncommitted RTL: the same with write-order links (336 flops); 60942 synthesized cells and 8974.5 um2; utilization at the outline 53.49%; kept; record release_1_3
+release_1_3_record,2026-12-22,12882ad,sign-off,0.0569,0.000,0.0141,0,0,10779,69433,make signoff RECORD=1 on a clean clone with build/ empty; SIGNOFF PASS (28 passed) with the record written; 8 of 9 steps pass and measure fails on the starting utilization alone (53.90% against 53 within 0.5); directory_macros SS -65.0 to -56.6 ps and FF -41.8 to -37.0 ps; insertion 315.8 ps SS; hold buffers 1.92%; SLVT 6.39%; IR 2.39%; power 102.3 mW; coverage 100% lines 99.4% branches; mutants 29 of 30 and 19 of 20; took 21 min; record release_1_3
