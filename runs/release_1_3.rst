@@ -225,3 +225,22 @@ start_utilization).
 Release 1.2's figures are those of an ECO on release 1.1's routed database,
 and release 1.3's those of a whole layout. The causes of the differences were
 not traced.
+
+8. Release run
+==============
+
+Commit ``488aa0f``, which adds the records and documents to ``12882ad``
+without changing an input of the layout, was cloned again beside the locked
+limits with ``build/`` empty, and ``make signoff THREADS=8`` was run without
+recording. Its layout's DEF equals the recorded run's byte for byte, and the
+command's record check compared its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS snoop_agent: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: failed steps: measure
+   8 passed, 1 failed, in 1132 s
+
+The measure step failed on the starting utilization alone (53.90%), as in
+section 6. ``.ci/run`` on a clean clone of the same commit passed all 9 steps.

@@ -61,3 +61,4 @@ mends_round_robin,2026-12-22,3172006,repair on extracted wires,0.0289,0.000,0.01
 mends_age_matrix,2026-12-22,3172006,repair on extracted wires,0.0519,0.000,0.0143,,,,,uncommitted RTL: the same with the place offer ordered by an age matrix of 1128 pair flops; 66626 synthesized cells and 9761.4 um2; utilization at the outline 55.12%; rejected for the outline; record release_1_3
 mends_links,2026-12-22,3172006,repair on extracted wires,0.0552,0.000,0.0144,,,,,uncommitted RTL: the same with write-order links (336 flops); 60942 synthesized cells and 8974.5 um2; utilization at the outline 53.49%; kept; record release_1_3
 release_1_3_record,2026-12-22,12882ad,sign-off,0.0569,0.000,0.0141,0,0,10779,69433,make signoff RECORD=1 on a clean clone with build/ empty; SIGNOFF PASS (28 passed) with the record written; 8 of 9 steps pass and measure fails on the starting utilization alone (53.90% against 53 within 0.5); directory_macros SS -65.0 to -56.6 ps and FF -41.8 to -37.0 ps; insertion 315.8 ps SS; hold buffers 1.92%; SLVT 6.39%; IR 2.39%; power 102.3 mW; coverage 100% lines 99.4% branches; mutants 29 of 30 and 19 of 20; took 21 min; record release_1_3
+release_1_3,2026-12-22,488aa0f,sign-off,0.0569,0.000,0.0141,0,0,10779,69433,make signoff on a clean clone of the documented commit with build/ empty and without recording; SIGNOFF PASS (29 passed) with the record check comparing 19 items with release_1_3_record; DEF equal to that run's byte for byte; 8 of 9 steps pass and measure fails on the starting utilization alone (53.90%); took 19 min; CI on the same commit passed 9 of 9 steps; record release_1_3

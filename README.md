@@ -42,7 +42,9 @@ built the layout to GDS and the hand-off views in 213 s, gave SIGNOFF PASS
 project's checks passed but one: the starting utilization is 53.90% against
 53% within 0.5 points, since the outline was fixed at the RTL freeze and the
 write-order mend adds logic. Release 1.3 is therefore not signed off in full
-(`runs/release_1_3.rst`).
+(`runs/release_1_3.rst`). The same run without recording on a clean clone of
+commit `488aa0f` built the same layout, byte for byte in its DEF, and its
+record check passed all 19 items (`release_1_3` in `runs/runs.csv`).
 
 The functional ECO of release 1.2 (`flow/eco.mk`, `flow/eco_patch.py`,
 `flow/functional_eco.tcl`, `scripts/eco_sources.py`, `scripts/eco_frozen.py`,
@@ -205,7 +207,7 @@ nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the synthesized netlist, the early sign-off run on the placed design, the
 floorplan and scan check, then the routed layout with the same check and the
 sign-off command's goals on it, and ends with a count of passed and failed
-steps. On commit `12882ad` it passed all 9 steps.
+steps. On commits `12882ad` and `488aa0f` it passed all 9 steps.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, whose record check compares the run's figures with
