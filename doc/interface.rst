@@ -523,11 +523,12 @@ bank and written in a later one. A write that has waited 16 cycles reserves its
 bank for its read and write cycles, and a snoop that addresses the bank in
 those two cycles is answered RETRY without reading it. The wait is counted in
 refused cycles in a row from when the write becomes the oldest waiting for its
-bank, which is when every older write of the bank, update or place, is in the
-macro and, for an update, every older update has been handed to its bank, for
-the read and for the write apart, and a read made in a reserved cycle
-also reserves its write cycle. The reservation is registered one cycle ahead,
-so the bank enable never waits for logic in S1. A write is therefore in the
+bank, which is when every older write of the bank, update or place, and every
+scrub that the bank took before it, is in the macro and, for an update, every
+older update has been handed to its bank. It is counted for the read and for
+the write apart, and a read made in a reserved cycle also reserves its write
+cycle. The reservation is registered one cycle ahead, so the bank enable never
+waits for logic in S1. A write is therefore in the
 macro at the latest 36 cycles after it becomes the oldest waiting for its bank.
 Within that bound, how soon a free cycle is used is left to the design. Updates
 are handed to the banks in the order they were accepted, for all banks
