@@ -19,7 +19,6 @@ include flow/synth.mk
 include flow/layout.mk
 include flow/measure.mk
 include tb/netlist.mk
-include bench/bench.mk
 
 # Integration checks, as continuous integration runs them
 ci:

@@ -1450,10 +1450,8 @@ The self-checking top-level testbench is written from the interface
 specification by an engineer other than the RTL's authors. It checks each
 partial response four cycles after its flit, in order, against the model, and
 allows RETRY only where the interface specification allows one for that snoop.
-The testbench in tb/ is held as released, and the runs and stages added since
-are the patch bench/testbench.patch, which ``make bench-src`` applies to a copy
-that the sign-off command runs. The runs are listed in the table below, and
-``make bench-sim`` runs each of them in Verilator and in the simulator.
+The testbench in tb/ is held as released. Its runs are listed in the table
+below, and ``make sim`` runs each of them in Verilator and in the simulator.
 
 .. table:: Testbench runs
 
@@ -1506,8 +1504,8 @@ that the sign-off command runs. The runs are listed in the table below, and
 
 The sustained workload must measure at least 1.0 lookups per cycle, and its
 activity gives the standard-cell power of section 9. The sign-off command
-takes twelve runs, so each stage goes on after the run named above, and
-``make bench-new`` runs the stages alone (+test=NAME).
+takes twelve runs, so each stage goes on after the run named above. A stage
+also runs alone, as in ``make sim-verilator TB_RUNS=+test=write_order``.
 
 The chains are stitched in the layout, so the RTL has none. The scan run
 therefore keeps ``scan_en`` at 0, which also lets it pass on the final netlist,
@@ -1566,8 +1564,7 @@ the utilization. The worst paths of section 8.8 are listed for the release
 record. They also run a scan shift simulation through
 every chain and a four-state simulation in which no control output is unknown
 after reset. Each miss stands in signoff/pending with its figure until it is
-met. The configuration names the copy of the design description that
-``make bench-src`` writes with the patched bench.
+met.
 
 11.5 Unreached branch
 ---------------------

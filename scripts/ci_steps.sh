@@ -29,9 +29,7 @@ step() {
     fi
 }
 
-# Function on the patched copy of the released bench: lock, design, bench and
-# coverage, then mutants
-step bench-src make bench-src THREADS="$threads"
+# Function: lock, design, bench and coverage, then mutants
 step function  signoff run signoff/snoop_agent.toml --only lock,design,bench,coverage --out "$build/signoff/function"
 step mutants   signoff run signoff/snoop_agent.toml --only mutants --out "$build/signoff/mutants"
 

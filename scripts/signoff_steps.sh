@@ -44,7 +44,6 @@ record_flag=()
 if [ "$record" = 1 ]; then
     record_flag=(--record)
 fi
-step bench-src   make bench-src THREADS="$threads"
 step ir-sources  make ir-sources-check THREADS="$threads"
 step command     signoff run signoff/snoop_agent.toml "${record_flag[@]}" --out "$build/signoff/snoop_agent"
 step measure     make measure THREADS="$threads"

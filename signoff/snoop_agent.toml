@@ -3,9 +3,7 @@
 # ==============================================================================
 
 include = ["signoff/snoop_agent.limits.toml", "signoff/power_sources.toml"]
-# The bench files are the released testbench with the patches in bench/,
-# which make bench-src applies to a copy
-design  = "build/bench/src/design.json"
+design  = "design.json"
 # The constraint audit of the func mode took 58 of the command's 60 minutes on
 # the release 1.1 layout in a run of 2026-12-21 (--only constrained), so every
 # tool's time-out is tripled.

@@ -61,6 +61,11 @@ package l2_agent;
 
     int     accepted_updates = '0;
     int     accepted_commands = '0;
+
+    // accepted commands, kept while a run asks for them
+    bit        log_commands = '0;
+    longint    command_cycles[$];
+    bit [63:0] command_words [$];
     longint last_beat_due = '0;
 
     function new(random_source rng);
@@ -202,6 +207,10 @@ package l2_agent;
       line_tag  = word[48:15];
       new_state = word[52:49];
       accepted_commands++;
+      if (log_commands) begin
+        command_cycles.push_back(cycle);
+        command_words.push_back(word);
+      end
       foreach (data[b])
         data[b] = '0;
       case (kind)

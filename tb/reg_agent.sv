@@ -44,16 +44,25 @@ package reg_agent;
     longint     taken_from = '0;
     bit         cut_pending = '0;
     bit [15:0]  cut_word = '0;
+    int         noise_percent = '0;
     int         traffic_percent = '0;
     int         timeout = '0;
     int         responses = '0;
     int         forwarded = '0;
+
+    // Words that a run places in given clk_reg cycles, ahead of all others.
+    // An entry with a request sends that access as the master's own.
+    longint     script_cycle  [$];
+    bit [15:0]  script_word   [$];
+    bit         script_forward[$];
+    reg_request script_request[$];
 
     function new(random_source rng, bit [3:0] core_id);
       this.rng             = rng;
       this.core_id         = core_id;
       this.in_reset        = 1;
       this.taken_from      = -1;
+      this.noise_percent   = 30;
       this.traffic_percent = 20;
       this.timeout         = 400;
     endfunction
@@ -102,7 +111,8 @@ package reg_agent;
       word  = '0;
       // A frame of another core cut by the release: its header falls in the
       // last cycle not taken, and its data word, which reads as a request
-      // header to this core, is the first word taken. No word follows it.
+      // header to this core, comes in the first cycle taken. No word follows
+      // it.
       if (cut_pending && !in_reset && cycle >= taken_from - 1 && cycle <= taken_from + 1) begin
         if (cycle == taken_from - 1) begin
           valid = 1;
@@ -116,10 +126,16 @@ package reg_agent;
           cut_pending = 0;
         return;
       end
+      if (script_cycle.size() > 0 && script_cycle[0] <= cycle) begin
+        play_script(cycle, valid, word);
+        return;
+      end
       // Words during the reset, and until the cycle that ends at edge R0 + 2,
-      // must be neither forwarded nor taken.
+      // must be neither forwarded nor taken. The slave follows the framing
+      // meanwhile, so the last cycle before R0 + 2 stays empty: a header there
+      // would cut the first frame taken.
       if (in_reset || cycle < taken_from) begin
-        if (chance(rng, 30)) begin
+        if (chance(rng, noise_percent) && (in_reset || cycle < taken_from - 1)) begin
           valid = 1;
           word  = 16'(rng.next());
         end
@@ -157,6 +173,46 @@ package reg_agent;
         second_forwarded = 1;
         expect_forward(cycle, word);
       end
+    endfunction
+
+    function void play_script(longint cycle, output bit valid, output bit [15:0] word);
+      longint     due = '0;
+      reg_request request;
+      bit         forward = '0;
+      valid   = 0;
+      word    = '0;
+      due     = script_cycle.pop_front();
+      word    = script_word.pop_front();
+      forward = script_forward.pop_front();
+      request = script_request.pop_front();
+      if (due != cycle) begin
+        fail($sformatf("register ring: scripted word %04h for clk_reg cycle %0d was not sent in time",
+                       word, due));
+        return;
+      end
+      if (second_pending)
+        fail($sformatf("register ring: scripted word %04h in clk_reg cycle %0d splits a frame", word, cycle));
+      valid = 1;
+      if (request != null) begin
+        if (open != null)
+          fail($sformatf("register ring: scripted access in clk_reg cycle %0d with another one open", cycle));
+        open             = request;
+        open.sent_at     = cycle;
+        word             = open.header();
+        second_pending   = 1;
+        second_word      = open.write ? open.data : 16'h0000;
+        second_forwarded = 0;
+        return;
+      end
+      if (forward)
+        expect_forward(cycle, word);
+    endfunction
+
+    function void script(longint cycle, bit [15:0] word, bit forward, reg_request request = null);
+      script_cycle.push_back(cycle);
+      script_word.push_back(word);
+      script_forward.push_back(forward);
+      script_request.push_back(request);
     endfunction
 
     function void expect_forward(longint cycle, bit [15:0] word);

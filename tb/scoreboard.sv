@@ -205,7 +205,7 @@ package scoreboard;
       if (head != null) begin
         update_valid = 1;
         update_word  = head.word();
-        model.own_update_presented(head.line(), head.kind, cycle);
+        model.own_update_presented(head.line(), head.kind, cycle, update_ready === 1'b1);
         if (trace)
           $display("TRACE %0d update %016h line %011h ready %b", cycle, head.word(), head.line(), update_ready);
         if (update_ready === 1'b1) begin
@@ -215,6 +215,11 @@ package scoreboard;
           last_activity = cycle;
         end
       end
+
+      if (head != null)
+        model.update_port(cycle, 1, update_ready === 1'b1, head.line());
+      else
+        model.update_port(cycle, 0, 0, -1);
 
       model.cresp_act(cycle);
 

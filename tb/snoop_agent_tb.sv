@@ -291,6 +291,12 @@ module snoop_agent_tb;
     wait_until(model.answer_from + 4);
   endtask
 
+  task automatic between_runs();
+    traffic_stop = 1;
+    wait_quiet();
+    traffic_stop = 0;
+  endtask
+
   task automatic nest_reset(int low_cycles);
     env.reset_request = 0;
     cycles(low_cycles);
@@ -894,20 +900,27 @@ module snoop_agent_tb;
     set = 60;
     tag = fresh_tag();
     l2.allocate(set, 0, tag, ST_S);
+    l2.allocate(set, 1, fresh_tag(), ST_S);
     wait_quiet();
     clear_counters();
     c0 = next_cycle() + 4;
     wait_until(c0 - 1);
     for (int i = 0; i < 4; i++)
       tags.push_back(fresh_tag());
-    // A snoop of line Y every 33 cycles keeps the L2's EVICT of Y waiting,
-    // so the ALLOCATEs of four own-core reads wait behind it and their
-    // entries stay live. Each chain snoop comes the cycle after the previous
-    // one's entry is freed, and the cycle before it stays empty so that no
-    // other snoop takes that entry.
+    // Another core's RFO of line Y and then its STATE command, which the L2
+    // does not take until the end, keep the L2's EVICT of Y waiting, so the
+    // ALLOCATEs of four own-core reads wait behind it and their entries stay
+    // live. Snoops alone cannot hold an update back for long, since it then
+    // reserves its line. A READ of line Z every 33 cycles comes the cycle
+    // after the previous one's entry is freed, and the cycle before it stays
+    // empty so that no other snoop takes that entry.
     for (longint t = c0; t < c0 + 200; t++) begin
+      if (t == c0 + 30)
+        l2.stall = 1;
       if (t < c0 + 165 && (t - c0) % 33 == 0)
-        void'(snoop(T_READ, set, tag, -1, t, 32, O_GOOD, R_SHARED, "chain"));
+        void'(snoop(T_READ, set, l2.tag[set][1], -1, t, 32, O_GOOD, R_SHARED, "chain"));
+      else if (t == c0 + 1)
+        void'(snoop(T_RFO, set, tag, -1, t, 32, O_GOOD, R_SHARED, "holds the EVICT back"));
       else if (t == c0 + 2)
         l2.evict(set, 0);
       else if (t >= c0 + 3 && t < c0 + 7) begin
@@ -919,6 +932,10 @@ module snoop_agent_tb;
         void'(snoop(T_READ, 100 + int'(t % 512), fresh_tag(), -1, t, 32, O_GOOD));
       @(posedge clk_nest);
     end
+    line = line_of(set, tag);
+    check(!accepted_at.exists(line) || accepted_at[line] < c0,
+          "the EVICT was accepted while the STATE command of its line waited");
+    l2.stall = 0;
     wait_quiet();
     if (model.retry_high[CAUSE_FULL] == 0)
       fail("the full-table phase never filled the in-flight table");
@@ -1956,6 +1973,962 @@ module snoop_agent_tb;
   endtask
 
   // ==========================================================================
+  // Run: refresh_wait
+  // ==========================================================================
+
+  // Other cores' RFOs of lines in S, one a cycle with the combined response
+  // 32 cycles after the flit, push a STATE command in every cycle. A
+  // requester's READ of a set with a double error comes every seventh cycle,
+  // so its S3 cycle always meets a pushed command, and the gaps that its own
+  // RETRY combined responses leave never fall on it. The first READ meets the
+  // first command, before any write of the RFOs waits for a bank, so that it
+  // surely reads its set.
+  task automatic test_refresh_wait();
+    int           bad = '0;
+    int           sets[$];
+    int           set = '0;
+    int           way = '0;
+    int           lines = '0;
+    snoop_request hitters[longint];
+    snoop_request attempts[$];
+    snoop_request request;
+    snoop_txn     txn;
+    longint       start = '0;
+    longint       cycle = '0;
+    longint       stop_at = '0;
+    longint       loss = '0;
+    longint       accepted = '0;
+    longint       answered = '0;
+    longint       processed = '0;
+    longint       delay = '0;
+    int           refresh_index = '0;
+    int           found = '0;
+    int           waited_commands = '0;
+    int           waited_retries = '0;
+    bit [63:0]    word = '0;
+    bit [15:0]    value = '0;
+    start_up();
+    l2.ready_percent = 100;
+
+    // requester's set, double error in way 2
+    bad = 517;
+    for (int w = 0; w < WAYS; w++)
+      l2.allocate(bad, w, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    inject(2, 3, 20);
+    l2.send(U_STATE, bad, 0, l2.tag[bad][0], l2.state[bad][0]);
+    wait_quiet();
+    inject_spent();
+
+    // Lines in S for the RFOs, four ways of 160 sets outside the requester's
+    // bank. Their updates would keep the model unsure for a long time whether
+    // the requester's first READ found its bank reserved.
+    for (int s = 300; sets.size() < 160; s++)
+      if (s % 4 != bad % 4)
+        sets.push_back(s);
+    foreach (sets[i])
+      for (int w = 0; w < 4; w++)
+        l2.allocate(sets[i], w, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    clear_counters();
+    l2.log_commands = 1;
+
+    // one snoop a cycle until the requester is answered
+    start    = next_cycle();
+    stop_at  = start + 600;
+    answered = -1;
+    for (longint i = 0; start + i < stop_at; i++) begin
+      cycle = start + i;
+      if (answered < 0 && i >= 30 && (i - 30) % 7 == 0) begin
+        if (attempts.size() == 64) begin
+          fail($sformatf("the requester's READ of set %0d was answered RETRY %0d times", bad,
+                         attempts.size()));
+          break;
+        end
+        request = snoop(T_READ, bad, l2.tag[bad][5], 2, cycle, 32, O_GOOD, -1, "requester");
+        attempts.push_back(request);
+      end
+      else begin
+        if (lines == sets.size() * 4) begin
+          fail("the run has used every line in S");
+          break;
+        end
+        set = sets[lines % sets.size()];
+        way = lines / sets.size();
+        lines++;
+        hitters[cycle] = snoop(T_RFO, set, l2.tag[set][way], -1, cycle, 32, O_GOOD);
+      end
+      foreach (attempts[k]) begin
+        txn = attempts[k].txn;
+        if (txn != null) begin
+          if (answered < 0 && txn.judged && txn.response != R_RETRY) begin
+            answered = txn.issue;
+            stop_at  = cycle + 40;
+          end
+        end
+      end
+      @(posedge clk_nest);
+    end
+    wait_quiet();
+    l2.log_commands = 0;
+
+    // the loss: the first READ finds the error in a cycle with a command pushed
+    loss = attempts[0].txn.issue + 3;
+    if (attempts[0].txn.response != R_RETRY)
+      fail("the requester's first READ was not answered RETRY");
+    if (!hitters.exists(loss - 33) || hitters[loss - 33].txn.response == R_RETRY) begin
+      fail($sformatf("no combined-response command was pushed in cycle %0d, the S3 cycle of the requester's first READ",
+                     loss));
+      return;
+    end
+
+    // the REFRESH, and its start
+    refresh_index = -1;
+    foreach (l2.command_words[k]) begin
+      word = l2.command_words[k];
+      if (refresh_index < 0 && word[1:0] == C_REFRESH && int'(word[11:2]) == bad)
+        refresh_index = k;
+    end
+    if (refresh_index < 0) begin
+      fail($sformatf("no REFRESH command for set %0d within %0d cycles of the loss in cycle %0d",
+                     bad, stop_at - loss, loss));
+      return;
+    end
+    accepted = l2.command_cycles[refresh_index];
+    delay    = accepted - 1 - loss;
+    $display("refresh_wait: start lost in cycle %0d, REFRESH for set %0d on the L2 port and accepted in cycle %0d, refresh started at most %0d cycles after the loss",
+             loss, bad, accepted, delay);
+    if (delay > 30)
+      fail($sformatf("the refresh started %0d cycles after the loss, more than 30", delay));
+
+    // Order of the commands. The L2 takes every command in the cycle after
+    // its push, so the refresh started in cycle accepted - 1.
+    foreach (hitters[c]) begin
+      if (hitters[c].txn.response == R_RETRY) begin
+        if (c + 3 > loss && c + 3 < accepted)
+          waited_retries++;
+        continue;
+      end
+      if (c + 3 > loss && c + 3 < accepted)
+        fail($sformatf("%s: answered %0d while the refresh waited", hitters[c].txn.text(),
+                       hitters[c].txn.response));
+      processed = c + 33;
+      found = -1;
+      foreach (l2.command_words[k]) begin
+        word = l2.command_words[k];
+        if (found < 0 && word[1:0] == C_STATE && int'(word[11:2]) == hitters[c].txn.set &&
+            word[48:15] == hitters[c].txn.dtag)
+          found = k;
+      end
+      if (found < 0)
+        fail($sformatf("%s: no STATE command", hitters[c].txn.text()));
+      else if (processed < accepted - 1 && found > refresh_index)
+        fail($sformatf("the REFRESH passed the command pushed in cycle %0d, before its start",
+                       processed));
+      else if (processed >= accepted - 1 && found < refresh_index)
+        fail($sformatf("the command pushed in cycle %0d passed the REFRESH", processed));
+      else if (processed >= loss && processed < accepted - 1)
+        waited_commands++;
+    end
+    $display("refresh_wait: %0d commands pushed while the refresh waited, %0d snoops retried for a place meanwhile",
+             waited_commands, waited_retries);
+    if (waited_commands == 0 || waited_retries == 0)
+      fail("the refresh did not wait");
+
+    // the requester after the REFRESH updates
+    if (answered < 0)
+      fail($sformatf("the requester's READ of set %0d was never answered after the refresh", bad));
+    else
+      $display("refresh_wait: the requester's READ answered %0d in cycle %0d, at attempt %0d",
+               attempts[attempts.size() - 1].txn.response, answered + 4, attempts.size());
+
+    reg_read(REG_RETRY_INIT + 8'(CAUSE_RESOURCE), value);
+    if (value != 16'(waited_retries))
+      fail($sformatf("RETRY_RESOURCE reads %0d, %0d snoops were retried while the refresh waited",
+                     value, waited_retries));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: reset_frame
+  // ==========================================================================
+
+  // Words are taken from clk_reg cycle 'first_taken' on (R0 + 2)
+  task automatic reg_release_at(longint first_taken);
+    while (reg_now + 3 < first_taken)
+      @(posedge clk_reg);
+    reg_reset_request = 1;
+    @(posedge clk_reg);
+    if (regs.taken_from != first_taken)
+      fail($sformatf("register ring reset released for clk_reg cycle %0d, planned %0d",
+                     regs.taken_from, first_taken));
+  endtask
+
+  function automatic bit [15:0] frame_header(bit response, bit write, bit [3:0] core,
+                                             bit [7:0] address);
+    return {response, write, 2'b00, core, address};
+  endfunction
+
+  // Frame of header and data word at 'cycle', neither forwarded nor taken
+  function automatic void frame_before(longint cycle, bit [15:0] header, bit [15:0] data);
+    regs.script(cycle, header, 0);
+    regs.script(cycle + 1, data, 0);
+  endfunction
+
+  // The release falls in the header cycle, the data cycle or the idle cycle
+  // of a frame, with frames one by one or back to back. A frame to this core
+  // carries a data word that reads as a request header to another core, and
+  // the other way round, since release 1.1 read the data word of a cut frame
+  // as a header.
+  task automatic test_reset_frame();
+    reg_request request;
+    longint     first = '0;
+    longint     next = '0;
+    longint     request_at = '0;
+    bit [3:0]   other = '0;
+    bit [15:0]  kept = '0;
+    bit [15:0]  value = '0;
+    bit [15:0]  early = '0;
+    bit [15:0]  cut_header = '0;
+    bit [15:0]  cut_data = '0;
+    int         cut = '0;
+    int         releases = '0;
+    int         forwarded = '0;
+    int         performed = '0;
+    string      where;
+    start_up();
+    regs.noise_percent   = 0;
+    regs.traffic_percent = 0;
+    other = core_id + 4'd3;
+    kept  = 16'h0102;
+    reg_write(REG_INJECT_BITS, kept);
+    forwarded = regs.forwarded;
+
+    for (int stream = 0; stream < 2; stream++)
+      for (int position = 0; position < 3; position++)
+        for (int target = 0; target < 2; target++) begin
+          case (position)
+            0:       where = "header";
+            1:       where = "data word";
+            default: where = "idle cycle";
+          endcase
+          if (target == 0)
+            where = {where, " of a frame to this core"};
+          else
+            where = {where, " of a frame to another core"};
+          if (stream == 1)
+            where = {where, ", frames back to back"};
+          progress({"register ring reset released in the ", where});
+          value = {2'b00, 6'(releases + 1), 2'b00, 6'(3 * releases + 7)};
+          early = {2'b00, 6'(releases + 33), 2'b00, 6'(releases + 40)};
+          cut_header = (target == 0) ? frame_header(0, 1, core_id, REG_INJECT_BITS)
+                                     : frame_header(0, 1, other, REG_INJECT_BITS);
+          cut_data   = (target == 0) ? frame_header(0, 1, other, REG_INJECT_BITS)
+                                     : frame_header(0, 1, core_id, REG_INJECT_BITS);
+
+          // the reset, with reg_in idle
+          reg_reset_request = 0;
+          repeat (3) @(posedge clk_reg);
+          first = reg_now + 12;
+
+          // frames up to the release
+          if (position == 0) begin
+            if (stream == 1) begin
+              frame_before(first - 6, frame_header(0, 0, other, REG_ID), 16'h1234);
+              frame_before(first - 4, frame_header(0, 1, core_id, REG_INJECT_BITS), early);
+              frame_before(first - 2, cut_header, cut_data);
+            end
+            else
+              frame_before(first - 3, cut_header, cut_data);
+            next = first;
+          end
+          else if (position == 1) begin
+            if (stream == 1) begin
+              frame_before(first - 7, frame_header(0, 1, core_id, REG_INJECT_BITS), early);
+              frame_before(first - 5, frame_header(1, 0, other, REG_STATUS), 16'h0001);
+              frame_before(first - 3, frame_header(0, 0, core_id, REG_ID), 16'h0000);
+            end
+            regs.script(first - 1, cut_header, 0);
+            regs.script(first, cut_data, 0);
+            next = first + 1;
+            cut++;
+          end
+          else begin
+            if (stream == 1)
+              frame_before(first - 4, frame_header(0, 1, other, REG_CREDIT_INIT), 16'h0004);
+            frame_before(first - 2, cut_header, cut_data);
+            next = first + 1;
+          end
+
+          // First whole frames after the release: a write to this core and a
+          // response passing by, or a frame of another core and a read that
+          // finds the register as the last write left it
+          request = new();
+          request.address = REG_INJECT_BITS;
+          request.write   = (target == 0);
+          request.data    = (target == 0) ? value : 16'h0000;
+          request.core    = core_id;
+          if (target == 0) begin
+            request_at = next;
+            regs.script(next, 16'h0000, 0, request);
+            next += (stream == 1) ? 2 : 3;
+            regs.script(next, frame_header(1, 0, core_id, REG_ID), 1);
+            regs.script(next + 1, 16'h5a5a, 1);
+          end
+          else begin
+            regs.script(next, frame_header(0, 0, other, REG_INJECT_BITS), 1);
+            regs.script(next + 1, cut_data, 1);
+            next += (stream == 1) ? 2 : 3;
+            request_at = next;
+            regs.script(next, 16'h0000, 0, request);
+          end
+
+          reg_release_at(first);
+          while (!request.done || regs.script_cycle.size() > 0 || regs.forward_cycle.size() > 0)
+            @(posedge clk_reg);
+          repeat (8) @(posedge clk_reg);
+          if (request.sent_at != request_at || request.lost || request.status != 0)
+            fail($sformatf("access sent in clk_reg cycle %0d (planned %0d) after the release: lost %0d, status %0d",
+                           request.sent_at, request_at, request.lost, request.status));
+          else
+            performed++;
+          if (target == 0)
+            kept = value;
+          else if (request.read_data != kept)
+            fail($sformatf("INJECT_BITS reads %04h after the release, %04h was written last",
+                           request.read_data, kept));
+          reg_expect(REG_INJECT_BITS, kept);
+          releases++;
+        end
+
+    forwarded = regs.forwarded - forwarded;
+    $display("reset_frame: %0d releases, %0d of them in the data word of a frame, %0d words forwarded after them, %0d accesses performed",
+             releases, cut, forwarded, performed);
+    if (forwarded != 2 * releases)
+      fail($sformatf("%0d words forwarded after the releases, expected %0d", forwarded, 2 * releases));
+    reg_expect(REG_ID, {8'(DEPTH), 4'd0, core_id});
+    regs.noise_percent   = 30;
+    regs.traffic_percent = 20;
+  endtask
+
+  // ==========================================================================
+  // Run: reset_pulse_traffic
+  // ==========================================================================
+
+  // Other cores' READs of lines held in M, one a cycle, meet a pin pulse
+  // between two edges. Every partial response from the cycle after edge A0
+  // on is RETRY. The snoops in S1 to S3 at the pulse must leave no place or
+  // slot taken: after the initialization the L2 stalls while 32 supplier
+  // claims and 16 invalidations take every slot and every place, and each of
+  // them is answered normally.
+  task automatic test_reset_pulse_traffic();
+    int           claim_sets[$];
+    int           shared_sets[$];
+    int           set = '0;
+    longint       first = '0;
+    longint       a0 = '0;
+    longint       e0 = '0;
+    longint       start = '0;
+    int           expected = '0;
+    bit [33:0]    tag = '0;
+    start_up();
+    l2.ready_percent = 100;
+    for (int i = 0; i < 33; i++)
+      claim_sets.push_back(300 + 3 * i);
+    foreach (claim_sets[i])
+      l2.allocate(claim_sets[i], 0, fresh_tag(), ST_M);
+    drain_updates();
+    wait_quiet();
+
+    // READs of M lines in every cycle, the pulse in the eleventh
+    progress("reset pulse between two edges with a snoop in every cycle");
+    first = next_cycle() + 2;
+    a0    = first + 10;
+    for (int i = 0; i < 18; i++) begin
+      set = claim_sets[i];
+      if (first + i <= a0 - 4)
+        expected = R_CLAIM_M;
+      else
+        expected = R_RETRY;
+      void'(snoop(T_READ, set, l2.tag[set][0], -1, first + i, 20, O_RETRY, expected,
+                  "READ of an M line at the pulse"));
+    end
+    wait_until(a0);
+    env.pulse_request = 1;
+    cycles(1);
+    e0 = model.first_high;
+    if (e0 != a0)
+      fail($sformatf("the pulse was planned for edge %0d and came at edge %0d", a0, e0));
+    wait_until(first + 24);
+    ring.requests.delete();
+    through_initialization(e0, 299);
+
+    // every slot and every place, with the L2 stalled
+    progress("every slot and place after the pulse");
+    claim_sets.delete();
+    for (int i = 0; i < 33; i++)
+      claim_sets.push_back(400 + 3 * i);
+    for (int i = 0; i < 17; i++)
+      shared_sets.push_back(500 + 3 * i);
+    foreach (claim_sets[i])
+      l2.allocate(claim_sets[i], 1, fresh_tag(), ST_M);
+    foreach (shared_sets[i])
+      l2.allocate(shared_sets[i], 2, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    l2.stall = 1;
+    start = next_cycle() + 2;
+    for (int i = 0; i < 32; i++) begin
+      set = claim_sets[i];
+      void'(snoop(T_READ, set, l2.tag[set][1], -1, start + 2 * i, 6, 3, R_CLAIM_M,
+                  "supplier claim after the pulse"));
+    end
+    for (int i = 0; i < 16; i++) begin
+      set = shared_sets[i];
+      void'(snoop(T_RFO, set, l2.tag[set][2], -1, start + 64 + 2 * i, 6, O_GOOD, R_SHARED,
+                  "invalidation after the pulse"));
+    end
+    set = claim_sets[32];
+    void'(snoop(T_READ, set, l2.tag[set][1], -1, start + 100, 6, O_GOOD, R_RETRY,
+                "supplier claim with every slot and place taken"));
+    set = shared_sets[16];
+    void'(snoop(T_RFO, set, l2.tag[set][2], -1, start + 102, 6, O_GOOD, R_RETRY,
+                "invalidation with every place taken"));
+    wait_until(start + 130);
+    l2.stall = 0;
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: update_livelock
+  // ==========================================================================
+
+  // This core's RFO of a line gets a GOOD combined response, and the L2
+  // presents its ALLOCATE from the next cycle. Other cores' READs of the line
+  // come every other cycle, so that one of them is in S1 or on the port in
+  // every cycle. After 16 refused cycles the update reserves its line and is
+  // accepted in the next cycle, and the READs are retried as collisions.
+  task automatic test_update_livelock();
+    int           set = '0;
+    bit [33:0]    tag = '0;
+    longint       line = '0;
+    longint       c = '0;
+    longint       presented = '0;
+    longint       accepted = '0;
+    int           retried = '0;
+    int           answered = '0;
+    snoop_request own;
+    snoop_request reads[$];
+    start_up();
+    l2.ready_percent = 100;
+    set  = 90;
+    tag  = fresh_tag();
+    line = line_of(set, tag);
+    c    = next_cycle() + 2;
+    own  = own_snoop(T_RFO, set, tag, c, 20, O_GOOD, R_NULL);
+    for (longint t = c + 11; t < c + 411; t += 2)
+      reads.push_back(snoop(T_READ, set, tag, -1, t, 10, O_RETRY, -1, "READ of the allocated line"));
+    wait_quiet();
+
+    presented = c + 21;
+    accepted  = accepted_at.exists(line) ? accepted_at[line] : -1;
+    foreach (reads[i]) begin
+      if (reads[i].txn.response == R_RETRY)
+        retried++;
+      else
+        answered++;
+    end
+    $display("update_livelock: ALLOCATE presented from cycle %0d, accepted in cycle %0d, %0d READs retried, %0d answered",
+             presented, accepted, retried, answered);
+    if (!own.txn.own_good || own.txn.cresp_cycle != presented)
+      fail($sformatf("the own RFO's GOOD combined response was processed in cycle %0d, planned %0d",
+                     own.txn.cresp_cycle, presented));
+    if (accepted != presented + RESERVE_CYCLES + 1)
+      fail($sformatf("the ALLOCATE presented from cycle %0d under READs of its line was accepted in cycle %0d, expected %0d after %0d refused cycles (section 6.3)",
+                     presented, accepted, presented + RESERVE_CYCLES + 1, RESERVE_CYCLES));
+    foreach (reads[i])
+      if (reads[i].txn.issue + 1 <= accepted && reads[i].txn.response != R_RETRY)
+        fail($sformatf("%s: answered %0d in S1 before the update was accepted in cycle %0d",
+                       reads[i].txn.text(), reads[i].txn.response, accepted));
+    if (answered == 0)
+      fail("no READ of the line was answered after its update");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: drain_update
+  // ==========================================================================
+
+  // This core's RFO has its GOOD combined response on the port in cycle c,
+  // and the L2 presents its ALLOCATE from c + 1. Another core's RFO of a line
+  // in S has its GOOD combined response in c + 1, so its STATE command counts
+  // as queued from c + 3. The update is accepted by c + 3 and was never held
+  // back by the command, so it sets no drain flag, and later invalidations of
+  // other cores are answered SHARED.
+  task automatic test_drain_update();
+    int        own_set = '0;
+    int        shared_set = '0;
+    bit [33:0] own_tag = '0;
+    longint    own_line = '0;
+    longint    c = '0;
+    longint    accepted = '0;
+    int        later[6];
+    start_up();
+    l2.ready_percent = 100;
+    own_set    = 95;
+    shared_set = 96;
+    own_tag    = fresh_tag();
+    own_line   = line_of(own_set, own_tag);
+    l2.allocate(shared_set, 0, fresh_tag(), ST_S);
+    later = '{0, 3, 10, 20, 40, 80};
+    foreach (later[k])
+      l2.allocate(200 + 5 * k, 1, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    l2.log_commands = 1;
+
+    c = next_cycle() + 24;
+    void'(own_snoop(T_RFO, own_set, own_tag, c - 20, 20, O_GOOD, R_NULL));
+    void'(snoop(T_RFO, shared_set, l2.tag[shared_set][0], -1, c - 19, 20, O_GOOD, R_SHARED,
+                "invalidation with its combined response after the own GOOD"));
+    foreach (later[k])
+      void'(snoop(T_RFO, 200 + 5 * k, l2.tag[200 + 5 * k][1], -1, c + 4 + later[k], 6, O_GOOD,
+                  R_SHARED, "invalidation after the own update was accepted"));
+    wait_quiet();
+    l2.log_commands = 0;
+
+    accepted = accepted_at.exists(own_line) ? accepted_at[own_line] : -1;
+    $display("drain_update: own combined response in cycle %0d, its ALLOCATE accepted in cycle %0d, first STATE command accepted in cycle %0d",
+             c, accepted, (l2.command_cycles.size() > 0) ? l2.command_cycles[0] : -1);
+    if (accepted < c + 1 || accepted > c + 3)
+      fail($sformatf("the own ALLOCATE presented from cycle %0d was accepted in cycle %0d, expected by cycle %0d (section 6.3)",
+                     c + 1, accepted, c + 3));
+    if (l2.command_cycles.size() == 0 || l2.command_cycles[0] != c + 3)
+      fail($sformatf("the STATE command of the combined response in cycle %0d was not accepted in cycle %0d",
+                     c + 1, c + 3));
+    l2.command_cycles.delete();
+    l2.command_words.delete();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: refresh_once
+  // ==========================================================================
+
+  // A double error in way 7, the last way that the REFRESH updates restate.
+  // Misses to other sets of the bank in every cycle make each update write
+  // wait for its bank reservation, and from 20 cycles after the snoop that
+  // finds the error every snoop to the bank goes to the set. One of them
+  // reads the set just before the last REFRESH update is written and is in
+  // S3 after it. It is answered RETRY and must start no second refresh.
+  task automatic test_refresh_once();
+    int        set = '0;
+    int        bank = '0;
+    int        refreshes = '0;
+    longint    start = '0;
+    longint    finder = '0;
+    int        other = '0;
+    bit [63:0] word = '0;
+    start_up();
+    l2.ready_percent = 100;
+    set  = 629;
+    bank = set % 4;
+    for (int w = 0; w < WAYS; w++)
+      l2.allocate(set, w, fresh_tag(), ST_S);
+    drain_updates();
+    wait_quiet();
+    inject(7, 3, 20);
+    l2.send(U_STATE, set, 0, l2.tag[set][0], l2.state[set][0]);
+    wait_quiet();
+    inject_spent();
+    l2.log_commands = 1;
+
+    start  = next_cycle() + 2;
+    finder = start + 10;
+    for (longint t = start; t < start + 400; t++) begin
+      if (t == finder)
+        void'(snoop(T_READ, set, l2.tag[set][2], -1, t, 8, O_RETRY, R_RETRY, "finds the double error"));
+      else if (t >= finder + 20)
+        void'(snoop(T_READ, set, fresh_tag(), -1, t, 8, O_RETRY, -1, "miss in the set"));
+      else begin
+        other = 4 * below(rng, 255) + bank;
+        if (other >= set)
+          other += 4;
+        void'(snoop(T_READ, other, fresh_tag(), -1, t, 8, O_RETRY));
+      end
+      @(posedge clk_nest);
+    end
+    wait_quiet();
+    l2.log_commands = 0;
+
+    foreach (l2.command_words[k]) begin
+      word = l2.command_words[k];
+      if (word[1:0] == C_REFRESH && int'(word[11:2]) == set) begin
+        refreshes++;
+        $display("refresh_once: REFRESH command for set %0d accepted in cycle %0d", set,
+                 l2.command_cycles[k]);
+      end
+    end
+    if (refreshes != 1)
+      fail($sformatf("%0d REFRESH commands for set %0d after one double error, expected 1 (section 6.6)",
+                     refreshes, set));
+    l2.command_cycles.delete();
+    l2.command_words.delete();
+    for (int w = 0; w < WAYS; w++)
+      expect_snoop(set, w, partial_for(T_READ, l2.state[set][w]), "after the refresh");
+    reg_expect(REG_STATUS, 16'h0001);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: write_order
+  // ==========================================================================
+
+  // Two sets of bank 0 are kept busy with invalidations, whose combined-
+  // response writes wait in their places, and with the L2's allocations and
+  // evictions of its own in them. Snoops address bank 0 in nine cycles of
+  // every ten, so that writes queue, but no write waits 16 refused cycles
+  // and no snoop is retried for a reserved bank. A READ of a line with a waiting write is
+  // then retried only for the collision with that write, and the first one
+  // answered normally shows that the write is in the macro. Its S1 cycle
+  // thus bounds the cycle in which each write lands from both sides, and the
+  // writes must land in arrival order within each set, each one at most 36
+  // cycles after it becomes the oldest waiting for its bank (section 6.2).
+  localparam int ORDER_SETS      = 2;
+  localparam int ORDER_PENDING   = 14;
+  localparam int ORDER_CYCLES    = 2400;
+  localparam int ORDER_FRAME     = 10;
+
+  localparam int WAY_IDLE        = 0;
+  localparam int WAY_RFO         = 1;
+  localparam int WAY_WRITE       = 2;
+  localparam int WAY_FREE        = 3;
+  localparam int WAY_UPDATE      = 4;
+  localparam int WAY_SETTLE      = 5;
+
+  // writes in the order they arrive
+  longint    order_line     [$];
+  int        order_set      [$];
+  bit        order_update   [$];
+  longint    order_arrival  [$];
+  longint    order_retry    [$];
+  longint    order_clear    [$];
+  longint    order_probe_at [$];
+  bit        order_probing  [$];
+
+  // A probe READ of the line of write 'index'
+  snoop_request probe_request [$];
+  int           probe_write   [$];
+
+  bit          cresp_taken [longint];
+
+  // The combined response of each snoop gets a cycle of its own.
+  function automatic int free_latency(longint issue, int low, int high);
+    int latency = '0;
+    latency = between(rng, low, high);
+    while (cresp_taken.exists(issue + latency))
+      latency++;
+    cresp_taken[issue + latency] = 1;
+    return latency;
+  endfunction
+
+  function automatic int add_order_write(longint line, int set, bit update, longint arrival,
+                                         longint now);
+    order_line.push_back(line);
+    order_set.push_back(set);
+    order_update.push_back(update);
+    order_arrival.push_back(arrival);
+    order_retry.push_back(-1);
+    order_clear.push_back(-1);
+    order_probe_at.push_back(now + 1);
+    order_probing.push_back(0);
+    return order_line.size() - 1;
+  endfunction
+
+  function automatic longint order_key(int index);
+    return 2 * order_arrival[index] + (order_update[index] ? 0 : 1);
+  endfunction
+
+  task automatic test_write_order();
+    int           sets[ORDER_SETS];
+    int           phase  [ORDER_SETS][WAYS];
+    int           write  [ORDER_SETS][WAYS];
+    longint       settle_at [ORDER_SETS][WAYS];
+    longint       sent   [ORDER_SETS][WAYS];
+    snoop_request rfo    [ORDER_SETS][WAYS];
+    longint       t = '0;
+    longint       start = '0;
+    longint       line = '0;
+    int           pending = '0;
+    int           pick = '0;
+    int           index = '0;
+    int           set = '0;
+    int           way = '0;
+    int           latency = '0;
+    int           waited = '0;
+    int           worst = '0;
+    int           inversions = '0;
+    int           bounded = '0;
+    int           updates = '0;
+    longint       oldest = '0;
+    longint       earlier = '0;
+    bit           known = '0;
+    bit           sent_one = '0;
+    bit           made = '0;
+    longint       evict_at = '0;
+    bit [33:0]    tag = '0;
+    int           sorted[$];
+    snoop_txn     txn;
+    start_up();
+    l2.ready_percent = 100;
+    order_line.delete();
+    order_set.delete();
+    order_update.delete();
+    order_arrival.delete();
+    order_retry.delete();
+    order_clear.delete();
+    order_probe_at.delete();
+    order_probing.delete();
+    probe_request.delete();
+    probe_write.delete();
+    cresp_taken.delete();
+
+    sets = '{680, 684};
+    foreach (sets[k])
+      for (int w = 0; w < WAYS; w++) begin
+        l2.allocate(sets[k], w, fresh_tag(), ST_S);
+        phase[k][w] = WAY_IDLE;
+        write[k][w] = -1;
+        settle_at[k][w] = 0;
+        sent[k][w]  = 0;
+        rfo[k][w]   = null;
+      end
+    drain_updates();
+    wait_quiet();
+
+    start = next_cycle();
+    t     = start;
+    while (t < start + ORDER_CYCLES || pending > 0) begin
+      if (t > start + ORDER_CYCLES + 3000) begin
+        fail($sformatf("write_order: %0d writes still waiting 3000 cycles after the last invalidation",
+                       pending));
+        break;
+      end
+
+      // probe answers: a RETRY is a collision with the write, anything else
+      // shows the write in the macro
+      for (int i = probe_request.size() - 1; i >= 0; i--) begin
+        txn = probe_request[i].txn;
+        if (txn == null)
+          continue;
+        if (!txn.judged)
+          continue;
+        index = probe_write[i];
+        if (txn.response == R_RETRY) begin
+          if (txn.issue + 1 > order_retry[index])
+            order_retry[index] = txn.issue + 1;
+          order_probe_at[index] = t + 1;
+        end
+        else if (order_clear[index] < 0 || txn.issue + 1 < order_clear[index])
+          order_clear[index] = txn.issue + 1;
+        order_probing[index] = 0;
+        probe_request.delete(i);
+        probe_write.delete(i);
+      end
+
+      // progress of each way
+      pending = 0;
+      foreach (phase[k, w]) begin
+        set = sets[k];
+        case (phase[k][w])
+          WAY_RFO: begin
+            txn = rfo[k][w].txn;
+            if (txn != null) begin
+              if (txn.judged && txn.response == R_RETRY) begin
+                phase[k][w] = WAY_IDLE;
+                settle_at[k][w] = t + 1;
+              end
+              else if (txn.judged && txn.response != R_SHARED) begin
+                fail($sformatf("%s: answered %0d, the line is in S", txn.text(), txn.response));
+                phase[k][w] = WAY_FREE;
+              end
+              else if (txn.cresp_seen) begin
+                write[k][w] = add_order_write(txn.line, set, 0, txn.cresp_cycle, t);
+                phase[k][w] = WAY_WRITE;
+              end
+            end
+          end
+          WAY_WRITE, WAY_UPDATE: begin
+            index = write[k][w];
+            if (index >= 0) begin
+              if (order_clear[index] >= 0) begin
+                if (order_update[index] && l2.state[set][w] == ST_S) begin
+                  phase[k][w] = WAY_SETTLE;
+                  settle_at[k][w] = t + 12;
+                end
+                else
+                  phase[k][w] = WAY_FREE;
+              end
+            end
+          end
+          WAY_SETTLE: begin
+            if (t >= settle_at[k][w])
+              phase[k][w] = WAY_IDLE;
+          end
+          default: ;
+        endcase
+      end
+
+      // The L2 refills a free way or evicts a line, one update at a time.
+      // An update is followed once the port has accepted it.
+      foreach (phase[k, w]) begin
+        set  = sets[k];
+        line = line_of(set, l2.tag[set][w]);
+        if (phase[k][w] == WAY_UPDATE && write[k][w] < 0 && accepted_at.exists(line)) begin
+          if (accepted_at[line] >= sent[k][w]) begin
+            write[k][w] = add_order_write(line, set, 1, accepted_at[line], t);
+            updates++;
+          end
+        end
+      end
+      if (l2.updates.size() == 0 && t < start + ORDER_CYCLES) begin
+        sent_one = 0;
+        foreach (phase[k, w]) begin
+          if (sent_one)
+            continue;
+          set = sets[k];
+          if (phase[k][w] == WAY_FREE && l2.state[set][w] == ST_I) begin
+            tag = fresh_tag();
+            l2.allocate(set, w, tag, ST_S);
+            phase[k][w] = WAY_UPDATE;
+            write[k][w] = -1;
+            sent[k][w]  = t;
+            sent_one    = 1;
+          end
+          else if (phase[k][w] == WAY_IDLE && t >= settle_at[k][w] && t >= evict_at) begin
+            l2.evict(set, w);
+            phase[k][w] = WAY_UPDATE;
+            write[k][w] = -1;
+            sent[k][w]  = t;
+            sent_one    = 1;
+            evict_at    = t + between(rng, 60, 150);
+          end
+        end
+      end
+
+      foreach (order_clear[i])
+        if (order_clear[i] < 0)
+          pending++;
+      foreach (phase[k, w])
+        if (phase[k][w] == WAY_RFO || (phase[k][w] == WAY_UPDATE && write[k][w] < 0))
+          pending++;
+
+      // Bank 0 is addressed in S1 in all cycles of a frame but the last,
+      // two of them by invalidations when they may go.
+      made = 0;
+      if ((t % ORDER_FRAME == 0 || t % ORDER_FRAME == ORDER_FRAME / 2) && pending < ORDER_PENDING &&
+          t < start + ORDER_CYCLES) begin
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          int k = '0;
+          if (made)
+            continue;
+          k   = below(rng, ORDER_SETS);
+          way = below(rng, WAYS);
+          set = sets[k];
+          if (phase[k][way] == WAY_IDLE && t >= settle_at[k][way] && l2.state[set][way] == ST_S) begin
+            latency = free_latency(t, 5, 14);
+            rfo[k][way] = snoop(chance(rng, 70) ? T_RFO : T_UPGRADE, set, l2.tag[set][way], -1, t,
+                                latency, O_GOOD, -1, "invalidation that writes the set");
+            phase[k][way] = WAY_RFO;
+            made = 1;
+          end
+        end
+      end
+      if (t % ORDER_FRAME != ORDER_FRAME - 1 && !made) begin
+        pick = -1;
+        foreach (order_clear[i])
+          if (order_clear[i] < 0 && !order_probing[i] && order_probe_at[i] <= t)
+            if (pick < 0 || order_probe_at[i] < order_probe_at[pick])
+              pick = i;
+        if (pick >= 0) begin
+          latency = free_latency(t, 5, 5);
+          probe_request.push_back(snoop(T_READ, order_set[pick], 34'(order_line[pick] >> 10), -1, t,
+                                        latency, O_RETRY, -1, "READ of a line with a waiting write"));
+          probe_write.push_back(pick);
+          order_probing[pick] = 1;
+        end
+      end
+      @(posedge clk_nest);
+      t = next_cycle();
+    end
+    wait_quiet();
+
+    // arrival order, an update before a place's write of the same cycle
+    foreach (order_line[i]) begin
+      int at = '0;
+      at = sorted.size();
+      while (at > 0 && order_key(sorted[at - 1]) > order_key(i))
+        at--;
+      sorted.insert(at, i);
+    end
+
+    // Order within each set. A write whose line was still retried in S1
+    // cycle r is not in the macro before r, and one whose line was answered
+    // in S1 cycle a is in the macro before a.
+    foreach (sorted[a])
+      for (int b = a + 1; b < sorted.size(); b++) begin
+        int i = '0;
+        int j = '0;
+        i = sorted[a];
+        j = sorted[b];
+        if (order_set[j] == order_set[i] && order_clear[j] >= 0 && order_retry[i] > order_clear[j]) begin
+          inversions++;
+          if (inversions <= 4)
+            fail($sformatf("write_order: the write of line %011h to set %0d entered in cycle %0d and was still waiting in cycle %0d, after the write of line %011h that entered in cycle %0d was in the macro before cycle %0d (section 6.2)",
+                           order_line[i], order_set[i], order_arrival[i], order_retry[i],
+                           order_line[j], order_arrival[j], order_clear[j]));
+        end
+      end
+
+    // The bound for each write: it becomes the oldest waiting for bank 0
+    // when every earlier write is in the macro.
+    earlier = 0;
+    known   = 1;
+    foreach (sorted[a]) begin
+      int i = '0;
+      i = sorted[a];
+      if (!known)
+        break;
+      oldest = order_arrival[i] + 1;
+      if (earlier > oldest)
+        oldest = earlier;
+      if (order_retry[i] >= 0) begin
+        waited = int'(order_retry[i] - oldest);
+        if (waited > worst)
+          worst = waited;
+        if (waited > WRITE_HEAD_LIMIT) begin
+          bounded++;
+          if (bounded <= 4)
+            fail($sformatf("write_order: the write of line %011h to set %0d became the oldest waiting for its bank by cycle %0d and was still waiting in cycle %0d, more than %0d cycles later (section 6.2)",
+                           order_line[i], order_set[i], oldest, order_retry[i], WRITE_HEAD_LIMIT));
+        end
+      end
+      if (order_clear[i] < 0)
+        known = 0;
+      else if (order_clear[i] > earlier)
+        earlier = order_clear[i];
+    end
+    $display("write_order: %0d writes (%0d of them L2 updates), %0d out of order within a set, longest wait as the oldest at least %0d cycles, %0d beyond %0d",
+             order_line.size(), updates, inversions, worst, bounded, WRITE_HEAD_LIMIT);
+    if (order_line.size() < 100)
+      fail($sformatf("write_order: only %0d writes were followed", order_line.size()));
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: cases (scenario files)
   // ==========================================================================
 
@@ -2649,13 +3622,22 @@ module snoop_agent_tb;
       join_none
     case (test_name)
       "workload":   test_workload();
-      "collide":    test_collide();
-      "stride":     test_stride();
-      "ecc":        test_ecc();
+      // The sign-off bench takes twelve runs, so each later check also
+      // follows the run of its subject
+      "collide":    begin test_collide(); between_runs(); test_update_livelock(); end
+      "stride":     begin test_stride(); between_runs(); test_write_order(); end
+      "ecc":        begin test_ecc(); between_runs(); test_refresh_wait(); between_runs(); test_refresh_once(); end
       "exhaust":    test_exhaust();
-      "own":        test_own();
-      "reset_nest": test_reset_nest();
-      "reset_reg":  test_reset_reg();
+      "own":        begin test_own(); between_runs(); test_drain_update(); end
+      "reset_nest": begin test_reset_nest(); between_runs(); test_reset_pulse_traffic(); end
+      "reset_reg":  begin test_reset_reg(); between_runs(); test_reset_frame(); end
+      "reset_frame": test_reset_frame();
+      "refresh_wait": test_refresh_wait();
+      "reset_pulse_traffic": test_reset_pulse_traffic();
+      "update_livelock": test_update_livelock();
+      "drain_update": test_drain_update();
+      "write_order": test_write_order();
+      "refresh_once": test_refresh_once();
       "cases":      test_cases();
       "random":     test_random();
       "scan":       test_scan();
