@@ -232,9 +232,12 @@ module intervention_unit
   logic [4:0]   read_slot;
   logic [1:0]   read_beat;
   logic [255:0] read_data;
-  logic [31:0]  read_header;
   logic [11:0]  read_tag;
   logic         output_clock;
+  logic [255:0] output_data;
+  logic [3:0]   output_core;
+  logic [1:0]   output_beat;
+  logic [11:0]  output_tag;
 
   // A beat's credit is taken when its read is issued, two cycles before
   // it is on the port. Counting the beats not yet credited, rather than
@@ -283,7 +286,6 @@ module intervention_unit
   end
 
   assign read_tag = slot_tag[read_slot];
-  assign read_header = {10'd0, core_id, read_beat, read_tag[11:8], read_tag};
 
   clock_gate output_gate (
     .clk         (clk),
@@ -292,11 +294,17 @@ module intervention_unit
     .gated_clk   (output_clock)
   );
 
+  // The header's fixed and repeated bits are not registered
   always_ff @(posedge output_clock) begin
-    ring_data_beat <= {read_data, read_header};
+    output_data <= read_data;
+    output_core <= core_id;
+    output_beat <= read_beat;
+    output_tag <= read_tag;
     output_slot <= read_slot;
     output_last <= (read_beat == 2'd3);
   end
+
+  assign ring_data_beat = {output_data, 10'd0, output_core, output_beat, output_tag[11:8], output_tag};
 
   always_ff @(posedge clk) begin
     if (reset) begin

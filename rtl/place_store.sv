@@ -26,7 +26,7 @@ module place_store
   // Fields of the write and command, or of a REFRESH command
   input  logic [LINE_BITS-1:0]     load_line,
   input  logic [2:0]               load_way,
-  input  logic [2:0]               load_state,
+  input  logic [1:0]               load_state,
   input  logic [SLOT_BITS-1:0]     load_slot,
   input  logic [1:0]               load_kind,
 
@@ -75,23 +75,22 @@ module place_store
   // Command word
   // ============================================================================
 
-  // L2 command without its reserved bits 63:58
+  // L2 command without its reserved bits 63:58 and the state's top bits,
+  // since a place only holds I, S or T
   typedef struct packed {
     logic [4:0]  slot;
-    logic [3:0]  state;
+    logic [1:0]  state;
     logic [33:0] tag;
     logic [2:0]  way;
     logic [9:0]  set;
     logic [1:0]  kind;
   } command_t;
 
-  localparam int WORD_BITS = $bits(command_t);
-
-  function automatic command_t command_of(logic [LINE_BITS-1:0] line, logic [2:0] way, logic [2:0] state,
+  function automatic command_t command_of(logic [LINE_BITS-1:0] line, logic [2:0] way, logic [1:0] state,
                                           logic [SLOT_BITS-1:0] slot, logic [1:0] kind);
     command_t word;
     word.slot = slot;
-    word.state = {1'b0, state};
+    word.state = state;
     word.tag = line[LINE_BITS-1:SET_BITS];
     word.way = way;
     word.set = line[SET_BITS-1:0];
@@ -115,7 +114,7 @@ module place_store
   logic [UPDATE_INDEX-1:0] after_index [PLACES];
   logic [LINE_BITS-1:0]    place_line [PLACES];
   logic [2:0]              place_way [PLACES];
-  logic [2:0]              place_state [PLACES];
+  logic [1:0]              place_state [PLACES];
   logic [SLOT_BITS-1:0]    place_slot [PLACES];
   logic [1:0]              place_kind [PLACES];
 
@@ -250,7 +249,7 @@ module place_store
     logic [UPDATE_INDEX-1:0] after_index_q;
     logic [LINE_BITS-1:0]    line_q;
     logic [2:0]              way_q;
-    logic [2:0]              state_q;
+    logic [1:0]              state_q;
     logic [SLOT_BITS-1:0]    slot_q;
     logic [1:0]              kind_q;
 
@@ -502,7 +501,8 @@ module place_store
   logic [PLACE_BITS-1:0] pick_place;
   logic [LINE_BITS-1:0]  pick_line;
   logic [2:0]            pick_way;
-  logic [2:0]            pick_state;
+  logic [1:0]            pick_state;
+  logic [1:0]            offer_state_q;
 
   for (genvar index = 0; index < PLACES; index++) begin : g_eligible
     assign eligible[index] = first_in_bank[index]
@@ -567,22 +567,27 @@ module place_store
     offer_place <= pick_place;
     offer_line <= pick_line;
     offer_way <= pick_way;
-    offer_state <= pick_state;
+    offer_state_q <= pick_state;
   end
+
+  assign offer_state = {1'b0, offer_state_q};
 
   // ============================================================================
   // Command order
   // ============================================================================
 
-  // Place numbers wait in a ring with one-hot pointers behind the head
-  // register, which drives the L2 port. The head is only empty when the ring
-  // is, so the ring needs one entry less than there are places.
+  // Place numbers wait in a ring behind the head register, which drives the
+  // L2 port. The head is only empty when the ring is, so the ring needs one
+  // entry less than there are places. A pointer's lap bit tells a full ring
+  // from an empty one.
   localparam int RING_DEPTH = PLACES - 1;
+  localparam int RING_BITS  = $clog2(RING_DEPTH);
 
   logic [PLACE_BITS-1:0] ring_place [RING_DEPTH];
-  logic [RING_DEPTH-1:0] ring_valid;
-  logic [RING_DEPTH-1:0] ring_write_pointer;
-  logic [RING_DEPTH-1:0] ring_read_pointer;
+  logic [RING_BITS-1:0]  ring_write_pointer;
+  logic [RING_BITS-1:0]  ring_read_pointer;
+  logic                  ring_write_lap;
+  logic                  ring_read_lap;
   logic [PLACE_BITS-1:0] ring_head_place;
   command_t              ring_head_command;
   logic                  ring_empty;
@@ -593,24 +598,28 @@ module place_store
   logic                  head_from_push;
   logic                  push_to_ring;
 
+  function automatic logic [RING_BITS-1:0] ring_next(logic [RING_BITS-1:0] pointer);
+    return (pointer == RING_BITS'(RING_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   assign command_push   = combined_command || refresh_start;
   assign push_place     = refresh_start ? place_next : combined_place;
   assign command_accept = head_valid && l2_intervene_ready;
   assign head_open      = !head_valid || l2_intervene_ready;
-  assign ring_empty     = !(|ring_valid);
+  assign ring_empty     = (ring_write_pointer == ring_read_pointer) && (ring_write_lap == ring_read_lap);
   assign head_from_ring = head_open && !ring_empty;
   assign head_from_push = head_open && ring_empty && command_push;
   assign push_to_ring   = command_push && !head_from_push;
 
   // Every push is written at the write pointer, so the clock enables do not
-  // wait for the head. The valid bit alone says whether it was kept.
+  // wait for the head. Only a kept push moves the pointer.
   for (genvar index = 0; index < RING_DEPTH; index++) begin : g_ring
     logic                  ring_clock;
     logic [PLACE_BITS-1:0] place_q;
 
     clock_gate ring_gate (
       .clk         (clk),
-      .enable      (command_push && ring_write_pointer[index]),
+      .enable      (command_push && (ring_write_pointer == RING_BITS'(index))),
       .test_enable (scan_en),
       .gated_clk   (ring_clock)
     );
@@ -622,12 +631,7 @@ module place_store
     assign ring_place[index] = place_q;
   end
 
-  always_comb begin
-    ring_head_place = '0;
-    for (int index = 0; index < RING_DEPTH; index++) begin
-      ring_head_place = ring_head_place | (ring_place[index] & {PLACE_BITS{ring_read_pointer[index]}});
-    end
-  end
+  assign ring_head_place = ring_place[ring_read_pointer];
 
   always_comb begin
     ring_head_command = '0;
@@ -642,17 +646,18 @@ module place_store
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ring_valid <= '0;
-      ring_write_pointer <= RING_DEPTH'(1);
-      ring_read_pointer <= RING_DEPTH'(1);
+      ring_write_pointer <= '0;
+      ring_read_pointer <= '0;
+      ring_write_lap <= 1'b0;
+      ring_read_lap <= 1'b0;
     end else begin
-      ring_valid <= (ring_valid & ~(head_from_ring ? ring_read_pointer : '0))
-                  | (push_to_ring ? ring_write_pointer : '0);
       if (push_to_ring) begin
-        ring_write_pointer <= {ring_write_pointer[RING_DEPTH-2:0], ring_write_pointer[RING_DEPTH-1]};
+        ring_write_pointer <= ring_next(ring_write_pointer);
+        ring_write_lap <= ring_write_lap ^ (ring_write_pointer == RING_BITS'(RING_DEPTH - 1));
       end
       if (head_from_ring) begin
-        ring_read_pointer <= {ring_read_pointer[RING_DEPTH-2:0], ring_read_pointer[RING_DEPTH-1]};
+        ring_read_pointer <= ring_next(ring_read_pointer);
+        ring_read_lap <= ring_read_lap ^ (ring_read_pointer == RING_BITS'(RING_DEPTH - 1));
       end
     end
   end
@@ -680,7 +685,8 @@ module place_store
   end
 
   assign l2_intervene_valid = head_valid && !reset;
-  assign l2_intervene = {{(64 - WORD_BITS){1'b0}}, head_word};
+  assign l2_intervene = {6'd0, head_word.slot, 2'd0, head_word.state, head_word.tag, head_word.way, head_word.set,
+                         head_word.kind};
   assign cmd_pending = head_valid;
 
   assign supply_accept = command_accept && (head_word.kind == COMMAND_SUPPLY);

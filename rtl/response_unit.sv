@@ -95,7 +95,7 @@ module response_unit
   // Fields of the place, for a combined response or a REFRESH command
   output logic [LINE_BITS-1:0]     load_line,
   output logic [2:0]               load_way,
-  output logic [2:0]               load_state,
+  output logic [1:0]               load_state,
   output logic [SLOT_BITS-1:0]     load_slot,
   output logic [1:0]               load_kind
 );
@@ -232,19 +232,23 @@ module response_unit
     end
   end
 
-  logic [31:0] presp_q;
+  logic [3:0]  presp_core_q;
+  logic [2:0]  presp_code_q;
+  logic [11:0] presp_tag_q;
   logic        presp_known_q;
 
   always_ff @(posedge clk) begin
     ring_presp_valid <= s3_valid;
-    presp_q <= {12'd0, core_id, 1'b0, response_code, s3_ring_tag};
+    presp_core_q <= core_id;
+    presp_code_q <= response_code;
+    presp_tag_q <= s3_ring_tag;
     presp_known_q <= s3_known;
   end
 
   // The response register was loaded before a nest reset reached S3, so the
   // reset turns the answer leaving in its first cycle into RETRY here. A
   // reserved type stays NULL.
-  assign ring_presp = (reset && presp_known_q) ? {presp_q[31:15], RESP_RETRY, presp_q[11:0]} : presp_q;
+  assign ring_presp = {12'd0, presp_core_q, 1'b0, (reset && presp_known_q) ? RESP_RETRY : presp_code_q, presp_tag_q};
 
   // ============================================================================
   // Reservations and entry update
@@ -332,7 +336,7 @@ module response_unit
   logic       good;
   logic       chosen;
   logic       write_needed;
-  logic [2:0] new_state;
+  logic [1:0] new_state;
   logic       command_needed;
   logic [1:0] command_kind;
   logic       supply;
@@ -342,19 +346,19 @@ module response_unit
 
   always_comb begin
     write_needed = 1'b0;
-    new_state = 3'(STATE_I);
+    new_state = 2'(STATE_I);
     command_needed = 1'b0;
     command_kind = COMMAND_STATE;
     case (cr_type)
       TYPE_READ: begin
         if (chosen && (cr_state == 3'(STATE_SL))) begin
           write_needed = 1'b1;
-          new_state = 3'(STATE_S);
+          new_state = 2'(STATE_S);
           command_needed = 1'b1;
           command_kind = COMMAND_SUPPLY;
         end else if (chosen && ((cr_state == 3'(STATE_T)) || (cr_state == 3'(STATE_M)))) begin
           write_needed = (cr_state == 3'(STATE_M));
-          new_state = 3'(STATE_T);
+          new_state = 2'(STATE_T);
           command_needed = 1'b1;
           command_kind = COMMAND_SUPPLY;
         end
@@ -397,10 +401,11 @@ module response_unit
   // ============================================================================
 
   // The new state of the write is also the state that the command gives the
-  // L2. A REFRESH command names only its set.
+  // L2. It is I, S or T, so two bits carry it. A REFRESH command names only
+  // its set.
   assign load_line = refresh_start ? {TAG_BITS'(0), refresh_set} : cr_line;
   assign load_way = refresh_start ? 3'd0 : cr_way;
-  assign load_state = refresh_start ? 3'(STATE_I) : new_state;
+  assign load_state = refresh_start ? 2'(STATE_I) : new_state;
   assign load_slot = (supply && !refresh_start) ? cr_slot : 5'd0;
   assign load_kind = refresh_start ? COMMAND_REFRESH : command_kind;
 

@@ -443,7 +443,7 @@ module snoop_agent
   logic                     combined_command;
   logic [LINE_BITS-1:0]     load_line;
   logic [2:0]               load_way;
-  logic [2:0]               load_state;
+  logic [1:0]               load_state;
   logic [SLOT_BITS-1:0]     load_slot;
   logic [1:0]               load_kind;
   logic                     supply_accept;
