@@ -63,7 +63,9 @@ flow_source $platform/setRC.tcl
 # twin (DFFHQx4, DFFLQx4) would be left off every chain. DFFASRHQNx1 has no
 # twin either but stays, since only the reset synchronizers' asynchronous
 # clear maps to it and they are kept off the chains. Fractional-drive cells
-# crowd the pin tracks.
+# crowd the pin tracks and are left out, except the LVT XOR2, XNOR2 and wide
+# NAND and NOR that the equality compares are built of. Their full-drive
+# twins are larger and add nothing on compares off the critical paths.
 set_dont_use {
     *_ASAP7_75t_R
     SDF*
@@ -73,6 +75,14 @@ set_dont_use {
     *x1p*_ASAP7_75t_*
 }
 unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use {
+    XOR2xp5_ASAP7_75t_L
+    XNOR2xp5_ASAP7_75t_L
+    NAND4xp25_ASAP7_75t_L
+    NOR4xp25_ASAP7_75t_L
+    NAND5xp2_ASAP7_75t_L
+    NOR5xp2_ASAP7_75t_L
+}
 
 # Charge SLVT cells for their leakage so that synthesis takes them only where
 # an LVT cell cannot meet the path.
