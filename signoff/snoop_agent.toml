@@ -88,6 +88,29 @@ names  = [
 ]
 reason = "reserved field of the L2 command, driven 0 as the interface specification, section 3.5, defines it"
 
+[[allow]]
+what   = "constant_output"
+names  = ["l2_intervene[51]", "l2_intervene[52]"]
+reason = "top bits of the L2 command's state field, since every command carries I, S or T (interface specification, sections 3.5 and 4.3)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "ring_presp[15]", "ring_presp[20]", "ring_presp[21]", "ring_presp[22]", "ring_presp[23]",
+    "ring_presp[24]", "ring_presp[25]", "ring_presp[26]", "ring_presp[27]", "ring_presp[28]",
+    "ring_presp[29]", "ring_presp[30]", "ring_presp[31]"
+]
+reason = "reserved fields of the partial response, driven 0 as the interface specification, section 3.2, defines them"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+    "ring_data_beat[22]", "ring_data_beat[23]", "ring_data_beat[24]", "ring_data_beat[25]",
+    "ring_data_beat[26]", "ring_data_beat[27]", "ring_data_beat[28]", "ring_data_beat[29]",
+    "ring_data_beat[30]", "ring_data_beat[31]"
+]
+reason = "reserved field of the data ring beat, driven 0 as the interface specification, section 3.6, defines it"
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
