@@ -20,7 +20,7 @@ intervention buffer and sent on the data ring under credits. The chip carries
 sixteen instances, one for each core.
 
 The block is one flat level, ``snoop_agent``, in ASAP7 at 850 MHz on
-``clk_nest`` (1.176 ns), with sixteen SRAM macros. Release 1.3 places 69,433
+``clk_nest`` (1.176 ns), with sixteen SRAM macros. Release 1.4 places 68,910
 standard cells (release 1.1: 68,139), against the requirement's estimate of
 about 50,000 (section 6).
 The ports, encodings and ordering rules are fixed in the interface
@@ -261,14 +261,16 @@ at one snoop per cycle, as the interface specification, section 1, derives.
 Reserving in S3 rather than S1 keeps places for the snoops that need them.
 
 The line, way, new state, slot and kind of each place are loaded through one
-clock gate per place, at the combined response or the refresh start.
+clock gate per place, at the combined response or the refresh start. The new
+state is I, S or T, so a place holds it in two bits.
 
 Commands go to the L2 in the order in which their combined responses or
 refresh starts were processed. Their place numbers wait in a ring of D + 15
 entries behind a head register, which holds the whole command and drives the
-L2 port. The head is empty only when the ring is, so the ring needs one entry
-less than there are places, and a command pushed while both are empty goes
-straight to the head. Each place's command flag stays set until the L2 accepts
+L2 port. The ring has binary read and write pointers, each with a lap bit
+that tells a full ring from an empty one. The head is empty only when the
+ring is, so the ring needs one entry less than there are places, and a
+command pushed while both are empty goes straight to the head. Each place's command flag stays set until the L2 accepts
 the command, and the update presented on the L2 update port is compared with
 the lines of every place whose SUPPLY or STATE command is set (interface
 specification, section 6.3). Every queued command holds a place, so a burst of
@@ -505,10 +507,13 @@ counts them (release run of commit ``7090e6b``). That measured size stands in
 place of the requirement's estimate of about 50,000 placed cells, which it
 exceeds by 36%. Synthesis alone gives 17% more than the estimate, and the
 layout adds 9,456 cells (section 6.4). Release 1.0 synthesized to 63,744 and placed
-73,773. Release 1.3's RTL synthesizes to 60,942 cells and places 69,433
-standard cells in 10,779.4 um2 on release 1.1's outline (make signoff of
-commit ``12882ad``); its write-order links add 280 flops to the place store. The three attempts made at the estimate, and what limits the count
-now, are given in section 6.5.
+73,773. Release 1.4's RTL synthesizes to 59,604 cells, of which 11,978 are
+flops, in 8,691.2 um2, and places 68,910 standard cells in 10,532.1 um2 on
+release 1.1's outline (make signoff of commit ``0344722``). Its equality
+compares are built of half-drive XOR2 and XNOR2 and quarter-drive four- and
+five-input NAND and NOR cells, the only fractional-drive cells that synthesis
+takes; the layout's repair adds none. The three attempts made at the
+estimate, and what limits the count now, are given in section 6.5.
 
 6.1 Release 1.0
 ---------------
@@ -909,8 +914,13 @@ section 5). Release 1.0 has die 298.944 x 186.840 um (55,854.7 um2). The macro a
 
    12 x 16.72 x 84.0 + 4 x 8.36 x 33.6 = 16,853.8 + 1,123.6 = 17,977.3 um2.
 
-The core area is (17,977.3 + cell area) / 0.53. The table below, made before
-the first synthesis for the plan's range of cell area, sizes the core itself
+The core area is (17,977.3 + cell area) / 0.53. The starting utilization is
+measured on the first floorplan as standard, tap and macro cell area over the
+core, with the flops already swapped for their scan twins, and is held to 53%
+within 0.5 points. For release 1.4 it is 53.32% (9,564.2 um2 of standard
+cells, 211.5 um2 of taps and the macros in the core of 52,046.5 um2). The
+table below, made before the first synthesis for the plan's range of cell
+area, sizes the core itself
 at 1.6:1 (height the square root of area / 1.6); the frozen outline holds the
 die at 1.6:1 instead, which makes the core 1.614:1.
 
@@ -1136,17 +1146,17 @@ the group is given against nominal, the mean arrival of the clk_nest flops
 outside the schedule. The first routed layout (commit ``a65f8ec``) is given
 beside it, and so are the release 1.1 layout with the trim of section 8.4
 (commit ``7090e6b``, run release_1_1), whose 11,738 clk_nest flops outside the
-schedule reach 329.1 ps at SS, 20.9 ps inside the limit, and the release 1.3
-layout (commit ``12882ad``, run release_1_3), whose 12,086 such flops reach
-315.8 ps, 34.2 ps inside it.
+schedule reach 329.1 ps at SS, 20.9 ps inside the limit, and the release 1.4
+layout (commit ``0344722``, run release_1_4_record), whose 11,881 such flops
+reach 334.7 ps, 15.3 ps inside it.
 
 .. table:: Implemented arrivals on clk_nest
 
    ======  =========  =========  ========  ===========  ======  ==========================  ======
    Corner  Layout     Nominal    Skew      Latest sink  Target  Group, min / mean / max     Window
    ======  =========  =========  ========  ===========  ======  ==========================  ======
-   SS      12882ad    301.0 ps   25.3 ps   315.8 ps     -60 ps  -65.0 / -60.9 / -56.6 ps    pass
-   FF      12882ad    198.0 ps   19.2 ps   208.8 ps     -33 ps  -41.8 / -38.9 / -37.0 ps    pass
+   SS      0344722    323.6 ps   21.8 ps   334.7 ps     -60 ps  -58.4 / -55.4 / -53.0 ps    pass
+   FF      0344722    215.4 ps   20.1 ps   224.8 ps     -33 ps  -38.5 / -35.6 / -32.0 ps    pass
    SS      7090e6b    318.4 ps   29.7 ps   329.1 ps     -60 ps  -64.8 / -59.8 / -54.6 ps    pass
    FF      7090e6b    211.8 ps   24.9 ps   222.7 ps     -33 ps  -42.3 / -39.2 / -35.6 ps    pass
    SS      2ff3066    331.2 ps   24.4 ps   342.5 ps     -60 ps  -61.5 / -56.4 / -51.5 ps    pass
@@ -1163,8 +1173,8 @@ Every member lies within 15 ps of its target, and both targets lie within
 the latest sink is reached in 342.5 ps at SS against the limit of 350 ps,
 and clk_reg reaches its 96 flops in 161.6 to 166.4 ps at SS. On the release
 1.1 layout (commit ``7090e6b``) clk_reg reaches them in 172.0 to 173.9 ps at
-SS, and on the release 1.3 layout (commit ``12882ad``) its 97 flops in 185.6
-to 188.7 ps.
+SS, and on the release 1.4 layout (commit ``0344722``) its 97 flops in 161.4
+to 164.9 ps.
 
 8.6 Read path with and without the advance
 -------------------------------------------
@@ -1218,9 +1228,9 @@ the freeze measurements). On the release 1.1 layout (commit ``7090e6b``) the
 worst S2 read path, from ``g_bank[3].bank_unit.g_macro[0]`` to its set buffer,
 keeps 102.6 ps with the advance and 43.7 ps without it, and the worst S1 path
 into the macros keeps 186.2 ps with it and 240.3 ps without. On the release
-1.3 layout (commit ``12882ad``) the worst S2 read path keeps 99.0 ps with the
-advance and 34.1 ps without, and the worst S1 path into the macros 169.6 and
-229.2 ps. The S2 figures rest on the macros' typical-only
+1.4 layout (commit ``0344722``) the worst S2 read path keeps 83.1 ps with the
+advance and 22.3 ps without, and the worst S1 path into the macros 144.8 and
+199.7 ps. The S2 figures rest on the macros' typical-only
 views with 10% derate and are estimates.
 
 8.7 Hold-buffer share at FF
@@ -1256,19 +1266,19 @@ layout has a column of its own.
 .. table:: Hold buffers at FF by class
 
    =============================  ===============================  ===============================  ===============================  ===============================
-   Class                          Layout of commit ``a65f8ec``     Release 1.0, commit ``2ff3066``  Release 1.1, commit ``7090e6b``    Release 1.3, commit ``12882ad``
+   Class                          Layout of commit ``a65f8ec``     Release 1.0, commit ``2ff3066``  Release 1.1, commit ``7090e6b``    Release 1.4, commit ``0344722``
    =============================  ===============================  ===============================  ===============================  ===============================
-   Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%       111 cells, 8.6 um2, 0.08%          44 cells, 3.5 um2, 0.03%      
-   Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%       331 cells, 25.1 um2, 0.24%         300 cells, 23.2 um2, 0.22%     
-   Other paths                    1,965 cells, 166.3 um2, 1.36%    2,303 cells, 191.3 um2, 1.65%    2,461 cells, 194.5 um2, 1.84%      2,049 cells, 179.7 um2, 1.67%  
-   All hold buffers               10,678 cells, 853.6 um2, 7.00%   2,614 cells, 216.0 um2, 1.87%    2,903 cells, 228.2 um2, 2.16%      2,393 cells, 206.4 um2, 1.92%  
-   Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2       68,139 cells, 10,547.8 um2         69,433 cells, 10,779.4 um2
+   Macro address and write data   111 cells, 8.9 um2, 0.07%        133 cells, 10.7 um2, 0.09%       111 cells, 8.6 um2, 0.08%          273 cells, 23.5 um2, 0.22%    
+   Scan links                     8,602 cells, 678.4 um2, 5.56%    178 cells, 13.9 um2, 0.12%       331 cells, 25.1 um2, 0.24%         307 cells, 23.4 um2, 0.22%     
+   Other paths                    1,965 cells, 166.3 um2, 1.36%    2,303 cells, 191.3 um2, 1.65%    2,461 cells, 194.5 um2, 1.84%      1,562 cells, 137.0 um2, 1.30%  
+   All hold buffers               10,678 cells, 853.6 um2, 7.00%   2,614 cells, 216.0 um2, 1.87%    2,903 cells, 228.2 um2, 2.16%      2,142 cells, 183.9 um2, 1.75%  
+   Standard cells                 81,418 cells, 12,193.0 um2       73,773 cells, 11,578.8 um2       68,139 cells, 10,547.8 um2         68,910 cells, 10,532.1 um2
    =============================  ===============================  ===============================  ===============================  ===============================
 
 The share is 1.87% against the limit of 10% on the release 1.0 layout (commit
 ``2ff3066``) and 2.16% on the release 1.1 layout (commit ``7090e6b``), where 18
-buffers reach several classes, and 1.92% on the release 1.3 layout (commit
-``12882ad``), where 14 do. On the first routed
+buffers reach several classes, and 1.75% on the release 1.4 layout (commit
+``0344722``), where 11 do. On the first routed
 layout scan links held 81% of the buffers, since a link has no logic between
 its two flops and its chain had been stitched by location before the tree
 existed. Stitched again in clock order (section 10), the links kept the whole
@@ -1353,10 +1363,10 @@ only a hold buffer adds to it. A scan link whose clock or wire part reaches its
 share keeps that class. On the release 1.1 layout (commit ``7090e6b``, read on
 its sign-off SPEF) the ten worst functional hold paths at FF are scan links
 with 14.0 to 14.5 ps of slack, and so is the worst shift hold path at SS, TT
-and FF. On the release 1.3 layout (commit ``12882ad``, run release_1_3, read on
-its sign-off SPEF) the report classes them as scan links: the ten worst
-functional hold paths at FF, with 14.1 to 14.4 ps, and the worst shift hold
-path at SS, TT and FF (36.7, 22.1 and 14.1 ps). The report stops where a scan pin pattern matches no input pin of the
+and FF. On the release 1.4 layout (commit ``0344722``, run release_1_4_record,
+read on its sign-off SPEF) the report classes them as scan links: the ten
+worst functional hold paths at FF, with 13.0 to 14.3 ps, and the worst shift
+hold path at SS, TT and FF (36.3, 22.1 and 13.0 ps). The report stops where a scan pin pattern matches no input pin of the
 layout, or where the buffer patterns match no cell of it, because either would
 leave every scan link classed as logic depth.
 
@@ -1600,4 +1610,4 @@ reset does (interface specification, section 7, ring rule 6). The frame cut
 by this block's own reset, through which an earlier bench reached it, is now
 dropped whole, and no bench run sends a header to this core that another
 stop's reset cut. The branch is reachable, so its miss is a gap of the bench,
-listed as open (branch coverage 352 of 354, sign-off run of release 1.3).
+listed as open (branch coverage 352 of 354, sign-off run of release 1.4).

@@ -3,19 +3,19 @@ snoop_agent,bench_cycles,9132
 snoop_agent,bench_lookups_per_cycle,1
 snoop_agent,bench_window_end_ns,8090.9
 snoop_agent,bench_window_start_ns,2504.9
-snoop_agent,cell_area_um2,10779.4
+snoop_agent,cell_area_um2,10532.1
 snoop_agent,core_area_um2,52046.5
 snoop_agent,die_area_um2,54093.1
 snoop_agent,excepted_endpoints,534
 snoop_agent,exceptions,12
-snoop_agent,hold_slack_ns,0.01414
+snoop_agent,hold_slack_ns,0.01298
 snoop_agent,max_delays_ns,11.176
 snoop_agent,period_ns,1.176
-snoop_agent,power_mw,102.278
-snoop_agent,setup_slack_ns,0.056935
-snoop_agent,synth_cells,60942
-snoop_agent,timed_endpoints,53804
-snoop_agent,wire_length_um,864462
+snoop_agent,power_mw,101.9
+snoop_agent,setup_slack_ns,0.039493
+snoop_agent,synth_cells,59604
+snoop_agent,timed_endpoints,53076
+snoop_agent,wire_length_um,766244
 snoop_agent-eco,bench_cycles,9132
 snoop_agent-eco,bench_lookups_per_cycle,1
 snoop_agent-eco,bench_window_end_ns,8090.9

@@ -11,7 +11,7 @@ that exactly one cache supplies a shared line. The block is flat, in ASAP7, at
 
 <img src="doc/layout.png" width="560" alt="routed layout">
 
-The picture is the routed layout of release 1.3 (`make doc-picture`),
+The picture is the routed layout of release 1.4 (`make doc-picture`),
 294.192 x 183.870 um. The twelve directory macros stand along the north edge
 as six mirrored pairs, with a 10 um channel inside each pair through which the
 banks' read data drops to the logic. The four buffer macros stand in two
@@ -20,31 +20,24 @@ The standard cells fill the band between, and the wiring is densest in its
 middle, below the four central channels, where the banks' read data meets the
 pipeline. The pins of the ring and the L2 line the west and east edges.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 mends five functional faults of release 1.2 and is laid out again
-from synthesis on release 1.1's outline. A snoop in S2 during a one-cycle nest
-reset is now retried, an L2 update refused 16 cycles in a row reserves its
-line so that snoops cannot keep it out, an update accepted in the cycle a
-command becomes queued no longer sets the drain flag, each bank takes the
-places' writes in their order of arrival, and a snoop that read a set before
-the last write of its refresh no longer starts a second refresh. The rules
-are in the interface specification (sections 4.4, 5.2, 5.3, 6.2, 6.3, 6.6,
-9.1 and 10) and the review of the change in the design review, section 6.
-Each mend has a bench stage that fails on release 1.2's RTL and passes on
-release 1.3's (`runs/release_1_3.rst`, section 2).
+Release 1.4 has release 1.3's function and is laid out again from synthesis
+on release 1.1's outline, with the starting utilization back within its
+target: 53.32% against 53% within 0.5 points, where release 1.3 measured
+53.90%. The RTL holds no register that carries no information (the command
+ring's one-hot pointers and valid bits, the state bit that a place's new
+state never uses, and the zero fields of the partial response and data ring
+beat), and synthesis builds the equality compares of half-drive XOR2 and
+XNOR2 and quarter-drive wide NAND and NOR cells (`runs/release_1_4.rst`).
+`tb/` now holds release 1.3's bench as locked, and `make sim` runs it.
 
-The design and flow of release 1.3 are those of commit `12882ad`; the commits
-after it change only records and documents. `make signoff RECORD=1` on a
-clean clone of that commit, beside the locked limits and with `build/` empty,
-built the layout to GDS and the hand-off views in 213 s, gave SIGNOFF PASS
-(28 checks passed) and recorded its figures in `runs/signoff.csv`, and the
-project's checks passed but one: the starting utilization is 53.90% against
-53% within 0.5 points, since the outline was fixed at the RTL freeze and the
-write-order mend adds logic. Release 1.3 is therefore not signed off in full
-(`runs/release_1_3.rst`). The same run without recording on a clean clone of
-commit `488aa0f` built the same layout, byte for byte in its DEF, and its
-record check passed all 19 items (`release_1_3` in `runs/runs.csv`).
+The design and flow of release 1.4 are those of commit `0344722`. `make
+signoff RECORD=1` on a clean clone of that commit, beside the locked limits
+and with `build/` empty, built the layout to GDS and the hand-off views, gave
+SIGNOFF PASS (28 checks passed) and recorded its figures in
+`runs/signoff.csv`, and every project check passed (`release_1_4_record` in
+`runs/runs.csv`). Release 1.4 is signed off.
 
 The functional ECO of release 1.2 (`flow/eco.mk`, `flow/eco_patch.py`,
 `flow/functional_eco.tcl`, `scripts/eco_sources.py`, `scripts/eco_frozen.py`,
@@ -55,44 +48,53 @@ it; its patches are merged into the sources since commit `3172006`.
 
 ## Targets and results
 
-Each figure of release 1.3 below comes from the sign-off run of commit
-`12882ad` (`release_1_3_record` in `runs/runs.csv`), and each of release 1.2
-from its release run (`release_1_2`, commit `9c9e0d3`): the sign-off
+Each figure of release 1.4 below comes from the sign-off run of commit
+`0344722` (`release_1_4_record` in `runs/runs.csv`), and each of release 1.3
+from its sign-off run of commit `12882ad` (`release_1_3_record`): the sign-off
 command's checks and the project's own checks that `make signoff` runs after
 it.
 
-| Target | Limit | Release 1.3 (`release_1_3_record`) | Release 1.2 (`release_1_2`) | Check |
+| Target | Limit | Release 1.4 (`release_1_4_record`) | Release 1.3 (`release_1_3_record`) | Check |
 |---|---|---|---|---|
 | Snoop lookups per cycle, sustained workload | at least 1.0 | 1.000 | 1.000 | bench `+test=workload` |
 | Partial response latency | within 5 cycles | 4, checked on every snoop | 4 | every bench run |
-| Setup, func and shift, SS, TT and FF, 5% OCV | no violation | +56.9 ps (func, SS) | +56.1 ps | sign-off slack |
-| Hold, func and shift, SS, TT and FF | no violation | +14.1 ps (func and shift, FF) | +13.0 ps | sign-off slack |
-| Insertion delay to any sink | at most 350 ps | 315.8 ps at SS, 208.8 ps at FF | 339.8 ps, 227.9 ps | clock report |
-| Skew among flops outside the schedule | at most 80 ps | 25.3 ps at SS, 19.2 ps at FF | 39.6 ps, 29.6 ps | clock report |
-| `directory_macros` against its target | within 15 ps | SS -65.0 to -56.6 ps for -60; FF -41.8 to -37.0 ps for -33 | SS -64.9 to -56.5; FF -43.7 to -35.4 | clock report |
+| Setup, func and shift, SS, TT and FF, 5% OCV | no violation | +39.5 ps (func, SS) | +56.9 ps | sign-off slack |
+| Hold, func and shift, SS, TT and FF | no violation | +13.0 ps (func and shift, FF) | +14.1 ps | sign-off slack |
+| Insertion delay to any sink | at most 350 ps | 334.7 ps at SS, 224.8 ps at FF | 315.8 ps, 208.8 ps | clock report |
+| Skew among flops outside the schedule | at most 80 ps | 21.8 ps at SS, 20.1 ps at FF | 25.3 ps, 19.2 ps | clock report |
+| `directory_macros` against its target | within 15 ps | SS -58.4 to -53.0 ps for -60; FF -38.5 to -32.0 ps for -33 | SS -65.0 to -56.6; FF -41.8 to -37.0 | clock report |
 | Targets against nominal | at most 100 ps | 60 ps (SS), 33 ps (FF) | the same | clock report |
-| Hold buffers at FF, share of cell area | under 10% | 1.92% (macro inputs 0.03%, scan links 0.22%, other 1.67%) | 2.74% | hold-buffer report |
-| SLVT share of cells | at most 32% | 6.39% | 9.25% | cell-share report |
-| Starting utilization | 53% | 53.90% with taps, open | 53.27% (release 1.1's floorplan) | utilization report |
+| Hold buffers at FF, share of cell area | under 10% | 1.75% (macro inputs 0.22%, scan links 0.22%, other 1.30%) | 1.92% | hold-buffer report |
+| SLVT share of cells | at most 32% | 4.65% | 6.39% | cell-share report |
+| Starting utilization | 53% | 53.32% with taps | 53.90%, missed | utilization report |
 | Outline, die | 1.6:1, long east-west, 54,030 to 54,150 um2 | 294.192 x 183.870 um, 1.6000:1, 54,093.1 um2; core 289.872 x 179.550 um | the same | sign-off goals, floorplan check |
 | Signal routing layers | M1 to M7 | no net above M7, no router violation | the same | sign-off routing |
-| Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.39% (16.7 mV, VSS), estimated macro power | 2.38% | sign-off ir |
+| Static IR drop, feed at the M7 pins under 32 um M8 straps | 3% per rail | 2.39% (16.7 mV, VSS), estimated macro power | 2.39% | sign-off ir |
 | DRC and LVS | no marker beyond a stock block's | pass | pass | sign-off drc, lvs |
-| Synthesized cells | at most 100,000 | 60,942 | 58,735 | sign-off size |
-| Placed standard cells | about 50,000 | 69,433, open | 69,708 | sign-off placement |
-| Coverage, lines and branches | 90% | 100% and 99.4% (352 of 354) | 100% and 99.4% (317 of 319) | sign-off coverage |
+| Synthesized cells | at most 100,000 | 59,604 | 60,942 | sign-off size |
+| Placed standard cells | about 50,000 | 68,910, open | 69,433 | sign-off placement |
+| Coverage, lines and branches | 90% | 100% and 99.4% (352 of 354) | the same | sign-off coverage |
 | Mutants caught, all draw and control draw | 85% and 70% | 29 of 30 (96.7%) and 19 of 20 (95%) | the same | sign-off mutants |
 | Equivalence | proved | netlist with the RTL | proved | sign-off equiv, rtl |
-| Scan shift through every chain | all 16 | 16 of 16 (lengths 95, 805 and 806) | 16 of 16 | `make netlist-sim` |
+| Scan shift through every chain | all 16 | 16 of 16 (lengths 95 and 792) | 16 of 16 | `make netlist-sim` |
 | Control outputs known after reset, four states | none unknown | none of 5 | none of 5 | `make netlist-sim` |
 
-Power is 102.3 mW at TT in the sustained workload, of which 89.2 mW is the
-macros' (release 1.2: 102.0 mW). Figures that touch the SRAMs rest on their
+Power is 101.9 mW at TT in the sustained workload, of which 89.1 mW is the
+macros' (release 1.3: 102.3 mW). Figures that touch the SRAMs rest on their
 typical-only views and estimated power. The clock figures come from `make
 measure`, the project's own clock report, and the worst paths of the layout
 are in `make measure-paths`' report (specification, section 8.8).
 
 ## Earlier releases
+
+Release 1.3 is commit `12882ad`, laid out from synthesis with five functional
+faults of release 1.2 mended: a snoop in S2 during a one-cycle nest reset is
+retried, an L2 update refused 16 cycles in a row reserves its line, an update
+accepted in the cycle a command becomes queued no longer sets the drain flag,
+each bank takes the places' writes in their order of arrival, and a snoop that
+read a set before the last write of its refresh no longer starts a second
+refresh. It gave SIGNOFF PASS, but its starting utilization was 53.90%, so it
+was not signed off in full (`runs/release_1_3.rst`).
 
 Release 1.2 is commit `9c9e0d3`: release 1.1's routed database with a
 functional ECO that mended a refresh start kept back for ever and a register
@@ -101,7 +103,7 @@ configuration with its [frozen] table and goals, and passed every project
 check (`runs/release_1_2.rst`, `runs/eco_1_2.rst`).
 
 Release 1.1 is commit `7090e6b`, a smaller derivative of release 1.0 with
-the same function on the outline that release 1.3 keeps: SIGNOFF PASS with
+the same function on the outline that release 1.4 keeps: SIGNOFF PASS with
 58,683 synthesized and 68,139 placed cells, setup +61.1 ps and hold +14.0 ps
 (`runs/release_1_1.rst`). Release 1.0 is commit `2ff3066`, the first release,
 on a die of 298.944 x 186.840 um (`runs/release_1_0.rst`). Each stays
@@ -121,15 +123,22 @@ the port budgets.
 
 ## Status
 
-The figures of this file come from the sign-off run of commit `12882ad`
-(release 1.3) and, for release 1.2, from the release run of commit `9c9e0d3`.
+The figures of this file come from the sign-off run of commit `0344722`
+(release 1.4) and, for release 1.3, from the sign-off run of commit `12882ad`.
 Release 1.1's RTL was frozen at commit `bcdeafb` with the outline
-(`runs/rtl_freeze.rst`); release 1.3's RTL is that RTL with release 1.2's
-patch and the five mends. Since the first signed-off layout the scan chains
-are stitched again in clock order after the tree (`runs/scan_clock_order.rst`),
-the area recovery took the placed cells to 68,139 on the smaller outline
+(`runs/rtl_freeze.rst`); release 1.4's RTL is that RTL with release 1.2's
+patch, release 1.3's five mends and the registers without information taken
+out. Since the first signed-off layout the scan chains are stitched again in
+clock order after the tree (`runs/scan_clock_order.rst`), the area recovery
+took the placed cells to 68,139 on the smaller outline
 (`runs/area_recovery.rst`), and the layout's repair stage trims the directory
 group's two early leaves (`runs/group_balance.rst`).
+
+Closed for release 1.4: the starting utilization, 53.32% on the outline fixed
+at the RTL freeze, and every other project check with SIGNOFF PASS on a whole
+layout from synthesis; the released bench in `tb/`, which is release 1.3's
+bench and which `make sim` runs in both simulators; the scrubs in the write
+bound of the interface specification, section 6.2.
 
 Closed for release 1.3: the five faults of release 1.2 with their RTL mends,
 bench stages that fail on release 1.2 and pass now, the reference model's
@@ -150,26 +159,17 @@ GDS, the worst-path report, and the hand-off views.
 
 Open:
 
-- Starting utilization: 53.90% on the outline fixed at the RTL freeze, against
-  53% within 0.5 points (53.27% at the freeze). The write-order mend needs
-  some 300 flops in any form; an age matrix gave 55.12% at the outline before
-  taps and the links that were kept 53.49% (`runs/release_1_3.rst`,
-  section 3). `make signoff` fails its measure step on this item alone.
-- Size: 69,433 placed standard cells against the requirement's estimate of
-  about 50,000 (60,942 synthesized). Three attempts (synthesis reduction, scan
+- Size: 68,910 placed standard cells against the requirement's estimate of
+  about 50,000 (59,604 synthesized). Three attempts (synthesis reduction, scan
   chains in clock order, area recovery) took release 1.0's first layout from
   81,418; the directory banks' decoders and compares, the D + 16 places, D
   entries and 16 updates that S1 compares on the whole line, and the cells the
   layout adds are what remains (specification, sections 6.4 and 6.5). Depth 32
   is kept, because depth 16 halves the sustained rate at the ring's 32-cycle
   combined response.
-- The testbench in `tb/` is held as released and locked. The bench of this
-  release is its patched copy (`bench/testbench.patch`, `make bench-src`),
-  which the sign-off command runs; `make sim` runs the released bench, which
-  no longer builds against the reference model of the current rules.
 - The directory group is balanced after routing, not where the tree is built
   (`runs/group_balance.rst`).
-- Mutant 95 of the control draw, on the in-flight table's place flag,
+- Mutant 94 of the control draw, on the in-flight table's place flag,
   survives and is equivalent by reasoning; the sign-off command's own proof did
   not decide it (`runs/mutants_merged_places.rst`). Mutant 12 of the all draw
   survives: the fourth scrub entry's taken bit inverted, which only has that
@@ -189,7 +189,9 @@ Open:
   write_order stage, which checks it at the ports, saw waits of 17 cycles.
 - The checker that held the write-order links to their rule, a simulation of
   the place store alone, is not part of the repository
-  (`runs/release_1_3.rst`, section 3).
+  (`runs/release_1_3.rst`, section 3), nor is the lock-step simulation that
+  compared release 1.4's place store with release 1.3's
+  (`runs/release_1_4.rst`, section 3).
 - The bench runs `clk_reg` at 2 ns during the ECC sweep only, runs test mode
   with `scan_en` at 0 only, as the RTL has no chains, and does not exercise
   depths other than 32.
@@ -199,15 +201,15 @@ Open:
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It builds the patched
-copy of the bench (`make bench-src`), runs the sign-off command's lock,
-design, bench and coverage checks and its mutants, runs synthesis and
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+command's lock, design, bench and coverage checks and its mutants, runs
+synthesis and
 placement (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the equivalence proof of
 the synthesized netlist, the early sign-off run on the placed design, the
 floorplan and scan check, then the routed layout with the same check and the
 sign-off command's goals on it, and ends with a count of passed and failed
-steps. On commits `12882ad` and `488aa0f` it passed all 9 steps.
+steps. On commit `0344722` it passed all 8 steps.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, whose record check compares the run's figures with
@@ -218,12 +220,11 @@ without their advance, hold-buffer share by path class, SLVT share, starting
 utilization), the worst paths on the sign-off command's SPEF, `make
 netlist-sim` (scan shift through every chain and the four-state run on the
 routed netlist), the floorplan and scan check on the placed and the routed
-layout, and the spoiled inputs that each of these must fail on. It took 21
-minutes on 8 threads for commit `12882ad`.
+layout, and the spoiled inputs that each of these must fail on. It took 20
+minutes on 8 threads for commit `0344722`.
 
-Other targets: `make bench-sim` (every run of the patched bench in Verilator
-and in the simulator), `make bench-new` (the stages added since the released
-bench, alone), `make measure-paths` (the worst setup and hold paths of both
+Other targets: `make sim` (every run of the bench in Verilator and in the
+simulator, and a comparison of the two), `make measure-paths` (the worst setup and hold paths of both
 modes, each split into clock, port, macro, cell and wire delay and classed as
 the specification, section 8.8, gives; `MEASURE_SPEF=DIR/%.spef` reads one SPEF
 for each corner), `make model` (the Murphi models, outside CI), `make synth`,
