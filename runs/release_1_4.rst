@@ -244,3 +244,22 @@ probe compare to the update queue's ready flag, through an ``XNOR2xp5``, a
 ``NAND4xp25`` and a ``NOR4xp25`` (126.5 ps of its 551.3 ps by the router's
 timer); release 1.3's ran from the snoop flit to the same flag. The other
 differences were not traced.
+
+8. Release run
+==============
+
+Commit ``8ce8e56``, which adds the records and documents to ``0344722``
+without changing an input of the layout, was cloned again beside the locked
+limits with ``build/`` empty, and ``make signoff THREADS=8`` was run without
+recording. Its layout's DEF equals the recorded run's byte for byte, and the
+command's record check compared its figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS snoop_agent: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: failed steps: none
+   8 passed, 0 failed, in 1128 s
+
+``.ci/run`` on a clean clone of commit ``0344722`` passed all 8 steps in
+523 s.

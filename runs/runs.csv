@@ -66,3 +66,4 @@ area_cells_xor,2026-12-22,53f71c0,repair on extracted wires,0.0663,0.000,0.0142,
 area_cells_wide,2026-12-22,53f71c0,repair on extracted wires,0.0438,0.000,0.0131,,0,,,RTL of commit 53f71c0 with the synthesis script of commit aac0ff5 (XOR2 XNOR2 and the wide NAND and NOR); make eco in a development folder on 4 threads; 59604 synthesized cells and 8691.2 um2; starting utilization 53.32%; kept; record release_1_4
 release_1_4_structure,2026-12-22,aac0ff5,sign-off,0.0395,0.000,0.0130,0,0,10532,68910,make signoff RECORD=1 on a clean clone with build/ empty; SIGNOFF FAIL on structure alone (25 constant outputs not listed under [[allow]]) with 27 checks passed; every project check passed with the starting utilization at 53.32%; the configuration of commit 0344722 lists the outputs and --only structure then passed on the same layout; record release_1_4
 release_1_4_record,2026-12-22,0344722,sign-off,0.0395,0.000,0.0130,0,0,10532,68910,make signoff RECORD=1 on a clean clone with build/ empty; SIGNOFF PASS (28 passed) with the record written; all 8 steps pass; starting utilization 53.32%; netlist and DEF equal to those of release_1_4_structure byte for byte; directory_macros SS -58.4 to -53.0 ps and FF -38.5 to -32.0 ps; insertion 334.7 ps SS; hold buffers 1.75%; SLVT 4.65%; IR 2.39%; power 101.9 mW; coverage 100% lines 99.4% branches; mutants 29 of 30 and 19 of 20; took 20 min; record release_1_4
+release_1_4,2026-12-22,8ce8e56,sign-off,0.0395,0.000,0.0130,0,0,10532,68910,make signoff on a clean clone of the documented commit with build/ empty and without recording; SIGNOFF PASS (29 passed) with the record check comparing 19 items with release_1_4_record; DEF equal to that run's byte for byte; all 8 steps pass; took 19 min; record release_1_4

@@ -37,7 +37,9 @@ signoff RECORD=1` on a clean clone of that commit, beside the locked limits
 and with `build/` empty, built the layout to GDS and the hand-off views, gave
 SIGNOFF PASS (28 checks passed) and recorded its figures in
 `runs/signoff.csv`, and every project check passed (`release_1_4_record` in
-`runs/runs.csv`). Release 1.4 is signed off.
+`runs/runs.csv`). The same run without recording on a clean clone of commit
+`8ce8e56` built the same layout, byte for byte in its DEF, and its record
+check passed all 19 items (`release_1_4`). Release 1.4 is signed off.
 
 The functional ECO of release 1.2 (`flow/eco.mk`, `flow/eco_patch.py`,
 `flow/functional_eco.tcl`, `scripts/eco_sources.py`, `scripts/eco_frozen.py`,
